@@ -1,0 +1,415 @@
+..
+   ===========================================================================
+   interface.rst   Ports, formats and behaviour seen from outside
+   ===========================================================================
+
+============================
+Cunene-FLT interface
+============================
+
+1. Design
+=========
+
+Cunene-FLT is the exact-match flow lookup table of one port pipeline. It
+accepts a 112-bit key at most every second cycle of ``clk`` (840 ps, 595 M
+lookups/s), looks it up in a two-way d-left hash table of 4,096 entries and
+a stash of ``STASH_DEPTH`` entries (16), and returns a 16-bit action on the
+result bus exactly ``L`` cycles later. Misses can be learned, idle entries
+are aged out, and both are reported on the event port. Configuration
+packets share the key bus and are answered on the result bus at the same
+latency.
+
+Everything in this document is visible at the ports. Internal structure is
+described in the plan (``doc/plan.rst``).
+
+2. Ports
+========
+
+All ports are synchronous to the rising edge of ``clk``. The ports are
+listed below.
+
+=============  =====  ===  ======  ==============================================
+Port           Width  Dir  Edge    Function
+=============  =====  ===  ======  ==============================================
+``clk``        1      in   west    core clock
+``rst_n``      1      in   west    synchronous reset, active low
+``key_valid``  1      in   west    a packet is offered
+``key_data``   128    in   west    lookup key or configuration packet
+``res_valid``  1      out  east    a result or configuration answer
+``res_data``   40     out  east    result word (section 4.2, 5.3)
+``evt_valid``  1      out  north   an event is offered
+``evt_ready``  1      in   north   the host takes the event
+``evt_data``   128    out  north   event word (section 6)
+``scan_en``    1      in   south   scan shift enable and clock gate test enable
+``scan_in``    16     in   south   scan chain inputs
+``scan_out``   16     out  south   scan chain outputs
+=============  =====  ===  ======  ==============================================
+
+``key_valid`` is a valid-only bus with no back-pressure. The event port is a
+valid/ready port: an event is transferred at a rising edge where both
+``evt_valid`` and ``evt_ready`` are high. Once ``evt_valid`` is high it stays
+high, with ``evt_data`` unchanged, until the transfer. ``evt_valid`` does not
+depend on ``evt_ready`` in the same cycle.
+
+``scan_en`` must be low in functional operation. ``scan_in`` is ignored and
+``scan_out`` is undefined while ``scan_en`` is low.
+
+3. Clock and reset
+==================
+
+3.1 Clock
+---------
+
+There is one clock. In functional operation it runs at 840 ps. In scan shift
+it runs at 4.0 ns.
+
+3.2 Reset
+---------
+
+``rst_n`` is sampled on every rising edge and acts through a registered
+reset tree of depth ``d`` = 2 cycles. Let edge *a* be the first edge at
+which ``rst_n`` is sampled low, and edge *b* the first later edge at which it
+is sampled high. Then:
+
+* packets sampled at edges *a* + 2 to *b* + 1 are ignored. They give no
+  result and are not counted,
+* packets sampled before edge *a* + 2 whose result has not been given by edge
+  *a* + 1 are discarded without a result,
+* ``res_valid`` and ``evt_valid`` are low after edge *a* + 2 until new results
+  and events are due. Events still held at edge *a* + 2 are discarded, and
+  ``evt_ready`` is ignored until edge *b* + 2,
+* the packet sampled at edge *b* + 2 is the first one accepted. It is looked
+  up and answered as usual.
+
+A reset returns every configuration register and counter to its reset
+value (section 5.4), empties the stash, the queues and the event FIFO, and
+starts the initialization walk. The key banks and fingerprint banks are not
+reset. The walk writes every fingerprint word to zero and ends at most 300
+cycles after edge *b*. Lookups accepted before the walk ends are answered as
+misses. Learns and explicit operations that they or configuration packets
+queue are carried out after the walk. Status bit ``init_done``
+(section 5.4) is set when the walk ends.
+
+``rst_n`` needs to be low at one edge only. Reset behaviour is the same
+whether it is asserted during traffic or while idle.
+
+4. Lookups
+==========
+
+4.1 Lookup packet
+-----------------
+
+A packet with ``key_data[127]`` clear is a lookup. ``key_data[111:0]`` holds
+the key (IPv4 source and destination address, source and destination
+port, protocol and an 8-bit zone, in any bit order the parser chooses).
+``key_data[126:112]`` is ignored.
+
+A packet is dropped, with no result, when ``key_valid`` was also high at the
+edge before. The protocol error counter counts it. The first packet after a
+reset is never dropped for this reason.
+
+4.2 Result word
+---------------
+
+Every accepted packet gives exactly one result word, with ``res_valid`` high
+for one cycle, in packet order. The lookup result word is shown below.
+
+=======  ================  ==================================================
+Bits     Field             Meaning
+=======  ================  ==================================================
+39       ``kind``          0 for a lookup result
+38       ``hit``           1 if the key was found
+37:25    ``location``      where it was found (section 4.4), 0 on a miss
+24:23    ``learn``         0 none, 1 queued, 2 already pending, 3 dropped
+22       ``multiple``      more than one entry matched (section 7.5)
+21:16    reserved          0
+15:0     ``action``        the entry's action, 0 on a miss
+=======  ================  ==================================================
+
+``learn`` is 0 on a hit and on a miss while learning is disabled. For a miss
+with learning enabled, it is 1 when a learn of the key was queued, 2 when
+the key was already in the insertion queue, in the update engine or among
+the learns finished in the last 12 cycles, and 3 when the insertion queue
+was full. Status 3 is counted as a learn drop.
+
+4.3 Latency
+-----------
+
+The latency ``L`` is the number of cycles from the edge at which the key
+input register loads a packet to the edge at which the result output
+register loads its result word. ``L`` = 12 for every packet: hits in any
+of the 16 key banks, stash hits, misses and configuration answers. At the
+ports, a packet sampled at edge *n* has its result word on ``res_data``
+with ``res_valid`` high between edges *n* + 12 and *n* + 13.
+
+4.4 Location
+------------
+
+A location is 13 bits wide and names a table slot or a stash entry. It is
+used in result words and events.
+
+=======  =============  =====================================================
+Bits     Field          Meaning
+=======  =============  =====================================================
+12       ``stash``      1 for a stash entry
+11       ``subtable``   table entry: subtable 0 or 1
+10:2     ``bucket``     table entry: bucket 0 to 511
+1:0      ``way``        table entry: way (slot) 0 to 3
+4:0      ``entry``      stash entry: index 0 to ``STASH_DEPTH`` - 1
+=======  =============  =====================================================
+
+For a stash entry, bits 11:5 are 0.
+
+5. Configuration
+================
+
+5.1 Configuration packet
+------------------------
+
+A packet with ``key_data[127]`` set is a configuration packet. Bits 126:120
+hold the opcode and bits 119:0 the payload. Configuration packets obey the
+same two-cycle spacing as lookups and are answered at latency ``L``. A
+configuration packet takes effect in packet order with lookups: it affects
+every packet sampled after it and none sampled before it, with the
+exception of seed writes (section 5.2).
+
+5.2 Opcodes
+-----------
+
+The opcodes are listed below. An unknown opcode is answered with status 3
+and counted as a protocol error.
+
+======  ====================  ==============================================  ===============
+Code    Name                  Payload                                         Answer
+======  ====================  ==============================================  ===============
+0x01    ``SET_SEED0``         [31:0] seed of subtable 0                       done or refused
+0x02    ``SET_SEED1``         [31:0] seed of subtable 1                       done or refused
+0x03    ``SET_AGEING``        [15:0] step interval, [18:16] age limit         done or refused
+0x04    ``SET_LEARN``         [0] learn enable, [31:16] learned action        done
+0x05    ``SET_INSERT_ACTION`` [15:0] action of later inserts                  done
+0x06    ``INSERT``            [111:0] key                                     queued or refused
+0x07    ``DELETE``            [111:0] key                                     queued or refused
+0x08    ``READ``              [7:0] register index                            done, with data
+0x09    ``CLEAR``             [7:0] counter index, 0xFF for all               done
+======  ====================  ==============================================  ===============
+
+A seed write is refused unless learning is disabled, the table, the stash,
+the insertion queue, the refresh queue and the update engine are empty, no
+``INSERT`` sampled before it is still on its way to the insertion queue,
+and no seed write was accepted in the 12 cycles before it. A seed write
+affects the hash of packets sampled ``L`` cycles after it or later.
+Packets in between are hashed with either seed. Every packet carries the
+seed epoch bit, which an accepted seed write toggles, and a queued learn
+or insert of the old epoch is dropped by the engine. A dropped insert
+still gives its completion event (insert failed).
+
+``SET_AGEING`` with a step interval of 0 turns ageing off (the reset
+value). A step interval from 1 to 15 or an age limit of 0 is refused.
+
+An ``INSERT`` takes its action from the insert action register when it is
+queued. ``INSERT`` and ``DELETE`` are refused when the insertion queue is
+full. ``READ`` of an unknown register index and ``CLEAR`` of a register
+that is not a clearable counter are answered with status 3.
+
+5.3 Configuration answer
+------------------------
+
+The configuration answer word is shown below.
+
+=======  ============  ======================================================
+Bits     Field         Meaning
+=======  ============  ======================================================
+39       ``kind``      1 for a configuration answer
+38:36    ``status``    0 done, 1 queued, 2 refused, 3 unknown
+35:32    reserved      0
+31:0     ``data``      register value for ``READ``, else 0
+=======  ============  ======================================================
+
+5.4 Registers
+-------------
+
+The registers that ``READ`` returns are listed below. Counters are 32 bits
+and wrap. ``CLEAR`` sets a counter to 0, except occupancy, which it does
+not change (status 3 for index 0x08, and ``CLEAR`` 0xFF leaves it).
+
+=====  ===================  ========  =============================================
+Index  Register             Reset     Content
+=====  ===================  ========  =============================================
+0x00   lookups              0         lookup packets accepted
+0x01   hits                 0         lookups answered as hits
+0x02   misses               0         lookups answered as misses
+0x03   learns               0         entries added by learns
+0x04   learn drops          0         learns answered 3, and learns of an old epoch
+0x05   learn failures       0         learns that found both buckets and the stash full
+0x06   age-outs             0         entries deleted by ageing
+0x07   protocol errors      0         dropped packets, unknown opcodes, multiple matches
+0x08   occupancy            0         valid entries in the table and the stash
+0x09   engine busy          0         cycles with an operation in the update engine
+0x0A   refreshes            0         refreshes written
+0x0B   queue peak           0         highest insertion queue fill since clear
+0x10   seed 0               9E3779B9  seed of subtable 0
+0x11   seed 1               85EBCA6B  seed of subtable 1
+0x12   ageing               0         [18:16] age limit, [15:0] step interval
+0x13   learn                0         [31:16] learned action, [0] learn enable
+0x14   insert action        0         [15:0]
+0x15   status               (below)   state bits
+=====  ===================  ========  =============================================
+
+The status register holds ``init_done`` (bit 0), learn enable (bit 1),
+``idle`` (bit 2: update engine, insertion queue and refresh queue empty),
+the seed epoch (bit 3), the insertion queue fill (bits 7:4) and the number
+of stash entries in use (bits 12:8). Other bits read 0.
+
+Lookups, hits, misses and protocol errors from dropped packets and unknown
+opcodes are counted in packet order, so a ``READ`` counts every packet
+sampled before it. The other counters change when the update engine
+finishes an operation.
+
+6. Events
+=========
+
+The update engine reports table changes on the event port, through an
+8-entry event FIFO, in the order in which it made them. The event word is
+shown below.
+
+=======  ============  ======================================================
+Bits     Field         Meaning
+=======  ============  ======================================================
+127:125  ``type``      event type (below)
+124:112  ``location``  location of the entry (section 4.4), 0 for types 5 to 7
+111:0    ``key``       the key
+=======  ============  ======================================================
+
+The event types are listed below.
+
+====  ====================  ================================================
+Type  Name                  Meaning
+====  ====================  ================================================
+1     learn                 a learn added the key at the location
+2     age-out               ageing deleted the key from the location
+3     insert done           an ``INSERT`` added the key or set its action
+4     delete done           a ``DELETE`` removed the key from the location
+5     learn failed          a learn found both buckets and the stash full
+6     insert failed         an ``INSERT`` found no place, or was of an old epoch
+7     delete not found      a ``DELETE`` found no such key
+====  ====================  ================================================
+
+Every queued ``INSERT`` and ``DELETE`` gives exactly one event of type 3, 4,
+6 or 7. Learn and age-out events are never lost either: while the event
+FIFO is full the engine holds the operation that would give one. A learn
+failed event is given only if the FIFO has room, and is otherwise dropped.
+Learn failures are counted either way.
+
+7. Table behaviour
+==================
+
+7.1 Hash
+--------
+
+Each subtable has a 32-bit seed (``s0``, ``s1``). The key is split into four
+28-bit lanes, lane *i* being ``key[28i+27:28i]``. For subtable *t*, lane
+*i* of the mixed key ``m_t`` is ``(lane_i + r_i(s_t)) mod 2^28``, where
+``r_i(s)`` is bits 27:0 of ``s`` rotated left by 7 *i* bits. The carries
+of this addition make the mix nonlinear, so a new seed changes which keys
+collide.
+
+The hash ``h_t`` is a CRC of ``m_t``, starting from 0, taken most
+significant bit first: for each bit *j* from 111 down to 0,
+``f = c[31] ^ m_t[j]`` and ``c = {c[30:0], 0} ^ (f ? P_t : 0)``. The
+polynomials are ``P_0`` = 0x04C11DB7 and ``P_1`` = 0x1EDC6F41. The bucket in
+subtable 0 is ``b0 = h_0[8:0]``, the bucket in subtable 1 is
+``b1 = h_1[8:0]``, and the fingerprint is ``fp = h_0[20:9]``.
+
+7.2 Lookup
+----------
+
+A lookup hits when its key is held by a valid entry in bucket ``b0`` of
+subtable 0, bucket ``b1`` of subtable 1, or the stash. The result gives
+that entry's location and action.
+
+7.3 Learn and insert
+--------------------
+
+A learn is requested by a lookup miss while learning is enabled, and is
+queued unless the key is already in the insertion queue (as any
+operation), in the update engine, or among the learns finished in the last
+12 cycles. The insertion queue holds 8 learns, inserts and deletes in
+packet order, and the engine carries them out in that order.
+
+A learn adds the key only if it is absent, with the learned action and age
+0. It goes into the bucket that has fewer valid slots (subtable 0 on a
+tie), in its lowest free way. If both buckets are full it goes into the
+lowest free stash entry. If the stash is full too, the learn fails. A learn
+of a key that is present is dropped without an event.
+
+An ``INSERT`` of an absent key is placed like a learn, with its own action
+and age 0. An ``INSERT`` of a present key, in the table or the stash,
+overwrites the action in place and resets the age to 0. Both give insert
+done. A ``DELETE`` removes the key from the table or the stash and gives
+delete done, or delete not found if the key is absent.
+
+7.4 Refresh and ageing
+----------------------
+
+A hit on an entry whose age was not 0 requests a refresh, which sets the
+age to 0. With ageing on, the scanner takes one step every step interval:
+buckets 0 to 511 of subtable 0, then of subtable 1, then stash entries 0 to
+``STASH_DEPTH`` - 1, and again. At each step every valid slot of the bucket
+(or the stash entry) ages by one, unless it has a refresh queued or a
+lookup still in the pipeline had a fingerprint hit on it, in which case
+its age is set to 0. An entry whose age reaches the age limit is deleted
+and reported with an age-out event. A full sweep takes
+(1,024 + ``STASH_DEPTH``) step intervals.
+
+7.5 Visibility
+--------------
+
+Each update becomes visible to lookups at one edge, no later than the edge
+at which its event enters the event FIFO. A lookup sampled after an
+update's event has been presented on ``evt_data`` sees the update. A lookup
+sampled before the packet that requested the update does not see it. In
+between, a lookup sees either the old or the new entry, never a mix of the
+two.
+
+The update engine keeps keys unique, so two matches for one key should
+not occur. If they do, the result gives the first match in the order
+subtable 0 ways 0 to 3, subtable 1 ways 0 to 3, stash entries 0 upwards,
+sets ``multiple`` and counts a protocol error.
+
+8. Where requests meet
+======================
+
+The outcomes where requests meet on one key, bucket or resource are
+listed below.
+
+=============================================  ============================================
+Case                                           Outcome
+=============================================  ============================================
+Key on a bucket two cycles after a learn or    The lookup sees the update if it is sampled
+refresh of that bucket                         after the update's event is presented. A
+                                               refresh is not visible at the ports.
+Same key at line rate while its learn is       One learn and one learn event. Misses before
+pending                                        the learn is visible answer 2 (already
+                                               pending). Lookups sampled after the event hit.
+Refresh against ageing                         An entry hit since its last step, or hit by a
+                                               lookup in flight at its step, is not aged out.
+Explicit delete against a pending learn        Carried out in packet order. Learn first: the
+                                               key is added, then deleted (learn, delete
+                                               done). Delete first: delete not found, then
+                                               the key is learned.
+Insert against a pending learn of the same     In packet order. The insert then finds the key
+key                                            present and sets its action (insert done).
+Seed write against a learn or insert in        Refused while learning is enabled, while an
+flight                                         insert is on its way to the queue, and within
+                                               12 cycles of the last accepted seed write.
+                                               Old-epoch learns are dropped and counted, and
+                                               old-epoch inserts give insert failed.
+Two inserts of one key with different          Each takes the insert action register when
+actions                                        queued. The later one's action stands, and
+                                               both give insert done.
+Full event FIFO                                Lookups go on. The engine holds operations that
+                                               give events, queues fill, later learns answer
+                                               3 and are counted as drops.
+Full table and stash                           Learns fail and are counted. Learn failed
+                                               events are given only while the FIFO has room.
+=============================================  ============================================
