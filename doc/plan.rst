@@ -1,0 +1,232 @@
+..
+   ===========================================================================
+   plan.rst   Specification of structure, floorplan and clocking
+   ===========================================================================
+
+=====================
+Cunene-FLT plan
+=====================
+
+1. Design
+=========
+
+Cunene-FLT is the exact-match flow lookup table of one 400GbE port
+pipeline. The parser delivers at most one 112-bit key every second cycle of
+an 840 ps clock, which is 595 M lookups/s, the minimum-frame rate of
+400GbE. The block finds the key in a two-way d-left hash table of 4,096
+entries or in a stash of 16 entries and returns its 16-bit action exactly
+12 cycles after the key input register. Misses are learned into the
+emptier of the two candidate buckets, idle entries are aged out, and both
+are reported on the event port. The block is flat, in ASAP7, with 20 SRAM
+macros. The external behaviour is specified in ``doc/interface.rst``.
+
+The scheme follows the hash table with an overflow CAM of the DDR3
+Hash-CAM flow lookup paper (Section III, Proposed Lookup Scheme), with
+two subtables in place of its two hash functions over one memory, a flop
+stash in place of the CAM, and a single update block in the manner of its
+Section IV.B (Design of the Update Block). The way tiles take from the
+PLUG slides (PLUG Hardware) the idea of moving the computation to the
+memories and routing every tile with the same delay.
+
+2. Table organisation
+=====================
+
+2.1 Hash
+--------
+
+Each subtable has its own CRC polynomial and its own seed, mixed into the
+key by a lane-wise addition (``doc/interface.rst`` section 7.1). A single
+polynomial for both subtables would make ``b1`` a fixed function of ``b0``,
+so that keys colliding in one subtable always collide in the other. With
+the two polynomials the 30 rows of ``b0``, ``fp`` and ``b1`` have full rank
+over the key (``scripts/hash_rank.py`` prints 30 of 30, and 21 of 30 with
+one polynomial for both). The addition's carries make the mix nonlinear,
+so a new seed changes which keys collide.
+
+2.2 Memories
+------------
+
+The memories are listed below. The macros have no write mask, so every
+partial write is a read-modify-write.
+
+==================  ================  =====  ==============  ======================================
+Memory              Macro             Count  Size (um)       Organisation
+==================  ================  =====  ==============  ======================================
+Fingerprint banks   fakeram_256x64    4      16.72 x 42.0    2 per subtable, bucket bit 0 picks the
+                                                             bank, bits 8:1 the word, 4 slots of
+                                                             {valid, age[2:0], fp[11:0]}
+Key banks           fakeram_256x128   16     16.72 x 84.0    per way a high bank (key 111:48) and a
+                                                             low bank (key 47:0, action), each word
+                                                             holding buckets 2n and 2n+1
+Stash               flip-flops        16     --              valid, age, key, action
+==================  ================  =====  ==============  ======================================
+
+The macro area is 16 x 1,404.5 + 4 x 702.2 = 25,281 um2.
+
+3. Lookup pipeline
+==================
+
+The pipeline is cut so that every outcome has the same number of
+registers from the key input register (edge 0) to the result output
+register (edge 12). The stages are listed below.
+
+====  ===========  ==============================================================
+Edge  Region       Registered at this edge
+====  ===========  ==============================================================
+0     west         key input register, configuration flag, back-to-back drop
+1     west         seed mix of both subtables (four 28-bit additions each)
+2     west         both CRCs: bucket indices and fingerprint
+3     west         fingerprint banks sample the address
+4     west         fingerprint compare, way enables, slot state, in-flight record
+5     spine        bank command register, one command word for all eight tiles
+6     tiles        key banks sample the command, tiles keep a copy of the key
+7     tiles        half select, 112-bit compare, match and action register
+8     spine, east  match and action registers at the east end, stash compare
+9     east         resolve, refresh and learn requests, configuration execute
+10    east, west   learn status and queue answer from the update engine
+11    east         result format
+12    east         result output register
+====  ===========  ==============================================================
+
+3.1 Cycle budget
+----------------
+
+The period is 840 ps and setup uncertainty 25 ps, which leaves 815 ps.
+Sign-off adds 5% derate on cells and nets and 10% on the macros, whose
+views are typical only. The tightest stages are:
+
+* Edge 6 to 7 in the tiles: macro clock-to-output 218 ps, plus 10% is
+  240 ps, leaving about 520 ps after flop setup for the half select, the
+  112-bit compare (XOR and a seven-level AND tree) and the match register.
+* Edge 5 to 6 on the spine: the command register drives about 250 um of
+  wire to the farthest tile, with repeaters, in one cycle.
+* Edge 7 to 8: match bits and actions cross from the farthest tile to the
+  east end.
+* Edges 1 and 2: the seed mix (28-bit additions) and the CRC XOR trees
+  (about 56 inputs per output bit) have a stage each.
+
+3.2 Port budgets
+----------------
+
+The port budgets of the specification leave the following time inside the
+block, after the 25 ps setup uncertainty: key bus 840 - 336 - 25 = 479 ps
+to the key input register, result bus 840 - 378 - 25 = 437 ps from the
+result output register, and event port 840 - 462 - 25 = 353 ps each way.
+Every port is registered directly at its pin, and the event FIFO is
+placed under the event pins.
+
+4. Update engine
+================
+
+A single update engine writes the fingerprint banks, the key banks and the
+stash. Lookups only read. The engine takes a fingerprint bank in every
+cycle in which no lookup reads the fingerprint banks, and the command
+register in every cycle in which no lookup with a fingerprint hit needs
+it. Because packets are at least two cycles apart, at least every other
+cycle is free for the engine on both.
+
+4.1 Cycle budget
+----------------
+
+At the workload of the specification (a key every second cycle, one in
+eight new), a learn arrives every 16 cycles, and once the table is full
+ageing must free one entry in the same time. The use of the shared
+resources in 16 cycles is listed below.
+
+==========================  =========================  ========================
+Operation per 16 cycles     Command register slots     Fingerprint bank cycles
+==========================  =========================  ========================
+Lookups (8, 7 with a hit)   7                          8 (all four banks)
+Learn (1)                   2 (compare, write)         2 (read, write)
+Age-out (1)                 1 (key read)               shares the scan step
+Scan step (1 at step 16)    0                          2 (read, write)
+Refreshes                   0                          2 each, on free banks
+==========================  =========================  ========================
+
+Lookups leave 9 command slots free in 16 cycles, of which learns and
+age-outs take 3. The fingerprint banks are free in 8 of 16 cycles, four
+banks at a time, and operations on different banks proceed in the same
+cycle. The engine overlaps one key bank operation with refreshes and scan
+steps, and holds an interlock on each subtable and bucket pair and stash
+entry that an operation in flight uses.
+
+4.2 Duplicate window
+--------------------
+
+A lookup reads its fingerprint word at edge 3 and reaches the engine with
+its learn request at edge 9. A lookup that read the word just before a
+learn's fingerprint write therefore arrives up to 7 cycles after that
+write. Finished learns and refreshes stay in the duplicate checks for 12
+cycles, which covers it with margin.
+
+5. Clock and reset
+==================
+
+5.1 Clock
+---------
+
+There is one clock, ``clk``, at 840 ps in the mode ``func`` and 4.0 ns in
+the scan shift mode ``shift``. The clock enters on the west edge at the
+spine axis. An unloaded trunk runs to the middle of the spine, and two
+arms of equal length run east and west from there, with a tap for each
+tile pair and each region. Sign-off requires every register on a port path
+to be within 30 ps of the mean clock arrival, and the key registers (west
+edge), event registers (north-west) and result registers (east edge) are
+at the ends of the arms, so they get a common skew target before the first
+clock tree run. SRAM clock pins are balanced with the flip-flops of their
+own tile.
+
+5.2 Reset
+---------
+
+``rst_n`` is synchronous, because the ASAP7 scan flip-flops have no
+asynchronous reset. It is registered at the port and fanned out through
+one balanced register stage per region, so every register sees it after
+``d`` = 2 cycles. The reset window at the ports follows from ``d``
+(``doc/interface.rst`` section 3.2).
+
+5.3 Scan and clock gating
+-------------------------
+
+Every flip-flop is on one of 16 scan chains of about equal length, stitched
+by placement. ``scan_en`` is the test enable of every clock gate, so the
+gates are transparent in shift. Clock gates, SRAMs and the reset fan-out
+sit behind wrapper modules.
+
+6. Floorplan
+============
+
+The data flow runs west to east along a horizontal spine at mid-height.
+The regions are:
+
+* West: key input register, hashes, the four fingerprint banks (subtable 0
+  north of the spine, subtable 1 south), fingerprint compare, the update
+  engine with its queues, configuration and counters, and the event FIFO
+  in the north-west corner under the event pins.
+* Way tiles: each tile is a high bank (mirrored, pins east), a channel with
+  the comparator and merge logic, and a low bank (pins west). The four
+  tiles of subtable 0 stand in a row against the north edge and those of
+  subtable 1 against the south edge, all facing the spine. Adjacent tiles
+  abut back to back.
+* Spine: the band between the rows carries the command, key, write data and
+  read-back buses east and the match buses east.
+* East: stash, resolver and result output register, under the result pins.
+
+The top level takes every third M7 track (x = 0.016 + 0.064 k um with k
+divisible by 3). Each reserved track carries a routing obstruction over
+the whole die, and the abstract leaves those tracks open.
+
+7. Size
+=======
+
+The stash depth is the sizing parameter (8 to 24 entries). Its value is
+set from the first synthesis to come nearest 50,000 placed cells.
+
+8. Power grid
+=============
+
+The grid uses M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that
+carry the supply across the block and form its pins. M6 joins M8 through
+via stacks whose M7 landing pads sit on unreserved tracks. Macros connect
+through M5 straps over their M4 rails. Static drop must stay under 3% per
+rail, with 3 mW for each key bank and 2 mW for each fingerprint bank.
