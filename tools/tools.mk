@@ -1,0 +1,22 @@
+# ==============================================================================
+# tools.mk   Commands and options of the synthesis, layout and check tools
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+# $(SYNTHESIZE) OUT_DIR THREADS SDC RTL_FILES...
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+# $(RUN_LAYOUT) STAGE.tcl; the stages read SYN_DIR, PNR_DIR and THREADS from
+# the environment and keep to OpenROAD's commands.
+RUN_LAYOUT = laypnr -exit
+
+# ------------------------------------------------------------------------------
+# Simulation and equivalence
+# ------------------------------------------------------------------------------
+SIMULATOR   = poppy
+EQUIVALENCE = eqcheck
