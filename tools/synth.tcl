@@ -40,7 +40,7 @@ if {[llength $clock_gates]} { set_dont_touch $clock_gates }
 # ------------------------------------------------------------------------------
 synthesize -effort high -stages $out_dir/stages
 
-write_netlist $out_dir/flt_top.v
+write_netlist $out_dir/flt_synth.v
 report_results                > $out_dir/results.rpt
 report_checks -path_count 20  > $out_dir/timing.rpt
 report_cell_usage             > $out_dir/cells.rpt
