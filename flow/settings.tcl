@@ -1,0 +1,127 @@
+# ==============================================================================
+# settings.tcl   Flow settings by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Design and kit
+# ------------------------------------------------------------------------------
+set design_top   flt_top
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+
+# RVT comes first, so flip-flops, clock buffers and taps take it.
+set cell_flavours {RVT R LVT L}
+set macro_masters {fakeram_256x128 fakeram_256x64}
+
+set tech_lef   $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs  [lmap {flavour tag} $cell_flavours { string cat $platform_dir/lef/asap7sc7p5t_28_ $tag _1x_220121a.lef }]
+set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/ $master .lef }]
+
+# Liberty by corner; the macros have one typical view, used at every corner
+foreach {corner tag} {slow SS typical TT fast FF} {
+    set libs($corner) {}
+    foreach {flavour letter} $cell_flavours {
+        foreach group {AO_%V_%C_nldm_211120.lib.gz INVBUF_%V_%C_nldm_220122.lib.gz
+                       OA_%V_%C_nldm_211120.lib.gz SEQ_%V_%C_nldm_220123.lib
+                       SIMPLE_%V_%C_nldm_211120.lib.gz} {
+            lappend libs($corner) $lib_dir/asap7sc7p5t_[string map [list %V $flavour %C $tag] $group]
+        }
+    }
+    foreach master $macro_masters { lappend libs($corner) $lib_dir/$master.lib }
+}
+
+set rc_script   $platform_dir/setRC.tcl
+set track_script $platform_dir/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+# Flops without a scan twin, latches and the scan flops themselves stay out, so
+# every register maps to DFFHQN and the scan swap finds its SDFH twin. Clock
+# gates come only from the RTL, and the platform bars its smallest cells (*xp*)
+# for pin access.
+set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+set tie_low  {TIELOx1_ASAP7_75t_R L}
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+set site_name        asap7sc7p5t
+set site_width       0.054
+set row_height       0.270
+set core_utilization 0.52
+set core_aspect      1.5
+set core_margin      1.08
+
+# Replace with the frozen outline {core_width core_height} once the RTL is frozen.
+set fixed_core {}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+# 1,000 cells of about 0.25 um2 fill 5 um of an 84 um tile at 60%, but its 530 spine nets need 13 um
+# of M3, M5 and free M7 at 40 tracks per um; two 1.08 um keep-outs make rows of 14.04 um, which still get taps.
+set tile_channel  16.2
+set macro_halo    1.08
+set east_region   21.6
+
+# The spine is what remains between the two rows (core height less 2 x 84 um); its 650 east-bound
+# nets need about 20 um of M2, M4 and M6 at 33 free tracks per um, and the stash fills the rest.
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set pin_length           0.4
+
+# ------------------------------------------------------------------------------
+# M7 reservation
+# ------------------------------------------------------------------------------
+set m7_track_offset 0.016
+set m7_track_pitch  0.064
+set m7_track_width  0.032
+set m7_reserved_every 3
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+set tap_master   TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+set pdn_m5 {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
+set pdn_m6 {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+set pdn_m9 {width 1.6   spacing 9.2   pitch 21.6 offset 5.0}
+
+# An M8 strap lies over an M6 strap of its own net: VSS over the VSS strap of
+# one M6 pair and VDD over the VDD strap of the next, repeating every three pairs.
+set pdn_m8_width  1.6
+set pdn_m8_pitch  16.2
+set pdn_stack_pitch 1.92
+
+# The platform gives M8 and M9 no resistance.
+set m8_m9_rc {M8 8.4e-3 M9 8.9e-3}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set place_density 0.60
+set scan_chains   16
+set scan_buffer   BUFx2_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+set clock_layer  M5
+set clock_buffer BUFx12f_ASAP7_75t_R
+set hold_margin  10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+set signal_layers M2-M7
+set clock_layers  M4-M7
