@@ -1,0 +1,125 @@
+# ==============================================================================
+# Makefile   Cunene-FLT synthesis, layout, checks and hand-off views
+# ==============================================================================
+
+SHELL := /bin/bash
+
+THREADS       ?= 8
+SYNTH_THREADS ?= 4
+
+BUILD     := build
+SYN_DIR   := $(BUILD)/syn
+PNR_DIR   := $(BUILD)/pnr
+STAMP_DIR := $(BUILD)/stamps
+TEST_DIR  := $(BUILD)/tests
+export SYN_DIR PNR_DIR THREADS
+
+include tools/tools.mk
+-include tb/bench.mk
+-include model/model.mk
+
+OPENROAD     := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+OPENROAD_GUI := QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(BUILD)/runtime openroad -no_splash -gui -exit
+
+RTL_FILES   := $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+RTL_HEADERS := $(sort $(wildcard rtl/*.svh))
+FLOW_SDC    := constraints/flt_common.sdc constraints/flt_flow.sdc
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/report.tcl tools/tools.mk $(FLOW_SDC)
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place cts route finish gds check-floorplan test-check-floorplan \
+        ci-flow signoff-early clean FORCE
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# A stamp holds the sha256 of a stage's inputs and is rewritten only when that
+# changes, so stages rerun on a change of content, not of date.
+define update_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_layout
+	@mkdir -p $(PNR_DIR)/logs
+	$(RUN_LAYOUT) flow/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 || (tail -30 $(PNR_DIR)/logs/$(1).log; exit 1)
+endef
+
+define draw
+	@mkdir -p $(BUILD)/runtime $(PNR_DIR)/reports
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD_GUI) flow/picture.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+endef
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+synth: $(SYN_DIR)/flt_synth.v
+
+$(STAMP_DIR)/synth.sha256: $(RTL_FILES) $(RTL_HEADERS) tools/synth.tcl flow/settings.tcl tools/tools.mk $(FLOW_SDC) FORCE
+	$(update_stamp)
+
+$(SYN_DIR)/flt_synth.v: $(STAMP_DIR)/synth.sha256
+	@mkdir -p $(SYN_DIR)
+	$(SYNTHESIZE) $(SYN_DIR) $(SYNTH_THREADS) constraints/flt_flow.sdc $(RTL_FILES) > $(SYN_DIR)/synth.log 2>&1 \
+	    || (tail -30 $(SYN_DIR)/synth.log; exit 1)
+	@cat $(SYN_DIR)/units.txt
+
+# ------------------------------------------------------------------------------
+# Floorplan and placement
+# ------------------------------------------------------------------------------
+floorplan: $(PNR_DIR)/2_floorplan.odb
+place: $(PNR_DIR)/3_place.odb $(PNR_DIR)/reports/3_place.png
+
+FLOORPLAN_SCRIPTS := flow/2_floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/reserve_m7.tcl flow/pdn.tcl flow/pins.tcl
+PLACE_SCRIPTS     := flow/3_place.tcl flow/scan_stitch.tcl
+
+$(STAMP_DIR)/floorplan.sha256: $(SYN_DIR)/flt_synth.v $(FLOORPLAN_SCRIPTS) $(FLOW_COMMON) FORCE
+	$(update_stamp)
+
+$(PNR_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha256
+	$(call run_layout,2_floorplan)
+
+$(STAMP_DIR)/place.sha256: $(PNR_DIR)/2_floorplan.odb $(PLACE_SCRIPTS) $(FLOW_COMMON) FORCE
+	$(update_stamp)
+
+$(PNR_DIR)/3_place.odb: $(STAMP_DIR)/place.sha256
+	$(call run_layout,3_place)
+	@cat $(PNR_DIR)/reports/3_place.txt
+
+$(PNR_DIR)/3_place.def: $(PNR_DIR)/3_place.odb ;
+
+$(PNR_DIR)/reports/3_place.png: $(PNR_DIR)/3_place.def flow/picture.tcl
+	$(draw)
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan targets
+# ------------------------------------------------------------------------------
+check-floorplan: $(PNR_DIR)/3_place.def
+	CHECK_DEF=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB' | tee $(PNR_DIR)/reports/check_floorplan.txt; \
+	    exit $${PIPESTATUS[0]}
+
+# The check must fail on a layout whose result port was moved to the west edge.
+test-check-floorplan: $(PNR_DIR)/3_place.def
+	@mkdir -p $(TEST_DIR)
+	CASE_IN=$< CASE_OUT=$(TEST_DIR)/pin_on_wrong_edge.def $(OPENROAD) tests/cases/pin_on_wrong_edge.tcl > $(TEST_DIR)/pin_on_wrong_edge.log 2>&1
+	@if CHECK_DEF=$(TEST_DIR)/pin_on_wrong_edge.def $(OPENROAD) scripts/check_floorplan.tcl > $(TEST_DIR)/check_pin_on_wrong_edge.txt 2>&1; then \
+	    echo "check_floorplan passed a port on the wrong edge"; exit 1; fi
+	@grep -q 'res_valid on the west edge, expected east' $(TEST_DIR)/check_pin_on_wrong_edge.txt \
+	    || (echo "check_floorplan failed for another reason"; tail -30 $(TEST_DIR)/check_pin_on_wrong_edge.txt; exit 1)
+	@echo "check_floorplan fails on a port on the wrong edge, as it must"
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# Synthesis through placement; the stages stop on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal placement or a supply pin off the grid.
+ci-flow: place check-floorplan test-check-floorplan
+
+signoff-early: $(PNR_DIR)/3_place.def
+	signoff run signoff/flt.toml --early $< --out $(BUILD)/signoff_early
+
+clean:
+	rm -rf $(SYN_DIR) $(PNR_DIR) $(STAMP_DIR) $(TEST_DIR)
