@@ -21,7 +21,8 @@ include tools/tools.mk
 OPENROAD     := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 OPENROAD_GUI := QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(BUILD)/runtime openroad -no_splash -gui -exit
 
-RTL_FILES   := $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+RTL_LIST    := rtl/files.f
+RTL_FILES   := $(shell grep -v '^ *\(#\|$$\)' $(RTL_LIST))
 RTL_HEADERS := $(sort $(wildcard rtl/*.svh))
 FLOW_SDC    := constraints/flt_common.sdc constraints/flt_flow.sdc
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/report.tcl tools/tools.mk $(FLOW_SDC)
@@ -58,7 +59,7 @@ endef
 # ------------------------------------------------------------------------------
 synth: $(SYN_DIR)/flt_synth.v
 
-$(STAMP_DIR)/synth.sha256: $(RTL_FILES) $(RTL_HEADERS) tools/synth.tcl flow/settings.tcl tools/tools.mk $(FLOW_SDC) FORCE
+$(STAMP_DIR)/synth.sha256: $(RTL_LIST) $(RTL_FILES) $(RTL_HEADERS) tools/synth.tcl flow/settings.tcl tools/tools.mk $(FLOW_SDC) FORCE
 	$(update_stamp)
 
 $(SYN_DIR)/flt_synth.v: $(STAMP_DIR)/synth.sha256
@@ -93,6 +94,50 @@ $(PNR_DIR)/3_place.def: $(PNR_DIR)/3_place.odb ;
 
 $(PNR_DIR)/reports/3_place.png: $(PNR_DIR)/3_place.def flow/picture.tcl
 	$(draw)
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ------------------------------------------------------------------------------
+cts: $(PNR_DIR)/5_cts.odb
+route: $(PNR_DIR)/6_route.odb
+finish: $(PNR_DIR)/7_finish.odb $(PNR_DIR)/reports/7_finish.png
+gds: $(PNR_DIR)/flt.gds
+
+$(STAMP_DIR)/cts.sha256: $(PNR_DIR)/3_place.odb flow/5_cts.tcl $(FLOW_COMMON) FORCE
+	$(update_stamp)
+
+$(PNR_DIR)/5_cts.odb: $(STAMP_DIR)/cts.sha256
+	$(call run_layout,5_cts)
+	@cat $(PNR_DIR)/reports/5_cts.txt $(PNR_DIR)/reports/5_cts_port_skew.rpt
+
+$(STAMP_DIR)/route.sha256: $(PNR_DIR)/5_cts.odb flow/6_route.tcl $(FLOW_COMMON) FORCE
+	$(update_stamp)
+
+$(PNR_DIR)/6_route.odb: $(STAMP_DIR)/route.sha256
+	$(call run_layout,6_route)
+	@cat $(PNR_DIR)/reports/6_route.txt
+
+$(STAMP_DIR)/finish.sha256: $(PNR_DIR)/6_route.odb flow/7_finish.tcl $(FLOW_COMMON) FORCE
+	$(update_stamp)
+
+$(PNR_DIR)/7_finish.odb: $(STAMP_DIR)/finish.sha256
+	$(call run_layout,7_finish)
+	@cat $(PNR_DIR)/reports/7_finish.txt
+
+$(PNR_DIR)/7_finish.def: $(PNR_DIR)/7_finish.odb ;
+
+$(PNR_DIR)/reports/7_finish.png: $(PNR_DIR)/7_finish.def flow/picture.tcl
+	$(draw)
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach flavour,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+             $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS := $(foreach flavour,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(PNR_DIR)/flt.gds: $(PNR_DIR)/7_finish.def flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd layout_def=$< -rd gds=$@ -rd platform=$(PLATFORM_DIR) \
+	    -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets

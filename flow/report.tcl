@@ -2,12 +2,12 @@
 # report.tcl   Timing, area and cell reports of a stage
 # ==============================================================================
 
-proc report_stage {stage} {
+proc report_stage {stage {parasitics placement}} {
     global report_dir
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
 
-    estimate_parasitics -placement
+    if {$parasitics eq "placement"} { estimate_parasitics -placement }
     report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} -digits 1 \
         > $report_dir/${stage}_paths.rpt
     report_checks -path_delay min -group_path_count 20 -fields {fanout capacitance slew} -digits 1 \
@@ -51,4 +51,35 @@ proc check_constraints {stage} {
     check_setup -verbose -unconstrained_endpoints -no_clock -loops > $report_dir/${stage}_setup.rpt
     set findings [string trim [read [open $report_dir/${stage}_setup.rpt]]]
     if {$findings ne ""} { error "check_setup:\n$findings" }
+}
+
+# Registers on port paths must be clocked within port_skew_limit of the mean
+# arrival of all registers, at every corner. The arrivals come from the port
+# budget helper that the constraints source, in ps.
+proc report_port_register_skew {stage} {
+    global report_dir port_skew_limit
+    if {[info commands all_fanout] ne ""} {
+        set port_registers [concat [all_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+                                   [all_fanin -to [all_outputs] -startpoints_only -only_cells]]
+    } else {
+        set port_registers [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+                                   [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+    }
+    set names [lsort -unique [lmap cell $port_registers { get_full_name $cell }]]
+    set report [open $report_dir/${stage}_port_skew.rpt w]
+    set worst 0.0
+    dict for {corner pins} [::clock_arrival::sinks clk] {
+        set mean [::clock_arrival::mean $pins]
+        set corner_worst 0.0
+        dict for {pin latency} $pins {
+            if {[get_full_name [$pin instance]] ni $names} continue
+            set corner_worst [expr {max($corner_worst, abs($latency - $mean))}]
+        }
+        puts $report [format "%-8s mean arrival %7.1f ps, port registers up to %6.1f ps from it" \
+            $corner $mean $corner_worst]
+        set worst [expr {max($worst, $corner_worst)}]
+    }
+    puts $report [format "worst %.1f ps against %d ps" $worst $port_skew_limit]
+    close $report
+    puts [read [open $report_dir/${stage}_port_skew.rpt]]
 }

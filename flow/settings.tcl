@@ -116,12 +116,20 @@ set scan_buffer   BUFx2_ASAP7_75t_R
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-set clock_layer  M5
-set clock_buffer BUFx12f_ASAP7_75t_R
-set hold_margin  10
+set clock_layer        M5
+set clock_buffer       BUFx12f_ASAP7_75t_R
+set clock_tree_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_cluster_size 20
+set clock_max_skew     20
+set port_skew_limit    30
+set hold_margin        10
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
-set signal_layers M2-M7
-set clock_layers  M4-M7
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set route_adjustment 0.25
+set route_iterations 64
+set fill_cells       {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+                      DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

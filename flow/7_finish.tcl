@@ -1,0 +1,29 @@
+# ==============================================================================
+# 7_finish.tcl   Fill, final checks, DEF, netlist and parasitics
+# ==============================================================================
+
+set stage_corners {slow fast}
+source flow/load.tcl
+
+read_db $pnr_dir/6_route.odb
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_propagated_clock [all_clocks]
+source $rc_script
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+foreach net_name {VDD VSS} {
+    check_power_grid -net $net_name -error_file $report_dir/7_grid_$net_name.rpt
+}
+
+write_db      $pnr_dir/7_finish.odb
+write_def     $pnr_dir/7_finish.def
+write_verilog $pnr_dir/7_finish.v
+
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing
+write_spef $pnr_dir/7_finish.spef
+source flow/report.tcl
+report_stage 7_finish extracted
