@@ -4,7 +4,7 @@
   "inc": ["rtl"],
   "clocks": [{"port": "clk", "period_ns": 0.84, "target_ns": 0.84}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "bench": {"top": "flt_tb", "files": ["tb/flt_model.sv", "tb/flt_tb.sv"], "inc": [], "data": [], "seconds": 30, "plusargs": ["+test=workload", "+test=banks", "+test=reset", "+test=b2b", "+test=full", "+test=fill", "+test=ageing", "+test=linerate", "+test=seeds", "+test=explicit", "+test=random +seed=1", "+test=random +seed=2"]},
   "spec": "doc/interface.rst",
   "model": "tb/flt_model.sv",
   "macros": ["fakeram_256x128", "fakeram_256x64"],

@@ -1,0 +1,81 @@
+# ==============================================================================
+# bench.mk   Testbench runs and the four-state reset check
+# ==============================================================================
+
+TB_DIR     := $(BUILD)/tb
+TB_TOP     := flt_tb
+TB_FILES   := tb/flt_model.sv tb/flt_tb.sv
+TB_RTL     := $(shell grep -v '^ *\(\#\|$$\)' rtl/files.f 2>/dev/null)
+TB_MODELS  := sim/fakeram_256x128.v sim/fakeram_256x64.v
+TB_CELLS   := $(firstword $(wildcard sim/ICGx1_ASAP7_75t_R.v) \
+                $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v)
+TB_JSON     = python3 -c 'import json, sys; d = json.load(open("design.json")); $(1)'
+TB_PERIOD  := $(shell $(call TB_JSON,print(d["clocks"][0]["period_ns"])))
+TB_BINARY  := $(TB_DIR)/obj/V$(TB_TOP)
+
+.PHONY: bench bench-build bench-one xcheck xcheck-bad
+
+# ------------------------------------------------------------------------------
+# Verilator runs
+# ------------------------------------------------------------------------------
+bench-build: $(TB_BINARY)
+
+$(TB_BINARY): $(TB_FILES) $(TB_RTL) $(TB_MODELS) rtl/files.f
+	@mkdir -p $(TB_DIR)
+	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module $(TB_TOP) -Mdir $(TB_DIR)/obj -Irtl \
+	    $(TB_MODELS) $(TB_CELLS) $(TB_RTL) $(TB_FILES) > $(TB_DIR)/build.log 2>&1 \
+	    || (grep -m 20 '%Error' $(TB_DIR)/build.log; exit 1)
+
+# Every run of design.json's bench entry, each with its own log
+bench: $(TB_BINARY)
+	@$(call TB_JSON,print("\n".join(d["bench"]["plusargs"]))) > $(TB_DIR)/runs.txt
+	@status=0; \
+	while read -r args; do \
+	    name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	    start=$$(date +%s.%N); \
+	    $(TB_BINARY) $$args +period_ns=$(TB_PERIOD) > $(TB_DIR)/$$name.log 2>&1; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    last=$$(grep -v '^- ' $(TB_DIR)/$$name.log | tail -1); \
+	    printf '%-24s %6.2f s  %s\n' "$$name" "$$seconds" "$$last"; \
+	    [ "$$last" = "BENCH PASS" ] || status=1; \
+	done < $(TB_DIR)/runs.txt; \
+	exit $$status
+
+# make bench-one TEST=ageing [ARGS=+seed=3]
+bench-one: $(TB_BINARY)
+	$(TB_BINARY) +test=$(TEST) $(ARGS) +period_ns=$(TB_PERIOD) | tee $(TB_DIR)/$(TEST).log
+	@grep -v '^- ' $(TB_DIR)/$(TEST).log | tail -1 | grep -qx 'BENCH PASS'
+
+# ------------------------------------------------------------------------------
+# Four-state reset check
+# ------------------------------------------------------------------------------
+# The reset run in four states: res_valid and evt_valid must be known at
+# every edge from a + 3 on. XCHECK_FILES takes a netlist list instead of
+# the RTL, and FOUR_STATE_SIM comes from tools/tools.mk.
+XCHECK_FILES ?= $(TB_RTL)
+XCHECK_DIR   ?= $(TB_DIR)/xcheck
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(TB_MODELS) $(TB_CELLS) $(XCHECK_FILES) $(TB_FILES) > $(XCHECK_DIR)/files.f
+	$(FOUR_STATE_SIM) -f $(XCHECK_DIR)/files.f --top $(TB_TOP) +test=reset +period_ns=$(TB_PERIOD) \
+	    > $(XCHECK_DIR)/xcheck.log 2>&1; \
+	status=$$?; \
+	grep 'BENCH' $(XCHECK_DIR)/xcheck.log | tail -3; \
+	[ $$status -eq 0 ] && grep -v '^- ' $(XCHECK_DIR)/xcheck.log | grep -qx 'BENCH PASS'
+
+# A copy of the RTL with the result valid register left without reset must
+# fail the check.
+XCHECK_BAD_DIR := $(TB_DIR)/xcheck_bad
+
+xcheck-bad:
+	@rm -rf $(XCHECK_BAD_DIR) && mkdir -p $(XCHECK_BAD_DIR)
+	cp -r rtl $(XCHECK_BAD_DIR)/rtl
+	patch -d $(XCHECK_BAD_DIR) -p1 < tests/cases/xcheck_no_reset.patch
+	@if $(MAKE) --no-print-directory xcheck XCHECK_DIR=$(XCHECK_BAD_DIR)/run \
+	        XCHECK_FILES="$(addprefix $(XCHECK_BAD_DIR)/,$(TB_RTL))" > $(XCHECK_BAD_DIR)/make.log 2>&1; then \
+	    echo "xcheck passed on a design without result valid reset"; exit 1; \
+	else \
+	    grep 'BENCH FAIL' $(XCHECK_BAD_DIR)/run/xcheck.log | head -1; echo "xcheck failed as expected"; \
+	fi

@@ -1,0 +1,1251 @@
+// ============================================================================
+// flt_tb.sv   Self-checking top-level testbench of flt_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module flt_tb;
+  import flt_model_pkg::*;
+
+  // ==========================================================================
+  // Clock, ports and design
+  // ==========================================================================
+
+  real          period_ns;
+  logic         clk = 1'b0;
+  logic         rst_n;
+  logic         key_valid;
+  logic [127:0] key_data;
+  logic         res_valid;
+  logic [39:0]  res_data;
+  logic         evt_valid;
+  logic         evt_ready;
+  logic [127:0] evt_data;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  flt_top dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .key_valid (key_valid),
+    .key_data  (key_data),
+    .res_valid (res_valid),
+    .res_data  (res_data),
+    .evt_valid (evt_valid),
+    .evt_ready (evt_ready),
+    .evt_data  (evt_data),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.84;
+    forever begin
+      #(period_ns / 2.0) clk = 1'b1;
+      #(period_ns / 2.0) clk = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  typedef struct {
+    int           edge_no;
+    logic [127:0] data;
+    bit           dropped;
+  } packet_t;
+
+  localparam int READY_HIGH   = 0;
+  localparam int READY_LOW    = 1;
+  localparam int READY_RANDOM = 2;
+
+  localparam int WATCHDOG_CYCLES = 400000;
+
+  FltModel      model;
+  int           edge_no;
+  packet_t      in_flight [$];
+  logic [39:0]  answers [int];
+  bit           reset_acted;
+  bit           in_reset;
+  int           reset_a;
+  int           reset_b;
+  bit           previous_valid;
+  bit           event_holding;
+  logic [127:0] event_word;
+  int           events_presented;
+  int           ready_mode;
+  int           ready_percent;
+  int           latency_low;
+  int           latency_high;
+  string        test_name;
+
+  // Presented events, for the tests to inspect
+  logic [127:0] event_log [$];
+  int           event_edge [$];
+
+  // ==========================================================================
+  // Monitor: every check on the ports happens at the rising edge
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    edge_no++;
+    model.now = edge_no;
+    track_reset();
+    if (reset_acted) begin
+      check_unknown();
+      take_event();
+      take_result();
+    end
+    take_packet();
+    if (model.errors > 0) finish_fail();
+  end
+
+  function automatic void track_reset();
+    if (rst_n === 1'b0) begin
+      if (!in_reset) begin
+        in_reset = 1;
+        reset_a  = edge_no;
+        reset_b  = 1 << 30;
+        // Packets whose result is not out by edge a + 1 are discarded
+        while (in_flight.size() > 0 && in_flight[in_flight.size() - 1].edge_no >= reset_a - 10) begin
+          void'(in_flight.pop_back());
+        end
+      end
+    end else if (in_reset) begin
+      in_reset = 0;
+      reset_b  = edge_no;
+      model.reset_b_edge = reset_b;
+    end
+
+    if (edge_no == reset_a + 3) begin
+      reset_acted   = 1;
+      event_holding = 0;
+      in_flight.delete();
+      model.reset_state(reset_b);
+    end
+  endfunction
+
+  function automatic void check_unknown();
+    if ($isunknown(res_valid)) model.fail("res_valid unknown");
+    if ($isunknown(evt_valid)) model.fail("evt_valid unknown");
+    if (res_valid === 1'b1 && $isunknown(res_data)) model.fail("res_data unknown while valid");
+    if (evt_valid === 1'b1 && $isunknown(evt_data)) model.fail("evt_data unknown while valid");
+  endfunction
+
+  function automatic void take_event();
+    // Reset window: nothing is offered from edge a + 3 to b + 2
+    if (edge_no >= reset_a + 3 && edge_no <= reset_b + 2) begin
+      if (evt_valid) model.fail("evt_valid high inside the reset window");
+      return;
+    end
+    if (evt_valid) begin
+      if (!event_holding) begin
+        event_holding = 1;
+        event_word    = evt_data;
+        events_presented++;
+        event_log.push_back(evt_data);
+        event_edge.push_back(edge_no);
+        model.event_presented(evt_data);
+      end else if (evt_data != event_word) begin
+        model.fail($sformatf("evt_data changed from %h to %h before the transfer", event_word,
+                             evt_data));
+      end
+      if (evt_ready) event_holding = 0;
+    end else if (event_holding) begin
+      model.fail("evt_valid fell before the transfer");
+      event_holding = 0;
+    end
+  endfunction
+
+  // Dropped packets are counted once every earlier packet has its result
+  function automatic void retire_dropped();
+    while (in_flight.size() > 0 && in_flight[0].dropped) begin
+      model.dropped_packet();
+      void'(in_flight.pop_front());
+    end
+  endfunction
+
+  function automatic void take_result();
+    packet_t     packet;
+    int          latency;
+    logic [31:0] data;
+    retire_dropped();
+    if (res_valid) begin
+      if (in_flight.size() == 0) begin
+        model.fail($sformatf("result %h with no packet in flight", res_data));
+        return;
+      end
+      packet  = in_flight.pop_front();
+      latency = edge_no - packet.edge_no - 1;
+      if (latency < latency_low) latency_low = latency;
+      if (latency > latency_high) latency_high = latency;
+      model.record_latency(res_data, latency);
+      if (latency != LATENCY) begin
+        model.fail($sformatf("result of the packet of edge %0d after %0d cycles", packet.edge_no,
+                             latency));
+      end
+      answers[packet.edge_no] = res_data;
+      if (!packet.data[127]) begin
+        if (res_data[39]) model.fail($sformatf("lookup answered with a configuration word %h",
+                                               res_data));
+        model.lookup_result(packet.edge_no, packet.data[111:0], res_data);
+      end else begin
+        if (!res_data[39]) model.fail($sformatf("configuration packet answered with a lookup word %h",
+                                                res_data));
+        model.config_result(packet.edge_no, packet.data, res_data, data);
+      end
+      retire_dropped();
+    end
+    if (in_flight.size() > 0 && in_flight[0].edge_no + LATENCY + 1 <= edge_no) begin
+      model.fail($sformatf("no result for the packet of edge %0d", in_flight[0].edge_no));
+      void'(in_flight.pop_front());
+    end
+  endfunction
+
+  function automatic void take_packet();
+    packet_t packet;
+    if (in_reset || edge_no <= reset_b + 1) begin
+      previous_valid = 0;
+      return;
+    end
+    if (key_valid) begin
+      packet.edge_no = edge_no;
+      packet.data    = key_data;
+      packet.dropped = previous_valid;
+      in_flight.push_back(packet);
+    end
+    previous_valid = key_valid;
+  endfunction
+
+  // ==========================================================================
+  // Drivers: inputs change at the falling edge
+  // ==========================================================================
+
+  always @(negedge clk) begin
+    case (ready_mode)
+      READY_HIGH: evt_ready <= 1'b1;
+      READY_LOW:  evt_ready <= 1'b0;
+      default:    evt_ready <= ($urandom_range(99, 0) < ready_percent);
+    endcase
+  end
+
+  function automatic logic [111:0] random_key();
+    return {$urandom(), $urandom(), $urandom(), 16'($urandom())};
+  endfunction
+
+  // One cycle on the key bus; returns the edge that samples it
+  task automatic drive(bit valid, logic [127:0] data, output int sample_edge);
+    @(negedge clk);
+    key_valid = valid;
+    key_data  = valid ? data : {$urandom(), $urandom(), $urandom(), $urandom()};
+    sample_edge = edge_no + 1;
+  endtask
+
+  task automatic idle(int cycles);
+    int unused;
+    repeat (cycles) drive(0, '0, unused);
+  endtask
+
+  // A lookup and the idle cycle after it
+  task automatic lookup(logic [111:0] key, output int sample_edge);
+    drive(1, {1'b0, 15'($urandom()), key}, sample_edge);
+    idle(1);
+  endtask
+
+  task automatic lookup_only(logic [111:0] key);
+    int unused;
+    lookup(key, unused);
+  endtask
+
+  task automatic send_config(logic [6:0] opcode, logic [119:0] payload, output int sample_edge);
+    drive(1, {1'b1, opcode, payload}, sample_edge);
+    idle(1);
+  endtask
+
+  task automatic wait_answer(int sample_edge, output logic [39:0] word);
+    int limit;
+    limit = 0;
+    while (!answers.exists(sample_edge)) begin
+      @(negedge clk);
+      limit++;
+      if (limit > 40) begin
+        model.fail($sformatf("no answer for the packet of edge %0d", sample_edge));
+        finish_fail();
+      end
+    end
+    word = answers[sample_edge];
+  endtask
+
+  // A configuration packet, waiting for its answer
+  task automatic configure(logic [6:0] opcode, logic [119:0] payload, output logic [39:0] word);
+    int sample_edge;
+    send_config(opcode, payload, sample_edge);
+    wait_answer(sample_edge, word);
+  endtask
+
+  task automatic configure_only(logic [6:0] opcode, logic [119:0] payload);
+    logic [39:0] word;
+    configure(opcode, payload, word);
+  endtask
+
+  task automatic read_register(int index, output logic [31:0] data);
+    logic [39:0] word;
+    configure(OP_READ, 120'(index), word);
+    data = word[31:0];
+  endtask
+
+  task automatic set_learn(bit enable, logic [15:0] action);
+    configure_only(OP_SET_LEARN, {88'd0, action, 15'd0, enable});
+  endtask
+
+  task automatic set_ageing(int interval, int limit);
+    configure_only(OP_SET_AGEING, {101'd0, 3'(limit), 16'(interval)});
+  endtask
+
+  task automatic insert_key(logic [111:0] key, logic [15:0] action);
+    configure_only(OP_SET_IACTION, {104'd0, action});
+    configure_only(OP_INSERT, {8'd0, key});
+  endtask
+
+  task automatic delete_key(logic [111:0] key);
+    configure_only(OP_DELETE, {8'd0, key});
+  endtask
+
+  // ==========================================================================
+  // Reset, start and quiet points
+  // ==========================================================================
+
+  // rst_n low for a number of sampling edges
+  task automatic pulse_reset(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_init();
+    logic [31:0] status;
+    for (int i = 0; i < 40; i++) begin
+      read_register(R_STATUS, status);
+      if (status[0]) return;
+      idle(8);
+    end
+    model.fail("init_done never set");
+  endtask
+
+  task automatic start();
+    idle(2);
+    pulse_reset(3);
+    idle(4);
+    wait_init();
+  endtask
+
+  // Quiet point: no traffic, engine idle, event FIFO empty. Every engine
+  // counter is then exact.
+  task automatic quiesce();
+    logic [31:0] data;
+    int          last_events;
+    int          still;
+    ready_mode = READY_HIGH;
+    idle(24);
+    for (int i = 0; i <= 60; i++) begin
+      read_register(R_STATUS, data);
+      if (data[2] && data[7:4] == 0) break;
+      if (i == 60) model.fail("update engine never idle");
+      idle(16);
+    end
+    still       = 0;
+    last_events = events_presented;
+    for (int i = 0; i < 400 && still < 32; i++) begin
+      idle(1);
+      if (evt_valid || events_presented != last_events) still = 0;
+      else still++;
+      last_events = events_presented;
+    end
+    model.settle();
+    model.quiet = 1;
+    for (int index = 0; index <= R_STATUS; index++) begin
+      if (model.register_known(index)) read_register(index, data);
+    end
+    model.quiet = 0;
+  endtask
+
+  task automatic clear_all();
+    model.quiet = 1;
+    configure_only(OP_CLEAR, 120'hFF);
+    model.quiet = 0;
+  endtask
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  task automatic finish_fail();
+    $display("BENCH FAIL %s: %s", test_name, model.first_error);
+    $finish;
+  endtask
+
+  function automatic void print_latency();
+    $display("FIGURE latency_min_cycles %0d", latency_low);
+    $display("FIGURE latency_max_cycles %0d", latency_high);
+    $display("latency  %-14s %8s %4s %4s", "row", "count", "min", "max");
+    for (int row = 0; row < 19; row++) begin
+      $display("latency  %-14s %8d %4d %4d", model.latency_row_name(row), model.latency_count[row],
+               model.latency_count[row] ? model.latency_min[row] : 0, model.latency_max[row]);
+    end
+  endfunction
+
+  task automatic finish_pass();
+    idle(20);
+    if (model.errors > 0 || in_flight.size() > 0) begin
+      if (in_flight.size() > 0) model.fail("packets without results at the end");
+      finish_fail();
+    end
+    print_latency();
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Helpers for the tests
+  // ==========================================================================
+
+  // Learned keys from presented learn events, newest last
+  function automatic int count_events(int kind, logic [111:0] key, int from_index);
+    int n;
+    n = 0;
+    for (int i = from_index; i < event_log.size(); i++) begin
+      if (int'(event_log[i][127:125]) == kind && event_log[i][111:0] == key) n++;
+    end
+    return n;
+  endfunction
+
+  function automatic int count_kind(int kind, int from_index);
+    int n;
+    n = 0;
+    for (int i = from_index; i < event_log.size(); i++) begin
+      if (int'(event_log[i][127:125]) == kind) n++;
+    end
+    return n;
+  endfunction
+
+  task automatic wait_event(int kind, logic [111:0] key, int from_index);
+    for (int i = 0; i < 2000; i++) begin
+      if (count_events(kind, key, from_index) > 0) return;
+      idle(1);
+    end
+    model.fail($sformatf("no event of type %0d for key %h", kind, key));
+  endtask
+
+  task automatic set_seeds(logic [31:0] s0, logic [31:0] s1);
+    logic [39:0] word;
+    configure(OP_SET_SEED0, {88'd0, s0}, word);
+    if (word[38:36] != ST_DONE) model.fail("seed 0 write refused");
+    idle(14);
+    configure(OP_SET_SEED1, {88'd0, s1}, word);
+    if (word[38:36] != ST_DONE) model.fail("seed 1 write refused");
+    idle(14);
+  endtask
+
+  // Keys that share the buckets (and, if asked, the fingerprint) of a pair
+  function automatic logic [111:0] colliding_key(HashSolver solver, int b0, int b1, int fp);
+    bit ok;
+    logic [111:0] key;
+    key = solver.key_for({9'(b1), 12'(fp), 9'(b0)}, ok);
+    if (!ok) model.fail("colliding key not solvable");
+    return key;
+  endfunction
+
+  function automatic bit rows_reached(int first, int last);
+    for (int row = first; row <= last; row++) if (model.latency_count[row] == 0) return 0;
+    return 1;
+  endfunction
+
+  // ==========================================================================
+  // Run 1: sustained workload
+  // ==========================================================================
+
+  // A key every second cycle, one in eight new. Hits go to the 32 newest
+  // learned flows, so older flows go idle and age out at the next step of
+  // their bucket (age limit 1, step 16, sweep 16,640 cycles). After about
+  // one sweep the table settles near 600 entries with learns and age-outs
+  // at the same rate, which the second half of the run measures in full.
+  task automatic test_workload();
+    localparam int LOOKUPS = 18000;
+    logic [111:0] recent [$];
+    logic [111:0] key;
+    logic [31:0]  data;
+    int           sample_edge;
+    int           first_edge;
+    int           last_edge;
+    int           clear_edge;
+    int           learn_index;
+    int           misses_before;
+    int           lookups_before;
+    real          first_time;
+    real          last_time;
+    real          mlps;
+
+    start();
+    set_learn(1, 16'hA5C3);
+    set_ageing(16, 1);
+    clear_all();
+    clear_edge  = edge_no;
+    learn_index = 0;
+
+    for (int i = 0; i < LOOKUPS; i++) begin
+      while (learn_index < event_log.size()) begin
+        if (int'(event_log[learn_index][127:125]) == EV_LEARN) begin
+          recent.push_back(event_log[learn_index][111:0]);
+          if (recent.size() > 32) void'(recent.pop_front());
+        end
+        learn_index++;
+      end
+      if (i % 8 == 0 || recent.size() == 0) key = random_key();
+      else key = recent[$urandom_range(recent.size() - 1, 0)];
+      lookup(key, sample_edge);
+      if (i == 0) begin
+        first_edge = sample_edge;
+        first_time = $realtime;
+      end
+      last_edge = sample_edge;
+      last_time = $realtime;
+    end
+    idle(14);
+
+    mlps = real'(LOOKUPS) * 1000.0 / (last_time - first_time + 2.0 * period_ns);
+    $display("FIGURE lookup_mlps %0.1f", mlps);
+    read_register(R_LOOKUPS, data);
+    lookups_before = int'(data);
+    read_register(R_MISSES, data);
+    misses_before = int'(data);
+    $display("FIGURE miss_pct %0.2f", 100.0 * real'(misses_before) / real'(lookups_before));
+    read_register(R_DROPS, data);
+    $display("FIGURE learn_drops %0d", data);
+    read_register(R_BUSY, data);
+    $display("FIGURE engine_busy_pct %0.1f", 100.0 * real'(data) / real'(last_edge - clear_edge));
+    read_register(R_QPEAK, data);
+    $display("FIGURE queue_peak %0d", data);
+    read_register(R_OCCUPY, data);
+    $display("workload occupancy %0d, learns %0d, age-outs %0d, cycles %0d", data,
+             count_kind(EV_LEARN, 0), count_kind(EV_AGE_OUT, 0), last_edge - first_edge + 2);
+    if (count_kind(EV_AGE_OUT, 0) == 0) model.fail("workload reached no age-out");
+
+    set_ageing(0, 1);
+    quiesce();
+  endtask
+
+  // ==========================================================================
+  // Run 2: every key bank and the stash
+  // ==========================================================================
+
+  task automatic test_banks();
+    HashSolver    solver;
+    HashSolver    low_part;
+    HashSolver    high_part;
+    logic [111:0] keys [$];
+    logic [111:0] key;
+    int           b0;
+    int           b1;
+    int           first;
+    int           fp [24];
+
+    start();
+    set_seeds(0, 0);
+    solver    = new(0, 111);
+    low_part  = new(0, 47);
+    high_part = new(48, 111);
+
+    // 24 keys on one bucket pair fill eight ways and the stash
+    b0 = $urandom_range(511, 0);
+    b1 = $urandom_range(511, 0);
+    for (int i = 0; i < 24; i++) begin
+      fp[i] = (i % 6 == 5) ? fp[i - 1] : $urandom_range(4095, 0);
+      keys.push_back(colliding_key(solver, b0, b1, fp[i]));
+    end
+    first = event_log.size();
+    set_learn(1, 16'h1357);
+    for (int i = 0; i < 24; i++) begin
+      if (i % 3 == 1) begin
+        insert_key(keys[i], 16'(16'h2000 + i));
+      end else begin
+        lookup_only(keys[i]);
+        idle(30);
+      end
+    end
+    set_learn(0, 16'h1357);
+    idle(200);
+    if (count_kind(EV_LEARN, first) + count_kind(EV_INSERT_DONE, first) != 24) begin
+      model.fail("not every colliding key was placed");
+    end
+
+    // Hits in every way and stash entry, twice
+    repeat (2) foreach (keys[i]) lookup_only(keys[i]);
+
+    // Absent keys on the same pair, some with a stored fingerprint, and
+    // stored keys changed only in their low or high bank half
+    for (int i = 0; i < 24; i++) begin
+      lookup_only(colliding_key(solver, b0, b1, fp[i]));
+      lookup_only(keys[i] ^ low_part.kernel_key());
+      lookup_only(keys[i] ^ high_part.kernel_key());
+    end
+
+    // Lowest free way: delete subtable 0 way 1, then a new key takes it
+    first = event_log.size();
+    delete_key(keys[2]);
+    idle(40);
+    key = colliding_key(solver, b0, b1, $urandom_range(4095, 0));
+    insert_key(key, 16'h3333);
+    idle(40);
+    lookup_only(key);
+    lookup_only(keys[2]);
+
+    // Spread over many buckets of both subtables
+    for (int i = 0; i < 96; i++) begin
+      key = random_key();
+      keys.push_back(key);
+      insert_key(key, 16'($urandom()));
+    end
+    idle(100);
+    foreach (keys[i]) lookup_only(keys[i]);
+    idle(14);
+    if (!rows_reached(0, 16)) model.fail("a key bank or the stash was not reached");
+    quiesce();
+  endtask
+
+  // ==========================================================================
+  // Run 3: reset in mid-traffic and the first cycle after it
+  // ==========================================================================
+
+  task automatic test_reset();
+    logic [111:0] flows [$];
+    logic [111:0] key;
+    logic [31:0]  data;
+    logic [39:0]  word;
+    int           sample_edge;
+    int           first;
+
+    start();
+    set_learn(1, 16'h0F0F);
+    for (int i = 0; i < 12; i++) begin
+      key = random_key();
+      flows.push_back(key);
+      lookup_only(key);
+      idle(20);
+    end
+    idle(60);
+
+    // Fill the event FIFO and the queue, then reset with keys in flight
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 60; i++) begin
+      if (i % 3 == 0) lookup_only(random_key());
+      else lookup_only(flows[$urandom_range(flows.size() - 1, 0)]);
+    end
+    configure_only(OP_SET_IACTION, 120'h4444);
+    send_config(OP_INSERT, {8'd0, random_key()}, sample_edge);
+    lookup_only(flows[0]);
+    @(negedge clk);
+    key_valid = 1'b1;
+    key_data  = {1'b0, 15'd0, flows[1]};
+    rst_n     = 1'b0;
+    @(negedge clk);
+    key_valid = 1'b0;
+    rst_n     = 1'b1;
+
+    // Keys at b + 1, inside the window, and b + 2 back to back: the one
+    // at b + 2 is the first accepted and is not dropped
+    drive(1, {1'b0, 15'd0, flows[3]}, sample_edge);
+    drive(1, {1'b0, 15'd0, flows[4]}, sample_edge);
+    if (sample_edge != reset_b + 2) model.fail($sformatf("first key at edge %0d, b is %0d",
+                                                         sample_edge, reset_b));
+    idle(1);
+    idle(3);
+    ready_mode = READY_HIGH;
+    lookup_only(flows[5]);
+    wait_init();
+
+    // Reset values, and an empty table
+    read_register(R_SEED0, data);
+    read_register(R_SEED1, data);
+    read_register(R_LEARN, data);
+    read_register(R_LOOKUPS, data);
+    if (data != 2) model.fail($sformatf("lookups after reset %0d, expected 2", data));
+    foreach (flows[i]) lookup_only(flows[i]);
+
+    // Normal traffic after the reset
+    set_learn(1, 16'h7E7E);
+    for (int i = 0; i < 40; i++) begin
+      lookup_only(flows[i % flows.size()]);
+      idle(12);
+    end
+    foreach (flows[i]) lookup_only(flows[i]);
+    quiesce();
+
+    // A long reset while idle, and an INSERT in the first accepted cycle
+    idle(5);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    idle(1);
+    first = event_log.size();
+    configure(OP_INSERT, {8'd0, flows[0]}, word);
+    if (word[38:36] != ST_QUEUED) model.fail("INSERT in the first cycle after reset not queued");
+    wait_event(EV_INSERT_DONE, flows[0], first);
+    lookup_only(flows[0]);
+    lookup_only(flows[1]);
+    quiesce();
+  endtask
+
+  // ==========================================================================
+  // Run 4: packets in consecutive cycles
+  // ==========================================================================
+
+  task automatic test_b2b();
+    logic [111:0] keys [8];
+    logic [31:0]  data;
+    int           sample_edge;
+
+    start();
+    set_learn(1, 16'hBEEF);
+    foreach (keys[i]) keys[i] = random_key();
+
+    // Two keys back to back: the second is dropped and not learned
+    drive(1, {1'b0, 15'd0, keys[0]}, sample_edge);
+    drive(1, {1'b0, 15'd0, keys[1]}, sample_edge);
+    idle(1);
+
+    // Three in a row: the second and third are dropped
+    drive(1, {1'b0, 15'd0, keys[2]}, sample_edge);
+    drive(1, {1'b0, 15'd0, keys[3]}, sample_edge);
+    drive(1, {1'b0, 15'd0, keys[4]}, sample_edge);
+    idle(3);
+
+    // A configuration packet dropped behind a lookup, and the reverse
+    drive(1, {1'b0, 15'd0, keys[5]}, sample_edge);
+    drive(1, {1'b1, OP_SET_LEARN, 120'h0}, sample_edge);
+    idle(1);
+    drive(1, {1'b1, OP_READ, 120'(R_PROTOCOL)}, sample_edge);
+    drive(1, {1'b0, 15'd0, keys[6]}, sample_edge);
+    idle(30);
+
+    read_register(R_PROTOCOL, data);
+    if (data != 5) model.fail($sformatf("protocol errors %0d, expected 5", data));
+
+    // Dropped keys were never looked up, so they are learned now
+    idle(60);
+    foreach (keys[i]) lookup_only(keys[i]);
+    idle(60);
+    foreach (keys[i]) lookup_only(keys[i]);
+    read_register(R_LEARN, data);
+    if (data[0] != 1) model.fail("the dropped SET_LEARN took effect");
+
+    // Unknown opcodes and registers
+    configure_only(7'h00, '0);
+    configure_only(7'h0A, '0);
+    configure_only(7'h7F, '1);
+    configure_only(OP_READ, 120'h0C);
+    configure_only(OP_READ, 120'h16);
+    configure_only(OP_READ, 120'hFF);
+    configure_only(OP_CLEAR, 120'h08);
+    configure_only(OP_CLEAR, 120'h10);
+    configure_only(OP_CLEAR, 120'(R_PROTOCOL));
+    read_register(R_PROTOCOL, data);
+    quiesce();
+  endtask
+
+  // ==========================================================================
+  // Run 5: full insertion queue with the event port stalled
+  // ==========================================================================
+
+  task automatic test_full_queue();
+    logic [111:0] flows [$];
+    logic [111:0] key;
+    logic [31:0]  data;
+    logic [39:0]  word;
+    int           first;
+    int           ones;
+
+    start();
+    set_learn(1, 16'h5A5A);
+    for (int i = 0; i < 24; i++) begin
+      key = random_key();
+      flows.push_back(key);
+      lookup_only(key);
+      idle(14);
+    end
+    idle(60);
+    clear_all();
+
+    // Stall the event port: the FIFO fills, the engine holds, the queue
+    // fills, and later learns answer 3
+    first      = event_log.size();
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 40; i++) begin
+      lookup_only(random_key());
+      lookup_only(flows[$urandom_range(flows.size() - 1, 0)]);
+    end
+    configure(OP_INSERT, {8'd0, random_key()}, word);
+    if (word[38:36] != ST_REFUSED) model.fail("INSERT not refused with the queue full");
+    configure(OP_DELETE, {8'd0, flows[0]}, word);
+    if (word[38:36] != ST_REFUSED) model.fail("DELETE not refused with the queue full");
+    read_register(R_STATUS, data);
+    if (data[7:4] != QUEUE_DEPTH) model.fail($sformatf("queue fill %0d while stalled", data[7:4]));
+    foreach (flows[i]) lookup_only(flows[i]);
+    if (model.seen_drops == 0) model.fail("no learn answered 3 with the queue full");
+
+    // Resume: every queued learn gives its event, in order
+    idle(10);
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    idle(200);
+    ones = count_kind(EV_LEARN, first);
+    if (ones < 2 * QUEUE_DEPTH) model.fail($sformatf("only %0d learn events after the stall", ones));
+    quiesce();
+    foreach (flows[i]) lookup_only(flows[i]);
+    quiesce();
+  endtask
+
+  // ==========================================================================
+  // Run 6: full bucket pair and full stash
+  // ==========================================================================
+
+  task automatic test_fill();
+    HashSolver    solver;
+    logic [111:0] keys [$];
+    logic [111:0] key;
+    logic [31:0]  data;
+    int           b0;
+    int           b1;
+    int           first;
+    int           failed;
+
+    start();
+    set_seeds(0, 0);
+    solver = new(0, 111);
+    b0 = $urandom_range(511, 0);
+    b1 = $urandom_range(511, 0);
+    for (int i = 0; i < 24; i++) begin
+      keys.push_back(colliding_key(solver, b0, b1, $urandom_range(4095, 0)));
+      insert_key(keys[i], 16'(i + 1));
+    end
+    idle(60);
+    clear_all();
+
+    // With room in the event FIFO every failure gives an event
+    model.fail_silent_ok = 0;
+    set_learn(1, 16'h6666);
+    first = event_log.size();
+    for (int i = 0; i < 3; i++) begin
+      key = colliding_key(solver, b0, b1, $urandom_range(4095, 0));
+      lookup_only(key);
+      idle(30);
+    end
+    idle(40);
+    if (count_kind(EV_LEARN_FAIL, first) != 3) model.fail("learn failures gave no events");
+    key = colliding_key(solver, b0, b1, $urandom_range(4095, 0));
+    first = event_log.size();
+    insert_key(key, 16'h7777);
+    wait_event(EV_INSERT_FAIL, key, first);
+    quiesce();
+
+    // With the port stalled, failures beyond the FIFO's room are dropped
+    model.fail_silent_ok = 1;
+    first      = event_log.size();
+    ready_mode = READY_LOW;
+    idle(4);
+    for (int i = 0; i < 14; i++) begin
+      lookup_only(colliding_key(solver, b0, b1, $urandom_range(4095, 0)));
+      idle(20);
+    end
+    key = colliding_key(solver, b0, b1, $urandom_range(4095, 0));
+    insert_key(key, 16'h8888);
+    foreach (keys[i]) lookup_only(keys[i]);
+    idle(40);
+    ready_mode = READY_HIGH;
+    wait_event(EV_INSERT_FAIL, key, first);
+    failed = count_kind(EV_LEARN_FAIL, first);
+    $display("learn failed events through a stalled port: %0d of 14", failed);
+    if (failed < QUEUE_DEPTH - 1 || failed > QUEUE_DEPTH + 1) begin
+      model.fail($sformatf("%0d learn failed events kept by an 8-entry FIFO", failed));
+    end
+    quiesce();
+    read_register(R_FAILS, data);
+    if (data != 17) model.fail($sformatf("learn failures %0d, expected 17", data));
+  endtask
+
+  // ==========================================================================
+  // Run 7: ageing at the shortest step
+  // ==========================================================================
+
+  // Hot flows are hit every 64 cycles at their own phase, so the scanner's
+  // step falls at every offset from a hit, including steps taken while a
+  // hit is still in the pipeline. Idle flows must age out.
+  task automatic age_phase(int limit, int sweeps);
+    logic [111:0] hot [$];
+    logic [111:0] cold [$];
+    logic [111:0] key;
+    int           first;
+    int           cycles;
+
+    set_ageing(0, limit);
+    set_learn(1, 16'h0A6E);
+    for (int i = 0; i < 64; i++) begin
+      key = random_key();
+      if (i % 2 == 0) hot.push_back(key);
+      else cold.push_back(key);
+      lookup_only(key);
+      idle(14);
+    end
+    set_learn(0, 16'h0A6E);
+    quiesce();
+
+    first = event_log.size();
+    model.strict_ageing = 1;
+    set_ageing(16, limit);
+    cycles = sweeps * (1024 + STASH_DEPTH) * 16 + 400;
+    for (int t = 0; t < cycles; t += 2) begin
+      if ((t / 2) % 32 < hot.size()) lookup_only(hot[(t / 2) % 32]);
+      else idle(2);
+    end
+    set_ageing(0, limit);
+    model.strict_ageing = 0;
+    foreach (hot[i]) begin
+      if (count_events(EV_AGE_OUT, hot[i], first) != 0) model.fail("a hit flow aged out");
+    end
+    foreach (cold[i]) begin
+      if (count_events(EV_AGE_OUT, cold[i], first) != 1) begin
+        model.fail($sformatf("idle flow %h not aged out with limit %0d", cold[i], limit));
+      end
+    end
+    quiesce();
+    foreach (hot[i]) lookup_only(hot[i]);
+    foreach (cold[i]) lookup_only(cold[i]);
+    quiesce();
+    foreach (hot[i]) delete_key(hot[i]);
+    quiesce();
+  endtask
+
+  task automatic test_ageing();
+    start();
+    age_phase(1, 1);
+    age_phase(2, 2);
+  endtask
+
+  // ==========================================================================
+  // Run 8: a new flow at line rate
+  // ==========================================================================
+
+  task automatic test_line_rate();
+    logic [111:0] key;
+    logic [31:0]  data;
+    int           first;
+    int           sample_edge;
+    int           edges [$];
+    int           queued;
+
+    start();
+    set_learn(1, 16'hC001);
+    clear_all();
+    for (int round = 0; round < 3; round++) begin
+      key   = random_key();
+      first = event_log.size();
+      edges.delete();
+      for (int i = 0; i < 60; i++) begin
+        lookup(key, sample_edge);
+        edges.push_back(sample_edge);
+      end
+      idle(14);
+      queued = 0;
+      foreach (edges[i]) if (answers[edges[i]][24:23] == 1) queued++;
+      if (queued != 1) model.fail($sformatf("%0d learns queued for one flow at line rate", queued));
+      if (count_events(EV_LEARN, key, first) != 1) model.fail("not exactly one learn event");
+      if (answers[edges[edges.size() - 1]][38] != 1) model.fail("line-rate flow never hit");
+    end
+    quiesce();
+    read_register(R_LEARNS, data);
+    if (data != 3) model.fail($sformatf("learns %0d, expected 3", data));
+    read_register(R_DROPS, data);
+    if (data != 0) model.fail($sformatf("learn drops %0d, expected 0", data));
+  endtask
+
+  // ==========================================================================
+  // Run 9: seed writes
+  // ==========================================================================
+
+  task automatic test_seeds();
+    logic [39:0]  word;
+    logic [31:0]  data;
+    logic [111:0] key;
+    logic [111:0] keys [$];
+    int           sample_edge;
+
+    start();
+    idle(300);
+
+    // Accepted when idle and empty, then refused within 12 cycles
+    send_config(OP_SET_SEED0, 120'h1234_5678, sample_edge);
+    send_config(OP_SET_SEED1, 120'h0BAD_CAFE, sample_edge);
+    idle(30);
+
+    // Exactly 12 cycles after an accepted one is refused, 14 is not
+    send_config(OP_SET_SEED1, 120'h7654_3210, sample_edge);
+    idle(10);
+    send_config(OP_SET_SEED0, 120'h1111_2222, sample_edge);
+    send_config(OP_SET_SEED0, 120'h3333_4444, sample_edge);
+    idle(30);
+    read_register(R_SEED0, data);
+    if (data != 32'h3333_4444) model.fail("seed 0 write 14 cycles after another not taken");
+
+    // Refused with learning on, with traffic, and just after an absent key
+    set_learn(1, 16'h5EED);
+    configure(OP_SET_SEED0, 120'hAAAA, word);
+    key = random_key();
+    keys.push_back(key);
+    lookup_only(key);
+    configure(OP_SET_SEED1, 120'hBBBB, word);
+    idle(60);
+    set_learn(0, 16'h5EED);
+    idle(20);
+
+    // Refused with a table entry, and with an INSERT on its way
+    configure(OP_SET_SEED0, 120'hCCCC, word);
+    delete_key(key);
+    idle(60);
+    send_config(OP_INSERT, {8'd0, key}, sample_edge);
+    send_config(OP_SET_SEED0, 120'hDDDD, sample_edge);
+    idle(60);
+    configure(OP_SET_SEED0, 120'hEEEE, word);
+    delete_key(key);
+    idle(60);
+    quiesce();
+
+    // Accepted again when empty; learns then follow the new hash
+    configure(OP_SET_SEED0, 120'hFACE_B00C, word);
+    idle(14);
+    configure(OP_SET_SEED1, 120'hC0FF_EE00, word);
+    idle(14);
+    set_learn(1, 16'h0E0E);
+    for (int i = 0; i < 40; i++) begin
+      key = random_key();
+      keys.push_back(key);
+      lookup_only(key);
+      idle(10);
+    end
+    idle(60);
+    foreach (keys[i]) lookup_only(keys[i]);
+    set_learn(0, 16'h0E0E);
+    quiesce();
+  endtask
+
+  // ==========================================================================
+  // Run 10: explicit INSERT and DELETE
+  // ==========================================================================
+
+  task automatic test_explicit();
+    logic [111:0] keys [$];
+    logic [111:0] key1;
+    logic [111:0] key2;
+    logic [111:0] key;
+    int           first;
+    int           sample_edge;
+
+    start();
+    set_learn(1, 16'h1EA2);
+    key1 = random_key();
+    key2 = random_key();
+
+    // Two inserts queued behind learns keep their own actions
+    for (int i = 0; i < 5; i++) begin
+      key = random_key();
+      keys.push_back(key);
+      lookup_only(key);
+    end
+    send_config(OP_SET_IACTION, 120'hA001, sample_edge);
+    send_config(OP_INSERT, {8'd0, key1}, sample_edge);
+    send_config(OP_SET_IACTION, 120'hA002, sample_edge);
+    send_config(OP_INSERT, {8'd0, key2}, sample_edge);
+    idle(80);
+    lookup_only(key1);
+    lookup_only(key2);
+
+    // Two inserts of one key: the later action stands
+    send_config(OP_SET_IACTION, 120'hB001, sample_edge);
+    send_config(OP_INSERT, {8'd0, key1}, sample_edge);
+    send_config(OP_SET_IACTION, 120'hB002, sample_edge);
+    send_config(OP_INSERT, {8'd0, key1}, sample_edge);
+    idle(60);
+    lookup_only(key1);
+
+    // Insert of a learned key overwrites its action in place
+    insert_key(keys[0], 16'hC0DE);
+    idle(40);
+    lookup_only(keys[0]);
+
+    // Delete of an absent key, and of a present one
+    first = event_log.size();
+    delete_key(random_key());
+    delete_key(keys[1]);
+    idle(40);
+    if (count_kind(EV_DELETE_MISS, first) != 1) model.fail("no delete not found event");
+    lookup_only(keys[1]);
+    idle(40);
+
+    // Delete against a pending learn: learn first, then delete
+    key   = random_key();
+    first = event_log.size();
+    lookup_only(key);
+    send_config(OP_DELETE, {8'd0, key}, sample_edge);
+    idle(60);
+    if (count_events(EV_LEARN, key, first) != 1 || count_events(EV_DELETE_DONE, key, first) != 1) begin
+      model.fail("learn then delete of one key did not give learn and delete done");
+    end
+    lookup_only(key);
+    idle(60);
+
+    // Delete first, then a miss of the same key
+    key   = random_key();
+    first = event_log.size();
+    send_config(OP_DELETE, {8'd0, key}, sample_edge);
+    lookup_only(key);
+    idle(60);
+    lookup_only(key);
+    idle(60);
+
+    // Insert against a pending learn of the same key
+    key   = random_key();
+    first = event_log.size();
+    configure_only(OP_SET_IACTION, 120'hD00D);
+    lookup_only(key);
+    send_config(OP_INSERT, {8'd0, key}, sample_edge);
+    idle(60);
+    if (count_events(EV_LEARN, key, first) != 1 || count_events(EV_INSERT_DONE, key, first) != 1) begin
+      model.fail("insert behind a learn did not give learn and insert done");
+    end
+    lookup_only(key);
+
+    // Counterexamples of the protocol models follow here
+    foreach (keys[i]) lookup_only(keys[i]);
+    quiesce();
+  endtask
+
+  // ==========================================================================
+  // Run 11: random mixed traffic
+  // ==========================================================================
+
+  task automatic test_random(int cycles);
+    logic [111:0] known [$];
+    logic [111:0] key;
+    logic [39:0]  word;
+    int           choice;
+    int           sample_edge;
+    int           t;
+
+    start();
+    set_learn(1, 16'($urandom()));
+    ready_mode    = READY_RANDOM;
+    ready_percent = 70;
+    t = 0;
+    while (t < cycles) begin
+      choice = $urandom_range(99, 0);
+      if (choice < 45 && known.size() > 0) begin
+        lookup_only(known[$urandom_range(known.size() - 1, 0)]);
+      end else if (choice < 65) begin
+        key = random_key();
+        if (known.size() < 200) known.push_back(key);
+        lookup_only(key);
+      end else if (choice < 70) begin
+        idle($urandom_range(20, 1));
+      end else if (choice < 74 && known.size() > 0) begin
+        send_config(OP_INSERT, {8'd0, known[$urandom_range(known.size() - 1, 0)]}, sample_edge);
+      end else if (choice < 78 && known.size() > 0) begin
+        send_config(OP_DELETE, {8'd0, known[$urandom_range(known.size() - 1, 0)]}, sample_edge);
+      end else if (choice < 80) begin
+        send_config(OP_SET_IACTION, 120'($urandom()), sample_edge);
+      end else if (choice < 82) begin
+        send_config(OP_SET_LEARN, {88'd0, 16'($urandom()), 15'd0, 1'($urandom_range(3, 0) != 0)},
+                    sample_edge);
+      end else if (choice < 88) begin
+        send_config(OP_READ, 120'($urandom_range(R_STATUS, 0)), sample_edge);
+      end else if (choice < 89) begin
+        send_config(OP_CLEAR, 120'($urandom_range(3, 0) == 3 ? R_PROTOCOL : $urandom_range(2, 0)),
+                    sample_edge);
+      end else if (choice < 90) begin
+        send_config(7'($urandom_range(1, 2)), 120'($urandom()), sample_edge);
+      end else if (choice < 91) begin
+        send_config(OP_SET_AGEING, {101'd0, 3'($urandom_range(7, 1)),
+                                    16'($urandom_range(3, 0) == 0 ? 0 : $urandom_range(64, 16))},
+                    sample_edge);
+      end else if (choice < 92) begin
+        drive(1, {1'b0, 15'd0, random_key()}, sample_edge);
+        drive(1, {1'b0, 15'd0, random_key()}, sample_edge);
+        idle(1);
+      end else if (choice < 93) begin
+        ready_mode = (ready_mode == READY_LOW) ? READY_RANDOM : READY_LOW;
+      end else if (known.size() > 0) begin
+        lookup_only(known[$urandom_range(known.size() - 1, 0)]);
+      end
+      t = edge_no;
+    end
+    set_ageing(0, 1);
+    quiesce();
+    foreach (known[i]) lookup_only(known[i]);
+    quiesce();
+  endtask
+
+  // ==========================================================================
+  // Run selection and watchdog
+  // ==========================================================================
+
+  initial begin
+    int seed;
+    model            = new();
+    edge_no          = 0;
+    reset_acted      = 0;
+    in_reset         = 0;
+    reset_a          = -100;
+    reset_b          = -100;
+    previous_valid   = 0;
+    event_holding    = 0;
+    events_presented = 0;
+    ready_mode       = READY_HIGH;
+    ready_percent    = 100;
+    latency_low      = 1 << 30;
+    latency_high     = 0;
+    rst_n            = 1'b0;
+    key_valid        = 1'b0;
+    key_data         = '0;
+    evt_ready        = 1'b0;
+    scan_en          = 1'b0;
+    scan_in          = '0;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+
+    case (test_name)
+      "workload": test_workload();
+      "banks":    test_banks();
+      "reset":    test_reset();
+      "b2b":      test_b2b();
+      "full":     test_full_queue();
+      "fill":     test_fill();
+      "ageing":   test_ageing();
+      "linerate": test_line_rate();
+      "seeds":    test_seeds();
+      "explicit": test_explicit();
+      "random":   test_random(12000);
+      default:    model.fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_pass();
+  end
+
+  initial begin
+    #1;
+    wait (edge_no >= WATCHDOG_CYCLES);
+    model.fail("watchdog");
+    finish_fail();
+  end
+
+endmodule
