@@ -31,39 +31,37 @@ module flt_counters
 );
 
   // ==========================================================================
-  // Increments
-  // ==========================================================================
-  logic [COUNTERS-1:0][1:0] increment;
-
-  always_comb begin
-    increment                            = '0;
-    increment[int'(REG_LOOKUPS)]         = {1'b0, count_lookup};
-    increment[int'(REG_HITS)]            = {1'b0, count_hit};
-    increment[int'(REG_MISSES)]          = {1'b0, count_miss};
-    increment[int'(REG_LEARNS)]          = {1'b0, cnt_learn};
-    increment[int'(REG_LEARN_DROPS)]     = {1'b0, count_learn_drop} + {1'b0, cnt_learn_drop_epoch};
-    increment[int'(REG_LEARN_FAILURES)]  = {1'b0, cnt_learn_fail};
-    increment[int'(REG_AGE_OUTS)]        = {1'b0, cnt_age_out};
-    increment[int'(REG_PROTOCOL_ERRORS)] = {1'b0, count_protocol};
-    increment[int'(REG_ENGINE_BUSY)]     = {1'b0, cnt_busy};
-    increment[int'(REG_REFRESHES)]       = {1'b0, cnt_refresh};
-  end
-
-  // ==========================================================================
   // Event counters
   // ==========================================================================
   // An increment in the cycle of a clear is kept, so no event is lost.
   for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
     if (c != int'(REG_OCCUPANCY) && c != int'(REG_QUEUE_PEAK)) begin : g_event
+      logic [1:0]  increment;
       logic [31:0] count;
+
+      always_comb begin
+        case (c)
+          int'(REG_LOOKUPS):         increment = {1'b0, count_lookup};
+          int'(REG_HITS):            increment = {1'b0, count_hit};
+          int'(REG_MISSES):          increment = {1'b0, count_miss};
+          int'(REG_LEARNS):          increment = {1'b0, cnt_learn};
+          int'(REG_LEARN_DROPS):     increment = {1'b0, count_learn_drop} + {1'b0, cnt_learn_drop_epoch};
+          int'(REG_LEARN_FAILURES):  increment = {1'b0, cnt_learn_fail};
+          int'(REG_AGE_OUTS):        increment = {1'b0, cnt_age_out};
+          int'(REG_PROTOCOL_ERRORS): increment = {1'b0, count_protocol};
+          int'(REG_ENGINE_BUSY):     increment = {1'b0, cnt_busy};
+          int'(REG_REFRESHES):       increment = {1'b0, cnt_refresh};
+          default:                   increment = 2'd0;
+        endcase
+      end
 
       always_ff @(posedge clk) begin
         if (rst) begin
           count <= '0;
         end else if (clear[c]) begin
-          count <= {30'h0, increment[c]};
+          count <= {30'h0, increment};
         end else begin
-          count <= count + {30'h0, increment[c]};
+          count <= count + {30'h0, increment};
         end
       end
 
