@@ -24,7 +24,6 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # The SRAM clock pins leave the clock net while the tree is built, since the
 # builder would give them a macro tree of their own with another latency.
-set clock_net [[$block findBTerm clk] getNet]
 foreach pin $sram_pins { $pin disconnect }
 
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_tree_buffers \
@@ -33,28 +32,50 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_tree_buffers \
 # ------------------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------------------
-# Each SRAM takes the leaf net of the nearest ungated flip-flop of its own unit
-# (u_way_s0_w2, u_fingerprint), so it is balanced with its tile's registers.
+# Each SRAM gets a buffer of its own at its clock pin, a twin of the nearest
+# leaf buffer that clocks flip-flops directly and fed from the same net, so the
+# SRAM is balanced with its tile's registers in the channel beside it.
+set leaf_buffers {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {[[$buffer getMaster] getName] ni $clock_tree_buffers} continue
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match {SDF*} [[[$iterm getInst] getMaster] getName]]} {
+            lappend leaf_buffers $buffer
+            break
+        }
+    }
+}
+
+set index 0
 foreach pin $sram_pins {
     set macro [$pin getInst]
-    set unit [lindex [split [$macro getName] .] 0]
     lassign [$pin getAvgXY] found pin_x pin_y
-    set best_net NULL
+    set best NULL
     set best_gap 1e12
-    foreach inst [$block getInsts] {
-        if {![string match {SDF*} [[$inst getMaster] getName]]} continue
-        if {![string match "$unit.*" [$inst getName]]} continue
-        set leaf [[$inst findITerm CLK] getNet]
-        set driver [[$leaf get1stSignalInput] getInst]
-        if {[string match {ICG*} [[$driver getMaster] getName]]} continue
-        lassign [$inst getLocation] x y
+    foreach buffer $leaf_buffers {
+        lassign [$buffer getLocation] x y
         set gap [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$gap < $best_gap} { set best_gap $gap; set best_net $leaf }
+        if {$gap < $best_gap} { set best_gap $gap; set best $buffer }
     }
-    if {$best_net eq "NULL"} { error "no ungated flip-flop of $unit to clock [$macro getName] with" }
-    $pin connect $best_net
+    if {$best eq "NULL"} { error "no leaf of the clock tree to clock [$macro getName] with" }
+
+    set twin [odb::dbInst_create $block [$best getMaster] "sram_clock_buffer_$index"]
+    set twin_net [odb::dbNet_create $block "sram_clock_$index"]
+    $twin_net setSigType CLOCK
+    foreach iterm [$best getITerms] {
+        if {[$iterm isInputSignal]} { [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet] }
+        if {[$iterm isOutputSignal]} { [$twin findITerm [[$iterm getMTerm] getName]] connect $twin_net }
+    }
+    $pin connect $twin_net
+    $twin setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $twin setPlacementStatus PLACED
+    incr index
 }
-puts "clock tree: [llength $sram_pins] SRAM clock pins joined to their tiles' leaf nets"
+detailed_placement
+puts "clock tree: [llength $sram_pins] SRAM clock pins buffered beside [llength $leaf_buffers] leaf buffers"
 
 # ------------------------------------------------------------------------------
 # Port budgets behind the tree
