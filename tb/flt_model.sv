@@ -2,6 +2,8 @@
 // flt_model.sv   Reference model of the flow table and its ports
 // ============================================================================
 
+`timescale 1ns/1ps
+
 package flt_model_pkg;
 
   localparam int STASH_DEPTH  = 16;
@@ -229,7 +231,15 @@ package flt_model_pkg;
     bit           hit_seen;
     logic [12:0]  hit_location;
     logic [15:0]  hit_action;
+    bit           silent;
   } op_t;
+
+  // Packet sampled and not yet answered
+  typedef struct {
+    int           edge_no;
+    logic [127:0] data;
+    bit           registered;
+  } flight_t;
 
   // A lookup missed an entry that only ageing can have removed
   typedef struct {
@@ -253,6 +263,9 @@ package flt_model_pkg;
 
     change_t       changes [$];
     op_t           ops [$];
+    op_t           finished [$];
+    int            finished_edge [$];
+    flight_t       flight [$];
     ageing_due_t   ageing_due [$];
 
     // Configuration in packet order
@@ -325,8 +338,12 @@ package flt_model_pkg;
         slot_last_hit[i] = FAR_PAST;
       end
       occupancy        = 0;
+      clear_edge       = now;
       changes.delete();
       ops.delete();
+      finished.delete();
+      finished_edge.delete();
+      flight.delete();
       ageing_due.delete();
       insert_edges.delete();
       seed0            = SEED0_RESET;
@@ -344,7 +361,7 @@ package flt_model_pkg;
       count_hits       = 0;
       count_misses     = 0;
       count_protocol   = 0;
-      clear_engine_evidence(b_edge);
+      clear_engine_evidence(now);
     endfunction
 
     function void clear_engine_evidence(int edge_no);
@@ -498,7 +515,18 @@ package flt_model_pkg;
       return 0;
     endfunction
 
+    function void note_finished(op_t op, bit silent);
+      op.silent = silent;
+      finished.push_back(op);
+      finished_edge.push_back(now);
+      while (finished.size() > 64) begin
+        void'(finished.pop_front());
+        void'(finished_edge.pop_front());
+      end
+    endfunction
+
     function void resolve_silent(op_t op, int reason);
+      note_finished(op, 1);
       if (op.hit_seen) begin
         fail($sformatf("key %h was hit at %s but its learn gave no event",
                        op.key, location_text(op.hit_location)));
@@ -507,11 +535,14 @@ package flt_model_pkg;
       if (reason == 3) seen_old_epoch++;
     endfunction
 
-    // Unresolved operations requested before an edge
+    // Requests made before an edge that may still have been queued at it
     function int ops_before(int edge_no);
       int n;
       n = 0;
       foreach (ops[i]) if (ops[i].request_edge < edge_no) n++;
+      foreach (finished[i]) begin
+        if (finished[i].request_edge < edge_no && finished_edge[i] > edge_no) n++;
+      end
       return n;
     endfunction
 
@@ -555,6 +586,10 @@ package flt_model_pkg;
       // Other events finish the oldest queued operation
       forever begin
         if (ops.size() == 0) begin
+          if (early_op(kind, key, op)) begin
+            ops.push_front(op);
+            break;
+          end
           fail($sformatf("event type %0d for key %h with no queued request", kind, key));
           return;
         end
@@ -570,6 +605,7 @@ package flt_model_pkg;
         return;
       end
       void'(ops.pop_front());
+      note_finished(op, 0);
       seen_ops_since_clear++;
 
       slot  = find_slot(key);
@@ -640,6 +676,73 @@ package flt_model_pkg;
         end
         default: fail($sformatf("event of unknown type %0d", kind));
       endcase
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Packets in flight
+    // ------------------------------------------------------------------------
+
+    function void packet_sampled(int edge_no, logic [127:0] data);
+      flight_t f;
+      f.edge_no    = edge_no;
+      f.data       = data;
+      f.registered = 0;
+      flight.push_back(f);
+    endfunction
+
+    function void discard_from(int edge_no);
+      while (flight.size() > 0 && flight[flight.size() - 1].edge_no >= edge_no) begin
+        void'(flight.pop_back());
+      end
+    endfunction
+
+    // Takes the packet of an answered result off the flight list; returns
+    // whether an event already finished the request it made.
+    function bit answered(int edge_no);
+      flight_t f;
+      while (flight.size() > 0 && flight[0].edge_no < edge_no) void'(flight.pop_front());
+      if (flight.size() == 0 || flight[0].edge_no != edge_no) return 0;
+      f = flight.pop_front();
+      return f.registered;
+    endfunction
+
+    // An event can come before the result of the packet that asked for it.
+    // The request is then taken from the oldest matching packet in flight,
+    // with the actions that the configuration packets ahead of it set.
+    function bit early_op(int kind, logic [111:0] key, output op_t op);
+      logic [15:0] learned;
+      logic [15:0] inserted;
+      learned  = learn_action;
+      inserted = insert_action;
+      foreach (flight[i]) begin
+        if (flight[i].data[127] && flight[i].data[126:120] == OP_SET_LEARN) learned = flight[i].data[31:16];
+        if (flight[i].data[127] && flight[i].data[126:120] == OP_SET_IACTION) inserted = flight[i].data[15:0];
+        if (flight[i].registered || flight[i].data[111:0] != key) continue;
+        if ((kind == EV_LEARN || kind == EV_LEARN_FAIL) && !flight[i].data[127]) begin
+          op.kind = 0;
+          op.action_a = learned;
+        end else if ((kind == EV_INSERT_DONE || kind == EV_INSERT_FAIL) && flight[i].data[127] &&
+                     flight[i].data[126:120] == OP_INSERT) begin
+          op.kind = OP_INSERT;
+          op.action_a = inserted;
+        end else if ((kind == EV_DELETE_DONE || kind == EV_DELETE_MISS) && flight[i].data[127] &&
+                     flight[i].data[126:120] == OP_DELETE) begin
+          op.kind = OP_DELETE;
+          op.action_a = inserted;
+        end else begin
+          continue;
+        end
+        op.request_edge = flight[i].edge_no;
+        op.key          = key;
+        op.action_b     = op.action_a;
+        op.hit_seen     = 0;
+        op.hit_location = '0;
+        op.hit_action   = '0;
+        op.silent       = 0;
+        flight[i].registered = 1;
+        return 1;
+      end
+      return 0;
     endfunction
 
     function bit event_fits(op_t op, int kind, logic [111:0] key);
@@ -720,6 +823,7 @@ package flt_model_pkg;
       bit     must;
       int     reason;
       int     slot;
+      bit     early;
       logic   hit;
       logic [12:0] location;
       logic [1:0]  learn;
@@ -729,8 +833,13 @@ package flt_model_pkg;
       location = word[37:25];
       learn    = word[24:23];
       action   = word[15:0];
+      early    = answered(edge_no);
 
       count_lookups++;
+      if (early && (hit || learn != 1)) begin
+        fail($sformatf("key %h was learned from the lookup of edge %0d, which answered hit %0d learn %0d",
+                       key, edge_no, hit, learn));
+      end
       if (word[22]) fail($sformatf("multiple set for key %h", key));
       if (word[21:16] != '0) fail($sformatf("reserved result bits set: %h", word));
 
@@ -756,6 +865,15 @@ package flt_model_pkg;
         if (changes[i].key == key && changes[i].cause != EV_AGE_OUT) begin
           pending_key = 1;
           if (changes[i].cause != EV_LEARN) pending_silent = 1;
+        end
+      end
+      // Requests finished after the lookup's edge may still have been queued
+      // when it asked.
+      foreach (finished[i]) begin
+        if (finished[i].request_edge < edge_no && finished_edge[i] > edge_no &&
+            finished[i].key == key) begin
+          pending_key = 1;
+          if (finished[i].kind != 0 || finished[i].silent) pending_silent = 1;
         end
       end
       foreach (ops[i]) begin
@@ -834,12 +952,12 @@ package flt_model_pkg;
       case (learn)
         2'd0: fail($sformatf("miss of key %h with learning on answered learn 0", key));
         2'd1: begin
-          if (pending_key && !pending_silent) begin
+          if (!early && pending_key && !pending_silent) begin
             fail($sformatf("key %h queued again while its request is pending", key));
           end else if (ops_before(edge_no) >= QUEUE_DEPTH + 12) begin
             fail($sformatf("learn of key %h queued beyond the queue's depth", key));
           end
-          add_op(0, edge_no, key);
+          if (!early) add_op(0, edge_no, key);
         end
         2'd2: begin
           if (!pending_key) begin
@@ -890,6 +1008,7 @@ package flt_model_pkg;
       op.hit_seen     = 0;
       op.hit_location = '0;
       op.hit_action   = '0;
+      op.silent       = 0;
       if (kind == 0) begin
         op.action_a = learn_action;
         op.action_b = learn_action;
@@ -920,10 +1039,14 @@ package flt_model_pkg;
       int          index;
       bit          refuse;
       bit          certain;
+      bit          early;
 
       opcode = packet[126:120];
       status = int'(word[38:36]);
       data   = word[31:0];
+      early  = answered(edge_no);
+      if (early && status != ST_QUEUED) fail($sformatf("request of edge %0d gave its event, answered %0d",
+                                                     edge_no, status));
       if (word[35:32] != '0) fail($sformatf("reserved answer bits set: %h", word));
 
       case (opcode)
@@ -980,10 +1103,8 @@ package flt_model_pkg;
           end else if (status != ST_QUEUED && status != ST_REFUSED) begin
             fail($sformatf("INSERT or DELETE answered %0d", status));
           end
-          if (status == ST_QUEUED) begin
-            add_op(opcode, edge_no, packet[111:0]);
-            if (opcode == OP_INSERT) insert_edges.push_back(edge_no);
-          end
+          if (status == ST_QUEUED && !early) add_op(opcode, edge_no, packet[111:0]);
+          if (status == ST_QUEUED && opcode == OP_INSERT) insert_edges.push_back(edge_no);
           if (status == ST_REFUSED) answered_full = 1;
           expect_data(0, data, "INSERT or DELETE");
         end

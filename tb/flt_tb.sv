@@ -113,6 +113,7 @@ module flt_tb;
         while (in_flight.size() > 0 && in_flight[in_flight.size() - 1].edge_no >= reset_a - 10) begin
           void'(in_flight.pop_back());
         end
+        model.discard_from(reset_a - 10);
       end
     end else if (in_reset) begin
       in_reset = 0;
@@ -216,6 +217,7 @@ module flt_tb;
       packet.data    = key_data;
       packet.dropped = previous_valid;
       in_flight.push_back(packet);
+      if (!packet.dropped) model.packet_sampled(edge_no, key_data);
     end
     previous_valid = key_valid;
   endfunction
@@ -388,12 +390,20 @@ module flt_tb;
     $finish;
   endtask
 
+  function automatic string pad(string text, int width);
+    string result;
+    result = text;
+    while (result.len() < width) result = {result, " "};
+    return result;
+  endfunction
+
   function automatic void print_latency();
     $display("FIGURE latency_min_cycles %0d", latency_low);
     $display("FIGURE latency_max_cycles %0d", latency_high);
-    $display("latency  %-14s %8s %4s %4s", "row", "count", "min", "max");
+    $display("latency  row            count  min  max");
     for (int row = 0; row < 19; row++) begin
-      $display("latency  %-14s %8d %4d %4d", model.latency_row_name(row), model.latency_count[row],
+      $display("latency  %s %8d %4d %4d", pad(model.latency_row_name(row), 14),
+               model.latency_count[row],
                model.latency_count[row] ? model.latency_min[row] : 0, model.latency_max[row]);
     end
   endfunction
@@ -469,12 +479,14 @@ module flt_tb;
   // ==========================================================================
 
   // A key every second cycle, one in eight new. Hits go to the 32 newest
-  // learned flows, so older flows go idle and age out at the next step of
-  // their bucket (age limit 1, step 16, sweep 16,640 cycles). After about
-  // one sweep the table settles near 600 entries with learns and age-outs
-  // at the same rate, which the second half of the run measures in full.
+  // learned flows, so a flow is hit for about 512 cycles and then idles.
+  // With the step at 16 and the age limit at 1 a sweep takes 16,640
+  // cycles, the first step after the learn finds the flow hit, and the
+  // second ages it out. Flows therefore live one to two sweeps, and from
+  // about 34,000 cycles on the table holds some 1,600 entries, with learns
+  // and age-outs at the same rate.
   task automatic test_workload();
-    localparam int LOOKUPS = 18000;
+    localparam int LOOKUPS = 24000;
     logic [111:0] recent [$];
     logic [111:0] key;
     logic [31:0]  data;
