@@ -19,7 +19,9 @@ source flow/scan_swap.tcl
 # Die and core
 # ------------------------------------------------------------------------------
 # The core holds the cells as they stand now (scan flops included) and the
-# macros at core_utilization, at core_aspect (width over height).
+# macros at core_utilization, at core_aspect (width over height). Its height
+# goes in steps of eight rows (2.16 um, a multiple of the M4 pitch too), so the
+# north SRAMs can sit flush with the core edge with their pins on M4 tracks.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set cell_area  0.0
@@ -35,7 +37,7 @@ if {[llength $fixed_core]} {
 } else {
     set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
     set core_width  [expr {round(sqrt($core_target * $core_aspect) / $site_width) * $site_width}]
-    set core_height [expr {round($core_target / $core_width / $row_height) * $row_height}]
+    set core_height [expr {round($core_target / $core_width / (8 * $row_height)) * 8 * $row_height}]
 }
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -43,6 +43,7 @@ foreach net_name {VDD VSS} {
 # ------------------------------------------------------------------------------
 source flow/report.tcl
 report_stage 3_place
+report_ir_drop 3_place slow [dict get $supply_voltage slow]
 
 write_db  $pnr_dir/3_place.odb
 write_def $pnr_dir/3_place.def

@@ -31,6 +31,28 @@ proc on_grid {value origin step} {
     expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}
 }
 
+# The SRAM pins are horizontal M4 shapes, and the router reaches only those on
+# an M4 track. From the row at target_y, step rows up or down (direction 1 or
+# -1) until the pins of the master in this orientation sit on tracks.
+set m4_tracks {}
+foreach y [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridY] { dict set m4_tracks $y 1 }
+
+proc row_with_pins_on_track {master orientation target_y direction} {
+    global core_y0 row_height m4_tracks dbu
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} { set pin_box [$mterm getBBox]; break }
+    }
+    set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {$orientation in {MX R180}} { set centre [expr {[$master getHeight] - $centre}] }
+    set row [expr {round(($target_y - $core_y0) / $row_height)}]
+    for {set step 0} {$step < 16} {incr step} {
+        set y [expr {$core_y0 + $row * $row_height}]
+        if {[dict exists $m4_tracks [expr {round($y * $dbu) + $centre}]]} { return $y }
+        incr row $direction
+    }
+    error "no row near $target_y puts the pins of [$master getName] on M4 tracks"
+}
+
 # ------------------------------------------------------------------------------
 # Columns and rows
 # ------------------------------------------------------------------------------
@@ -40,17 +62,19 @@ set key_bank_width  [expr {[[[ord::get_db] findMaster $key_master] getWidth]  / 
 set key_bank_height [expr {[[[ord::get_db] findMaster $key_master] getHeight] / double($dbu)}]
 set fp_bank_height  [expr {[[[ord::get_db] findMaster $fp_master] getHeight]  / double($dbu)}]
 
+set key_bank [[ord::get_db] findMaster $key_master]
+set fp_bank  [[ord::get_db] findMaster $fp_master]
 set slot_width [on_grid $key_bank_width 0 $site_width]
 set tile_width [expr {2 * $slot_width + $tile_channel}]
 set tiles_x0   [expr {$core_x0 + floor(($core_x1 - $east_region - 4 * $tile_width - $core_x0) / $site_width) * $site_width}]
 set pair_x0    [expr {$tiles_x0 - $tile_width}]
-set north_y    [expr {$core_y0 + floor(($core_y1 - $core_y0 - $key_bank_height) / $row_height) * $row_height}]
-set south_y    $core_y0
+set north_y    [row_with_pins_on_track $key_bank MX [expr {$core_y0 + floor(($core_y1 - $key_bank_height - $core_y0) / $row_height) * $row_height}] -1]
+set south_y    [row_with_pins_on_track $key_bank R0 $core_y0 1]
 set spine_y0   [expr {$south_y + $key_bank_height}]
 set spine_y1   $north_y
 set spine_mid  [expr {($spine_y0 + $spine_y1) / 2}]
-set fp_north_y $north_y
-set fp_south_y [expr {$core_y0 + round(($key_bank_height - $fp_bank_height) / $row_height) * $row_height}]
+set fp_north_y [row_with_pins_on_track $fp_bank MX $north_y 1]
+set fp_south_y [row_with_pins_on_track $fp_bank R0 [expr {$spine_y0 - $fp_bank_height}] -1]
 
 if {$pair_x0 - $core_x0 < 20} { error "west region is only [expr {$pair_x0 - $core_x0}] um wide" }
 puts [format "macros: tiles from x %.3f, tile %.3f um, spine %.3f to %.3f um" $tiles_x0 $tile_width $spine_y0 $spine_y1]

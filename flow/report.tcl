@@ -83,3 +83,26 @@ proc report_port_register_skew {stage} {
     close $report
     puts [read [open $report_dir/${stage}_port_skew.rpt]]
 }
+
+# Static drop on each rail with the SRAMs at their full access power, the cells
+# at the default activity, and the supply fed over the top straps (M9 pins).
+proc report_ir_drop {stage corner supply} {
+    global report_dir macro_power ir_drop_limit
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $macro_power $master]} {
+            set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master] -corner $corner
+        }
+    }
+    set report [open $report_dir/${stage}_ir.rpt w]
+    foreach {net voltage} [list VDD $supply VSS 0.0] {
+        set_pdnsim_net_voltage -net $net -voltage $voltage -corner $corner
+        with_output_to_variable text { analyze_power_grid -net $net -corner $corner -source_type FULL }
+        puts $report $text
+        if {[regexp {Worstcase IR drop:\s+([0-9.eE+-]+)} $text -> drop]} {
+            puts $report [format "%s: worst drop %.2f mV, %.2f %% of %.2f V (limit %.1f %%)" \
+                $net [expr {$drop * 1e3}] [expr {100 * $drop / $supply}] $supply $ir_drop_limit]
+        }
+    }
+    close $report
+}

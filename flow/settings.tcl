@@ -106,6 +106,11 @@ set pdn_stack_pitch 1.92
 # The platform gives M8 and M9 no resistance.
 set m8_m9_rc {M8 8.4e-3 M9 8.9e-3}
 
+# Static drop at full access rate, fed at the M9 supply pins
+set macro_power {fakeram_256x128 3e-3 fakeram_256x64 2e-3}
+set supply_voltage {slow 0.63 typical 0.70 fast 0.77}
+set ir_drop_limit 3.0
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
