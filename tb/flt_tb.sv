@@ -881,7 +881,7 @@ module flt_tb;
     wait_event(EV_INSERT_FAIL, key, first);
     failed = count_kind(EV_LEARN_FAIL, first);
     $display("learn failed events through a stalled port: %0d of 14", failed);
-    if (failed < QUEUE_DEPTH - 1 || failed > QUEUE_DEPTH + 1) begin
+    if (failed < QUEUE_DEPTH || failed > QUEUE_DEPTH + 1) begin
       model.fail($sformatf("%0d learn failed events kept by an 8-entry FIFO", failed));
     end
     quiesce();
@@ -953,6 +953,7 @@ module flt_tb;
 
   task automatic test_line_rate();
     logic [111:0] key;
+    logic [111:0] flows [$];
     logic [31:0]  data;
     int           first;
     int           sample_edge;
@@ -962,9 +963,10 @@ module flt_tb;
     start();
     set_learn(1, 16'hC001);
     clear_all();
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
       key   = random_key();
       first = event_log.size();
+      flows.push_back(key);
       edges.delete();
       for (int i = 0; i < 60; i++) begin
         lookup(key, sample_edge);
@@ -977,11 +979,27 @@ module flt_tb;
       if (count_events(EV_LEARN, key, first) != 1) model.fail("not exactly one learn event");
       if (answers[edges[edges.size() - 1]][38] != 1) model.fail("line-rate flow never hit");
     end
+    set_learn(0, 16'hC001);
     quiesce();
     read_register(R_LEARNS, data);
-    if (data != 3) model.fail($sformatf("learns %0d, expected 3", data));
+    if (data != 4) model.fail($sformatf("learns %0d, expected 4", data));
     read_register(R_DROPS, data);
     if (data != 0) model.fail($sformatf("learn drops %0d, expected 0", data));
+
+    // One sweep with a high age limit leaves every flow at age 1. A hit
+    // stream at line rate then writes one refresh per flow, merged.
+    set_ageing(16, 7);
+    idle((1024 + STASH_DEPTH) * 16 + 200);
+    set_ageing(0, 7);
+    quiesce();
+    clear_all();
+    foreach (flows[i]) begin
+      for (int j = 0; j < 40; j++) lookup_only(flows[i]);
+    end
+    quiesce();
+    read_register(R_REFRESH, data);
+    if (data != flows.size()) model.fail($sformatf("%0d refreshes for %0d flows hit at line rate",
+                                                   data, flows.size()));
   endtask
 
   // ==========================================================================
