@@ -64,7 +64,7 @@ set fp_bank_height  [expr {[[[ord::get_db] findMaster $fp_master] getHeight]  / 
 
 set key_bank [[ord::get_db] findMaster $key_master]
 set fp_bank  [[ord::get_db] findMaster $fp_master]
-set slot_width [on_grid $key_bank_width 0 $site_width]
+set slot_width [on_grid [expr {$key_bank_width + $macro_gap}] 0 $site_width]
 set tile_width [expr {2 * $slot_width + $tile_channel}]
 set tiles_x0   [expr {$core_x0 + floor(($core_x1 - $east_region - 4 * $tile_width - $core_x0) / $site_width) * $site_width}]
 set pair_x0    [expr {$tiles_x0 - $tile_width}]

@@ -66,6 +66,10 @@ set tile_channel  16.2
 set macro_halo    1.08
 set east_region   21.6
 
+# Banks that stand back to back keep the M4 spacing of wide metal (0.072 um)
+# between their obstructions, rounded up to the site grid.
+set macro_gap     0.072
+
 # The spine is what remains between the two rows (core height less 2 x 84 um); its 650 east-bound
 # nets need about 20 um of M2, M4 and M6 at 33 free tracks per um, and the stash fills the rest.
 
