@@ -14,18 +14,22 @@ proc report_stage {stage {parasitics placement}} {
         > $report_dir/${stage}_hold_paths.rpt
     report_cell_usage > $report_dir/${stage}_cells.rpt
 
-    set cells 0
-    set cell_area 0.0
-    set macro_area 0.0
+    # Utilization counts cells, taps and macros over the core, without fill.
+    foreach kind {cell tap fill macro} { set count($kind) 0; set area($kind) 0.0 }
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        set name [$master getName]
         if {[$master isBlock]} {
-            set macro_area [expr {$macro_area + $area}]
+            set kind macro
+        } elseif {[string match {TAPCELL*} $name]} {
+            set kind tap
+        } elseif {[string match {FILLER*} $name] || [string match {DECAP*} $name]} {
+            set kind fill
         } else {
-            incr cells
-            set cell_area [expr {$cell_area + $area}]
+            set kind cell
         }
+        incr count($kind)
+        set area($kind) [expr {$area($kind) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     }
     set core [$block getCoreArea]
     set die  [$block getDieArea]
@@ -35,10 +39,12 @@ proc report_stage {stage {parasitics placement}} {
     puts $summary [format "%-24s %12.1f ps" "setup WNS"  [worst_slack -max]]
     puts $summary [format "%-24s %12.1f ps" "setup TNS"  [total_negative_slack -max]]
     puts $summary [format "%-24s %12.1f ps" "hold WNS"   [worst_slack -min]]
-    puts $summary [format "%-24s %12d"      "cells"      $cells]
-    puts $summary [format "%-24s %12.1f um2" "cell area"  $cell_area]
-    puts $summary [format "%-24s %12.1f um2" "macro area" $macro_area]
-    puts $summary [format "%-24s %12.1f %%" "utilization" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+    puts $summary [format "%-24s %12d"       "cells"      $count(cell)]
+    puts $summary [format "%-24s %12.1f um2" "cell area"  $area(cell)]
+    puts $summary [format "%-24s %12d"       "taps"       $count(tap)]
+    puts $summary [format "%-24s %12d"       "fill"       $count(fill)]
+    puts $summary [format "%-24s %12.1f um2" "macro area" $area(macro)]
+    puts $summary [format "%-24s %12.1f %%"  "utilization" [expr {100 * ($area(cell) + $area(tap) + $area(macro)) / $core_area}]]
     puts $summary [format "%-24s %5.3f x %.3f um" "die" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
     puts $summary [format "%-24s %5.3f x %.3f um" "core" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
     close $summary

@@ -140,5 +140,7 @@ set signal_layers    M2-M7
 set clock_layers     M4-M7
 set route_adjustment 0.25
 set route_iterations 64
-set fill_cells       {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                      DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set fill_cells {}
+foreach {flavour letter} $cell_flavours {
+    foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${fill}_ASAP7_75t_$letter }
+}

@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
-    } else {
+    } elseif {![string match {FILLER*} [$master getName]] && ![string match {DECAP*} [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
         lappend cells $inst
     }
