@@ -12,7 +12,8 @@ SYN_DIR   := $(BUILD)/syn
 PNR_DIR   := $(BUILD)/pnr
 STAMP_DIR := $(BUILD)/stamps
 TEST_DIR  := $(BUILD)/tests
-export SYN_DIR PNR_DIR THREADS
+FLOW_HOME ?= /opt/orfs/flow
+export SYN_DIR PNR_DIR THREADS FLOW_HOME
 
 include tools/tools.mk
 -include tb/bench.mk
