@@ -90,21 +90,23 @@ module flt_config
   // ==========================================================================
   // Seed write guard
   // ==========================================================================
-  // Inserts issued in the last four cycles may not have reached the
-  // insertion queue yet, so eng_idle alone does not cover them.
-  logic [3:0] insert_recent;
+  // An insert sampled up to L cycles before a seed write may not have reached
+  // the insertion queue yet, so eng_idle alone does not cover it.
+  logic [3:0] insert_quiet;
   logic [3:0] seed_quiet;
   logic       seed_allowed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      insert_recent <= '0;
-    end else begin
-      insert_recent <= {insert_recent[2:0], op_valid & (op_kind == OP_KIND_INSERT)};
+      insert_quiet <= '0;
+    end else if (op_valid && op_kind == OP_KIND_INSERT) begin
+      insert_quiet <= 4'd12;
+    end else if (insert_quiet != 4'd0) begin
+      insert_quiet <= insert_quiet - 4'd1;
     end
   end
 
-  assign seed_allowed = ~learn_enable & eng_idle & (counter_value[int'(REG_OCCUPANCY)] == 32'd0) & (stash_used == 5'd0) & ~(|insert_recent) & (seed_quiet == 4'd0);
+  assign seed_allowed = ~learn_enable & eng_idle & (counter_value[int'(REG_OCCUPANCY)] == 32'd0) & (stash_used == 5'd0) & (insert_quiet == 4'd0) & (seed_quiet == 4'd0);
 
   // ==========================================================================
   // Edge 10: register writes, reads and clears
