@@ -34,14 +34,12 @@ detailed_placement
 check_placement -verbose
 
 global_connect
-foreach net_name {VDD VSS} {
-    check_power_grid -net $net_name -error_file $report_dir/3_grid_$net_name.rpt
-}
+source flow/report.tcl
+check_supply_pins 3_place
 
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
-source flow/report.tcl
 report_stage 3_place
 report_ir_drop 3_place slow [dict get $supply_voltage slow]
 

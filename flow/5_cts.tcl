@@ -99,6 +99,7 @@ global_connect
 # Reports
 # ------------------------------------------------------------------------------
 source flow/report.tcl
+check_supply_pins 5_cts
 report_stage 5_cts
 report_clock_skew -digits 1 > $report_dir/5_cts_skew.rpt
 report_port_register_skew 5_cts

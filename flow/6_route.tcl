@@ -26,6 +26,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+global_connect
 global_route -start_incremental
 global_route -end_incremental
 

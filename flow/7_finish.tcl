@@ -14,9 +14,8 @@ source $rc_script
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-foreach net_name {VDD VSS} {
-    check_power_grid -net $net_name -error_file $report_dir/7_grid_$net_name.rpt
-}
+source flow/report.tcl
+check_supply_pins 7_finish
 
 write_db      $pnr_dir/7_finish.odb
 write_def     $pnr_dir/7_finish.def
@@ -25,5 +24,4 @@ write_verilog $pnr_dir/7_finish.v
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
 write_spef $pnr_dir/7_finish.spef
-source flow/report.tcl
 report_stage 7_finish extracted

@@ -112,3 +112,19 @@ proc report_ir_drop {stage corner supply} {
     }
     close $report
 }
+
+# Every supply pin must be on its net, and the grid must reach it.
+proc check_supply_pins {stage} {
+    global report_dir
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} { lappend open "[$inst getName]/[[$iterm getMTerm] getName]" }
+        }
+    }
+    if {[llength $open]} { error "[llength $open] supply pins on no net, such as [lrange $open 0 4]" }
+    foreach net_name {VDD VSS} {
+        check_power_grid -net $net_name -error_file $report_dir/${stage}_grid_$net_name.rpt
+    }
+}
