@@ -893,15 +893,47 @@ module flt_tb;
   // Run 7: ageing at the shortest step
   // ==========================================================================
 
+  // Scanner order: buckets of subtable 0, then of subtable 1, then the stash
+  function automatic int scan_position(logic [12:0] location);
+    if (location[12]) return 1024 + int'(location[4:0]);
+    return int'(location[11]) * 512 + int'(location[10:2]);
+  endfunction
+
+  function automatic int due_burst(int edges [$]);
+    foreach (edges[i]) if (edges[i] <= edge_no + 1) return i;
+    return -1;
+  endfunction
+
   // Hot flows are hit every 64 cycles at their own phase, so the scanner's
-  // step falls at every offset from a hit, including steps taken while a
-  // hit is still in the pipeline. Idle flows must age out.
+  // step falls at every offset from a hit. Idle flows must age out.
+  //
+  // With limit 1 the first cold age-out also gives the scanner's phase.
+  // Window flows are then inserted ahead of the scanner and hit only in a
+  // burst of 40 cycles that ends 2 cycles before the age-out event their
+  // step would give, so some hit is in the pipeline at the step whatever
+  // the delay from step to event. They must survive that step and age out
+  // one sweep later.
   task automatic age_phase(int limit, int sweeps);
+    localparam int SWEEP = (1024 + STASH_DEPTH) * 16;
     logic [111:0] hot [$];
     logic [111:0] cold [$];
+    logic [111:0] window [$];
+    int           window_step [$];
+    int           burst_edge [$];
+    logic [111:0] burst_key [$];
     logic [111:0] key;
     int           first;
     int           cycles;
+    int           scanned;
+    int           calibrated_edge;
+    int           calibrated_position;
+    int           position;
+    int           step_edge;
+    int           sample_edge;
+    int           inserted;
+    int           age_edge;
+    int           due;
+    logic [31:0]  hash;
 
     set_ageing(0, limit);
     set_learn(1, 16'h0A6E);
@@ -915,22 +947,80 @@ module flt_tb;
     set_learn(0, 16'h0A6E);
     quiesce();
 
-    first = event_log.size();
+    first               = event_log.size();
+    scanned             = first;
+    calibrated_edge     = -1;
+    calibrated_position = 0;
+    inserted            = 0;
     model.strict_ageing = 1;
     set_ageing(16, limit);
-    cycles = sweeps * (1024 + STASH_DEPTH) * 16 + 400;
-    for (int t = 0; t < cycles; t += 2) begin
-      if ((t / 2) % 32 < hot.size()) lookup_only(hot[(t / 2) % 32]);
-      else idle(2);
+    cycles = edge_no + sweeps * SWEEP + 400;
+    while (edge_no < cycles) begin
+      // Phase from the first age-out, then window flows and their bursts
+      while (scanned < event_log.size()) begin
+        if (int'(event_log[scanned][127:125]) == EV_AGE_OUT && calibrated_edge < 0) begin
+          calibrated_edge     = event_edge[scanned];
+          calibrated_position = scan_position(event_log[scanned][124:112]);
+        end
+        if (int'(event_log[scanned][127:125]) == EV_INSERT_DONE) begin
+          position  = scan_position(event_log[scanned][124:112]);
+          step_edge = calibrated_edge + ((position - calibrated_position + 1040) % 1040) * 16;
+          while (step_edge < edge_no + 200) step_edge += SWEEP;
+          window_step.push_back(step_edge);
+          if (cycles < step_edge + SWEEP + 300) cycles = step_edge + SWEEP + 300;
+          for (int b = step_edge - 40; b <= step_edge - 2; b += 2) begin
+            burst_edge.push_back(b);
+            burst_key.push_back(event_log[scanned][111:0]);
+          end
+        end
+        scanned++;
+      end
+
+      if (limit == 1 && calibrated_edge >= 0 && inserted < 6) begin
+        // A bucket of subtable 0 that the scanner reaches in 500 to 9,600 cycles
+        position = calibrated_position + (edge_no - calibrated_edge) / 16;
+        do begin
+          key   = random_key();
+          hash  = hash0(key, model.seed0);
+        end while ((int'(hash[8:0]) - position + 2080) % 1040 < 30 ||
+                   (int'(hash[8:0]) - position + 2080) % 1040 > 600);
+        window.push_back(key);
+        send_config(OP_INSERT, {8'd0, key}, sample_edge);
+        inserted++;
+      end else if (due_burst(burst_edge) >= 0) begin
+        due = due_burst(burst_edge);
+        lookup_only(burst_key[due]);
+        burst_edge.delete(due);
+        burst_key.delete(due);
+      end else begin
+        lookup_only(hot[(edge_no / 2) % hot.size()]);
+      end
     end
     set_ageing(0, limit);
     model.strict_ageing = 0;
+    idle(100);
+
     foreach (hot[i]) begin
       if (count_events(EV_AGE_OUT, hot[i], first) != 0) model.fail("a hit flow aged out");
     end
     foreach (cold[i]) begin
       if (count_events(EV_AGE_OUT, cold[i], first) != 1) begin
         model.fail($sformatf("idle flow %h not aged out with limit %0d", cold[i], limit));
+      end
+    end
+    if (limit == 1 && window_step.size() != 6) model.fail("window flows not placed");
+    foreach (window[i]) begin
+      age_edge = -1;
+      for (int e = first; e < event_log.size(); e++) begin
+        if (int'(event_log[e][127:125]) == EV_AGE_OUT && event_log[e][111:0] == window[i]) begin
+          age_edge = event_edge[e];
+        end
+      end
+      if (age_edge < 0) begin
+        model.fail($sformatf("window flow %h never aged out", window[i]));
+      end else if (i < window_step.size() && age_edge < window_step[i] + 64) begin
+        model.fail($sformatf("window flow %h aged out at edge %0d with hits in the pipeline at its step (edge %0d)",
+                             window[i], age_edge, window_step[i]));
       end
     end
     quiesce();
@@ -943,7 +1033,7 @@ module flt_tb;
 
   task automatic test_ageing();
     start();
-    age_phase(1, 1);
+    age_phase(1, 2);
     age_phase(2, 2);
   endtask
 
