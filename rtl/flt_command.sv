@@ -156,7 +156,16 @@ module flt_command
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage5_clk;
+
+  flt_clock_gate u_gate_stage5 (
+    .clk         (clk),
+    .enable      (valid4),
+    .test_enable (scan_en),
+    .gated_clk   (stage5_clk)
+  );
+
+  always_ff @(posedge stage5_clk) begin
     packet5 <= packet4;
     age5    <= age4;
   end

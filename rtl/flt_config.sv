@@ -6,6 +6,7 @@ module flt_config
 (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       scan_en,
 
   // Stage 8 configuration packet
   input  logic                       config_valid8,
@@ -75,7 +76,16 @@ module flt_config
   end
 
   // An insert takes the insert action register as it is issued.
-  always_ff @(posedge clk) begin
+  logic packet_clk;
+
+  flt_clock_gate u_gate_packet (
+    .clk         (clk),
+    .enable      (config_valid8),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk) begin
     opcode9   <= packet8.opcode;
     payload9  <= packet8.key[31:0];
     op_kind   <= (packet8.opcode == OP_DELETE) ? OP_KIND_DELETE : OP_KIND_INSERT;

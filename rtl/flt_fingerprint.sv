@@ -6,6 +6,7 @@ module flt_fingerprint
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   // Stage 2 packet
   input  logic                   valid2,
@@ -117,6 +118,7 @@ module flt_fingerprint
   logic        drop3;
   logic        read3;
   flt_packet_t packet3;
+  logic        stage3_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -130,7 +132,14 @@ module flt_fingerprint
     end
   end
 
-  always_ff @(posedge clk) begin
+  flt_clock_gate u_gate_stage3 (
+    .clk         (clk),
+    .enable      (valid2),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
     packet3 <= packet2;
   end
 
@@ -167,7 +176,16 @@ module flt_fingerprint
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage4_clk;
+
+  flt_clock_gate u_gate_stage4 (
+    .clk         (clk),
+    .enable      (valid3),
+    .test_enable (scan_en),
+    .gated_clk   (stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk) begin
     packet4 <= packet3;
     age4    <= slot_age;
   end

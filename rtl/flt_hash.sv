@@ -5,6 +5,9 @@ module flt_hash
   import flt_pkg::*;
 (
   input  logic         clk,
+  input  logic         scan_en,
+  input  logic         valid0,
+  input  logic         valid1,
   input  logic [111:0] key,
   input  logic [31:0]  seed0,
   input  logic [31:0]  seed1,
@@ -57,7 +60,16 @@ module flt_hash
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic mix_clk;
+
+  flt_clock_gate u_gate_mix (
+    .clk         (clk),
+    .enable      (valid0),
+    .test_enable (scan_en),
+    .gated_clk   (mix_clk)
+  );
+
+  always_ff @(posedge mix_clk) begin
     mix0 <= mix0_next;
     mix1 <= mix1_next;
   end
@@ -77,7 +89,16 @@ module flt_hash
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic hash_clk;
+
+  flt_clock_gate u_gate_hash (
+    .clk         (clk),
+    .enable      (valid1),
+    .test_enable (scan_en),
+    .gated_clk   (hash_clk)
+  );
+
+  always_ff @(posedge hash_clk) begin
     b0 <= hash0[8:0];
     fp <= hash0[20:9];
     b1 <= hash1;

@@ -4,9 +4,12 @@
 module flt_ingress (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         key_valid,
   input  logic [127:0] key_data,
   input  logic         epoch,
+  output logic         valid0,
+  output logic         valid1,
   output logic [111:0] key0,
   output logic         valid2,
   output logic         drop2,
@@ -20,7 +23,6 @@ module flt_ingress (
   // Edge 0: key input register
   // ==========================================================================
   logic       previous_valid;
-  logic       valid0;
   logic       drop0;
   logic       is_config0;
   logic [6:0] opcode0;
@@ -48,12 +50,12 @@ module flt_ingress (
   // ==========================================================================
   // Edge 1
   // ==========================================================================
-  logic         valid1;
   logic         drop1;
   logic         is_config1;
   logic [6:0]   opcode1;
   logic         epoch1;
   logic [111:0] key1;
+  logic         stage1_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -65,8 +67,15 @@ module flt_ingress (
     end
   end
 
+  flt_clock_gate u_gate_stage1 (
+    .clk         (clk),
+    .enable      (valid0),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
   // The epoch is taken at the edge at which the hash mixes in the seeds.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage1_clk) begin
     is_config1 <= is_config0;
     opcode1    <= opcode0;
     epoch1     <= epoch;
@@ -76,6 +85,8 @@ module flt_ingress (
   // ==========================================================================
   // Edge 2
   // ==========================================================================
+  logic stage2_clk;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       valid2 <= 1'b0;
@@ -86,7 +97,14 @@ module flt_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  flt_clock_gate u_gate_stage2 (
+    .clk         (clk),
+    .enable      (valid1),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
     is_config2 <= is_config1;
     opcode2    <= opcode1;
     epoch2     <= epoch1;

@@ -6,6 +6,7 @@ module flt_resolve
 (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        scan_en,
 
   // Stage 5 packet
   input  logic                        valid5,
@@ -98,11 +99,42 @@ module flt_resolve
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage6_clk;
+  logic stage7_clk;
+  logic stage8_clk;
+
+  flt_clock_gate u_gate_stage6 (
+    .clk         (clk),
+    .enable      (valid5),
+    .test_enable (scan_en),
+    .gated_clk   (stage6_clk)
+  );
+
+  flt_clock_gate u_gate_stage7 (
+    .clk         (clk),
+    .enable      (valid6),
+    .test_enable (scan_en),
+    .gated_clk   (stage7_clk)
+  );
+
+  flt_clock_gate u_gate_stage8 (
+    .clk         (clk),
+    .enable      (valid7),
+    .test_enable (scan_en),
+    .gated_clk   (stage8_clk)
+  );
+
+  always_ff @(posedge stage6_clk) begin
     packet6 <= packet5;
     age6    <= age5;
+  end
+
+  always_ff @(posedge stage7_clk) begin
     packet7 <= packet6;
     age7    <= age6;
+  end
+
+  always_ff @(posedge stage8_clk) begin
     packet8 <= packet7;
     age8    <= age7;
   end
@@ -195,7 +227,16 @@ module flt_resolve
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage9_clk;
+
+  flt_clock_gate u_gate_stage9 (
+    .clk         (clk),
+    .enable      (lookup8),
+    .test_enable (scan_en),
+    .gated_clk   (stage9_clk)
+  );
+
+  always_ff @(posedge stage9_clk) begin
     lk_key   <= packet8.key;
     lk_b0    <= packet8.b0;
     lk_b1    <= packet8.b1;
@@ -227,7 +268,16 @@ module flt_resolve
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage10_clk;
+
+  flt_clock_gate u_gate_stage10 (
+    .clk         (clk),
+    .enable      (lk_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage10_clk)
+  );
+
+  always_ff @(posedge stage10_clk) begin
     hit10      <= lk_hit;
     multiple10 <= multiple9;
     location10 <= lk_loc;
@@ -253,7 +303,16 @@ module flt_resolve
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage11_clk;
+
+  flt_clock_gate u_gate_stage11 (
+    .clk         (clk),
+    .enable      (valid10 | cfg_valid10),
+    .test_enable (scan_en),
+    .gated_clk   (stage11_clk)
+  );
+
+  always_ff @(posedge stage11_clk) begin
     if (cfg_valid10) begin
       data11 <= {1'b1, cfg_status10, 4'h0, cfg_data10};
     end else begin
@@ -272,7 +331,16 @@ module flt_resolve
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic output_clk;
+
+  flt_clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (valid11),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     res_data <= data11;
   end
 

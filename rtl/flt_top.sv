@@ -48,6 +48,8 @@ module flt_top
   // ==========================================================================
   // Ingress and hash, edges 0 to 2
   // ==========================================================================
+  logic         valid0;
+  logic         valid1;
   logic [111:0] key0;
   logic         valid2;
   logic         drop2;
@@ -63,9 +65,12 @@ module flt_top
   flt_ingress u_ingress (
     .clk        (clk),
     .rst        (rst[REGION_WEST]),
+    .scan_en    (scan_en),
     .key_valid  (key_valid),
     .key_data   (key_data),
     .epoch      (epoch),
+    .valid0     (valid0),
+    .valid1     (valid1),
     .key0       (key0),
     .valid2     (valid2),
     .drop2      (drop2),
@@ -76,13 +81,16 @@ module flt_top
   );
 
   flt_hash u_hash (
-    .clk   (clk),
-    .key   (key0),
-    .seed0 (seed0),
-    .seed1 (seed1),
-    .b0    (hash_b0),
-    .b1    (hash_b1),
-    .fp    (hash_fp)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .valid0  (valid0),
+    .valid1  (valid1),
+    .key     (key0),
+    .seed0   (seed0),
+    .seed1   (seed1),
+    .b0      (hash_b0),
+    .b1      (hash_b1),
+    .fp      (hash_fp)
   );
 
   assign packet2.is_config = is_config2;
@@ -117,6 +125,7 @@ module flt_top
   flt_fingerprint u_fingerprint (
     .clk            (clk),
     .rst            (rst[REGION_WEST]),
+    .scan_en        (scan_en),
     .valid2         (valid2),
     .drop2          (drop2),
     .packet2        (packet2),
@@ -351,6 +360,7 @@ module flt_top
   flt_resolve u_resolve (
     .clk              (clk),
     .rst              (rst[REGION_EAST]),
+    .scan_en          (scan_en),
     .valid5           (valid5),
     .drop5            (drop5),
     .issued5          (issued5),
@@ -418,6 +428,7 @@ module flt_top
   flt_config u_config (
     .clk           (clk),
     .rst           (rst[REGION_ENGINE]),
+    .scan_en       (scan_en),
     .config_valid8 (config_valid8),
     .packet8       (packet8),
     .op_valid      (op_valid),
