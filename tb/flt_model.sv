@@ -310,6 +310,7 @@ package flt_model_pkg;
     bit            strict_ageing;
     bit            fail_silent_ok;
     int            event_margin;
+    int            fifo_empty_edge;
 
     function new();
       errors        = 0;
@@ -339,6 +340,7 @@ package flt_model_pkg;
       end
       occupancy        = 0;
       clear_edge       = now;
+      fifo_empty_edge  = now;
       changes.delete();
       ops.delete();
       finished.delete();
@@ -781,12 +783,13 @@ package flt_model_pkg;
                        location_text(location)));
         return;
       end
-      if (step_interval == 0 && now > ageing_off_edge + event_margin) begin
+      // The event entered the FIFO after the port last showed it empty
+      if (step_interval == 0 && fifo_empty_edge > ageing_off_edge + event_margin) begin
         fail($sformatf("age-out of key %h with ageing off", key));
       end
       sweep = (1024 + STASH_DEPTH) * int'(step_interval);
       if (strict_ageing && slot_last_hit[slot] > now - int'(age_limit) * sweep &&
-          slot_last_hit[slot] < now - event_margin) begin
+          slot_last_hit[slot] < fifo_empty_edge - event_margin) begin
         fail($sformatf("key %h at %s aged out %0d cycles after a hit", key,
                        location_text(location), now - slot_last_hit[slot]));
       end

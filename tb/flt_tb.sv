@@ -142,6 +142,7 @@ module flt_tb;
       if (evt_valid) model.fail("evt_valid high inside the reset window");
       return;
     end
+    if (!evt_valid) model.fifo_empty_edge = edge_no;
     if (evt_valid) begin
       if (!event_holding) begin
         event_holding = 1;
@@ -953,6 +954,7 @@ module flt_tb;
     calibrated_position = 0;
     inserted            = 0;
     model.strict_ageing = 1;
+    foreach (hot[i]) lookup_only(hot[i]);
     set_ageing(16, limit);
     cycles = edge_no + sweeps * SWEEP + 400;
     while (edge_no < cycles) begin
@@ -1001,7 +1003,9 @@ module flt_tb;
     idle(100);
 
     foreach (hot[i]) begin
-      if (count_events(EV_AGE_OUT, hot[i], first) != 0) model.fail("a hit flow aged out");
+      if (count_events(EV_AGE_OUT, hot[i], first) != 0) begin
+        model.fail($sformatf("hit flow %h aged out", hot[i]));
+      end
     end
     foreach (cold[i]) begin
       if (count_events(EV_AGE_OUT, cold[i], first) != 1) begin
