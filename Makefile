@@ -58,16 +58,21 @@ endef
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-synth: $(SYN_DIR)/flt_synth.v
+synth: $(SYN_DIR)/flt_synth.v $(SYN_DIR)/units.txt
 
 $(STAMP_DIR)/synth.sha256: $(RTL_LIST) $(RTL_FILES) $(RTL_HEADERS) tools/synth.tcl flow/settings.tcl tools/tools.mk $(FLOW_SDC) FORCE
 	$(update_stamp)
 
 $(SYN_DIR)/flt_synth.v: $(STAMP_DIR)/synth.sha256
 	@mkdir -p $(SYN_DIR)
-	$(SYNTHESIZE) $(SYN_DIR) $(SYNTH_THREADS) constraints/flt_flow.sdc $(RTL_FILES) > $(SYN_DIR)/synth.log 2>&1 \
+	$(SYNTHESIZE) $(SYN_DIR) $(SYNTH_THREADS) constraints/flt_flow.sdc flat $(RTL_FILES) > $(SYN_DIR)/synth.log 2>&1 \
 	    || (tail -30 $(SYN_DIR)/synth.log; exit 1)
-	@cat $(SYN_DIR)/units.txt
+
+$(SYN_DIR)/units.txt: $(STAMP_DIR)/synth.sha256
+	@mkdir -p $(SYN_DIR)
+	$(SYNTHESIZE) $(SYN_DIR) $(SYNTH_THREADS) constraints/flt_flow.sdc units $(RTL_FILES) > $(SYN_DIR)/units.log 2>&1 \
+	    || (tail -30 $(SYN_DIR)/units.log; exit 1)
+	@cat $@
 
 # ------------------------------------------------------------------------------
 # Floorplan and placement
