@@ -81,6 +81,7 @@ module flt_tb;
   int           latency_low;
   int           latency_high;
   string        test_name;
+  bit           verbose;
 
   // Presented events, for the tests to inspect
   logic [127:0] event_log [$];
@@ -148,6 +149,8 @@ module flt_tb;
         event_holding = 1;
         event_word    = evt_data;
         events_presented++;
+        if (verbose) $display("edge %0d event type %0d at %s key %h", edge_no, evt_data[127:125],
+                              location_text(evt_data[124:112]), evt_data[111:0]);
         event_log.push_back(evt_data);
         event_edge.push_back(edge_no);
         model.event_presented(evt_data);
@@ -934,6 +937,7 @@ module flt_tb;
     int           inserted;
     int           age_edge;
     int           due;
+    int           ageing_edge;
     logic [31:0]  hash;
 
     set_ageing(0, limit);
@@ -955,6 +959,7 @@ module flt_tb;
     inserted            = 0;
     model.strict_ageing = 1;
     foreach (hot[i]) lookup_only(hot[i]);
+    ageing_edge = edge_no;
     set_ageing(16, limit);
     cycles = edge_no + sweeps * SWEEP + 400;
     while (edge_no < cycles) begin
@@ -969,6 +974,8 @@ module flt_tb;
           step_edge = calibrated_edge + ((position - calibrated_position + 1040) % 1040) * 16;
           while (step_edge < edge_no + 200) step_edge += SWEEP;
           window_step.push_back(step_edge);
+          if (verbose) $display("window flow %h at position %0d, step expected near edge %0d",
+                                event_log[scanned][111:0], position, step_edge);
           if (cycles < step_edge + SWEEP + 300) cycles = step_edge + SWEEP + 300;
           for (int b = step_edge - 40; b <= step_edge - 2; b += 2) begin
             burst_edge.push_back(b);
@@ -1007,9 +1014,19 @@ module flt_tb;
         model.fail($sformatf("hit flow %h aged out", hot[i]));
       end
     end
+    // An idle entry reaches the limit at its bucket's limit-th step
     foreach (cold[i]) begin
+      age_edge = -1;
+      for (int e = first; e < event_log.size(); e++) begin
+        if (int'(event_log[e][127:125]) == EV_AGE_OUT && event_log[e][111:0] == cold[i]) begin
+          age_edge = event_edge[e];
+        end
+      end
       if (count_events(EV_AGE_OUT, cold[i], first) != 1) begin
         model.fail($sformatf("idle flow %h not aged out with limit %0d", cold[i], limit));
+      end else if (age_edge > ageing_edge + limit * SWEEP + 200) begin
+        model.fail($sformatf("idle flow %h aged out %0d cycles after ageing started, limit %0d and sweep %0d",
+                             cold[i], age_edge - ageing_edge, limit, SWEEP));
       end
     end
     if (limit == 1 && window_step.size() != 6) model.fail("window flows not placed");
@@ -1347,6 +1364,7 @@ module flt_tb;
     scan_in          = '0;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    verbose = $test$plusargs("verbose");
 
     case (test_name)
       "workload": test_workload();
