@@ -1304,8 +1304,10 @@ package flt_model_pkg;
     endfunction
 
     function string latency_row_name(int row);
-      if (row < 16) return $sformatf("st%0d_way%0d_%s", row / 8, (row / 2) % 4,
-                                     (row % 2) ? "low" : "high");
+      string half;
+      half = "high";
+      if (row % 2 == 1) half = "low";
+      if (row < 16) return $sformatf("st%0d_way%0d_%s", row / 8, (row / 2) % 4, half);
       if (row == 16) return "stash";
       if (row == 17) return "miss";
       return "config";
