@@ -28,27 +28,54 @@ proc verdict {name figure good} {
 # ------------------------------------------------------------------------------
 # Utilization and aspect
 # ------------------------------------------------------------------------------
-set cell_area 0.0
-set macro_area 0.0
+# Utilization is cells, taps and macros over the core, without fill. The target
+# holds at the floorplan (CHECK_FLOORPLAN_DEF, by default 2_floorplan.def beside
+# CHECK_DEF); placement may add at most util_growth points of buffers to it.
+set util_growth 3.0
+
+proc placed_area {kinds} {
+    set area 0.0
+    foreach master $kinds {
+        if {[string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]} continue
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    return $area
+}
+
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
+    if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
-    } elseif {![string match {FILLER*} [$master getName]] && ![string match {DECAP*} [$master getName]]} {
-        set cell_area [expr {$cell_area + $area}]
+    } elseif {![string match {FILLER*} [[$inst getMaster] getName]] && ![string match {DECAP*} [[$inst getMaster] getName]]} {
         lappend cells $inst
     }
 }
 set core_width  [um [$core dx]]
 set core_height [um [$core dy]]
-set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-set aspect      [expr {$core_width / $core_height}]
-verdict "utilization (cells, taps, macros over core)" [format "%.2f %% (target %.0f +- 1)" $utilization [expr {100 * $core_utilization}]] \
-    [expr {abs($utilization - 100 * $core_utilization) <= 1.0}]
+set core_area   [expr {$core_width * $core_height}]
+set placed_util [expr {100 * [placed_area [lmap inst [$block getInsts] { $inst getMaster }]] / $core_area}]
+
+set floorplan_def [expr {[info exists ::env(CHECK_FLOORPLAN_DEF)] ? $::env(CHECK_FLOORPLAN_DEF)
+                                                                     : [file join [file dirname $::env(CHECK_DEF)] 2_floorplan.def]}]
+set floorplan_masters {}
+set inside 0
+set file [open $floorplan_def]
+while {[gets $file line] >= 0} {
+    if {[string match {COMPONENTS *} $line]} { set inside 1; continue }
+    if {[string match {END COMPONENTS*} $line]} break
+    if {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+        lappend floorplan_masters [[ord::get_db] findMaster $master_name]
+    }
+}
+close $file
+set floorplan_util [expr {100 * [placed_area $floorplan_masters] / $core_area}]
+set aspect [expr {$core_width / $core_height}]
+
+verdict "utilization at the floorplan" [format "%.2f %% (target %.0f +- 1)" $floorplan_util [expr {100 * $core_utilization}]] \
+    [expr {abs($floorplan_util - 100 * $core_utilization) <= 1.0}]
+verdict "utilization as placed" [format "%.2f %% (at most %.1f points more)" $placed_util $util_growth] \
+    [expr {$placed_util - $floorplan_util <= $util_growth}]
 verdict "core aspect (width over height)" [format "%.3f (target %.3f +- 0.03)" $aspect $core_aspect] \
     [expr {abs($aspect - $core_aspect) <= 0.03}]
 
