@@ -12,6 +12,9 @@ rtl/flt_stash.sv
 rtl/flt_resolve.sv
 rtl/flt_config.sv
 rtl/flt_counters.sv
+rtl/flt_update_queue.sv
+rtl/flt_update_main.sv
+rtl/flt_update_refresh.sv
 rtl/flt_scanner.sv
 rtl/flt_update.sv
 rtl/flt_event_fifo.sv

@@ -112,4 +112,34 @@ package flt_pkg;
     logic         engine;
   } flt_cmd_t;
 
+  // ==========================================================================
+  // update engine types
+  // ==========================================================================
+  localparam int QUEUE_DEPTH     = 8;
+  localparam int REFRESH_DEPTH   = 4;
+  localparam int FINISHED_WINDOW = 12;
+
+  localparam logic [1:0] KIND_LEARN  = 2'd0;
+  localparam logic [1:0] KIND_INSERT = 2'd1;
+  localparam logic [1:0] KIND_DELETE = 2'd2;
+
+  localparam logic [2:0] EVENT_LEARN          = 3'd1;
+  localparam logic [2:0] EVENT_AGE_OUT        = 3'd2;
+  localparam logic [2:0] EVENT_INSERT_DONE    = 3'd3;
+  localparam logic [2:0] EVENT_DELETE_DONE    = 3'd4;
+  localparam logic [2:0] EVENT_LEARN_FAILED   = 3'd5;
+  localparam logic [2:0] EVENT_INSERT_FAILED  = 3'd6;
+  localparam logic [2:0] EVENT_DELETE_MISSING = 3'd7;
+
+  // Insertion queue entry
+  typedef struct packed {
+    logic [1:0]   kind;
+    logic         epoch;
+    logic [8:0]   b0;
+    logic [8:0]   b1;
+    logic [11:0]  fp;
+    logic [15:0]  action;
+    logic [111:0] key;
+  } flt_request_t;
+
 endpackage
