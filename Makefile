@@ -97,6 +97,7 @@ $(PNR_DIR)/3_place.odb: $(STAMP_DIR)/place.sha256
 	@cat $(PNR_DIR)/reports/3_place.txt
 
 $(PNR_DIR)/3_place.def: $(PNR_DIR)/3_place.odb ;
+$(PNR_DIR)/2_floorplan.def: $(PNR_DIR)/2_floorplan.odb ;
 
 $(PNR_DIR)/reports/3_place.png: $(PNR_DIR)/3_place.def flow/picture.tcl
 	$(draw)
@@ -153,10 +154,10 @@ check-floorplan: $(PNR_DIR)/3_place.def
 	    exit $${PIPESTATUS[0]}
 
 # The check must fail on a layout whose result port was moved to the west edge.
-test-check-floorplan: $(PNR_DIR)/3_place.def
+test-check-floorplan: $(PNR_DIR)/3_place.def $(PNR_DIR)/2_floorplan.def
 	@mkdir -p $(TEST_DIR)
 	CASE_IN=$< CASE_OUT=$(TEST_DIR)/pin_on_wrong_edge.def $(OPENROAD) tests/cases/pin_on_wrong_edge.tcl > $(TEST_DIR)/pin_on_wrong_edge.log 2>&1
-	@if CHECK_DEF=$(TEST_DIR)/pin_on_wrong_edge.def $(OPENROAD) scripts/check_floorplan.tcl > $(TEST_DIR)/check_pin_on_wrong_edge.txt 2>&1; then \
+	@if CHECK_DEF=$(TEST_DIR)/pin_on_wrong_edge.def CHECK_FLOORPLAN_DEF=$(PNR_DIR)/2_floorplan.def $(OPENROAD) scripts/check_floorplan.tcl > $(TEST_DIR)/check_pin_on_wrong_edge.txt 2>&1; then \
 	    echo "check_floorplan passed a port on the wrong edge"; exit 1; fi
 	@grep -q 'res_valid on the west edge, expected east' $(TEST_DIR)/check_pin_on_wrong_edge.txt \
 	    || (echo "check_floorplan failed for another reason"; tail -30 $(TEST_DIR)/check_pin_on_wrong_edge.txt; exit 1)
