@@ -15,7 +15,11 @@ set_thread_count $threads
 # Libraries
 # ------------------------------------------------------------------------------
 # The slow corner's cells first, since the first file sets the units, and the macros last.
-read_liberty -dont_use $dont_use_cells {*}$libs(slow)
+set synth_libs [lmap lib $libs(slow) {
+    if {[regexp {_(R|L|SL)VT_} $lib -> flavour] && "${flavour}VT" ni $synth_flavours} continue
+    set lib
+}]
+read_liberty -dont_use $dont_use_cells {*}$synth_libs
 read_lef $tech_lef {*}$cell_lefs {*}$macro_lefs
 
 # ------------------------------------------------------------------------------
