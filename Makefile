@@ -138,9 +138,9 @@ $(PNR_DIR)/reports/7_finish.png: $(PNR_DIR)/7_finish.def flow/picture.tcl
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-             $(foreach flavour,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+             $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
              $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-GDS_CELLS := $(foreach flavour,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_CELLS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 $(PNR_DIR)/flt.gds: $(PNR_DIR)/7_finish.def flow/gds_merge.py
 	klayout -zz -r flow/gds_merge.py -rd layout_def=$< -rd gds=$@ -rd platform=$(PLATFORM_DIR) \

@@ -16,6 +16,7 @@ proc report_stage {stage {parasitics placement}} {
 
     # Utilization counts cells, taps and macros over the core, without fill.
     foreach kind {cell tap fill macro} { set count($kind) 0; set area($kind) 0.0 }
+    set count(slvt) 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
@@ -29,6 +30,7 @@ proc report_stage {stage {parasitics placement}} {
             set kind cell
         }
         incr count($kind)
+        if {$kind eq "cell" && [string match {*_SL} $name]} { incr count(slvt) }
         set area($kind) [expr {$area($kind) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     }
     set core [$block getCoreArea]
@@ -45,6 +47,7 @@ proc report_stage {stage {parasitics placement}} {
     puts $summary [format "%-24s %12d"       "fill"       $count(fill)]
     puts $summary [format "%-24s %12.1f um2" "macro area" $area(macro)]
     puts $summary [format "%-24s %12.1f %%"  "utilization" [expr {100 * ($area(cell) + $area(tap) + $area(macro)) / $core_area}]]
+    puts $summary [format "%-24s %12.1f %%"  "SLVT cells" [expr {100.0 * $count(slvt) / max(1, $count(cell))}]]
     puts $summary [format "%-24s %5.3f x %.3f um" "die" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
     puts $summary [format "%-24s %5.3f x %.3f um" "core" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
     close $summary

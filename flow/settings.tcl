@@ -9,8 +9,12 @@ set design_top   flt_top
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
 
-# RVT comes first, so flip-flops, clock buffers and taps take it.
-set cell_flavours {RVT R LVT L}
+# RVT comes first, so flip-flops, clock buffers and taps take it. Synthesis
+# maps to RVT and LVT; layout repair may also swap late cells to SLVT, which
+# the specification limits to 28% of the cells.
+set cell_flavours   {RVT R LVT L SLVT SL}
+set synth_flavours  {RVT LVT}
+set slvt_limit      28
 set macro_masters {fakeram_256x128 fakeram_256x64}
 
 set tech_lef   $platform_dir/lef/asap7_tech_1x_201209.lef
