@@ -619,6 +619,17 @@ module flt_tb;
     lookup_only(key);
     lookup_only(keys[2]);
 
+    // Insert over a stash entry, delete one, and refill the lowest entry
+    insert_key(keys[12], 16'h5151);
+    delete_key(keys[9]);
+    idle(40);
+    lookup_only(keys[12]);
+    lookup_only(keys[9]);
+    key = colliding_key(solver, b0, b1, $urandom_range(4095, 0));
+    insert_key(key, 16'h5252);
+    idle(40);
+    lookup_only(key);
+
     // Spread over many buckets of both subtables
     for (int i = 0; i < 96; i++) begin
       key = random_key();
@@ -770,6 +781,13 @@ module flt_tb;
     configure_only(OP_CLEAR, 120'h10);
     configure_only(OP_CLEAR, 120'(R_PROTOCOL));
     read_register(R_PROTOCOL, data);
+
+    // Ageing settings that are refused leave the register as it was
+    set_ageing(15, 2);
+    set_ageing(1, 7);
+    set_ageing(16, 0);
+    set_ageing(0, 3);
+    read_register(R_AGEING, data);
     quiesce();
   endtask
 
@@ -919,6 +937,7 @@ module flt_tb;
   // one sweep later.
   task automatic age_phase(int limit, int sweeps);
     localparam int SWEEP = (1024 + STASH_DEPTH) * 16;
+    HashSolver    solver;
     logic [111:0] hot [$];
     logic [111:0] cold [$];
     logic [111:0] window [$];
@@ -940,10 +959,13 @@ module flt_tb;
     int           ageing_edge;
     logic [31:0]  hash;
 
+    // Random flows, and ten on one bucket pair so that two reach the stash
     set_ageing(0, limit);
     set_learn(1, 16'h0A6E);
-    for (int i = 0; i < 64; i++) begin
-      key = random_key();
+    solver = new(0, 111);
+    for (int i = 0; i < 74; i++) begin
+      if (i < 64) key = random_key();
+      else key = colliding_key(solver, 100 + limit, 400, $urandom_range(4095, 0));
       if (i % 2 == 0) hot.push_back(key);
       else cold.push_back(key);
       lookup_only(key);
@@ -1054,6 +1076,7 @@ module flt_tb;
 
   task automatic test_ageing();
     start();
+    set_seeds(0, 0);
     age_phase(1, 2);
     age_phase(2, 2);
   endtask
@@ -1063,6 +1086,7 @@ module flt_tb;
   // ==========================================================================
 
   task automatic test_line_rate();
+    HashSolver    solver;
     logic [111:0] key;
     logic [111:0] flows [$];
     logic [31:0]  data;
@@ -1072,6 +1096,7 @@ module flt_tb;
     int           queued;
 
     start();
+    set_seeds(0, 0);
     set_learn(1, 16'hC001);
     clear_all();
     for (int round = 0; round < 4; round++) begin
@@ -1096,6 +1121,15 @@ module flt_tb;
     if (data != 4) model.fail($sformatf("learns %0d, expected 4", data));
     read_register(R_DROPS, data);
     if (data != 0) model.fail($sformatf("learn drops %0d, expected 0", data));
+
+    // Nine flows on one bucket pair put the last in the stash
+    solver = new(0, 111);
+    for (int i = 0; i < 9; i++) begin
+      key = colliding_key(solver, 77, 301, $urandom_range(4095, 0));
+      flows.push_back(key);
+      insert_key(key, 16'(16'h0C00 + i));
+    end
+    quiesce();
 
     // One sweep with a high age limit leaves every flow at age 1. A hit
     // stream at line rate then writes one refresh per flow, merged.
