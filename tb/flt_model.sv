@@ -297,6 +297,8 @@ package flt_model_pkg;
     int            seen_ageouts;
     int            seen_hits_since_clear;
     int            seen_ops_since_clear;
+    int            seen_silent_since_clear;
+    bit            ageing_since_reset;
     int            clear_edge;
     bit            answered_full;
 
@@ -353,6 +355,7 @@ package flt_model_pkg;
       epoch            = 0;
       step_interval    = 0;
       age_limit        = 0;
+      ageing_since_reset = 0;
       learn_enable     = 0;
       learn_action     = 0;
       insert_action    = 0;
@@ -375,6 +378,7 @@ package flt_model_pkg;
       seen_ageouts          = 0;
       seen_hits_since_clear = 0;
       seen_ops_since_clear  = 0;
+      seen_silent_since_clear = 0;
       clear_edge            = edge_no;
       answered_full         = 0;
     endfunction
@@ -529,6 +533,7 @@ package flt_model_pkg;
 
     function void resolve_silent(op_t op, int reason);
       note_finished(op, 1);
+      seen_silent_since_clear++;
       if (op.hit_seen) begin
         fail($sformatf("key %h was hit at %s but its learn gave no event",
                        op.key, location_text(op.hit_location)));
@@ -1085,6 +1090,7 @@ package flt_model_pkg;
             if (step_interval != 0 && packet[15:0] == 0) ageing_off_edge = edge_no;
             step_interval = packet[15:0];
             age_limit     = packet[18:16];
+            if (step_interval != 0) ageing_since_reset = 1;
           end
           expect_data(0, data, "SET_AGEING");
         end
@@ -1212,8 +1218,15 @@ package flt_model_pkg;
           else bound(data, occupancy - ops.size() - 16, occupancy + ops.size() + 16, "occupancy");
         end
         R_BUSY: begin
+          // Without ageing since reset no entry ages and nothing refreshes,
+          // so every busy cycle belongs to a queued request, and none takes
+          // 40 cycles
           lower = quiet ? seen_ops_since_clear + seen_ageouts : 0;
-          bound(data, lower, edge_no - clear_edge, "engine busy");
+          upper = edge_no - clear_edge;
+          if (!ageing_since_reset) begin
+            upper = 40 * (seen_ops_since_clear + seen_silent_since_clear + ops.size());
+          end
+          bound(data, lower, upper, "engine busy");
         end
         R_REFRESH: begin
           if (step_interval == 0 && ageing_off_edge == FAR_PAST) expect_data(0, data, "refreshes");
@@ -1236,12 +1249,26 @@ package flt_model_pkg;
     endfunction
 
     function void check_status(int edge_no, logic [31:0] data);
+      bit must;
+      int reason;
       if (data[31:13] != '0) fail($sformatf("status reserved bits set: %h", data));
       if (data[1] != learn_enable) fail($sformatf("status learn enable %0d", data[1]));
       if (data[3] != epoch) fail($sformatf("status seed epoch %0d, expected %0d", data[3], epoch));
       if (data[7:4] > QUEUE_DEPTH) fail($sformatf("status queue fill %0d", data[7:4]));
       if (data[12:8] > STASH_DEPTH) fail($sformatf("status stash use %0d", data[12:8]));
       if (edge_no > reset_b_edge + 300 && data[0] != 1) fail("init_done clear 300 cycles after reset");
+
+      // A request queued well before the read, whose event has not come
+      // while the event port is empty, is still in the queue or the engine
+      if (fifo_empty_edge == now && data[2] == 1) begin
+        foreach (ops[i]) begin
+          if (ops[i].request_edge <= edge_no - 14 && !may_be_silent(ops[i], must, reason)) begin
+            fail($sformatf("status idle with %s of key %h (edge %0d) unfinished", op_name(ops[i].kind),
+                           ops[i].key, ops[i].request_edge));
+            break;
+          end
+        end
+      end
       if (quiet) begin
         if (data[2] != 1) fail("status not idle at a quiet point");
         if (data[7:4] != 0) fail("status queue fill not 0 at a quiet point");

@@ -828,6 +828,7 @@ module flt_tb;
     if (word[38:36] != ST_REFUSED) model.fail("DELETE not refused with the queue full");
     read_register(R_STATUS, data);
     if (data[7:4] != QUEUE_DEPTH) model.fail($sformatf("queue fill %0d while stalled", data[7:4]));
+    if (data[2]) model.fail("status idle with the insertion queue full");
     foreach (flows[i]) lookup_only(flows[i]);
     if (model.seen_drops == 0) model.fail("no learn answered 3 with the queue full");
 
@@ -1243,7 +1244,11 @@ module flt_tb;
     send_config(OP_INSERT, {8'd0, key1}, sample_edge);
     send_config(OP_SET_IACTION, 120'hA002, sample_edge);
     send_config(OP_INSERT, {8'd0, key2}, sample_edge);
-    idle(80);
+    idle(16);
+    send_config(OP_READ, 120'(R_STATUS), sample_edge);
+    idle(16);
+    send_config(OP_READ, 120'(R_STATUS), sample_edge);
+    idle(46);
     lookup_only(key1);
     lookup_only(key2);
 
