@@ -779,6 +779,8 @@ module flt_tb;
     configure_only(OP_READ, 120'hFF);
     configure_only(OP_CLEAR, 120'h08);
     configure_only(OP_CLEAR, 120'h10);
+    read_register(R_PROTOCOL, data);
+    if (data != 8) model.fail($sformatf("protocol errors %0d, expected 8", data));
     configure_only(OP_CLEAR, 120'(R_PROTOCOL));
     read_register(R_PROTOCOL, data);
 
@@ -1354,7 +1356,9 @@ module flt_tb;
         send_config(OP_CLEAR, 120'($urandom_range(3, 0) == 3 ? R_PROTOCOL : $urandom_range(2, 0)),
                     sample_edge);
       end else if (choice < 90) begin
-        send_config(7'($urandom_range(1, 2)), 120'($urandom()), sample_edge);
+        if ($urandom_range(1, 0) == 0) send_config(7'($urandom_range(1, 2)), 120'($urandom()), sample_edge);
+        else send_config(7'($urandom_range(127, 10)), {$urandom(), $urandom(), $urandom(), 24'($urandom())},
+                         sample_edge);
       end else if (choice < 91) begin
         send_config(OP_SET_AGEING, {101'd0, 3'($urandom_range(7, 1)),
                                     16'($urandom_range(3, 0) == 0 ? 0 : $urandom_range(64, 16))},
