@@ -46,7 +46,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=banks",

@@ -671,6 +671,10 @@ module flt_tb;
       if (i % 3 == 0) lookup_only(random_key());
       else lookup_only(flows[$urandom_range(flows.size() - 1, 0)]);
     end
+    read_register(R_STATUS, data);
+    if (data[7:4] == 0 || data[2] || !evt_valid) begin
+      model.fail($sformatf("queue, engine or event FIFO empty before the reset (status %h)", data));
+    end
     configure_only(OP_SET_IACTION, 120'h4444);
     send_config(OP_INSERT, {8'd0, random_key()}, sample_edge);
     lookup_only(flows[0]);
