@@ -962,6 +962,8 @@ package flt_model_pkg;
         2'd1: begin
           if (!early && pending_key && !pending_silent) begin
             fail($sformatf("key %h queued again while its request is pending", key));
+          end else if (!early && op_still_queued(edge_no, key)) begin
+            fail($sformatf("key %h queued again while an INSERT or DELETE of it is queued", key));
           end else if (ops_before(edge_no) >= QUEUE_DEPTH + 12) begin
             fail($sformatf("learn of key %h queued beyond the queue's depth", key));
           end
@@ -983,6 +985,17 @@ package flt_model_pkg;
           answered_full = 1;
         end
       endcase
+    endfunction
+
+    // An INSERT or DELETE queued well before the lookup, whose event has
+    // not come while the event port is empty, was still queued when the
+    // lookup asked (section 7.3: already queued as any operation).
+    function bit op_still_queued(int edge_no, logic [111:0] key);
+      if (fifo_empty_edge != now) return 0;
+      foreach (ops[i]) begin
+        if (ops[i].kind != 0 && ops[i].key == key && ops[i].request_edge <= edge_no - 14) return 1;
+      end
+      return 0;
     endfunction
 
     function bit bucket_matches(logic [111:0] key, logic [12:0] location);

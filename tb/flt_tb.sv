@@ -936,12 +936,13 @@ module flt_tb;
   // Hot flows are hit every 64 cycles at their own phase, so the scanner's
   // step falls at every offset from a hit. Idle flows must age out.
   //
-  // With limit 1 the first cold age-out also gives the scanner's phase.
-  // Window flows are then inserted ahead of the scanner and hit only in a
-  // burst of 40 cycles that ends 2 cycles before the age-out event their
-  // step would give, so some hit is in the pipeline at the step whatever
-  // the delay from step to event. They must survive that step and age out
-  // one sweep later.
+  // The first cold age-out also gives the scanner's phase. Window flows
+  // are then inserted ahead of the scanner and hit only in a burst of 40
+  // cycles that ends 2 cycles before the age-out event their limit-th step
+  // would give, so some hit is in the pipeline at the step whatever the
+  // delay from step to event. With limit 2 they are at age 1 by then, so
+  // the burst's refresh must also count at the step. They must survive
+  // that step, and with limit 1 age out one sweep later.
   task automatic age_phase(int limit, int sweeps);
     localparam int SWEEP = (1024 + STASH_DEPTH) * 16;
     HashSolver    solver;
@@ -1002,10 +1003,12 @@ module flt_tb;
           position  = scan_position(event_log[scanned][124:112]);
           step_edge = calibrated_edge + ((position - calibrated_position + 1040) % 1040) * 16;
           while (step_edge < edge_no + 200) step_edge += SWEEP;
+          step_edge += (limit - 1) * SWEEP;
           window_step.push_back(step_edge);
           if (verbose) $display("window flow %h at position %0d, step expected near edge %0d",
                                 event_log[scanned][111:0], position, step_edge);
-          if (cycles < step_edge + SWEEP + 300) cycles = step_edge + SWEEP + 300;
+          if (limit == 1 && cycles < step_edge + SWEEP + 300) cycles = step_edge + SWEEP + 300;
+          if (cycles < step_edge + 300) cycles = step_edge + 300;
           for (int b = step_edge - 40; b <= step_edge - 2; b += 2) begin
             burst_edge.push_back(b);
             burst_key.push_back(event_log[scanned][111:0]);
@@ -1014,7 +1017,7 @@ module flt_tb;
         scanned++;
       end
 
-      if (limit == 1 && calibrated_edge >= 0 && inserted < 6) begin
+      if (calibrated_edge >= 0 && inserted < 6) begin
         // A bucket of subtable 0 that the scanner reaches in 500 to 9,600 cycles
         position = calibrated_position + (edge_no - calibrated_edge) / 16;
         do begin
@@ -1058,7 +1061,7 @@ module flt_tb;
                              cold[i], age_edge - ageing_edge, limit, SWEEP));
       end
     end
-    if (limit == 1 && window_step.size() != 6) model.fail("window flows not placed");
+    if (window_step.size() != 6) model.fail("window flows not placed");
     foreach (window[i]) begin
       age_edge = -1;
       for (int e = first; e < event_log.size(); e++) begin
@@ -1066,6 +1069,11 @@ module flt_tb;
           age_edge = event_edge[e];
         end
       end
+      if (limit > 1 && age_edge >= 0 && i < window_step.size() && age_edge < window_step[i] + 64) begin
+        model.fail($sformatf("window flow %h aged out at edge %0d with hits in the pipeline at its step (edge %0d)",
+                             window[i], age_edge, window_step[i]));
+      end
+      if (limit > 1) continue;
       if (age_edge < 0) begin
         model.fail($sformatf("window flow %h never aged out", window[i]));
       end else if (i < window_step.size() && age_edge < window_step[i] + 64) begin
@@ -1298,6 +1306,16 @@ module flt_tb;
     send_config(OP_DELETE, {8'd0, key}, sample_edge);
     lookup_only(key);
     idle(60);
+    lookup_only(key);
+    idle(60);
+
+    // A miss of a key whose DELETE waits behind learns is already queued
+    for (int i = 0; i < 5; i++) lookup_only(random_key());
+    key = random_key();
+    send_config(OP_DELETE, {8'd0, key}, sample_edge);
+    idle(16);
+    lookup_only(key);
+    idle(80);
     lookup_only(key);
     idle(60);
 
