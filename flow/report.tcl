@@ -67,11 +67,14 @@ proc check_constraints {stage} {
 # budget helper that the constraints source, in ps.
 proc report_port_register_skew {stage} {
     global report_dir port_skew_limit
+    # scan_en is held in both sign-off modes, so its tree to every SE pin makes
+    # no port path there.
+    set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs -no_clocks] { get_full_name $port }] scan_en]
     if {[info commands all_fanout] ne ""} {
-        set port_registers [concat [all_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+        set port_registers [concat [all_fanout -from [get_ports $inputs] -endpoints_only -only_cells] \
                                    [all_fanin -to [all_outputs] -startpoints_only -only_cells]]
     } else {
-        set port_registers [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+        set port_registers [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] \
                                    [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
     }
     set names [lsort -unique [lmap cell $port_registers { get_full_name $cell }]]
