@@ -116,7 +116,11 @@ module flt_update_main
                        | (refresh_held & ~refresh_subtable & (refresh_bucket == head.b0))
                        | (refresh_held & refresh_subtable & (refresh_bucket == head.b1));
 
-  assign pop = (state == IDLE) & init_done & head_valid & ~head_conflict & ~scan_stash_wait;
+  // The next operation starts in the cycle in which the last one finishes.
+  logic ending;
+  logic silent;
+
+  assign pop = ending & init_done & head_valid & ~head_conflict & ~scan_stash_wait;
 
   // ==========================================================================
   // Fingerprint words and placement, taken beside the bank output
@@ -505,9 +509,9 @@ module flt_update_main
             read_tile   <= needed_tile;
             state       <= READ_KEYS;
           end else if (need_tile) begin
-            state <= WRITE_KEYS;
-          end else if (op.kind == KIND_LEARN && (table_present || stash_present)) begin
-            state <= IDLE;
+            state <= cmd_grant ? FINISH : WRITE_KEYS;
+          end else if (silent) begin
+            state <= pop ? READ_FP : IDLE;
           end else begin
             state <= FINISH;
           end
@@ -519,7 +523,7 @@ module flt_update_main
         end
         default: begin
           if (finish_go) begin
-            state <= IDLE;
+            state <= pop ? READ_FP : IDLE;
           end
         end
       endcase
@@ -528,10 +532,10 @@ module flt_update_main
 
   assign active = (state != IDLE);
 
-  // A learn ends at its finish, or at its resolution when the key is present.
-  assign finish_learn = (op.kind == KIND_LEARN)
-                      & (((state == FINISH) & finish_go)
-                         | ((state == RESOLVE) & ~need_tile & (table_present | stash_present)));
+  // A learn of a present key ends at its resolution without an event.
+  assign silent       = (op.kind == KIND_LEARN) & (table_present | stash_present);
+  assign ending       = (state == IDLE) | ((state == FINISH) & finish_go) | ((state == RESOLVE) & silent);
+  assign finish_learn = (op.kind == KIND_LEARN) & (((state == FINISH) & finish_go) | ((state == RESOLVE) & silent));
 
   // ==========================================================================
   // Fingerprint bank requests
@@ -563,12 +567,17 @@ module flt_update_main
   logic [63:0] new_high;
   logic [63:0] new_low;
 
-  assign write_half = write_tile[2] ? op.b1[0] : op.b0[0];
+  logic [2:0] write_now;
+  logic       write_issue;
+
+  assign write_issue = ((state == RESOLVE) & need_tile & tile_ready) | (state == WRITE_KEYS);
+  assign write_now   = (state == RESOLVE) ? resolve_tile : write_tile;
+  assign write_half  = write_now[2] ? op.b1[0] : op.b0[0];
   assign new_high   = op.key[111:48];
   assign new_low    = {op.key[47:0], op.action};
 
   always_comb begin
-    cmd_valid      = (state == READ_KEYS && read_enable != 8'h00) || (state == WRITE_KEYS);
+    cmd_valid      = (state == READ_KEYS && read_enable != 8'h00) || write_issue;
     cmd.en         = read_enable;
     cmd.write      = 1'b0;
     cmd.addr0      = op.b0[8:1];
@@ -582,9 +591,9 @@ module flt_update_main
     cmd.rb_other   = 1'b1;
     cmd.rb_valid   = second_read | planned_back;
     cmd.engine     = 1'b1;
-    if (state == WRITE_KEYS) begin
+    if (write_issue) begin
       cmd.en             = 8'h00;
-      cmd.en[write_tile] = 1'b1;
+      cmd.en[write_now]  = 1'b1;
       cmd.write          = 1'b1;
       cmd.rb_valid       = 1'b0;
     end
