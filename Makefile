@@ -153,7 +153,8 @@ check-floorplan: $(PNR_DIR)/3_place.def
 	CHECK_DEF=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB' | tee $(PNR_DIR)/reports/check_floorplan.txt; \
 	    exit $${PIPESTATUS[0]}
 
-# The check must fail on a layout whose result port was moved to the west edge.
+# The check must fail on a layout whose result port was moved to the west edge,
+# and on one with a supply shape on a reserved M7 track.
 test-check-floorplan: $(PNR_DIR)/3_place.def $(PNR_DIR)/2_floorplan.def
 	@mkdir -p $(TEST_DIR)
 	CASE_IN=$< CASE_OUT=$(TEST_DIR)/pin_on_wrong_edge.def $(OPENROAD) tests/cases/pin_on_wrong_edge.tcl > $(TEST_DIR)/pin_on_wrong_edge.log 2>&1
@@ -162,6 +163,14 @@ test-check-floorplan: $(PNR_DIR)/3_place.def $(PNR_DIR)/2_floorplan.def
 	@grep -q 'res_valid on the west edge, expected east' $(TEST_DIR)/check_pin_on_wrong_edge.txt \
 	    || (echo "check_floorplan failed for another reason"; tail -30 $(TEST_DIR)/check_pin_on_wrong_edge.txt; exit 1)
 	@echo "check_floorplan fails on a port on the wrong edge, as it must"
+	CASE_IN=$< CASE_OUT=$(TEST_DIR)/strap_on_reserved_track.def $(OPENROAD) tests/cases/strap_on_reserved_track.tcl \
+	    > $(TEST_DIR)/strap_on_reserved_track.log 2>&1
+	@if CHECK_DEF=$(TEST_DIR)/strap_on_reserved_track.def CHECK_FLOORPLAN_DEF=$(PNR_DIR)/2_floorplan.def $(OPENROAD) \
+	    scripts/check_floorplan.tcl > $(TEST_DIR)/check_strap_on_reserved_track.txt 2>&1; then \
+	    echo "check_floorplan passed a supply shape on a reserved M7 track"; exit 1; fi
+	@grep -q 'VDD strap at 19.2' $(TEST_DIR)/check_strap_on_reserved_track.txt \
+	    || (echo "check_floorplan failed for another reason"; tail -30 $(TEST_DIR)/check_strap_on_reserved_track.txt; exit 1)
+	@echo "check_floorplan fails on a supply shape on a reserved M7 track, as it must"
 
 # ------------------------------------------------------------------------------
 # Continuous integration
