@@ -789,7 +789,8 @@ package flt_model_pkg;
         return;
       end
       // The event entered the FIFO after the port last showed it empty
-      if (step_interval == 0 && fifo_empty_edge > ageing_off_edge + event_margin) begin
+      if (step_interval == 0 && fifo_empty_edge > ageing_off_edge + event_margin &&
+          !ageing_in_flight()) begin
         fail($sformatf("age-out of key %h with ageing off", key));
       end
       sweep = (1024 + STASH_DEPTH) * int'(step_interval);
@@ -801,6 +802,15 @@ package flt_model_pkg;
       drop_ageing_due(key, 0);
       remove_slot(slot, now, EV_AGE_OUT);
       seen_ageouts++;
+    endfunction
+
+    // A SET_AGEING sampled but not yet answered may already act
+    function bit ageing_in_flight();
+      foreach (flight[i]) begin
+        if (flight[i].data[127] && flight[i].data[126:120] == OP_SET_AGEING &&
+            flight[i].data[15:0] >= 16 && flight[i].data[18:16] != 0) return 1;
+      end
+      return 0;
     endfunction
 
     function void drop_ageing_due(logic [111:0] key, bit by_delete);

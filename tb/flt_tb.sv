@@ -488,9 +488,10 @@ module flt_tb;
   // cycles, the first step after the learn finds the flow hit, and the
   // second ages it out. Flows therefore live one to two sweeps, and from
   // about 34,000 cycles on the table holds some 1,600 entries, with learns
-  // and age-outs at the same rate.
+  // and age-outs at the same rate. The run takes 72,000 cycles and checks
+  // that balance over its last quarter.
   task automatic test_workload();
-    localparam int LOOKUPS = 24000;
+    localparam int LOOKUPS = 36000;
     logic [111:0] recent [$];
     logic [111:0] key;
     logic [31:0]  data;
@@ -501,6 +502,8 @@ module flt_tb;
     int           learn_index;
     int           misses_before;
     int           lookups_before;
+    int           learns_late;
+    int           ageouts_late;
     real          first_time;
     real          last_time;
     real          mlps;
@@ -548,7 +551,18 @@ module flt_tb;
     read_register(R_OCCUPY, data);
     $display("workload occupancy %0d, learns %0d, age-outs %0d, cycles %0d", data,
              count_kind(EV_LEARN, 0), count_kind(EV_AGE_OUT, 0), last_edge - first_edge + 2);
-    if (count_kind(EV_AGE_OUT, 0) == 0) model.fail("workload reached no age-out");
+
+    // Steady state: over the last quarter, age-outs keep up with learns
+    learns_late  = 0;
+    ageouts_late = 0;
+    foreach (event_log[i]) begin
+      if (event_edge[i] >= last_edge - (last_edge - first_edge) / 4) begin
+        if (int'(event_log[i][127:125]) == EV_LEARN) learns_late++;
+        if (int'(event_log[i][127:125]) == EV_AGE_OUT) ageouts_late++;
+      end
+    end
+    $display("workload last quarter: learns %0d, age-outs %0d", learns_late, ageouts_late);
+    if (ageouts_late * 10 < learns_late * 8) model.fail("workload table not in a steady state");
 
     set_ageing(0, 1);
     quiesce();
@@ -1442,7 +1456,7 @@ module flt_tb;
       "linerate": test_line_rate();
       "seeds":    test_seeds();
       "explicit": test_explicit();
-      "random":   test_random(12000);
+      "random":   test_random(30000);
       default:    model.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_pass();
