@@ -38,6 +38,9 @@ if {$mode eq "units"} { set_keep_hierarchy -all -min_size 50 }
 link_design $design_top
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Cells are timed 5% later here than in layout, as room for what layout loses.
+set_timing_derate -late $synth_late_derate -cell_delay
+
 # The clock gates are instantiated in flt_clock_gate and must stay as written.
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $clock_gates]} { set_dont_touch $clock_gates }
