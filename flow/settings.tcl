@@ -45,6 +45,7 @@ set track_script $platform_dir/openRoad/make_tracks.tcl
 # gates come only from the RTL, and the platform bars its smallest cells (*xp*)
 # for pin access.
 set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+set synth_late_derate 1.10
 set tie_low  {TIELOx1_ASAP7_75t_R L}
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 
