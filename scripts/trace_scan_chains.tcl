@@ -1,0 +1,86 @@
+# ==============================================================================
+# trace_scan_chains.tcl   Scan chain lengths and inversions from a database
+# ==============================================================================
+
+set chain_count 16
+read_db $::env(CHAIN_DB)
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Chain tracing
+# ------------------------------------------------------------------------------
+# From a net, follow buffers and inverters to the scan input or scan_out port
+# that the chain goes to next. Functional loads and outputs of a flop are left
+# behind, but a net that reaches two scan loads is an error.
+proc next_link {net} {
+    set found {}
+    set pending [list $net 0]
+    while {[llength $pending]} {
+        set pending [lassign $pending net inverted]
+        foreach bterm [$net getBTerms] {
+            if {[string match {scan_out*} [$bterm getName]]} { lappend found [list port [$bterm getName] $inverted] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin    [[$iterm getMTerm] getName]
+            if {[string match {SDF*} $master]} {
+                if {$pin eq "SI"} { lappend found [list flop $inst $inverted] }
+            } elseif {[regexp {^(BUF|HB[0-9])} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend pending $output $inverted }
+            } elseif {[string match {INV*} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend pending $output [expr {!$inverted}] }
+            }
+        }
+    }
+    return $found
+}
+
+# ------------------------------------------------------------------------------
+# Chains
+# ------------------------------------------------------------------------------
+set table [open $::env(CHAIN_TABLE) w]
+puts $table [format "%-6s %7s %11s" chain length inversions]
+set failed 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        puts "chain $chain: scan_in\[$chain\] is missing or unconnected"
+        incr failed
+        continue
+    }
+    set net        [$bterm getNet]
+    set length     0
+    set inversions 0
+    set end        ""
+    while {$end eq ""} {
+        set links [next_link $net]
+        if {[llength $links] != 1} {
+            set end "error: [llength $links] scan loads after $length flops on [$net getName]"
+            break
+        }
+        lassign [lindex $links 0] kind target inverted
+        incr inversions $inverted
+        if {$kind eq "port"} {
+            set end $target
+            break
+        }
+        incr length
+        # The scan flops have QN only, so every flop inverts.
+        incr inversions
+        set net [[$target findITerm QN] getNet]
+        if {$net eq "NULL"} { set end "error: [$target getName]/QN is unconnected" }
+    }
+    if {$end ne "scan_out\[$chain\]"} {
+        puts "chain $chain: ends at $end"
+        incr failed
+        continue
+    }
+    puts $table [format "%-6d %7d %11d" $chain $length $inversions]
+}
+close $table
+puts [string trimright [read [open $::env(CHAIN_TABLE)]]]
+if {$failed} { error "$failed of $chain_count scan chains could not be traced" }
