@@ -184,3 +184,5 @@ signoff-early: $(PNR_DIR)/3_place.def
 
 clean:
 	rm -rf $(SYN_DIR) $(PNR_DIR) $(STAMP_DIR) $(TEST_DIR)
+
+-include scripts/checks.mk
