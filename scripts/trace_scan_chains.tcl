@@ -30,7 +30,7 @@ proc next_link {net} {
             } elseif {[regexp {^(BUF|HB[0-9])} $master]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} { lappend pending $output $inverted }
-            } elseif {[string match {INV*} $master]} {
+            } elseif {[regexp {^(INV|CKINV)} $master]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} { lappend pending $output [expr {!$inverted}] }
             }
