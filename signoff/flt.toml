@@ -6,10 +6,15 @@ include = "signoff/flt.limits.toml"
 design  = "design.json"
 patience = 3
 
+# A frozen copy of a run's results can be judged with -D layout=DIR -D netlist=DIR
+[vars]
+netlist = "build/syn"
+layout  = "build/pnr"
+
 [files]
-synth = "build/syn/flt_synth.v"
-def   = "build/pnr/6_final.def"
-gds   = "build/pnr/6_final.gds"
+synth = "$netlist/flt_synth.v"
+def   = "$layout/7_finish.def"
+gds   = "$layout/flt.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
