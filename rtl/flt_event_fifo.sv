@@ -24,26 +24,29 @@ module flt_event_fifo (
   // ==========================================================================
   // Control
   // ==========================================================================
+  // evt_ready arrives late in the cycle, so it only enables registers and
+  // selects between two precomputed free counts. Data selects come from
+  // registers alone.
   logic [2:0] head;
   logic [2:0] tail;
   logic [2:0] count;
   logic       pop;
   logic       out_free;
-  logic       out_from_ring;
-  logic       out_from_push;
+  logic       ring_empty;
   logic       out_load;
   logic       ring_write;
   logic [2:0] head_next;
   logic [2:0] tail_next;
+  logic [3:0] free_base;
 
-  assign pop           = evt_valid & evt_ready;
-  assign out_free      = ~evt_valid | pop;
-  assign out_from_ring = out_free & (count != 3'd0);
-  assign out_from_push = out_free & (count == 3'd0) & evt_push;
-  assign out_load      = out_from_ring | out_from_push;
-  assign ring_write    = evt_push & ~out_from_push;
-  assign head_next     = (head == 3'(RING - 1)) ? 3'd0 : head + 3'd1;
-  assign tail_next     = (tail == 3'(RING - 1)) ? 3'd0 : tail + 3'd1;
+  assign pop        = evt_valid & evt_ready;
+  assign out_free   = ~evt_valid | evt_ready;
+  assign ring_empty = (count == 3'd0);
+  assign out_load   = out_free & (~ring_empty | evt_push);
+  assign ring_write = evt_push & ~(out_free & ring_empty);
+  assign head_next  = (head == 3'(RING - 1)) ? 3'd0 : head + 3'd1;
+  assign tail_next  = (tail == 3'(RING - 1)) ? 3'd0 : tail + 3'd1;
+  assign free_base  = 4'd8 - {1'b0, count} - {3'b000, evt_valid} - {3'b000, evt_push};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -53,16 +56,15 @@ module flt_event_fifo (
       evt_valid <= 1'b0;
       evt_free  <= 4'd8;
     end else begin
-      if (out_from_ring) begin
+      if (out_free && !ring_empty) begin
         head <= head_next;
       end
       if (ring_write) begin
         tail <= tail_next;
       end
-      count     <= count + {2'b00, ring_write} - {2'b00, out_from_ring};
-      evt_valid <= out_load | (evt_valid & ~pop);
-      evt_free  <= 4'd8 - ({1'b0, count} + {3'b000, ring_write} - {3'b000, out_from_ring})
-                        - {3'b000, out_load | (evt_valid & ~pop)};
+      count     <= count + {2'b00, ring_write} - {2'b00, out_free & ~ring_empty};
+      evt_valid <= out_load | (evt_valid & ~evt_ready);
+      evt_free  <= pop ? free_base + 4'd1 : free_base;
     end
   end
 
@@ -110,7 +112,7 @@ module flt_event_fifo (
   );
 
   always_ff @(posedge out_clk) begin
-    evt_data <= out_from_ring ? entry[head] : evt_push_data;
+    evt_data <= ring_empty ? evt_push_data : entry[head];
   end
 
 endmodule
