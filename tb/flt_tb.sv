@@ -427,7 +427,7 @@ module flt_tb;
   // Helpers for the tests
   // ==========================================================================
 
-  // Learned keys from presented learn events, newest last
+  // Presented events of one type, from an index of the log on
   function automatic int count_events(int kind, logic [111:0] key, int from_index);
     int n;
     n = 0;
@@ -1345,7 +1345,7 @@ module flt_tb;
     end
     lookup_only(key);
 
-    // Counterexamples of the protocol models follow here
+    // The learned flows once more
     foreach (keys[i]) lookup_only(keys[i]);
     quiesce();
   endtask
