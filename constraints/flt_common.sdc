@@ -7,9 +7,12 @@
 # ------------------------------------------------------------------------------
 # Each input is driven by a top-level pipeline register through a BUFx2, and
 # each output drives one such register (0.6 fF) over about 20 um of wire.
-set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
+# The block's timing models are written with ideal drivers (ideal_port_drivers),
+# since a model counts the port's driving cell into every arc.
+if {![info exists ::ideal_port_drivers]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+    set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk]
+}
 set_load 4 [all_outputs]
 
 # ------------------------------------------------------------------------------
