@@ -29,7 +29,7 @@ FLOW_SDC    := constraints/flt_common.sdc constraints/flt_flow.sdc
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/report.tcl tools/tools.mk $(FLOW_SDC)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route finish gds check-floorplan test-check-floorplan \
+.PHONY: all synth floorplan place cts route finish gds views check-floorplan test-check-floorplan \
         ci-flow signoff-early clean FORCE
 
 all: place
@@ -145,6 +145,23 @@ GDS_CELLS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavo
 $(PNR_DIR)/flt.gds: $(PNR_DIR)/7_finish.def flow/gds_merge.py
 	klayout -zz -r flow/gds_merge.py -rd layout_def=$< -rd gds=$@ -rd platform=$(PLATFORM_DIR) \
 	    -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# Abstract, timing models by corner and constraints; the netlist, parasitics and
+# GDS are 7_finish.v, 7_finish.spef and flt.gds beside them.
+VIEW_CORNERS := slow typical fast
+VIEW_DIR     := $(PNR_DIR)/views
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/flt_$(corner).lib) $(PNR_DIR)/flt.gds
+
+$(STAMP_DIR)/views.sha256: $(PNR_DIR)/7_finish.odb flow/8_views.tcl constraints/flt_func.sdc $(FLOW_COMMON) FORCE
+	$(update_stamp)
+
+$(VIEW_DIR)/flt_%.lib: $(STAMP_DIR)/views.sha256
+	@mkdir -p $(PNR_DIR)/logs
+	VIEW_CORNER=$* $(RUN_LAYOUT) flow/8_views.tcl > $(PNR_DIR)/logs/8_views_$*.log 2>&1 \
+	    || (tail -30 $(PNR_DIR)/logs/8_views_$*.log; exit 1)
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets
