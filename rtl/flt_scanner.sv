@@ -129,11 +129,19 @@ module flt_scanner
   assign entry       = position[4:0];
   assign query_entry = entry;
 
+  // The position moves on one edge after the step ends, and no step starts
+  // in between.
+  logic advance;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      advance  <= 1'b0;
       position <= '0;
-    end else if (step_done) begin
-      position <= (position == 11'(POSITIONS - 1)) ? 11'd0 : position + 11'd1;
+    end else begin
+      advance <= step_done;
+      if (advance) begin
+        position <= (position == 11'(POSITIONS - 1)) ? 11'd0 : position + 11'd1;
+      end
     end
   end
 
@@ -146,7 +154,7 @@ module flt_scanner
   logic ready;
   logic conflict;
 
-  assign ready    = (state == IDLE) & due & init_done;
+  assign ready    = (state == IDLE) & due & init_done & ~advance;
   assign conflict = (main_active & ~subtable & (main_b0 == bucket))
                   | (main_active & subtable & (main_b1 == bucket))
                   | (main_pop & ~subtable & (head_b0 == bucket))

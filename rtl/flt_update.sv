@@ -121,6 +121,8 @@ module flt_update
   logic         main_pop;
   logic         head_valid;
   flt_request_t head;
+  logic [8:0]   head_b0;
+  logic [8:0]   head_b1;
   logic         queue_pending;
   logic         main_active;
   logic [111:0] main_key;
@@ -156,6 +158,8 @@ module flt_update
     .pop             (main_pop),
     .head_valid      (head_valid),
     .head            (head),
+    .head_b0         (head_b0),
+    .head_b1         (head_b1),
     .fill            (queue_fill),
     .pending         (queue_pending)
   );
@@ -181,6 +185,11 @@ module flt_update
   logic [127:0]                main_push_data;
   logic                        main_occupancy_up;
   logic                        main_occupancy_down;
+  logic                        main_count_learn;
+  logic                        main_count_epoch_drop;
+  logic                        main_count_fail;
+  logic                        scan_count_age_out;
+  logic                        refresh_count;
 
   logic                        scan_held;
   logic                        scan_subtable;
@@ -231,6 +240,8 @@ module flt_update
     .epoch            (epoch),
     .head_valid       (head_valid),
     .head             (head),
+    .head_b0          (head_b0),
+    .head_b1          (head_b1),
     .pop              (main_pop),
     .active           (main_active),
     .key              (main_key),
@@ -265,9 +276,9 @@ module flt_update
     .push             (main_push),
     .push_data        (main_push_data),
     .event_room       (event_room),
-    .count_learn      (cnt_learn),
-    .count_epoch_drop (cnt_learn_drop_epoch),
-    .count_fail       (cnt_learn_fail),
+    .count_learn      (main_count_learn),
+    .count_epoch_drop (main_count_epoch_drop),
+    .count_fail       (main_count_fail),
     .occupancy_up     (main_occupancy_up),
     .occupancy_down   (main_occupancy_down)
   );
@@ -290,8 +301,8 @@ module flt_update
     .main_b0          (main_b0),
     .main_b1          (main_b1),
     .main_pop         (main_pop),
-    .head_b0          (head.b0),
-    .head_b1          (head.b1),
+    .head_b0          (head_b0),
+    .head_b1          (head_b1),
     .refresh_held     (refresh_held),
     .refresh_subtable (refresh_subtable),
     .refresh_bucket   (refresh_bucket),
@@ -324,7 +335,7 @@ module flt_update
     .push_request     (scan_push_request),
     .push_grant       (scan_push_grant),
     .push_data        (scan_push_data),
-    .count_age_out    (cnt_age_out)
+    .count_age_out    (scan_count_age_out)
   );
 
   flt_update_refresh u_refresh (
@@ -339,8 +350,8 @@ module flt_update
     .main_b0       (main_b0),
     .main_b1       (main_b1),
     .main_pop      (main_pop),
-    .head_b0       (head.b0),
-    .head_b1       (head.b1),
+    .head_b0       (head_b0),
+    .head_b1       (head_b1),
     .scan_held     (scan_held),
     .scan_start    (scan_start),
     .scan_subtable (scan_subtable),
@@ -365,7 +376,7 @@ module flt_update
     .st_age_grant  (~scan_age_write),
     .st_age_write  (refresh_age_write),
     .st_age_index  (refresh_age_index),
-    .count_refresh (cnt_refresh)
+    .count_refresh (refresh_count)
   );
 
   // ==========================================================================
@@ -460,14 +471,27 @@ module flt_update
   // ==========================================================================
   // Status and counters
   // ==========================================================================
-  assign occupancy_up   = main_occupancy_up;
-  assign occupancy_down = main_occupancy_down | cnt_age_out;
-
+  // Counter pulses are registered, so the counters see them one edge after
+  // the operation has finished.
   always_ff @(posedge clk) begin
     if (rst) begin
-      eng_idle <= 1'b0;
-      cnt_busy <= 1'b0;
+      eng_idle             <= 1'b0;
+      cnt_busy             <= 1'b0;
+      cnt_learn            <= 1'b0;
+      cnt_learn_drop_epoch <= 1'b0;
+      cnt_learn_fail       <= 1'b0;
+      cnt_age_out          <= 1'b0;
+      cnt_refresh          <= 1'b0;
+      occupancy_up         <= 1'b0;
+      occupancy_down       <= 1'b0;
     end else begin
+      cnt_learn            <= main_count_learn;
+      cnt_learn_drop_epoch <= main_count_epoch_drop;
+      cnt_learn_fail       <= main_count_fail;
+      cnt_age_out          <= scan_count_age_out;
+      cnt_refresh          <= refresh_count;
+      occupancy_up         <= main_occupancy_up;
+      occupancy_down       <= main_occupancy_down | scan_count_age_out;
       eng_idle <= ~main_active & ~head_valid & (queue_fill == 4'd0) & ~queue_pending
                 & refresh_empty & ~refresh_active & ~scan_active;
       cnt_busy <= main_active | refresh_active | scan_active;

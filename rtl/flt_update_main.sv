@@ -13,6 +13,8 @@ module flt_update_main
   // Insertion queue head
   input  logic                         head_valid,
   input  flt_request_t                 head,
+  input  logic [8:0]                   head_b0,
+  input  logic [8:0]                   head_b1,
   output logic                         pop,
 
   // Operation in flight
@@ -111,10 +113,10 @@ module flt_update_main
   // and while the scanner waits for a stash step.
   logic head_conflict;
 
-  assign head_conflict = (scan_held & ~scan_subtable & (scan_bucket == head.b0))
-                       | (scan_held & scan_subtable & (scan_bucket == head.b1))
-                       | (refresh_held & ~refresh_subtable & (refresh_bucket == head.b0))
-                       | (refresh_held & refresh_subtable & (refresh_bucket == head.b1));
+  assign head_conflict = (scan_held & ~scan_subtable & (scan_bucket == head_b0))
+                       | (scan_held & scan_subtable & (scan_bucket == head_b1))
+                       | (refresh_held & ~refresh_subtable & (refresh_bucket == head_b0))
+                       | (refresh_held & refresh_subtable & (refresh_bucket == head_b1));
 
   // The next operation starts in the cycle in which the last one finishes.
   logic ending;

@@ -39,6 +39,8 @@ module flt_update_queue
   input  logic                pop,
   output logic                head_valid,
   output flt_request_t        head,
+  output logic [8:0]          head_b0,
+  output logic [8:0]          head_b1,
 
   // State
   output logic [3:0]          fill,
@@ -111,8 +113,23 @@ module flt_update_queue
     assign entry[e] = stored;
   end
 
-  assign head_valid = valid[head_index];
-  assign head       = entry[head_index];
+  // The head's valid bit and buckets are registered for the start checks of
+  // the sequencer, the scanner and the refresh unit. A popped head is taken
+  // away at once, and the next one shows one edge later.
+  assign head = entry[head_index];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= valid[head_index] & ~pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_b0 <= head.b0;
+    head_b1 <= head.b1;
+  end
 
   // ==========================================================================
   // Learns finished in the last cycles
