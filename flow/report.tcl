@@ -3,7 +3,7 @@
 # ==============================================================================
 
 proc report_stage {stage {parasitics placement}} {
-    global report_dir
+    global report_dir slvt_limit
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
 
@@ -47,7 +47,7 @@ proc report_stage {stage {parasitics placement}} {
     puts $summary [format "%-24s %12d"       "fill"       $count(fill)]
     puts $summary [format "%-24s %12.1f um2" "macro area" $area(macro)]
     puts $summary [format "%-24s %12.1f %%"  "utilization" [expr {100 * ($area(cell) + $area(tap) + $area(macro)) / $core_area}]]
-    puts $summary [format "%-24s %12.1f %%"  "SLVT cells" [expr {100.0 * $count(slvt) / max(1, $count(cell))}]]
+    puts $summary [format "%-24s %12.1f %%   (limit %d %%)" "SLVT cells" [expr {100.0 * $count(slvt) / max(1, $count(cell))}] $slvt_limit]
     puts $summary [format "%-24s %5.3f x %.3f um" "die" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
     puts $summary [format "%-24s %5.3f x %.3f um" "core" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
     close $summary

@@ -12,10 +12,10 @@ set lib_dir      $platform_dir/lib/NLDM
 # RVT comes first, so flip-flops, clock buffers and taps take it. Synthesis
 # maps to RVT and LVT; layout repair may also swap late cells to SLVT, which
 # the specification limits to 28% of the cells.
-set cell_flavours   {RVT R LVT L SLVT SL}
-set synth_flavours  {RVT LVT}
-set slvt_limit      28
-set macro_masters {fakeram_256x128 fakeram_256x64}
+set cell_flavours  {RVT R LVT L SLVT SL}
+set synth_flavours {RVT LVT}
+set slvt_limit     28
+set macro_masters  {fakeram_256x128 fakeram_256x64}
 
 set tech_lef   $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs  [lmap {flavour tag} $cell_flavours { string cat $platform_dir/lef/asap7sc7p5t_28_ $tag _1x_220121a.lef }]
@@ -34,7 +34,7 @@ foreach {corner tag} {slow SS typical TT fast FF} {
     foreach master $macro_masters { lappend libs($corner) $lib_dir/$master.lib }
 }
 
-set rc_script   $platform_dir/setRC.tcl
+set rc_script    $platform_dir/setRC.tcl
 set track_script $platform_dir/openRoad/make_tracks.tcl
 
 # ------------------------------------------------------------------------------
@@ -44,10 +44,10 @@ set track_script $platform_dir/openRoad/make_tracks.tcl
 # every register maps to DFFHQN and the scan swap finds its SDFH twin. Clock
 # gates come only from the RTL, and the platform bars its smallest cells (*xp*)
 # for pin access.
-set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+set dont_use_cells    {DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 set synth_late_derate 1.10
-set tie_low  {TIELOx1_ASAP7_75t_R L}
-set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tie_low           {TIELOx1_ASAP7_75t_R L}
+set tie_high          {TIEHIx1_ASAP7_75t_R H}
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -88,9 +88,9 @@ set pin_length           0.4
 # ------------------------------------------------------------------------------
 # M7 reservation
 # ------------------------------------------------------------------------------
-set m7_track_offset 0.016
-set m7_track_pitch  0.064
-set m7_track_width  0.032
+set m7_track_offset   0.016
+set m7_track_pitch    0.064
+set m7_track_width    0.032
 set m7_reserved_every 3
 
 # ------------------------------------------------------------------------------
@@ -108,17 +108,17 @@ set pdn_m9 {width 1.6   spacing 9.2   pitch 21.6 offset 5.0}
 
 # An M8 strap lies over an M6 strap of its own net: VSS over the VSS strap of
 # one M6 pair and VDD over the VDD strap of the next, repeating every three pairs.
-set pdn_m8_width  1.6
-set pdn_m8_pitch  16.2
+set pdn_m8_width    1.6
+set pdn_m8_pitch    16.2
 set pdn_stack_pitch 1.92
 
 # The platform gives M8 and M9 no resistance.
 set m8_m9_rc {M8 8.4e-3 M9 8.9e-3}
 
 # Static drop at full access rate, fed at the M9 supply pins
-set macro_power {fakeram_256x128 3e-3 fakeram_256x64 2e-3}
+set macro_power    {fakeram_256x128 3e-3 fakeram_256x64 2e-3}
 set supply_voltage {slow 0.63 typical 0.70 fast 0.77}
-set ir_drop_limit 3.0
+set ir_drop_limit  3.0
 
 # ------------------------------------------------------------------------------
 # Placement
