@@ -18,7 +18,7 @@ GATE_SIM = $(SIMULATOR) sim -nospecify --threads $(CHECK_THREADS)
 EQ_STAGE   ?= 3_place
 EQ_NETLIST ?= $(NETLIST_DIR)/$(EQ_STAGE).v
 EQ_DIR     ?= $(CHECK_DIR)/eqcheck
-EQ_BUDGET  ?= 600
+EQ_BUDGET  ?= 360
 EQ_LIBERTY  = $(shell echo 'source flow/settings.tcl; puts [join $$libs(slow)]' | FLOW_HOME=$(FLOW_HOME) tclsh)
 
 # eqcheck refuses a path through a symbolic link and inputs in its own
