@@ -354,12 +354,18 @@ delete done, or delete not found if the key is absent.
 A hit on an entry whose age was not 0 requests a refresh, which sets the
 age to 0. With ageing on, the scanner takes one step every step interval:
 buckets 0 to 511 of subtable 0, then of subtable 1, then stash entries 0 to
-``STASH_DEPTH`` - 1, and again. At each step every valid slot of the bucket
-(or the stash entry) ages by one, unless it has a refresh queued or a
-lookup still in the pipeline had a fingerprint hit on it, in which case
-its age is set to 0. An entry whose age reaches the age limit is deleted
-and reported with an age-out event. A full sweep takes
-(1,024 + ``STASH_DEPTH``) step intervals.
+``STASH_DEPTH`` - 1, and again. At each step, a valid slot of the bucket
+(or the stash entry) that has a refresh queued, or on which a lookup still
+in the pipeline had a fingerprint hit, gets age 0. Otherwise a slot whose
+age equals the age limit is deleted and reported with an age-out event,
+and any other valid slot ages by one. An entry that is not hit is
+therefore deleted at the step after the one that brought its age to the
+limit, which is the (limit + 1)-th step after it was added or refreshed.
+A full sweep takes (1,024 + ``STASH_DEPTH``) step intervals.
+
+Note that a hit at age 0 requests no refresh. Deleting at the step that
+brings the age to the limit would therefore delete, with a limit of 1, an
+entry that has been hit at every packet since it was added.
 
 7.5 Visibility
 --------------
