@@ -24,8 +24,8 @@ module flt_event_fifo (
   // ==========================================================================
   // Control
   // ==========================================================================
-  // evt_ready arrives late in the cycle, so it only enables registers and
-  // selects between two precomputed free counts. Data selects come from
+  // evt_ready and evt_push arrive late in the cycle, so they only enable
+  // registers and select among precomputed counts. Data selects come from
   // registers alone.
   logic [2:0] head;
   logic [2:0] tail;
@@ -38,6 +38,8 @@ module flt_event_fifo (
   logic [2:0] head_next;
   logic [2:0] tail_next;
   logic [3:0] free_base;
+  logic [2:0] count_taken;
+  logic [2:0] count_kept;
 
   assign pop        = evt_valid & evt_ready;
   assign out_free   = ~evt_valid | evt_ready;
@@ -46,7 +48,21 @@ module flt_event_fifo (
   assign ring_write = evt_push & ~(out_free & ring_empty);
   assign head_next  = (head == 3'(RING - 1)) ? 3'd0 : head + 3'd1;
   assign tail_next  = (tail == 3'(RING - 1)) ? 3'd0 : tail + 3'd1;
-  assign free_base  = 4'd8 - {1'b0, count} - {3'b000, evt_valid} - {3'b000, evt_push};
+  assign free_base  = 4'd8 - {1'b0, count} - {3'b000, evt_valid};
+
+  // Ring fill when the output register is, or is not, free in this cycle
+  always_comb begin
+    count_taken = count;
+    count_kept  = count;
+    if (!ring_empty) begin
+      count_taken = count - 3'd1 + {2'b00, evt_push};
+    end
+    if (evt_valid) begin
+      count_kept = count + {2'b00, evt_push};
+    end else if (!ring_empty) begin
+      count_kept = count - 3'd1 + {2'b00, evt_push};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -62,9 +78,13 @@ module flt_event_fifo (
       if (ring_write) begin
         tail <= tail_next;
       end
-      count     <= count + {2'b00, ring_write} - {2'b00, out_free & ~ring_empty};
+      count     <= evt_ready ? count_taken : count_kept;
       evt_valid <= out_load | (evt_valid & ~evt_ready);
-      evt_free  <= pop ? free_base + 4'd1 : free_base;
+      case ({evt_push, pop})
+        2'b10:   evt_free <= free_base - 4'd1;
+        2'b01:   evt_free <= free_base + 4'd1;
+        default: evt_free <= free_base;
+      endcase
     end
   end
 

@@ -24,7 +24,7 @@ module flt_scanner
   input  logic                               main_active,
   input  logic [8:0]                         main_b0,
   input  logic [8:0]                         main_b1,
-  input  logic                               main_pop,
+  input  logic                               head_valid,
   input  logic [8:0]                         head_b0,
   input  logic [8:0]                         head_b1,
   input  logic                               refresh_held,
@@ -148,17 +148,17 @@ module flt_scanner
   // ==========================================================================
   // Start
   // ==========================================================================
-  // A bucket step waits while the main sequencer or a refresh holds the
-  // bucket. A stash step waits until the main sequencer is idle, and keeps
-  // it from starting meanwhile.
+  // A bucket step waits while the sequencer or a refresh holds the bucket,
+  // and while the queue head waits for it. A stash step waits until the
+  // sequencer is idle, and keeps it from starting meanwhile.
   logic ready;
   logic conflict;
 
   assign ready    = (state == IDLE) & due & init_done & ~advance;
   assign conflict = (main_active & ~subtable & (main_b0 == bucket))
                   | (main_active & subtable & (main_b1 == bucket))
-                  | (main_pop & ~subtable & (head_b0 == bucket))
-                  | (main_pop & subtable & (head_b1 == bucket))
+                  | (head_valid & ~subtable & (head_b0 == bucket))
+                  | (head_valid & subtable & (head_b1 == bucket))
                   | (refresh_held & (refresh_subtable == subtable) & (refresh_bucket == bucket));
 
   assign start      = ready & ~at_stash & ~conflict;

@@ -245,6 +245,7 @@ module flt_update
     .pop              (main_pop),
     .active           (main_active),
     .key              (main_key),
+    .stash_key        (eng_st_key),
     .held_b0          (main_b0),
     .held_b1          (main_b1),
     .finish_learn     (finish_learn),
@@ -300,7 +301,7 @@ module flt_update
     .main_active      (main_active),
     .main_b0          (main_b0),
     .main_b1          (main_b1),
-    .main_pop         (main_pop),
+    .head_valid       (head_valid),
     .head_b0          (head_b0),
     .head_b1          (head_b1),
     .refresh_held     (refresh_held),
@@ -349,7 +350,7 @@ module flt_update
     .main_active   (main_active),
     .main_b0       (main_b0),
     .main_b1       (main_b1),
-    .main_pop      (main_pop),
+    .head_valid    (head_valid),
     .head_b0       (head_b0),
     .head_b1       (head_b1),
     .scan_held     (scan_held),
@@ -433,7 +434,6 @@ module flt_update
   // Stash ports
   // ==========================================================================
   // A scanner delete happens only while the sequencer is idle.
-  assign eng_st_key       = main_key;
   assign eng_st_we        = main_st_write | scan_delete;
   assign eng_st_index     = main_st_write ? main_st_index : scan_entry;
   assign eng_st_valid     = main_st_write & main_st_valid;

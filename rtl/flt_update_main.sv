@@ -20,6 +20,7 @@ module flt_update_main
   // Operation in flight
   output logic                         active,
   output logic [111:0]                 key,
+  output logic [111:0]                 stash_key,
   output logic [8:0]                   held_b0,
   output logic [8:0]                   held_b1,
   output logic                         finish_learn,
@@ -98,8 +99,11 @@ module flt_update_main
     .gated_clk   (op_clk)
   );
 
+  // The stash compares its sixteen entries with a copy of the key of its
+  // own, which halves the fan-out of the operation register.
   always_ff @(posedge op_clk) begin
-    op <= head;
+    op        <= head;
+    stash_key <= head.key;
   end
 
   assign key     = op.key;

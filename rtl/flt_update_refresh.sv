@@ -18,7 +18,7 @@ module flt_update_refresh
   input  logic                               main_active,
   input  logic [8:0]                         main_b0,
   input  logic [8:0]                         main_b1,
-  input  logic                               main_pop,
+  input  logic                               head_valid,
   input  logic [8:0]                         head_b0,
   input  logic [8:0]                         head_b1,
   input  logic                               scan_held,
@@ -197,12 +197,12 @@ module flt_update_refresh
   assign way           = current[1:0];
   assign entry         = current[4:0];
 
-  // The bucket waits while the main sequencer or the scanner holds it, or
-  // either starts on it in this cycle.
+  // The bucket waits while the sequencer or the scanner holds it, while the
+  // scanner starts on it, and while the queue head waits for it.
   assign conflict = (main_active & ~subtable & (main_b0 == bucket))
                   | (main_active & subtable & (main_b1 == bucket))
-                  | (main_pop & ~subtable & (head_b0 == bucket))
-                  | (main_pop & subtable & (head_b1 == bucket))
+                  | (head_valid & ~subtable & (head_b0 == bucket))
+                  | (head_valid & subtable & (head_b1 == bucket))
                   | ((scan_held | scan_start) & (scan_subtable == subtable) & (scan_bucket == bucket));
 
   assign read_word = fp_rdata[{subtable, bucket[0]}];
