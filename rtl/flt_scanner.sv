@@ -97,19 +97,20 @@ module flt_scanner
   // ==========================================================================
   // Step timer
   // ==========================================================================
+  // The timer counts down, so a step is due every age_step cycles.
   logic [15:0] timer;
   logic        due;
   logic        expire;
 
-  assign expire = (age_step != 16'd0) & (timer >= age_step - 16'd1);
+  assign expire = (age_step != 16'd0) & (timer == 16'd0);
 
   always_ff @(posedge clk) begin
     if (rst || age_step == 16'd0) begin
       timer <= '0;
     end else if (expire) begin
-      timer <= '0;
+      timer <= age_step - 16'd1;
     end else begin
-      timer <= timer + 16'd1;
+      timer <= timer - 16'd1;
     end
   end
 
