@@ -89,7 +89,8 @@ module flt_scanner
     KEY_WAIT_2,
     KEY_TAKE,
     PUSH,
-    STASH
+    STASH,
+    STASH_OUT
   } state_t;
 
   state_t state;
@@ -163,7 +164,7 @@ module flt_scanner
                   | (refresh_held & (refresh_subtable == subtable) & (refresh_bucket == bucket));
 
   assign start      = ready & ~at_stash & ~conflict;
-  assign stash_wait = (ready & at_stash) | (state == STASH);
+  assign stash_wait = (ready & at_stash) | (state == STASH) | (state == STASH_OUT);
 
   always_ff @(posedge clk) begin
     if (rst || age_step == 16'd0) begin
@@ -238,6 +239,10 @@ module flt_scanner
   logic [63:0] new_word;
   logic [3:0]  out_ways;
   logic [1:0]  out_way;
+  logic        entry_valid;
+  logic [2:0]  entry_age;
+  logic        entry_refreshed;
+  logic        entry_out;
 
   assign read_word = fp_rdata[{subtable, bucket[0]}];
 
@@ -291,13 +296,13 @@ module flt_scanner
 
   flt_clock_gate u_gate_key (
     .clk         (clk),
-    .enable      (state == KEY_TAKE),
+    .enable      ((state == KEY_TAKE) || (state == STASH && entry_out)),
     .test_enable (scan_en),
     .gated_clk   (key_clk)
   );
 
   always_ff @(posedge key_clk) begin
-    out_key <= rb_key;
+    out_key <= (state == STASH) ? st_rd_key : rb_key;
   end
 
   always_comb begin
@@ -321,11 +326,6 @@ module flt_scanner
   // ==========================================================================
   // Stash step
   // ==========================================================================
-  logic       entry_valid;
-  logic [2:0] entry_age;
-  logic       entry_refreshed;
-  logic       entry_out;
-
   assign entry_valid     = st_valid[entry[ENTRY_BITS-1:0]];
   assign entry_age       = st_age[entry[ENTRY_BITS-1:0]];
   assign entry_refreshed = refresh_entry | flight_entries[entry[ENTRY_BITS-1:0]];
@@ -333,7 +333,7 @@ module flt_scanner
 
   assign st_age_write = (state == STASH) & entry_valid & ~entry_out;
   assign st_age_value = entry_refreshed ? 3'd0 : entry_age + 3'd1;
-  assign st_delete    = (state == STASH) & entry_out & push_grant;
+  assign st_delete    = (state == STASH_OUT) & push_grant;
 
   // ==========================================================================
   // Sequence
@@ -382,8 +382,11 @@ module flt_scanner
             state <= (out_ways == (4'h1 << out_way)) ? IDLE : KEY_READ;
           end
         end
+        STASH: begin
+          state <= entry_out ? STASH_OUT : IDLE;
+        end
         default: begin
-          if (!entry_out || push_grant) begin
+          if (push_grant) begin
             state <= IDLE;
           end
         end
@@ -393,9 +396,10 @@ module flt_scanner
 
   assign step_done = ((state == WRITE) & fp_grant & (out_ways == 4'h0))
                    | ((state == PUSH) & push_grant & (out_ways == (4'h1 << out_way)))
-                   | ((state == STASH) & (~entry_out | push_grant));
+                   | ((state == STASH) & ~entry_out)
+                   | ((state == STASH_OUT) & push_grant);
 
-  assign held          = (state != IDLE) & (state != STASH);
+  assign held          = (state != IDLE) & (state != STASH) & (state != STASH_OUT);
   assign held_subtable = subtable;
   assign held_bucket   = bucket;
   assign active        = (state != IDLE);
@@ -409,9 +413,9 @@ module flt_scanner
   assign fp_address = bucket[8:1];
   assign fp_wdata   = new_word;
 
-  assign push_request  = (state == PUSH) | ((state == STASH) & entry_out);
-  assign push_data     = (state == STASH) ? {EVENT_AGE_OUT, 1'b1, 7'd0, entry, st_rd_key}
-                                          : {EVENT_AGE_OUT, 1'b0, subtable, bucket, out_way, out_key};
+  assign push_request  = (state == PUSH) | (state == STASH_OUT);
+  assign push_data     = (state == STASH_OUT) ? {EVENT_AGE_OUT, 1'b1, 7'd0, entry, out_key}
+                                              : {EVENT_AGE_OUT, 1'b0, subtable, bucket, out_way, out_key};
   assign count_age_out = push_request & push_grant;
 
 endmodule
