@@ -127,10 +127,9 @@ Bits     Field             Meaning
 =======  ================  ==================================================
 
 ``learn`` is 0 on a hit and on a miss while learning is disabled. For a miss
-with learning enabled, it is 1 when a learn of the key was queued, 2 when
-the key was already in the insertion queue, in the update engine or among
-the learns finished in the last 12 cycles, and 3 when the insertion queue
-was full. Status 3 is counted as a learn drop.
+with learning enabled, it is 2 when a learn of the key is already pending
+(section 7.3), else 1 when a learn of the key was queued, and 3 when the
+insertion queue was full. Status 3 is counted as a learn drop.
 
 4.3 Latency
 -----------
@@ -330,11 +329,15 @@ that entry's location and action.
 7.3 Learn and insert
 --------------------
 
-A learn is requested by a lookup miss while learning is enabled, and is
-queued unless the key is already in the insertion queue (as any
-operation), in the update engine, or among the learns finished in the last
-12 cycles. The insertion queue holds 8 learns, inserts and deletes in
-packet order, and the engine carries them out in that order.
+A learn is requested by a lookup miss while learning is enabled. It is
+already pending, and is not queued again, when the youngest operation on
+the key in the insertion queue or the update engine, of the current seed
+epoch, is a learn, or, with no operation on the key there, when a learn
+that added the key or found it present finished in the last 12 cycles
+and no delete or age-out of the key has followed. A learn queued behind an
+``INSERT`` or ``DELETE`` of the same key is queued as usual. The insertion
+queue holds 8 learns, inserts and deletes in packet order, and the engine
+carries them out in that order.
 
 A learn adds the key only if it is absent, with the learned action and age
 0. It goes into the bucket that has fewer valid slots (subtable 0 on a
@@ -355,8 +358,9 @@ A hit on an entry whose age was not 0 requests a refresh, which sets the
 age to 0. With ageing on, the scanner takes one step every step interval:
 buckets 0 to 511 of subtable 0, then of subtable 1, then stash entries 0 to
 ``STASH_DEPTH`` - 1, and again. At each step, a valid slot of the bucket
-(or the stash entry) that has a refresh queued, or on which a lookup still
-in the pipeline had a fingerprint hit, gets age 0. Otherwise a slot whose
+(or the stash entry) that has a refresh queued or finished in the last 12
+cycles, or on which a lookup still in the pipeline had a fingerprint hit
+(a stash hit for a stash entry), gets age 0. Otherwise a slot whose
 age equals the age limit is deleted and reported with an age-out event,
 and any other valid slot ages by one. An entry that is not hit is
 therefore deleted at the step after the one that brought its age to the
