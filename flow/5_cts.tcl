@@ -91,6 +91,10 @@ estimate_parasitics -placement
 # Timing repair
 # ------------------------------------------------------------------------------
 repair_timing -setup -hold -hold_margin $hold_margin
+
+# Hold buffers can land at the root of a wide bus, such as the write data to
+# all eight tiles, and leave it with a slow edge.
+repair_design -slew_margin $slew_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -24,6 +24,7 @@ global_route -congestion_report_file $report_dir/6_congestion.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -hold -hold_margin $hold_margin
+repair_design -slew_margin $slew_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -137,6 +137,7 @@ set clock_cluster_size 20
 set clock_max_skew     20
 set port_skew_limit    30
 set hold_margin        10
+set slew_margin        10
 
 # ------------------------------------------------------------------------------
 # Routing
