@@ -232,11 +232,11 @@ module flt_scanner
   // ==========================================================================
   // Every valid slot ages by one, or is set to age 0 when refreshed. A slot
   // already at the age limit is deleted at once and reported after the
-  // fingerprint word has been written.
+  // fingerprint word has been written. The refreshes and lookups in flight
+  // are taken in the cycle of the write, not of the read.
   logic [63:0] read_word;
   logic [63:0] aged_word;
   logic [3:0]  aged_out;
-  logic [63:0] new_word;
   logic [3:0]  out_ways;
   logic [1:0]  out_way;
   logic        entry_valid;
@@ -244,7 +244,11 @@ module flt_scanner
   logic        entry_refreshed;
   logic        entry_out;
 
-  assign read_word = fp_rdata[{subtable, bucket[0]}];
+  always_ff @(posedge clk) begin
+    if (state == TAKE) begin
+      read_word <= fp_rdata[{subtable, bucket[0]}];
+    end
+  end
 
   always_comb begin
     aged_word = read_word;
@@ -264,15 +268,9 @@ module flt_scanner
   end
 
   always_ff @(posedge clk) begin
-    if (state == TAKE) begin
-      new_word <= aged_word;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (rst) begin
       out_ways <= 4'h0;
-    end else if (state == TAKE) begin
+    end else if (state == WRITE) begin
       out_ways <= aged_out;
     end else if (state == PUSH && push_grant) begin
       out_ways[out_way] <= 1'b0;
@@ -360,7 +358,7 @@ module flt_scanner
         end
         WRITE: begin
           if (fp_grant) begin
-            state <= (out_ways == 4'h0) ? IDLE : KEY_READ;
+            state <= (aged_out == 4'h0) ? IDLE : KEY_READ;
           end
         end
         KEY_READ: begin
@@ -394,7 +392,7 @@ module flt_scanner
     end
   end
 
-  assign step_done = ((state == WRITE) & fp_grant & (out_ways == 4'h0))
+  assign step_done = ((state == WRITE) & fp_grant & (aged_out == 4'h0))
                    | ((state == PUSH) & push_grant & (out_ways == (4'h1 << out_way)))
                    | ((state == STASH) & ~entry_out)
                    | ((state == STASH_OUT) & push_grant);
@@ -411,7 +409,7 @@ module flt_scanner
   assign fp_write   = (state == WRITE);
   assign fp_bank    = {subtable, bucket[0]};
   assign fp_address = bucket[8:1];
-  assign fp_wdata   = new_word;
+  assign fp_wdata   = aged_word;
 
   assign push_request  = (state == PUSH) | (state == STASH_OUT);
   assign push_data     = (state == STASH_OUT) ? {EVENT_AGE_OUT, 1'b1, 7'd0, entry, out_key}

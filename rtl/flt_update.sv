@@ -125,7 +125,10 @@ module flt_update
   logic [8:0]   head_b1;
   logic         queue_pending;
   logic         main_active;
+  logic [1:0]   main_kind;
+  logic         main_epoch;
   logic [111:0] main_key;
+  logic         key_removed;
   logic [8:0]   main_b0;
   logic [8:0]   main_b1;
   logic         finish_learn;
@@ -152,9 +155,14 @@ module flt_update
     .op_b1           (op_b1),
     .op_fp           (op_fp),
     .op_status       (op_status),
+    .epoch           (epoch),
     .engine_valid    (main_active),
+    .engine_kind     (main_kind),
+    .engine_epoch    (main_epoch),
     .engine_key      (main_key),
     .finish_learn    (finish_learn),
+    .removed         (key_removed),
+    .removed_key     (evt_push_data[111:0]),
     .pop             (main_pop),
     .head_valid      (head_valid),
     .head            (head),
@@ -244,6 +252,8 @@ module flt_update
     .head_b1          (head_b1),
     .pop              (main_pop),
     .active           (main_active),
+    .kind             (main_kind),
+    .key_epoch        (main_epoch),
     .key              (main_key),
     .stash_key        (eng_st_key),
     .held_b0          (main_b0),
@@ -467,6 +477,7 @@ module flt_update
   assign scan_push_grant = event_room & ~main_push_request;
   assign evt_push        = main_push | (scan_push_request & scan_push_grant);
   assign evt_push_data   = main_push ? main_push_data : scan_push_data;
+  assign key_removed     = evt_push & ((evt_push_data[127:125] == EVENT_DELETE_DONE) | (evt_push_data[127:125] == EVENT_AGE_OUT));
 
   // ==========================================================================
   // Status and counters

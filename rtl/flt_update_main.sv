@@ -19,6 +19,8 @@ module flt_update_main
 
   // Operation in flight
   output logic                         active,
+  output logic [1:0]                   kind,
+  output logic                         key_epoch,
   output logic [111:0]                 key,
   output logic [111:0]                 stash_key,
   output logic [8:0]                   held_b0,
@@ -81,6 +83,7 @@ module flt_update_main
     TAKE_KEYS,
     RESOLVE,
     WRITE_KEYS,
+    KEYS_WRITTEN,
     FINISH
   } state_t;
 
@@ -106,9 +109,11 @@ module flt_update_main
     stash_key <= head.key;
   end
 
-  assign key     = op.key;
-  assign held_b0 = op.b0;
-  assign held_b1 = op.b1;
+  assign kind      = op.kind;
+  assign key_epoch = op.epoch;
+  assign key       = op.key;
+  assign held_b0   = op.b0;
+  assign held_b1   = op.b1;
 
   // ==========================================================================
   // Start
@@ -460,6 +465,9 @@ module flt_update_main
   // ==========================================================================
   // Sequence
   // ==========================================================================
+  // The key banks take a write one edge after its command is loaded, and the
+  // fingerprint word that makes the entry valid follows at least one edge
+  // later (KEYS_WRITTEN).
   logic finish_go;
 
   assign finish_go  = (state == FINISH)
@@ -515,7 +523,7 @@ module flt_update_main
             read_tile   <= needed_tile;
             state       <= READ_KEYS;
           end else if (need_tile) begin
-            state <= cmd_grant ? FINISH : WRITE_KEYS;
+            state <= cmd_grant ? KEYS_WRITTEN : WRITE_KEYS;
           end else if (silent) begin
             state <= pop ? READ_FP : IDLE;
           end else begin
@@ -524,8 +532,11 @@ module flt_update_main
         end
         WRITE_KEYS: begin
           if (cmd_grant) begin
-            state <= FINISH;
+            state <= KEYS_WRITTEN;
           end
+        end
+        KEYS_WRITTEN: begin
+          state <= FINISH;
         end
         default: begin
           if (finish_go) begin
@@ -541,7 +552,7 @@ module flt_update_main
   // A learn of a present key ends at its resolution without an event.
   assign silent       = (op.kind == KIND_LEARN) & (table_present | stash_present);
   assign ending       = (state == IDLE) | ((state == FINISH) & finish_go) | ((state == RESOLVE) & silent);
-  assign finish_learn = (op.kind == KIND_LEARN) & (((state == FINISH) & finish_go) | ((state == RESOLVE) & silent));
+  assign finish_learn = (op.kind == KIND_LEARN) & (((state == FINISH) & finish_go & finish_learned) | ((state == RESOLVE) & silent));
 
   // ==========================================================================
   // Fingerprint bank requests

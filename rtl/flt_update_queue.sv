@@ -31,9 +31,14 @@ module flt_update_queue
   output logic                op_status,
 
   // Operation in the engine
+  input  logic                epoch,
   input  logic                engine_valid,
+  input  logic [1:0]          engine_kind,
+  input  logic                engine_epoch,
   input  logic [111:0]        engine_key,
   input  logic                finish_learn,
+  input  logic                removed,
+  input  logic [111:0]        removed_key,
 
   // Head of the queue
   input  logic                pop,
@@ -134,18 +139,29 @@ module flt_update_queue
   // ==========================================================================
   // Learns finished in the last cycles
   // ==========================================================================
+  // Only learns that added their key or found it present are kept, and a
+  // delete or age-out of the key ends its stay.
   logic [1:0][111:0] finished_key;
   logic [1:0][3:0]   finished_time;
+  logic [1:0]        finished_removed;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      finished_removed[i] = removed & (finished_key[i] == removed_key);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       finished_time <= '0;
     end else if (finish_learn) begin
       finished_time[0] <= 4'(FINISHED_WINDOW);
-      finished_time[1] <= finished_time[0];
+      finished_time[1] <= finished_removed[0] ? 4'd0 : finished_time[0];
     end else begin
       for (int i = 0; i < 2; i++) begin
-        if (finished_time[i] != 4'd0) begin
+        if (finished_removed[i]) begin
+          finished_time[i] <= 4'd0;
+        end else if (finished_time[i] != 4'd0) begin
           finished_time[i] <= finished_time[i] - 4'd1;
         end
       end
@@ -162,22 +178,50 @@ module flt_update_queue
   // ==========================================================================
   // Duplicate check and answers, edge 10
   // ==========================================================================
+  // A learn is already pending when the youngest operation on its key of the
+  // current seed epoch, in the queue or the engine, is a learn, or with none
+  // there, when a learn of the key has just finished.
   logic [QUEUE_DEPTH-1:0] queue_match;
+  logic [QUEUE_DEPTH-1:0] queue_learn;
+  logic                   queue_any;
+  logic                   queue_youngest_learn;
   logic                   engine_match;
   logic [1:0]             finished_match;
   logic                   duplicate;
 
   always_comb begin
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      queue_match[e] = valid[e] & (entry[e].key == lk_key);
+      queue_match[e] = valid[e] & (entry[e].epoch == epoch) & (entry[e].key == lk_key);
+      queue_learn[e] = (entry[e].kind == KIND_LEARN);
     end
     for (int i = 0; i < 2; i++) begin
       finished_match[i] = (finished_time[i] != 4'd0) & (finished_key[i] == lk_key);
     end
   end
 
-  assign engine_match = engine_valid & (engine_key == lk_key);
-  assign duplicate    = (|queue_match) | engine_match | (|finished_match);
+  // Youngest match, from the head towards the tail
+  always_comb begin
+    queue_any            = 1'b0;
+    queue_youngest_learn = 1'b0;
+    for (int j = 0; j < QUEUE_DEPTH; j++) begin
+      if (queue_match[3'(head_index + 3'(j))]) begin
+        queue_any            = 1'b1;
+        queue_youngest_learn = queue_learn[3'(head_index + 3'(j))];
+      end
+    end
+  end
+
+  assign engine_match = engine_valid & (engine_epoch == epoch) & (engine_key == lk_key);
+
+  always_comb begin
+    if (queue_any) begin
+      duplicate = queue_youngest_learn;
+    end else if (engine_match) begin
+      duplicate = (engine_kind == KIND_LEARN);
+    end else begin
+      duplicate = |finished_match;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -57,7 +57,9 @@ module flt_update_refresh
   output logic                               count_refresh
 );
 
-  localparam int WINDOW     = 2;
+  // A refresh takes two cycles at least and requests come two cycles apart
+  // at most, so six finished refreshes cover the last 12 cycles.
+  localparam int WINDOW     = 6;
   localparam int ENTRY_BITS = $clog2(STASH_DEPTH);
 
   typedef enum logic [2:0] {
@@ -134,13 +136,16 @@ module flt_update_refresh
   always_ff @(posedge clk) begin
     if (rst) begin
       finished_time <= '0;
-    end else if (done) begin
-      finished_time[0] <= 4'(FINISHED_WINDOW);
-      finished_time[1] <= finished_time[0];
     end else begin
       for (int i = 0; i < WINDOW; i++) begin
         if (finished_time[i] != 4'd0) begin
           finished_time[i] <= finished_time[i] - 4'd1;
+        end
+      end
+      if (done) begin
+        finished_time[0] <= 4'(FINISHED_WINDOW);
+        for (int i = 1; i < WINDOW; i++) begin
+          finished_time[i] <= (finished_time[i-1] != 4'd0) ? finished_time[i-1] - 4'd1 : 4'd0;
         end
       end
     end
@@ -149,7 +154,9 @@ module flt_update_refresh
   always_ff @(posedge clk) begin
     if (done) begin
       finished[0] <= current;
-      finished[1] <= finished[0];
+      for (int i = 1; i < WINDOW; i++) begin
+        finished[i] <= finished[i-1];
+      end
     end
   end
 
@@ -158,6 +165,7 @@ module flt_update_refresh
   // ==========================================================================
   // Scanner query
   // ==========================================================================
+  // Queued, current and recently finished refreshes count as refreshed.
   always_comb begin
     query_ways  = 4'h0;
     query_stash = 1'b0;
@@ -174,6 +182,14 @@ module flt_update_refresh
     end
     if (state != IDLE && current[12] && current[4:0] == query_entry) begin
       query_stash = 1'b1;
+    end
+    for (int i = 0; i < WINDOW; i++) begin
+      if (finished_time[i] != 4'd0 && !finished[i][12] && finished[i][11] == scan_subtable && finished[i][10:2] == scan_bucket) begin
+        query_ways[finished[i][1:0]] = 1'b1;
+      end
+      if (finished_time[i] != 4'd0 && finished[i][12] && finished[i][4:0] == query_entry) begin
+        query_stash = 1'b1;
+      end
     end
   end
 
