@@ -1,0 +1,72 @@
+# =============================================================================
+# model.mk   Model checking of the update protocol
+# =============================================================================
+
+# Both models run outside CI. Each verifier must report no error within
+# MODEL_TIMEOUT seconds; a time-out, a missing tool or an error fails.
+
+MODEL_DIR      := model
+MODEL_BUILD    := build/model
+MODEL_NAMES    := update_messages update_engine
+MODEL_THREADS  ?= 8
+MODEL_TIMEOUT  ?= 300
+RUMUR          ?= rumur
+MODEL_CC       ?= gcc
+MODEL_CFLAGS   := -std=gnu11 -O2 -mcx16
+
+# Rules as first planned, one variant each, every one of which must fail
+MODEL_FINDINGS_update_messages := PLAN_AGE_COMPARE PLAN_REFRESH_WINDOW \
+                                  PLAN_LEARN_DEDUP PLAN_NO_REUSE_GAP
+MODEL_FINDINGS_update_engine   := PLAN_RECORD_EDGE PLAN_REFRESH_WINDOW \
+                                  PLAN_STASH_COMPARE
+
+.PHONY: model model-findings
+
+# -----------------------------------------------------------------------------
+# Verifiers
+# -----------------------------------------------------------------------------
+
+$(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m
+	mkdir -p $(MODEL_BUILD)
+	$(RUMUR) --threads $(MODEL_THREADS) --output $@ $<
+
+$(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%)
+	@for name in $(MODEL_NAMES); do \
+	  log=$(MODEL_BUILD)/$$name.log; \
+	  echo "model: $$name"; \
+	  start=$$(date +%s); \
+	  timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$$name > $$log 2>&1; \
+	  status=$$?; \
+	  end=$$(date +%s); \
+	  grep -A2 "State Space Explored" $$log | tail -1; \
+	  echo "  $$((end - start)) s wall, exit $$status"; \
+	  if [ $$status -ne 0 ] || ! grep -q "No error found" $$log; then \
+	    grep -B2 -A6 "error trace for\|Terminated" $$log | head -20; \
+	    echo "model: $$name FAILED, see $$log"; exit 1; \
+	  fi; \
+	done
+
+# Each variant puts one plan rule back and must give an error trace
+model-findings:
+	@mkdir -p $(MODEL_BUILD)
+	@set -e; for pair in $(foreach n,$(MODEL_NAMES),$(foreach f,$(MODEL_FINDINGS_$(n)),$(n):$(f))); do \
+	  name=$${pair%%:*}; flag=$${pair##*:}; \
+	  variant=$(MODEL_BUILD)/$${name}_$$flag; \
+	  sed "s/^\(  $$flag *:\) false;/\1 true;/" $(MODEL_DIR)/$$name.m > $$variant.m; \
+	  grep -q "^  $$flag *: true;" $$variant.m || { echo "model: no constant $$flag in $$name"; exit 1; }; \
+	  $(RUMUR) --threads $(MODEL_THREADS) --output $$variant.c $$variant.m > /dev/null; \
+	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$variant $$variant.c -lpthread; \
+	  status=0; timeout $(MODEL_TIMEOUT) $$variant > $$variant.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "error trace for" $$variant.log; then \
+	    echo "model: $$name with $$flag fails as expected: $$(grep -A2 'error trace for' $$variant.log | tail -1 | sed 's/^[[:space:]]*//')"; \
+	  else \
+	    echo "model: $$name with $$flag did not fail (exit $$status)"; exit 1; \
+	  fi; \
+	done
