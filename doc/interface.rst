@@ -76,8 +76,9 @@ is sampled high. Then:
 * packets sampled before edge *a* + 2 whose result has not been given by edge
   *a* + 1 are discarded without a result,
 * ``res_valid`` and ``evt_valid`` are low after edge *a* + 2 until new results
-  and events are due. Events still held at edge *a* + 2 are discarded, and
-  ``evt_ready`` is ignored until edge *b* + 2,
+  and events are due. An event can be transferred at edges up to *a* + 1.
+  Events still held at edge *a* + 2 are discarded, even if ``evt_ready`` is
+  high at that edge, and ``evt_ready`` is ignored until edge *b* + 2,
 * the packet sampled at edge *b* + 2 is the first one accepted. It is looked
   up and answered as usual.
 
@@ -203,7 +204,9 @@ or insert of the old epoch is dropped by the engine. A dropped insert
 still gives its completion event (insert failed).
 
 ``SET_AGEING`` with a step interval of 0 turns ageing off (the reset
-value). A step interval from 1 to 15 or an age limit of 0 is refused.
+value), whatever the age limit. A step interval from 16 upwards with an age
+limit of 0, or a step interval from 1 to 15, is refused. A learn takes the
+learned action that the register holds when the engine writes the entry.
 
 An ``INSERT`` takes its action from the insert action register when it is
 queued. ``INSERT`` and ``DELETE`` are refused when the insertion queue is
@@ -268,7 +271,8 @@ finishes an operation.
 =========
 
 The update engine reports table changes on the event port, through an
-8-entry event FIFO, in the order in which it made them. The event word is
+event FIFO of 8 entries (the one presented on ``evt_data`` included), in the
+order in which it made them. The event word is
 shown below.
 
 =======  ============  ======================================================
@@ -308,7 +312,7 @@ Learn failures are counted either way.
 Each subtable has a 32-bit seed (``s0``, ``s1``). The key is split into four
 28-bit lanes, lane *i* being ``key[28i+27:28i]``. For subtable *t*, lane
 *i* of the mixed key ``m_t`` is ``(lane_i + r_i(s_t)) mod 2^28``, where
-``r_i(s)`` is bits 27:0 of ``s`` rotated left by 7 *i* bits. The carries
+``r_i(s)`` is bits 27:0 of the 32-bit rotation of ``s`` left by 7 *i* bits. The carries
 of this addition make the mix nonlinear, so a new seed changes which keys
 collide.
 
