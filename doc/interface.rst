@@ -206,7 +206,8 @@ still gives its completion event (insert failed).
 ``SET_AGEING`` with a step interval of 0 turns ageing off (the reset
 value), whatever the age limit. A step interval from 16 upwards with an age
 limit of 0, or a step interval from 1 to 15, is refused. A learn takes the
-learned action that the register holds when the engine writes the entry.
+learned action that the register holds when the learn is queued, as an
+``INSERT`` does.
 
 An ``INSERT`` takes its action from the insert action register when it is
 queued. ``INSERT`` and ``DELETE`` are refused when the insertion queue is
