@@ -178,6 +178,7 @@ module flt_update
   logic                        fp_free;
   logic                        event_room;
 
+  logic [3:0]                  main_fp_claim;
   logic [3:0]                  main_fp_request;
   logic                        main_fp_write;
   logic [3:0][7:0]             main_fp_address;
@@ -266,6 +267,7 @@ module flt_update
     .refresh_held     (refresh_held),
     .refresh_subtable (refresh_subtable),
     .refresh_bucket   (refresh_bucket),
+    .fp_claim         (main_fp_claim),
     .fp_request       (main_fp_request),
     .fp_write         (main_fp_write),
     .fp_address       (main_fp_address),
@@ -405,8 +407,8 @@ module flt_update
     refresh_banks[refresh_fp_bank] = refresh_fp_request;
   end
 
-  assign scan_fp_grant    = fp_free & ~(|(main_fp_request & scan_banks));
-  assign refresh_fp_grant = fp_free & ~(|(main_fp_request & refresh_banks)) & ~(|(scan_banks & refresh_banks));
+  assign scan_fp_grant    = fp_free & ~(|(main_fp_claim & scan_banks));
+  assign refresh_fp_grant = fp_free & ~(|(main_fp_claim & refresh_banks)) & ~(|(scan_banks & refresh_banks));
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin

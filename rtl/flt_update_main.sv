@@ -37,6 +37,7 @@ module flt_update_main
   input  logic [8:0]                   refresh_bucket,
 
   // Fingerprint banks
+  output logic [3:0]                   fp_claim,
   output logic [3:0]                   fp_request,
   output logic                         fp_write,
   output logic [3:0][7:0]              fp_address,
@@ -560,6 +561,18 @@ module flt_update_main
   // Reads take bank b0[0] of subtable 0 and bank b1[0] of subtable 1. The
   // write waits for event room, so that the entry and its event appear at
   // the same edge.
+  // The claim is a function of registers only, so the scanner and the
+  // refresh unit see the banks left to them early in the cycle.
+  always_comb begin
+    fp_claim = 4'h0;
+    if (state == READ_FP) begin
+      fp_claim[{1'b0, op.b0[0]}] = 1'b1;
+      fp_claim[{1'b1, op.b1[0]}] = 1'b1;
+    end else if (state == FINISH && finish_fp) begin
+      fp_claim[finish_bank] = 1'b1;
+    end
+  end
+
   always_comb begin
     fp_request = 4'h0;
     fp_write   = 1'b0;
