@@ -20,7 +20,10 @@ module flt_fingerprint
   output logic [7:0]             way_enable4,
   output logic [7:0][2:0]        age4,
 
-  // Fingerprint hits for the engine
+  // Fingerprint reads and hits for the engine
+  output logic                   fp_read_valid,
+  output logic [8:0]             fp_read_b0,
+  output logic [8:0]             fp_read_b1,
   output logic                   fph_valid,
   output logic [8:0]             fph_b0,
   output logic [8:0]             fph_b1,
@@ -191,8 +194,14 @@ module flt_fingerprint
   end
 
   // ==========================================================================
-  // Fingerprint hit record
+  // Fingerprint read and hit records
   // ==========================================================================
+  // The read record goes out one edge before the hit record, so the scanner
+  // can hold a write to a bucket whose word a lookup has just read.
+  assign fp_read_valid = read3;
+  assign fp_read_b0    = packet3.b0;
+  assign fp_read_b1    = packet3.b1;
+
   assign fph_b0   = packet4.b0;
   assign fph_b1   = packet4.b1;
   assign fph_hit0 = way_enable4[3:0];

@@ -12,11 +12,17 @@ module flt_scanner
   input  logic [2:0]                         age_limit,
 
   // Lookups in flight
+  input  logic                               fp_read_valid,
+  input  logic [8:0]                         fp_read_b0,
+  input  logic [8:0]                         fp_read_b1,
   input  logic                               fph_valid,
   input  logic [8:0]                         fph_b0,
   input  logic [8:0]                         fph_b1,
   input  logic [3:0]                         fph_hit0,
   input  logic [3:0]                         fph_hit1,
+  input  logic                               st_compare_valid,
+  input  logic                               st_match_valid,
+  input  logic [STASH_DEPTH-1:0]             st_match,
   input  logic                               sth_valid,
   input  logic [STASH_DEPTH-1:0]             sth_hit,
 
@@ -181,7 +187,8 @@ module flt_scanner
   // ==========================================================================
   // A slot that a lookup still in the pipeline has hit counts as refreshed.
   // The lookup's refresh reaches the refresh queue six edges after its
-  // fingerprint hit record, and the history covers that gap.
+  // fingerprint hit record, and the history covers that gap. A stash entry
+  // counts from its registered match, one edge before sth_hit.
   logic [FPH_DEPTH-1:0]                  fph_history_valid;
   logic [FPH_DEPTH-1:0][8:0]             fph_history_b0;
   logic [FPH_DEPTH-1:0][8:0]             fph_history_b1;
@@ -221,11 +228,25 @@ module flt_scanner
                                               : ((fph_history_b0[i] == bucket) ? fph_history_hit0[i] : 4'h0));
       end
     end
-    flight_entries = sth_valid ? sth_hit : '0;
+    flight_entries = (st_match_valid ? st_match : '0) | (sth_valid ? sth_hit : '0);
     for (int i = 0; i < STH_DEPTH; i++) begin
       flight_entries = flight_entries | sth_history[i];
     end
   end
+
+  // ==========================================================================
+  // Lookup reads and compares in progress
+  // ==========================================================================
+  // A lookup that read the scanner's word at the last edge has its hits
+  // recorded only at the next one. The write waits for a free cycle after
+  // that, and a stash step waits while a lookup's stash compare is under
+  // way. Lookups are two cycles apart, so a stash step waits one cycle at
+  // most.
+  logic read_conflict;
+  logic compare_busy;
+
+  assign read_conflict = fp_read_valid & (subtable ? (fp_read_b1 == bucket) : (fp_read_b0 == bucket));
+  assign compare_busy  = st_compare_valid;
 
   // ==========================================================================
   // Bucket step
@@ -329,7 +350,7 @@ module flt_scanner
   assign entry_refreshed = refresh_entry | flight_entries[entry[ENTRY_BITS-1:0]];
   assign entry_out       = entry_valid & ~entry_refreshed & (entry_age >= age_limit);
 
-  assign st_age_write = (state == STASH) & entry_valid & ~entry_out;
+  assign st_age_write = (state == STASH) & ~compare_busy & entry_valid & ~entry_out;
   assign st_age_value = entry_refreshed ? 3'd0 : entry_age + 3'd1;
   assign st_delete    = (state == STASH_OUT) & push_grant;
 
@@ -357,7 +378,7 @@ module flt_scanner
           state <= WRITE;
         end
         WRITE: begin
-          if (fp_grant) begin
+          if (fp_grant && !read_conflict) begin
             state <= (aged_out == 4'h0) ? IDLE : KEY_READ;
           end
         end
@@ -381,7 +402,9 @@ module flt_scanner
           end
         end
         STASH: begin
-          state <= entry_out ? STASH_OUT : IDLE;
+          if (!compare_busy) begin
+            state <= entry_out ? STASH_OUT : IDLE;
+          end
         end
         default: begin
           if (push_grant) begin
@@ -392,9 +415,9 @@ module flt_scanner
     end
   end
 
-  assign step_done = ((state == WRITE) & fp_grant & (aged_out == 4'h0))
+  assign step_done = ((state == WRITE) & fp_grant & ~read_conflict & (aged_out == 4'h0))
                    | ((state == PUSH) & push_grant & (out_ways == (4'h1 << out_way)))
-                   | ((state == STASH) & ~entry_out)
+                   | ((state == STASH) & ~compare_busy & ~entry_out)
                    | ((state == STASH_OUT) & push_grant);
 
   assign held          = (state != IDLE) & (state != STASH) & (state != STASH_OUT);
@@ -405,7 +428,7 @@ module flt_scanner
   // ==========================================================================
   // Bank requests and events
   // ==========================================================================
-  assign fp_request = (state == READ) | (state == WRITE);
+  assign fp_request = (state == READ) | ((state == WRITE) & ~read_conflict);
   assign fp_write   = (state == WRITE);
   assign fp_bank    = {subtable, bucket[0]};
   assign fp_address = bucket[8:1];

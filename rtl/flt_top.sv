@@ -109,6 +109,9 @@ module flt_top
   flt_packet_t      packet4;
   logic [7:0]       way_enable4;
   logic [7:0][2:0]  age4;
+  logic             fp_read_valid;
+  logic [8:0]       fp_read_b0;
+  logic [8:0]       fp_read_b1;
   logic             fph_valid;
   logic [8:0]       fph_b0;
   logic [8:0]       fph_b1;
@@ -134,6 +137,9 @@ module flt_top
     .packet4        (packet4),
     .way_enable4    (way_enable4),
     .age4           (age4),
+    .fp_read_valid  (fp_read_valid),
+    .fp_read_b0     (fp_read_b0),
+    .fp_read_b1     (fp_read_b1),
     .fph_valid      (fph_valid),
     .fph_b0         (fph_b0),
     .fph_b1         (fph_b1),
@@ -287,6 +293,8 @@ module flt_top
   logic [STASH_INDEX_BITS-1:0]         st_index8;
   logic [15:0]                         st_action8;
   logic [2:0]                          st_age8;
+  logic                                st_match_valid;
+  logic [STASH_DEPTH-1:0]              st_match;
   logic                                sth_valid;
   logic [STASH_DEPTH-1:0]              sth_hit;
   logic [111:0]                        eng_st_key;
@@ -316,6 +324,8 @@ module flt_top
     .st_index8        (st_index8),
     .st_action8       (st_action8),
     .st_age8          (st_age8),
+    .st_match_valid   (st_match_valid),
+    .st_match         (st_match),
     .sth_valid        (sth_valid),
     .sth_hit          (sth_hit),
     .eng_st_key       (eng_st_key),
@@ -498,6 +508,9 @@ module flt_top
     .eng_fp_addr          (eng_fp_addr),
     .eng_fp_wdata         (eng_fp_wdata),
     .fp_rdata             (fp_rdata),
+    .fp_read_valid        (fp_read_valid),
+    .fp_read_b0           (fp_read_b0),
+    .fp_read_b1           (fp_read_b1),
     .fph_valid            (fph_valid),
     .fph_b0               (fph_b0),
     .fph_b1               (fph_b1),
@@ -524,6 +537,9 @@ module flt_top
     .eng_st_rd_index      (eng_st_rd_index),
     .st_rd_key            (st_rd_key),
     .st_rd_action         (st_rd_action),
+    .st_compare_valid     (lookup_valid6),
+    .st_match_valid       (st_match_valid),
+    .st_match             (st_match),
     .sth_valid            (sth_valid),
     .sth_hit              (sth_hit),
     .lk_valid             (lk_valid),
