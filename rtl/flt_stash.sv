@@ -16,6 +16,8 @@ module flt_stash
   output logic [STASH_INDEX_BITS-1:0]         st_index8,
   output logic [15:0]                         st_action8,
   output logic [2:0]                          st_age8,
+  output logic                                st_match_valid,
+  output logic [STASH_DEPTH-1:0]              st_match,
   output logic                                sth_valid,
   output logic [STASH_DEPTH-1:0]              sth_hit,
 
@@ -112,6 +114,11 @@ module flt_stash
       end
     end
   end
+
+  // The scanner counts these matches as stash hits one edge before sth_hit,
+  // because the lookup reads the entry's age in the same cycle.
+  assign st_match_valid = lookup_valid7;
+  assign st_match       = lookup_match7;
 
   // ==========================================================================
   // Edge 8: first hit
