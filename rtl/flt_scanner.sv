@@ -241,7 +241,8 @@ module flt_scanner
   // recorded only at the next one. The write waits for a free cycle after
   // that, and a stash step waits while a lookup's stash compare is under
   // way. Lookups are two cycles apart, so a stash step waits one cycle at
-  // most.
+  // most. A held write keeps its bank request and becomes a read, which
+  // keeps the bucket compare off the refresh unit's grant.
   logic read_conflict;
   logic compare_busy;
 
@@ -428,8 +429,8 @@ module flt_scanner
   // ==========================================================================
   // Bank requests and events
   // ==========================================================================
-  assign fp_request = (state == READ) | ((state == WRITE) & ~read_conflict);
-  assign fp_write   = (state == WRITE);
+  assign fp_request = (state == READ) | (state == WRITE);
+  assign fp_write   = (state == WRITE) & ~read_conflict;
   assign fp_bank    = {subtable, bucket[0]};
   assign fp_address = bucket[8:1];
   assign fp_wdata   = aged_word;
