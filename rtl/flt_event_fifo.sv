@@ -103,9 +103,12 @@ module flt_event_fifo (
   for (genvar e = 0; e < RING; e++) begin : g_entry
     logic entry_clk;
 
+    // The entry at the tail also loads when the push goes straight to the
+    // output register, which is harmless because the tail does not move.
+    // This keeps evt_ready off the gate's enable.
     flt_clock_gate u_gate (
       .clk         (clk),
-      .enable      (ring_write && tail == 3'(e)),
+      .enable      (evt_push && tail == 3'(e)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -124,15 +127,24 @@ module flt_event_fifo (
   // ==========================================================================
   logic out_clk;
 
+  // The gate opens whenever there is something to load, and evt_ready only
+  // selects between loading and holding. evt_ready arrives 462 ps into the
+  // cycle, too late for a clock gate's enable.
+  logic out_candidate;
+
+  assign out_candidate = ~ring_empty | evt_push;
+
   flt_clock_gate u_gate_out (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (out_candidate),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    evt_data <= ring_empty ? evt_push_data : entry[head];
+    if (out_free) begin
+      evt_data <= ring_empty ? evt_push_data : entry[head];
+    end
   end
 
 endmodule
