@@ -49,3 +49,54 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the 16 chains are stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets the specification leaves to the block
+# ----------------------------------------------------------------------------
+
+# The reset comes from the parser's clock domain like the key bus.
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 0.336]
+
+# Scan ports carry no functional data; half the period in func, and half the
+# 4 ns shift period in shift.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# The functional buses keep their budgets in shift, where the SDC times them
+# against the slower clock.
+[[timing.port]]
+name     = "key_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.336]
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.378]
+
+[[timing.port]]
+name      = "evt_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.462]
+output_ns = [0.0, 0.462]
+
+# Drivers and loads at every port
+[[timing.port]]
+name   = "clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4
