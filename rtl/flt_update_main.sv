@@ -352,10 +352,17 @@ module flt_update_main
     return {1'b0, tile[2], tile[2] ? b1 : b0, tile[1:0]};
   endfunction
 
+  // The slot is written through a constant part-select per way, because a
+  // variable part-select as a target becomes a negative-offset select in
+  // the synthesized netlist, which Verilator reads as zero.
   function automatic logic [63:0] set_slot(logic [63:0] word, logic [1:0] way, logic [15:0] slot);
     logic [63:0] result;
     result = word;
-    result[16*way +: 16] = slot;
+    for (int w = 0; w < 4; w++) begin
+      if (way == 2'(w)) begin
+        result[16*w +: 16] = slot;
+      end
+    end
     return result;
   endfunction
 
