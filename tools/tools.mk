@@ -18,5 +18,8 @@ RUN_LAYOUT = laypnr -exit
 # ------------------------------------------------------------------------------
 # Simulation and equivalence
 # ------------------------------------------------------------------------------
-SIMULATOR   = poppy
-EQUIVALENCE = eqcheck
+SIMULATOR      = poppy
+EQUIVALENCE    = eqcheck
+
+# $(FOUR_STATE_SIM) -f FILES.f --top BENCH PLUSARGS compiles and runs in four states.
+FOUR_STATE_SIM = $(SIMULATOR) sim --threads 4
