@@ -34,8 +34,27 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_tree_buffers \
 # ------------------------------------------------------------------------------
 # Each SRAM gets a buffer of its own at its clock pin, a twin of the nearest
 # leaf buffer that clocks flip-flops directly and fed from the same net, so the
-# SRAM is balanced with its tile's registers in the channel beside it.
+# SRAM is balanced with its tile's registers in the channel beside it. Only
+# leaves on the free-running clock qualify, because a twin of a leaf behind a
+# clock gate would gate the SRAM's clock with that gate's enable.
+proc on_free_clock {buffer} {
+    set inst $buffer
+    while 1 {
+        set net NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+        }
+        if {$net eq "NULL"} { return 0 }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return [expr {[llength [$net getBTerms]] > 0}] }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match {BUF*} $master] && ![string match {INV*} $master]} { return 0 }
+    }
+}
+
 set leaf_buffers {}
+set gated_leaves 0
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
@@ -43,7 +62,7 @@ foreach net [$block getNets] {
     if {[[$buffer getMaster] getName] ni $clock_tree_buffers} continue
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "CLK" && [string match {SDF*} [[[$iterm getInst] getMaster] getName]]} {
-            lappend leaf_buffers $buffer
+            if {[on_free_clock $buffer]} { lappend leaf_buffers $buffer } else { incr gated_leaves }
             break
         }
     }
@@ -60,7 +79,8 @@ foreach pin $sram_pins {
         set gap [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$gap < $best_gap} { set best_gap $gap; set best $buffer }
     }
-    if {$best eq "NULL"} { error "no leaf of the clock tree to clock [$macro getName] with" }
+    if {$best eq "NULL"} { error "no free-running leaf of the clock tree to clock [$macro getName] with" }
+    puts [format "%-40s twin of %-28s %6.1f um away" [$macro getName] [$best getName] [expr {$best_gap / double([$block getDbUnitsPerMicron])}]]
 
     set twin [odb::dbInst_create $block [$best getMaster] "sram_clock_buffer_$index"]
     set twin_net [odb::dbNet_create $block "sram_clock_$index"]
@@ -75,7 +95,7 @@ foreach pin $sram_pins {
     incr index
 }
 detailed_placement
-puts "clock tree: [llength $sram_pins] SRAM clock pins buffered beside [llength $leaf_buffers] leaf buffers"
+puts "clock tree: [llength $sram_pins] SRAM clock pins buffered beside [llength $leaf_buffers] free-running leaf buffers ($gated_leaves gated leaves passed over)"
 
 # ------------------------------------------------------------------------------
 # Port budgets behind the tree
