@@ -136,7 +136,7 @@ set clock_tree_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_cluster_size 20
 set clock_max_skew     20
 set port_skew_limit    30
-set hold_margin        10
+set hold_margin        15
 set slew_margin        10
 
 # ------------------------------------------------------------------------------
