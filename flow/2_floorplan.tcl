@@ -32,8 +32,14 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
 }
 
+# A frozen outline must keep to the same grid, or the macros and pins shift.
 if {[llength $fixed_core]} {
     lassign $fixed_core core_width core_height
+    set sites [expr {$core_width / $site_width}]
+    set steps [expr {$core_height / (8 * $row_height)}]
+    if {abs($sites - round($sites)) > 1e-6 || abs($steps - round($steps)) > 1e-6} {
+        error "fixed_core {$fixed_core}: the width must be a multiple of $site_width um and the height of [expr {8 * $row_height}] um"
+    }
 } else {
     set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
     set core_width  [expr {round(sqrt($core_target * $core_aspect) / $site_width) * $site_width}]
@@ -43,6 +49,7 @@ set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: set fixed_core {%.3f %.3f} freezes this outline" $core_width $core_height]
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \

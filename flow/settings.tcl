@@ -59,7 +59,9 @@ set core_utilization 0.52
 set core_aspect      1.5
 set core_margin      1.08
 
-# Replace with the frozen outline {core_width core_height} once the RTL is frozen.
+# The frozen outline is the core's width and height in um, as the floorplan
+# log gives them (the die adds core_margin on every side). Empty, the core
+# follows the cell area.
 set fixed_core {}
 
 # ------------------------------------------------------------------------------
