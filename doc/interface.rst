@@ -13,7 +13,7 @@ Cunene-FLT interface
 Cunene-FLT is the exact-match flow lookup table of one port pipeline. It
 accepts a 112-bit key at most every second cycle of ``clk`` (840 ps, 595 M
 lookups/s), looks it up in a two-way d-left hash table of 4,096 entries and
-a stash of ``STASH_DEPTH`` entries (16), and returns a 16-bit action on the
+a stash of ``STASH_DEPTH`` entries (8), and returns a 16-bit action on the
 result bus exactly ``L`` cycles later. Misses can be learned, idle entries
 are aged out, and both are reported on the event port. Configuration
 packets share the key bus and are answered on the result bus at the same

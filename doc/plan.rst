@@ -14,7 +14,7 @@ Cunene-FLT is the exact-match flow lookup table of one 400GbE port
 pipeline. The parser delivers at most one 112-bit key every second cycle of
 an 840 ps clock, which is 595 M lookups/s, the minimum-frame rate of
 400GbE. The block finds the key in a two-way d-left hash table of 4,096
-entries or in a stash of 16 entries and returns its 16-bit action exactly
+entries or in a stash of 8 entries and returns its 16-bit action exactly
 12 cycles after the key input register. Misses are learned into the
 emptier of the two candidate buckets, idle entries are aged out, and both
 are reported on the event port. The block is flat, in ASAP7, with 20 SRAM
@@ -58,7 +58,7 @@ Fingerprint banks   fakeram_256x64    4      16.72 x 42.0    2 per subtable, buc
 Key banks           fakeram_256x128   16     16.72 x 84.0    per way a high bank (key 111:48) and a
                                                              low bank (key 47:0, action), each word
                                                              holding buckets 2n and 2n+1
-Stash               flip-flops        16     --              valid, age, key, action
+Stash               flip-flops        8      --              valid, age, key, action
 ==================  ================  =====  ==============  ======================================
 
 The macro area is 16 x 1,404.5 + 4 x 702.2 = 25,281 um2.
@@ -220,7 +220,28 @@ the whole die, and the abstract leaves those tracks open.
 =======
 
 The stash depth is the sizing parameter (8 to 24 entries). Its value is
-set from the first synthesis to come nearest 50,000 placed cells.
+set from measurements to come nearest 50,000 placed cells, counted after
+scan, clock tree and hold repair. The figures are listed below (run
+records ``runs/r02_stash_depth.rst``).
+
+=====================================  ==============
+Figure                                 Cells
+=====================================  ==============
+Synthesis, depth 16                    39,137
+Synthesis, depth 12                    36,953
+Per stash entry, synthesis             546
+Routed, depth 16 (R01)                 54,862
+Routed, depth 9                        50,725
+Per stash entry, routed                about 610
+=====================================  ==============
+
+Layout adds about 15,700 cells to the synthesized netlist at depth 16. Most
+of it does not scale with the stash: about 8,500 hold buffers, mostly on
+SRAM inputs, which need 50 ps of hold, the clock tree, and 830 buffers of
+the scan enable tree. Depth 8 gives about 50,100 placed cells and depth 9
+gives 50,725, so the depth is 8, the lowest that the architecture accepts.
+The planned cell budget of the architecture (about 42,000 placed cells)
+left out most of the hold buffering and is replaced by these figures.
 
 8. Power grid
 =============

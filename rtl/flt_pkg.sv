@@ -6,7 +6,7 @@ package flt_pkg;
   // ==========================================================================
   // Sizes
   // ==========================================================================
-  localparam int STASH_DEPTH      = 16;
+  localparam int STASH_DEPTH      = 8;
   localparam int STASH_INDEX_BITS = 5;
   localparam int L                = 12;
   localparam int KEY_BITS         = 112;
