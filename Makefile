@@ -29,7 +29,7 @@ FLOW_SDC    := constraints/flt_common.sdc constraints/flt_flow.sdc
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/report.tcl tools/tools.mk $(FLOW_SDC)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route finish gds views check-floorplan test-check-floorplan \
+.PHONY: all synth floorplan place cts route finish gds eco views check-floorplan test-check-floorplan \
         ci-flow signoff-early clean FORCE
 
 all: place
@@ -142,9 +142,32 @@ GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 GDS_CELLS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-$(PNR_DIR)/flt.gds: $(PNR_DIR)/7_finish.def flow/gds_merge.py
+define merge_gds
 	klayout -zz -r flow/gds_merge.py -rd layout_def=$< -rd gds=$@ -rd platform=$(PLATFORM_DIR) \
 	    -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+endef
+
+$(PNR_DIR)/flt.gds: $(PNR_DIR)/7_finish.def flow/gds_merge.py
+	$(merge_gds)
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+# Incremental repair of the finished layout. Its results stand beside those of
+# 7_finish, and sign-off reads whichever of the two signoff/flt.toml names.
+eco: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/flt_eco.gds
+
+$(STAMP_DIR)/eco.sha256: $(PNR_DIR)/7_finish.odb flow/9_eco.tcl $(FLOW_COMMON) FORCE
+	$(update_stamp)
+
+$(PNR_DIR)/9_eco.odb: $(STAMP_DIR)/eco.sha256
+	$(call run_layout,9_eco)
+	@cat $(PNR_DIR)/reports/9_eco.txt $(PNR_DIR)/reports/9_eco_changes.txt
+
+$(PNR_DIR)/9_eco.def $(PNR_DIR)/9_eco.v $(PNR_DIR)/9_eco.spef: $(PNR_DIR)/9_eco.odb ;
+
+$(PNR_DIR)/flt_eco.gds: $(PNR_DIR)/9_eco.def flow/gds_merge.py
+	$(merge_gds)
 
 # ------------------------------------------------------------------------------
 # Hand-off views
