@@ -47,9 +47,10 @@ the test or run that covers it. Run names are those of the testbench
        registers about 60 ps after the west key registers, against the
        30 ps limit for port registers.
      - high
-     - Unloaded trunk to the middle of the spine with two equal arms, and a
-       skew target for port registers before the first clock tree run.
-     - clocks check of the first full sign-off run
+     - A skew bound for all registers before the first clock tree run. The
+       planned trunk with two equal arms was tried and gave 63 ps, so the
+       tree builder's balanced tree was kept (``runs/r03_clock_tree.rst``).
+     - clocks check of R01: port registers within 19.9 ps of the mean
    * - DR-4
      - Lookups in flight that read the fingerprint word before a learn's
        write learned the same new flow three or four times, and a line-rate

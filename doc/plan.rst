@@ -167,14 +167,20 @@ cycles, which covers it with margin.
 
 There is one clock, ``clk``, at 840 ps in the mode ``func`` and 4.0 ns in
 the scan shift mode ``shift``. The clock enters on the west edge at the
-spine axis. An unloaded trunk runs to the middle of the spine, and two
-arms of equal length run east and west from there, with a tap for each
-tile pair and each region. Sign-off requires every register on a port path
-to be within 30 ps of the mean clock arrival, and the key registers (west
-edge), event registers (north-west) and result registers (east edge) are
-at the ends of the arms, so they get a common skew target before the first
-clock tree run. SRAM clock pins are balanced with the flip-flops of their
-own tile.
+spine axis. Sign-off requires every register on a port path to be within
+30 ps of the mean clock arrival, and the key registers (west edge), event
+registers (north-west) and result registers (east edge) lie up to 300 um
+apart.
+
+The plan was an unloaded trunk to the middle of the spine with two arms of
+equal length. A trial of that structure put the port registers up to 63 ps
+from the mean arrival (``runs/r03_clock_tree.rst``), against about 20 ps
+from the tree builder's own balanced tree with a skew bound of 20 ps over
+all registers, so the tree is built by the tree builder from the west pin.
+The SRAM clock pins are taken off the clock net while the tree is built,
+and each SRAM is then clocked through a copy of the nearest leaf buffer of
+the free-running clock, which balances it with the flip-flops of its own
+tile.
 
 5.2 Reset
 ---------
