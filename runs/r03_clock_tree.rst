@@ -30,10 +30,8 @@ Trunk and two arms         63 ps
 Balanced tree, bound 20    about 20 ps
 =========================  ===================
 
-The sign-off limit is 30 ps. With the trunk, the tap for the east region
-reached the result registers later than the west region's tap reached the
-key registers, since the arms' loads differ by a factor of about three
-(the west region holds most of the flip-flops).
+The sign-off limit is 30 ps. The trunk's paths were not analysed further
+before its script was dropped.
 
 3. Decision
 ===========
