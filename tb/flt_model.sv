@@ -6,9 +6,11 @@
 
 package flt_model_pkg;
 
-  localparam int STASH_DEPTH  = 16;
+  localparam int STASH_DEPTH  = 8;
   localparam int LATENCY      = 12;
   localparam int QUEUE_DEPTH  = 8;
+  localparam int FIFO_DEPTH   = 8;
+  localparam int DUP_WINDOW   = 12;
   localparam int SLOTS        = 4096 + STASH_DEPTH;
   localparam int NONE         = -1;
   localparam int FAR_PAST     = -1000000000;
@@ -21,6 +23,14 @@ package flt_model_pkg;
   localparam int EV_LEARN_FAIL  = 5;
   localparam int EV_INSERT_FAIL = 6;
   localparam int EV_DELETE_MISS = 7;
+
+  // How a queued operation ended
+  localparam int END_OPEN    = 0;
+  localparam int END_ADDED   = 1;
+  localparam int END_PRESENT = 2;
+  localparam int END_FAILED  = 3;
+  localparam int END_OLD     = 4;
+  localparam int END_DONE    = 5;
 
   // Opcodes
   localparam logic [6:0] OP_SET_SEED0   = 7'h01;
@@ -232,6 +242,7 @@ package flt_model_pkg;
     logic [12:0]  hit_location;
     logic [15:0]  hit_action;
     bit           silent;
+    int           outcome;
   } op_t;
 
   // Packet sampled and not yet answered
@@ -313,6 +324,8 @@ package flt_model_pkg;
     bit            fail_silent_ok;
     int            event_margin;
     int            fifo_empty_edge;
+    int            events_shown;
+    int            events_taken;
 
     function new();
       errors         = 0;
@@ -343,6 +356,8 @@ package flt_model_pkg;
       occupancy          = 0;
       clear_edge         = now;
       fifo_empty_edge    = now;
+      events_shown       = 0;
+      events_taken       = 0;
       changes.delete();
       ops.delete();
       finished.delete();
@@ -521,8 +536,9 @@ package flt_model_pkg;
       return 0;
     endfunction
 
-    function void note_finished(op_t op, bit silent);
-      op.silent = silent;
+    function void note_finished(op_t op, bit silent, int outcome);
+      op.silent  = silent;
+      op.outcome = outcome;
       finished.push_back(op);
       finished_edge.push_back(now);
       while (finished.size() > 64) begin
@@ -532,7 +548,7 @@ package flt_model_pkg;
     endfunction
 
     function void resolve_silent(op_t op, int reason);
-      note_finished(op, 1);
+      note_finished(op, 1, (reason == 1) ? END_PRESENT : (reason == 2) ? END_FAILED : END_OLD);
       seen_silent_since_clear++;
       if (op.hit_seen) begin
         fail($sformatf("key %h was hit at %s but its learn gave no event",
@@ -612,7 +628,7 @@ package flt_model_pkg;
         return;
       end
       void'(ops.pop_front());
-      note_finished(op, 0);
+      note_finished(op, 0, (kind == EV_LEARN) ? END_ADDED : (kind == EV_LEARN_FAIL) ? END_FAILED : END_DONE);
       seen_ops_since_clear++;
 
       slot  = find_slot(key);
@@ -746,6 +762,7 @@ package flt_model_pkg;
         op.hit_location = '0;
         op.hit_action   = '0;
         op.silent       = 0;
+        op.outcome      = END_OPEN;
         flight[i].registered = 1;
         return 1;
       end
@@ -835,11 +852,9 @@ package flt_model_pkg;
       view_t  v;
       bit     absent_ok;
       bit     matched;
-      bit     pending_key;
       bit     pending_learn;
-      bit     pending_silent;
-      bit     must;
-      int     reason;
+      bit     may_pending;
+      bit     must_pending;
       int     slot;
       bit     early;
       logic   hit;
@@ -861,10 +876,8 @@ package flt_model_pkg;
       if (word[22]) fail($sformatf("multiple set for key %h", key));
       if (word[21:16] != '0) fail($sformatf("reserved result bits set: %h", word));
 
-      absent_ok      = 0;
-      pending_key    = 0;
-      pending_learn  = 0;
-      pending_silent = 0;
+      absent_ok     = 0;
+      pending_learn = 0;
 
       // Views: at the lookup's edge, then after each later change
       v = view_now(key);
@@ -876,31 +889,10 @@ package flt_model_pkg;
 
       foreach (views[i]) if (!views[i].present) absent_ok = 1;
 
-      // A learn finished after the lookup's edge is still in the duplicate
-      // window when the lookup asks, while a finished insert or delete is not.
-      for (int i = changes.size() - 1; i >= 0; i--) begin
-        if (changes[i].edge_no <= edge_no) break;
-        if (changes[i].key == key && changes[i].cause != EV_AGE_OUT) begin
-          pending_key = 1;
-          if (changes[i].cause != EV_LEARN) pending_silent = 1;
-        end
-      end
-      // Requests finished after the lookup's edge may still have been queued
-      // when it asked.
-      foreach (finished[i]) begin
-        if (finished[i].request_edge < edge_no && finished_edge[i] > edge_no &&
-            finished[i].key == key) begin
-          pending_key = 1;
-          if (finished[i].kind != 0 || finished[i].silent) pending_silent = 1;
-        end
-      end
       foreach (ops[i]) begin
         if (ops[i].request_edge < edge_no && ops[i].key == key) begin
-          pending_key = 1;
           if (ops[i].kind == OP_DELETE) absent_ok = 1;
-          if (ops[i].kind != OP_DELETE) pending_learn = 1;
-          if (ops[i].kind != 0) pending_silent = 1;
-          if (ops[i].kind == 0 && may_be_silent(ops[i], must, reason)) pending_silent = 1;
+          else pending_learn = 1;
         end
       end
 
@@ -967,26 +959,29 @@ package flt_model_pkg;
                                        key, learn));
         return;
       end
+      learn_pending(edge_no, key, may_pending, must_pending);
       case (learn)
         2'd0: fail($sformatf("miss of key %h with learning on answered learn 0", key));
         2'd1: begin
-          if (!early && pending_key && !pending_silent) begin
-            fail($sformatf("key %h queued again while its request is pending", key));
-          end else if (!early && op_still_queued(edge_no, key)) begin
-            fail($sformatf("key %h queued again while an INSERT or DELETE of it is queued", key));
+          if (!early && must_pending) begin
+            fail($sformatf("key %h queued again while its learn is pending", key));
+          end else if (!early && unfinished_before(edge_no) > QUEUE_DEPTH) begin
+            fail($sformatf("learn of key %h queued with %0d requests unfinished", key,
+                           unfinished_before(edge_no)));
           end else if (ops_before(edge_no) >= QUEUE_DEPTH + 12) begin
             fail($sformatf("learn of key %h queued beyond the queue's depth", key));
           end
           if (!early) add_op(0, edge_no, key);
         end
         2'd2: begin
-          if (!pending_key) begin
-            fail($sformatf("miss of key %h answered already pending with nothing pending", key));
+          if (!may_pending) begin
+            fail($sformatf("miss of key %h (edge %0d) answered already pending with no learn pending",
+                           key, edge_no));
           end
         end
         2'd3: begin
-          if (pending_key && !pending_silent) begin
-            fail($sformatf("miss of key %h answered queue full while its request is pending", key));
+          if (must_pending) begin
+            fail($sformatf("miss of key %h answered queue full while its learn is pending", key));
           end else if (ops_before(edge_no) < QUEUE_DEPTH) begin
             fail($sformatf("miss of key %h answered queue full with %0d requests outstanding",
                            key, ops_before(edge_no)));
@@ -997,15 +992,119 @@ package flt_model_pkg;
       endcase
     endfunction
 
-    // An INSERT or DELETE queued well before the lookup, whose event has
-    // not come while the event port is empty, was still queued when the
-    // lookup asked (section 7.3: already queued as any operation).
-    function bit op_still_queued(int edge_no, logic [111:0] key);
-      if (fifo_empty_edge != now) return 0;
-      foreach (ops[i]) begin
-        if (ops[i].kind != 0 && ops[i].key == key && ops[i].request_edge <= edge_no - 14) return 1;
+    // ------------------------------------------------------------------------
+    // Pending learns
+    // ------------------------------------------------------------------------
+
+    // A queued operation that must give an event: inserts and deletes, and
+    // learns of an absent key that can neither fail nor be of an old epoch
+    function bit must_give_event(int index);
+      if (ops[index].kind != 0) return 1;
+      if (old_epoch_possible(ops[index]) || find_slot(ops[index].key) != NONE) return 0;
+      if (stash_used() + index + 1 > STASH_DEPTH || place_slot(ops[index].key) == NONE) return 0;
+      for (int i = 0; i < index; i++) if (ops[i].key == ops[index].key) return 0;
+      return 1;
+    endfunction
+
+    // Whether queued operation index cannot have finished by the edge
+    // before now. Operations finish in order, each that must give an event
+    // needs room in the event FIFO, and an empty port shows that no event
+    // entered it unseen.
+    function bit unfinished_sure(int index);
+      int needed;
+      needed = 0;
+      for (int i = 0; i <= index; i++) begin
+        if (must_give_event(i)) begin
+          needed++;
+          if (fifo_empty_edge == now) return 1;
+        end
       end
-      return 0;
+      return events_shown + needed > events_taken + FIFO_DEPTH;
+    endfunction
+
+    function int unfinished_before(int edge_no);
+      int n;
+      n = 0;
+      foreach (ops[i]) if (ops[i].request_edge < edge_no && unfinished_sure(i)) n++;
+      return n;
+    endfunction
+
+    // A lookup asks at an edge after its own and before its result. Its
+    // learn is already pending when the youngest operation on the key, of
+    // the current epoch, is a learn, or, with none on the key, when a learn
+    // that added the key or found it present finished in the last 12
+    // cycles with no delete or age-out since. Every split of the key's
+    // operations into finished and unfinished that the ports allow is
+    // tried.
+    function void learn_pending(int edge_no, logic [111:0] key, output bit may, output bit must);
+      op_t list  [$];
+      int  shown [$];
+      int  state [$];
+      int  n;
+      bit  valid;
+      bit  any;
+      bit  window;
+      int  last_learn;
+
+      // State 0 finished, 1 either, 2 unfinished
+      foreach (finished[i]) begin
+        if (finished[i].key == key && finished[i].request_edge < edge_no) begin
+          list.push_back(finished[i]);
+          shown.push_back(finished_edge[i]);
+          state.push_back(finished_edge[i] <= edge_no + 1 ? 0 : 1);
+        end
+      end
+      foreach (ops[i]) begin
+        if (ops[i].key == key && ops[i].request_edge < edge_no) begin
+          list.push_back(ops[i]);
+          shown.push_back(FAR_PAST);
+          state.push_back(unfinished_sure(i) ? 2 : 1);
+        end
+      end
+      n    = list.size();
+      may  = 0;
+      must = 1;
+      any  = 0;
+
+      for (int j = 0; j <= n; j++) begin
+        valid = 1;
+        for (int i = 0; i < n; i++) begin
+          if (i < j && state[i] == 2) valid = 0;
+          if (i >= j && state[i] == 0) valid = 0;
+        end
+        if (!valid) continue;
+        any = 1;
+        if (j < n) begin
+          if (list[n - 1].kind == 0) begin
+            may = 1;
+            if (old_epoch_possible(list[n - 1])) must = 0;
+          end else begin
+            must = 0;
+          end
+        end else begin
+          must       = 0;
+          last_learn = -1;
+          for (int i = n - 1; i >= 0 && last_learn < 0; i--) begin
+            if (list[i].kind == OP_DELETE) break;
+            if (list[i].kind == 0) last_learn = i;
+          end
+          if (last_learn >= 0) begin
+            window = list[last_learn].outcome == END_ADDED || list[last_learn].outcome == END_PRESENT ||
+                     list[last_learn].outcome == END_OPEN;
+            if (shown[last_learn] != FAR_PAST && shown[last_learn] < edge_no - DUP_WINDOW) window = 0;
+            for (int c = changes.size() - 1; c >= 0 && window; c--) begin
+              if (changes[c].edge_no <= shown[last_learn] || changes[c].edge_no > edge_no + 1) continue;
+              if (changes[c].key == key && changes[c].cause == EV_AGE_OUT &&
+                  list[last_learn].outcome == END_ADDED) window = 0;
+            end
+            if (window) may = 1;
+          end
+        end
+      end
+      if (!any) begin
+        may  = 1;
+        must = 0;
+      end
     endfunction
 
     function bit bucket_matches(logic [111:0] key, logic [12:0] location);
@@ -1040,6 +1139,7 @@ package flt_model_pkg;
       op.hit_location = '0;
       op.hit_action   = '0;
       op.silent       = 0;
+      op.outcome      = END_OPEN;
       if (kind == 0) begin
         op.action_a = learn_action;
         op.action_b = learn_action;
@@ -1048,11 +1148,6 @@ package flt_model_pkg;
         op.action_b = insert_action;
       end
       ops.push_back(op);
-    endfunction
-
-    // The learned action register changed while learns were queued
-    function void learn_action_changed(logic [15:0] new_action);
-      foreach (ops[i]) if (ops[i].kind == 0) ops[i].action_b = new_action;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1103,11 +1198,8 @@ package flt_model_pkg;
           expect_data(0, data, "seed write");
         end
         OP_SET_AGEING: begin
-          refuse = (packet[15:0] != 0 && packet[15:0] < 16) || packet[18:16] == 0;
-          if (packet[15:0] == 0 && packet[18:16] == 0) begin
-            if (status != ST_DONE && status != ST_REFUSED) fail("ageing write of 0 answered badly");
-            refuse = (status == ST_REFUSED);
-          end
+          refuse = (packet[15:0] != 0 && packet[15:0] < 16) ||
+                   (packet[15:0] != 0 && packet[18:16] == 0);
           expect_status(refuse ? ST_REFUSED : ST_DONE, status, "SET_AGEING");
           if (!refuse) begin
             if (step_interval != 0 && packet[15:0] == 0) ageing_off_edge = edge_no;
@@ -1120,7 +1212,6 @@ package flt_model_pkg;
         OP_SET_LEARN: begin
           expect_status(ST_DONE, status, "SET_LEARN");
           learn_enable = packet[0];
-          if (packet[31:16] != learn_action) learn_action_changed(packet[31:16]);
           learn_action = packet[31:16];
           expect_data(0, data, "SET_LEARN");
         end

@@ -80,6 +80,8 @@ module flt_tb;
   int           ready_percent;
   int           latency_low;
   int           latency_high;
+  int           scan_edge;
+  int           scan_origin;
   string        test_name;
   bit           verbose;
 
@@ -153,12 +155,17 @@ module flt_tb;
                               location_text(evt_data[124:112]), evt_data[111:0]);
         event_log.push_back(evt_data);
         event_edge.push_back(edge_no);
+        model.events_shown++;
         model.event_presented(evt_data);
       end else if (evt_data != event_word) begin
         model.fail($sformatf("evt_data changed from %h to %h before the transfer", event_word,
                              evt_data));
       end
-      if (evt_ready) event_holding = 0;
+      // The reset discards at edge a + 2 whatever evt_ready says
+      if (evt_ready && edge_no != reset_a + 2) begin
+        event_holding = 0;
+        model.events_taken++;
+      end
     end else if (event_holding) begin
       model.fail("evt_valid fell before the transfer");
       event_holding = 0;
@@ -482,16 +489,22 @@ module flt_tb;
   // Run 1: sustained workload
   // ==========================================================================
 
-  // A key every second cycle, one in eight new. Hits go to the 32 newest
-  // learned flows, so a flow is hit for about 512 cycles and then idles.
-  // With the step at 16 and the age limit at 1 a sweep takes 16,640
-  // cycles, the first step after the learn finds the flow hit, and the
-  // second ages it out. Flows therefore live one to two sweeps, and from
+  // A key every second cycle, one in eight new. Most hits go to the 32
+  // newest learned flows, so a flow is hit for about 512 cycles and then
+  // idles. With the step at 16 and the age limit at 1 a sweep takes 16,640
+  // cycles, the first step after the learn ages the flow to 1, and the
+  // second deletes it. Flows therefore live one to two sweeps, and from
   // about 34,000 cycles on the table holds some 1,600 entries, with learns
   // and age-outs at the same rate. The run takes 72,000 cycles and checks
   // that balance over its last quarter.
+  //
+  // One lookup in eight goes to twelve hot flows on one bucket pair, which
+  // hold every way of both subtables and four stash entries, so that every
+  // key bank and the stash give latency figures.
   task automatic test_workload();
     localparam int LOOKUPS = 36000;
+    HashSolver    solver;
+    logic [111:0] hot [$];
     logic [111:0] recent [$];
     logic [111:0] key;
     logic [31:0]  data;
@@ -504,11 +517,23 @@ module flt_tb;
     int           lookups_before;
     int           learns_late;
     int           ageouts_late;
+    int           b0;
+    int           b1;
     real          first_time;
     real          last_time;
     real          mlps;
 
     start();
+    set_seeds(0, 0);
+    solver = new(0, 111);
+    b0     = $urandom_range(511, 0);
+    b1     = $urandom_range(511, 0);
+    for (int i = 0; i < 12; i++) begin
+      hot.push_back(colliding_key(solver, b0, b1, $urandom_range(4095, 0)));
+      insert_key(hot[i], 16'(16'h4000 + i));
+      idle(12);
+    end
+    quiesce();
     set_learn(1, 16'hA5C3);
     set_ageing(16, 1);
     clear_all();
@@ -524,6 +549,7 @@ module flt_tb;
         learn_index++;
       end
       if (i % 8 == 0 || recent.size() == 0) key = random_key();
+      else if (i % 8 == 4) key = hot[(i / 8) % hot.size()];
       else key = recent[$urandom_range(recent.size() - 1, 0)];
       lookup(key, sample_edge);
       if (i == 0) begin
@@ -563,6 +589,7 @@ module flt_tb;
     end
     $display("workload last quarter: learns %0d, age-outs %0d", learns_late, ageouts_late);
     if (ageouts_late * 10 < learns_late * 8) model.fail("workload table not in a steady state");
+    if (!rows_reached(0, 16)) model.fail("a key bank or the stash gave no latency figure");
 
     set_ageing(0, 1);
     quiesce();
@@ -581,7 +608,7 @@ module flt_tb;
     int           b0;
     int           b1;
     int           first;
-    int           fp [24];
+    int           fp [8 + STASH_DEPTH];
 
     start();
     set_seeds(0, 0);
@@ -589,16 +616,16 @@ module flt_tb;
     low_part  = new(0, 47);
     high_part = new(48, 111);
 
-    // 24 keys on one bucket pair fill eight ways and the stash
+    // Keys on one bucket pair fill eight ways and the stash
     b0 = $urandom_range(511, 0);
     b1 = $urandom_range(511, 0);
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 8 + STASH_DEPTH; i++) begin
       fp[i] = (i % 6 == 5) ? fp[i - 1] : $urandom_range(4095, 0);
       keys.push_back(colliding_key(solver, b0, b1, fp[i]));
     end
     first = event_log.size();
     set_learn(1, 16'h1357);
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 8 + STASH_DEPTH; i++) begin
       if (i % 3 == 1) begin
         insert_key(keys[i], 16'(16'h2000 + i));
       end else begin
@@ -608,7 +635,7 @@ module flt_tb;
     end
     set_learn(0, 16'h1357);
     idle(200);
-    if (count_kind(EV_LEARN, first) + count_kind(EV_INSERT_DONE, first) != 24) begin
+    if (count_kind(EV_LEARN, first) + count_kind(EV_INSERT_DONE, first) != 8 + STASH_DEPTH) begin
       model.fail("not every colliding key was placed");
     end
 
@@ -617,7 +644,7 @@ module flt_tb;
 
     // Absent keys on the same pair, some with a stored fingerprint, and
     // stored keys changed only in their low or high bank half
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 8 + STASH_DEPTH; i++) begin
       lookup_only(colliding_key(solver, b0, b1, fp[i]));
       lookup_only(keys[i] ^ low_part.kernel_key());
       lookup_only(keys[i] ^ high_part.kernel_key());
@@ -819,9 +846,11 @@ module flt_tb;
     logic [111:0] flows [$];
     logic [111:0] key;
     logic [31:0]  data;
+    logic [111:0] waiting;
     logic [39:0]  word;
     int           first;
     int           ones;
+    int           sample_edge;
 
     start();
     set_learn(1, 16'h5A5A);
@@ -839,8 +868,18 @@ module flt_tb;
     first      = event_log.size();
     ready_mode = READY_LOW;
     for (int i = 0; i < 40; i++) begin
-      lookup_only(random_key());
+      key = random_key();
+      if (i == 9) waiting = key;
+      lookup_only(key);
       lookup_only(flows[$urandom_range(flows.size() - 1, 0)]);
+    end
+
+    // A pending learn is answered 2 while the queue is full
+    lookup(waiting, sample_edge);
+    idle(14);
+    if (answers[sample_edge][24:23] != 2) begin
+      model.fail($sformatf("miss of a pending key with the queue full answered %0d",
+                           answers[sample_edge][24:23]));
     end
     configure(OP_INSERT, {8'd0, random_key()}, word);
     if (word[38:36] != ST_REFUSED) model.fail("INSERT not refused with the queue full");
@@ -883,7 +922,7 @@ module flt_tb;
     solver = new(0, 111);
     b0 = $urandom_range(511, 0);
     b1 = $urandom_range(511, 0);
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 8 + STASH_DEPTH; i++) begin
       keys.push_back(colliding_key(solver, b0, b1, $urandom_range(4095, 0)));
       insert_key(keys[i], 16'(i + 1));
     end
@@ -924,8 +963,8 @@ module flt_tb;
     wait_event(EV_INSERT_FAIL, key, first);
     failed = count_kind(EV_LEARN_FAIL, first);
     $display("learn failed events through a stalled port: %0d of 14", failed);
-    if (failed < QUEUE_DEPTH || failed > QUEUE_DEPTH + 1) begin
-      model.fail($sformatf("%0d learn failed events kept by an 8-entry FIFO", failed));
+    if (failed != FIFO_DEPTH) begin
+      model.fail($sformatf("%0d learn failed events kept by an event FIFO of %0d", failed, FIFO_DEPTH));
     end
     quiesce();
     read_register(R_FAILS, data);
@@ -942,111 +981,305 @@ module flt_tb;
     return int'(location[11]) * 512 + int'(location[10:2]);
   endfunction
 
-  function automatic int due_burst(int edges [$]);
-    foreach (edges[i]) if (edges[i] <= edge_no + 1) return i;
-    return -1;
+  // Predicted edge at which the step of a position would present an
+  // age-out event, from the scanner phase that the first age-out gave
+  function automatic int step_event_edge(int position, int after);
+    int predicted;
+    predicted = scan_edge + ((position - scan_origin + 1024 + STASH_DEPTH) % (1024 + STASH_DEPTH)) * 16;
+    while (predicted < after) predicted += (1024 + STASH_DEPTH) * 16;
+    return predicted;
   endfunction
 
+  // An idle st0 bucket at least a given number of steps ahead of the scanner
+  function automatic int free_bucket_ahead(int lead, bit taken [int]);
+    int position;
+    int candidate;
+    position = (scan_origin + (edge_no - scan_edge) / 16) % (1024 + STASH_DEPTH);
+    for (int k = lead; k < 1024 + STASH_DEPTH; k++) begin
+      candidate = (position + k) % (1024 + STASH_DEPTH);
+      if (candidate > 511 || taken.exists(candidate)) continue;
+      if (!model.slot_valid[candidate * 4] && !model.slot_valid[candidate * 4 + 1] &&
+          !model.slot_valid[candidate * 4 + 2] && !model.slot_valid[candidate * 4 + 3]) return candidate;
+    end
+    model.fail("no idle bucket ahead of the scanner");
+    return 0;
+  endfunction
+
+  // Members of one family are hit at offsets one cycle apart around the
+  // same step of their own slots, the first step after the insert or the
+  // one a sweep later. Their deletion steps, taken in the order of the
+  // offset, must follow the given order of steps: a slot whose hit counts
+  // at the step lives one sweep longer, and no offset in between may fall
+  // back. The family must show the last two steps of its order.
+  task automatic check_family(string name, int steps [$], logic [111:0] keys [$], int bases [$],
+                              int hits [$], int hit_sweep, int first);
+    localparam int SWEEP = (1024 + STASH_DEPTH) * 16;
+    int order [$];
+    int rank  [$];
+    int offset [$];
+    int deleted;
+    int step;
+    int highest;
+    int highest_offset;
+    bit seen_low;
+    bit seen_high;
+    string text;
+
+    foreach (keys[i]) begin
+      if (bases[i] < 0) continue;
+      deleted = -1;
+      for (int e = first; e < event_log.size(); e++) begin
+        if (int'(event_log[e][127:125]) == EV_AGE_OUT && event_log[e][111:0] == keys[i]) deleted = event_edge[e];
+      end
+      if (deleted < 0) begin
+        model.fail($sformatf("%s flow %h never aged out", name, keys[i]));
+        continue;
+      end
+      step = (deleted - bases[i] + SWEEP / 2) / SWEEP + 1;
+      bases[i] += hit_sweep * SWEEP;
+      rank.push_back(-1);
+      foreach (steps[s]) if (steps[s] == step) rank[rank.size() - 1] = s;
+      if (rank[rank.size() - 1] < 0) begin
+        model.fail($sformatf("%s flow %h hit at offset %0d deleted at step %0d", name, keys[i],
+                             hits[i] - bases[i], step));
+      end
+      offset.push_back(hits[i] - bases[i]);
+    end
+    order = offset;
+    order.sort();
+    text           = "";
+    highest        = 0;
+    highest_offset = 0;
+    seen_low       = 0;
+    seen_high      = 0;
+    foreach (order[o]) begin
+      foreach (offset[i]) begin
+        if (offset[i] != order[o] || rank[i] < 0) continue;
+        text = {text, $sformatf(" %0d:s%0d", offset[i], steps[rank[i]])};
+        if (rank[i] < highest) begin
+          model.fail($sformatf("%s flow hit at offset %0d deleted at step %0d, after one hit at offset %0d lived longer",
+                               name, offset[i], steps[rank[i]], highest_offset));
+        end
+        if (rank[i] > highest) begin
+          highest        = rank[i];
+          highest_offset = offset[i];
+        end
+        if (rank[i] == steps.size() - 2) seen_low = 1;
+        if (rank[i] == steps.size() - 1) seen_high = 1;
+        offset[i] = 1 << 30;
+      end
+    end
+    $display("%s offsets and deletion steps:%s", name, text);
+    if (!seen_low || !seen_high) model.fail($sformatf("%s offsets do not straddle the step", name));
+  endtask
+
   // Hot flows are hit every 64 cycles at their own phase, so the scanner's
-  // step falls at every offset from a hit. Idle flows must age out.
+  // step falls at every offset from a hit. Idle flows must age out at the
+  // (limit + 1)-th step of their bucket, and the first such age-out gives
+  // the scanner's phase.
   //
-  // The first cold age-out also gives the scanner's phase. Window flows
-  // are then inserted ahead of the scanner and hit only in a burst of 40
-  // cycles that ends 2 cycles before the age-out event their limit-th step
-  // would give, so some hit is in the pipeline at the step whatever the
-  // delay from step to event. With limit 2 they are at age 1 by then, so
-  // the burst's refresh must also count at the step. They must survive
-  // that step, and with limit 1 age out one sweep later.
+  // With limit 1 the findings of the protocol models are run as families
+  // of flows inserted ahead of the scanner, each on an idle bucket:
+  //
+  //   sparse   (4.1) hit twice a sweep, must never age out
+  //   first    (4.4) one hit at age 0 near the first step, one cycle
+  //            apart from member to member
+  //   second   (4.2) two hits 10 cycles apart at age 1 near the second
+  //            step, so that a refresh finishes just before it
+  //   stash    (4.5) stash entries, one hit at age 0 near the first step
+  //
+  // With limit 2, window flows are hit only in a burst of 40 cycles that
+  // ends 2 cycles before the age-out event their third step would give,
+  // so some hit is in the pipeline at the step whatever the delay from
+  // step to event. They are at age 2 by then, so the burst's refresh must
+  // also count at the step.
   task automatic age_phase(int limit, int sweeps);
     localparam int SWEEP = (1024 + STASH_DEPTH) * 16;
     HashSolver    solver;
     logic [111:0] hot [$];
     logic [111:0] cold [$];
+    logic [111:0] sparse [$];
     logic [111:0] window [$];
+    logic [111:0] cleanup [$];
     int           window_step [$];
-    int           burst_edge [$];
-    logic [111:0] burst_key [$];
+    int           plan_edge [$];
+    logic [111:0] plan_key [$];
+    int           plan_member [$];
+    logic [111:0] member_key [$];
+    int           member_family [$];
+    int           member_offset [$];
+    int           member_base [$];
+    int           member_hit [$];
+    logic [111:0] family_keys [$];
+    int           family_bases [$];
+    int           family_hits [$];
+    int           steps [$];
     logic [111:0] key;
     int           first;
     int           cycles;
     int           scanned;
-    int           calibrated_edge;
-    int           calibrated_position;
     int           position;
     int           step_edge;
     int           sample_edge;
     int           inserted;
+    int           last_insert;
     int           age_edge;
     int           due;
     int           ageing_edge;
+    int           sparse_next;
+    int           sparse_index;
+    bit           near;
+    int           bucket;
+    bit           taken [int];
+    int           relearn [$];
     logic [31:0]  hash;
 
-    // Random flows, and ten on one bucket pair so that two reach the stash
+    // Random flows, and with limit 2 ten on one bucket pair so that two
+    // reach the stash. With limit 1 the stash is left to the stash family,
+    // whose members collide with a wall of eight hot flows.
     set_ageing(0, limit);
     set_learn(1, 16'h0A6E);
     solver = new(0, 111);
     for (int i = 0; i < 74; i++) begin
-      if (i < 64) key = random_key();
+      if (i < 64 || limit == 1) key = random_key();
       else key = colliding_key(solver, 100 + limit, 400, $urandom_range(4095, 0));
       if (i % 2 == 0) hot.push_back(key);
       else cold.push_back(key);
       lookup_only(key);
       idle(14);
     end
+    if (limit == 1) begin
+      for (int i = 0; i < 12; i++) begin
+        if (i < 8) begin
+          key = colliding_key(solver, 300, 450, $urandom_range(4095, 0));
+          hot.push_back(key);
+        end else begin
+          key = random_key();
+          sparse.push_back(key);
+        end
+        lookup_only(key);
+        idle(14);
+      end
+    end
     set_learn(0, 16'h0A6E);
     quiesce();
 
     first               = event_log.size();
     scanned             = first;
-    calibrated_edge     = -1;
-    calibrated_position = 0;
+    scan_edge           = -1;
+    scan_origin         = 0;
     inserted            = 0;
+    last_insert         = 0;
+    bucket              = 0;
     model.strict_ageing = 1;
     foreach (hot[i]) lookup_only(hot[i]);
     ageing_edge = edge_no;
+    sparse_next  = ageing_edge + SWEEP / 16;
+    sparse_index = 0;
     set_ageing(16, limit);
     cycles = edge_no + sweeps * SWEEP + 400;
+
+    // Members of the limit 1 families: first and second alternate on idle
+    // st0 buckets, stash members collide with the wall
+    if (limit == 1) begin
+      for (int i = 0; i < 48 + STASH_DEPTH; i++) begin
+        member_family.push_back(i < 48 ? i % 2 : 2);
+        member_offset.push_back(i < 48 ? (i % 2 == 0 ? 26 - i / 2 : 32 - i / 2) : 24 - (i - 48));
+        member_base.push_back(-1);
+        member_hit.push_back(-1);
+      end
+    end
+
     while (edge_no < cycles) begin
-      // Phase from the first age-out, then window flows and their bursts
+      // Phase from the first age-out, then the members' steps
       while (scanned < event_log.size()) begin
-        if (int'(event_log[scanned][127:125]) == EV_AGE_OUT && calibrated_edge < 0) begin
-          calibrated_edge     = event_edge[scanned];
-          calibrated_position = scan_position(event_log[scanned][124:112]);
+        if (int'(event_log[scanned][127:125]) == EV_AGE_OUT && scan_edge < 0) begin
+          scan_edge   = event_edge[scanned];
+          scan_origin = scan_position(event_log[scanned][124:112]);
         end
         if (int'(event_log[scanned][127:125]) == EV_INSERT_DONE) begin
           position  = scan_position(event_log[scanned][124:112]);
-          step_edge = calibrated_edge + ((position - calibrated_position + 1040) % 1040) * 16;
-          while (step_edge < edge_no + 200) step_edge += SWEEP;
-          step_edge += (limit - 1) * SWEEP;
-          window_step.push_back(step_edge);
-          if (verbose) $display("window flow %h at position %0d, step expected near edge %0d",
-                                event_log[scanned][111:0], position, step_edge);
-          if (limit == 1 && cycles < step_edge + SWEEP + 300) cycles = step_edge + SWEEP + 300;
-          if (cycles < step_edge + 300) cycles = step_edge + 300;
-          for (int b = step_edge - 40; b <= step_edge - 2; b += 2) begin
-            burst_edge.push_back(b);
-            burst_key.push_back(event_log[scanned][111:0]);
+          step_edge = step_event_edge(position, edge_no + 200);
+          key       = event_log[scanned][111:0];
+          if (limit > 1) begin
+            step_edge += limit * SWEEP;
+            window_step.push_back(step_edge);
+            if (cycles < step_edge + 300) cycles = step_edge + 300;
+            for (int b = step_edge - 40; b <= step_edge - 2; b += 2) begin
+              plan_edge.push_back(b);
+              plan_key.push_back(key);
+              plan_member.push_back(-1);
+            end
+          end else begin
+            foreach (member_key[m]) begin
+              if (member_key[m] != key) continue;
+              member_base[m] = step_event_edge(position, event_edge[scanned]);
+              step_edge      = member_base[m] - member_offset[m];
+              if (member_family[m] == 1) step_edge += SWEEP;
+              plan_edge.push_back(step_edge);
+              plan_key.push_back(key);
+              plan_member.push_back(m);
+              if (cycles < member_base[m] + 3 * SWEEP + 400) cycles = member_base[m] + 3 * SWEEP + 400;
+              if (verbose) $display("member %0d family %0d at %s, step event near edge %0d", m,
+                                    member_family[m], location_text(event_log[scanned][124:112]),
+                                    member_base[m]);
+            end
           end
         end
         scanned++;
       end
 
-      if (calibrated_edge >= 0 && inserted < 6) begin
+      // A planned hit on the next edge but one waits for no other packet
+      due  = -1;
+      near = 0;
+      foreach (plan_edge[i]) begin
+        if (due < 0 && plan_edge[i] <= edge_no + 1) due = i;
+        if (plan_edge[i] == edge_no + 2) near = 1;
+      end
+      if (scan_edge >= 0 && limit > 1 && inserted < 6) begin
         // A bucket of subtable 0 that the scanner reaches in 500 to 9,600 cycles
-        position = calibrated_position + (edge_no - calibrated_edge) / 16;
+        position = scan_origin + (edge_no - scan_edge) / 16;
         do begin
-          key   = random_key();
-          hash  = hash0(key, model.seed0);
-        end while ((int'(hash[8:0]) - position + 2080) % 1040 < 30 ||
-                   (int'(hash[8:0]) - position + 2080) % 1040 > 600);
+          key  = random_key();
+          hash = hash0(key, model.seed0);
+        end while ((int'(hash[8:0]) - position + 2 * (1024 + STASH_DEPTH)) % (1024 + STASH_DEPTH) < 30 ||
+                   (int'(hash[8:0]) - position + 2 * (1024 + STASH_DEPTH)) % (1024 + STASH_DEPTH) > 600);
         window.push_back(key);
         send_config(OP_INSERT, {8'd0, key}, sample_edge);
         inserted++;
-      end else if (due_burst(burst_edge) >= 0) begin
-        due = due_burst(burst_edge);
-        lookup_only(burst_key[due]);
-        burst_edge.delete(due);
-        burst_key.delete(due);
+      end else if (due >= 0) begin
+        lookup(plan_key[due], sample_edge);
+        if (plan_member[due] >= 0) begin
+          if (member_hit[plan_member[due]] < 0) begin
+            member_hit[plan_member[due]] = sample_edge;
+            if (member_family[plan_member[due]] == 1) begin
+              plan_edge.push_back(sample_edge + 10);
+              plan_key.push_back(plan_key[due]);
+              plan_member.push_back(plan_member[due]);
+            end
+          end
+        end
+        plan_edge.delete(due);
+        plan_key.delete(due);
+        plan_member.delete(due);
+      end else if (near) begin
+        idle(1);
+      end else if (scan_edge >= 0 && limit == 1 && inserted < 48 + STASH_DEPTH && edge_no >= last_insert + 16) begin
+        if (member_family[inserted] < 2) begin
+          bucket = free_bucket_ahead(100, taken);
+          taken[bucket] = 1;
+          key    = colliding_key(solver, bucket, $urandom_range(511, 0), $urandom_range(4095, 0));
+        end else begin
+          key = colliding_key(solver, 300, 450, $urandom_range(4095, 0));
+        end
+        member_key.push_back(key);
+        send_config(OP_INSERT, {8'd0, key}, sample_edge);
+        last_insert = edge_no;
+        inserted++;
+      end else if (sparse.size() > 0 && edge_no >= sparse_next) begin
+        lookup_only(sparse[sparse_index % sparse.size()]);
+        sparse_index++;
+        sparse_next += SWEEP / (2 * sparse.size());
       end else begin
         lookup_only(hot[(edge_no / 2) % hot.size()]);
       end
@@ -1060,7 +1293,13 @@ module flt_tb;
         model.fail($sformatf("hit flow %h aged out", hot[i]));
       end
     end
-    // An idle entry reaches the limit at its bucket's limit-th step
+    foreach (sparse[i]) begin
+      if (count_events(EV_AGE_OUT, sparse[i], first) != 0) begin
+        model.fail($sformatf("flow %h hit twice a sweep aged out with limit 1", sparse[i]));
+      end
+    end
+
+    // An idle entry ages out at its bucket's (limit + 1)-th step
     foreach (cold[i]) begin
       age_edge = -1;
       for (int e = first; e < event_log.size(); e++) begin
@@ -1070,36 +1309,70 @@ module flt_tb;
       end
       if (count_events(EV_AGE_OUT, cold[i], first) != 1) begin
         model.fail($sformatf("idle flow %h not aged out with limit %0d", cold[i], limit));
-      end else if (age_edge > ageing_edge + limit * SWEEP + 200) begin
+      end else if (age_edge < ageing_edge + limit * SWEEP ||
+                   age_edge > ageing_edge + (limit + 1) * SWEEP + 200) begin
         model.fail($sformatf("idle flow %h aged out %0d cycles after ageing started, limit %0d and sweep %0d",
                              cold[i], age_edge - ageing_edge, limit, SWEEP));
       end
     end
-    if (window_step.size() != 6) model.fail("window flows not placed");
-    foreach (window[i]) begin
-      age_edge = -1;
-      for (int e = first; e < event_log.size(); e++) begin
-        if (int'(event_log[e][127:125]) == EV_AGE_OUT && event_log[e][111:0] == window[i]) begin
-          age_edge = event_edge[e];
+
+    if (limit > 1) begin
+      if (window_step.size() != 6) model.fail("window flows not placed");
+      foreach (window[i]) begin
+        age_edge = -1;
+        for (int e = first; e < event_log.size(); e++) begin
+          if (int'(event_log[e][127:125]) == EV_AGE_OUT && event_log[e][111:0] == window[i]) begin
+            age_edge = event_edge[e];
+          end
+        end
+        if (age_edge >= 0 && i < window_step.size() && age_edge < window_step[i] + 64) begin
+          model.fail($sformatf("window flow %h aged out at edge %0d with hits in the pipeline at its step (edge %0d)",
+                               window[i], age_edge, window_step[i]));
         end
       end
-      if (limit > 1 && age_edge >= 0 && i < window_step.size() && age_edge < window_step[i] + 64) begin
-        model.fail($sformatf("window flow %h aged out at edge %0d with hits in the pipeline at its step (edge %0d)",
-                             window[i], age_edge, window_step[i]));
-      end
-      if (limit > 1) continue;
-      if (age_edge < 0) begin
-        model.fail($sformatf("window flow %h never aged out", window[i]));
-      end else if (i < window_step.size() && age_edge < window_step[i] + 64) begin
-        model.fail($sformatf("window flow %h aged out at edge %0d with hits in the pipeline at its step (edge %0d)",
-                             window[i], age_edge, window_step[i]));
+    end else begin
+      for (int family = 0; family < 3; family++) begin
+        family_keys.delete();
+        family_bases.delete();
+        family_hits.delete();
+        foreach (member_key[m]) begin
+          if (member_family[m] != family || member_hit[m] < 0) continue;
+          family_keys.push_back(member_key[m]);
+          family_bases.push_back(member_base[m]);
+          family_hits.push_back(member_hit[m]);
+        end
+        steps.delete();
+        if (family == 1) begin
+          steps.push_back(3);
+          steps.push_back(4);
+          steps.push_back(2);
+          check_family("second step (4.2)", steps, family_keys, family_bases, family_hits, 1, first);
+        end else begin
+          steps.push_back(2);
+          steps.push_back(3);
+          check_family(family == 0 ? "first step (4.4)" : "stash (4.5)", steps, family_keys,
+                       family_bases, family_hits, 0, first);
+        end
       end
     end
     quiesce();
     foreach (hot[i]) lookup_only(hot[i]);
     foreach (cold[i]) lookup_only(cold[i]);
     quiesce();
+
+    // An age-out ends a key's stay among the finished learns (4.3)
+    set_learn(1, 16'h0A6F);
+    foreach (cold[i]) begin
+      lookup(cold[i], sample_edge);
+      relearn.push_back(sample_edge);
+      idle(14);
+    end
+    foreach (relearn[i]) if (answers[relearn[i]][24:23] != 1) model.fail("an aged-out flow was not learned again");
+    set_learn(0, 16'h0A6F);
+    quiesce();
     foreach (hot[i]) delete_key(hot[i]);
+    foreach (cold[i]) delete_key(cold[i]);
+    foreach (sparse[i]) delete_key(sparse[i]);
     quiesce();
   endtask
 
@@ -1314,24 +1587,51 @@ module flt_tb;
     lookup_only(key);
     idle(60);
 
-    // Delete first, then a miss of the same key
+    // Delete first, then a miss of the same key: delete not found, then
+    // the key is learned
     key   = random_key();
     first = event_log.size();
     send_config(OP_DELETE, {8'd0, key}, sample_edge);
-    lookup_only(key);
+    lookup(key, sample_edge);
     idle(60);
+    if (answers[sample_edge][24:23] != 1 || count_events(EV_DELETE_MISS, key, first) != 1 ||
+        count_events(EV_LEARN, key, first) != 1) begin
+      model.fail("a miss behind a DELETE of its key was not learned after delete not found");
+    end
     lookup_only(key);
     idle(60);
 
-    // A miss of a key whose DELETE waits behind learns is already queued
+    // Finding 4.3: a DELETE waiting behind learns does not make a miss of
+    // its key already pending
     for (int i = 0; i < 5; i++) lookup_only(random_key());
-    key = random_key();
+    key   = random_key();
+    first = event_log.size();
     send_config(OP_DELETE, {8'd0, key}, sample_edge);
     idle(16);
-    lookup_only(key);
+    lookup(key, sample_edge);
     idle(80);
+    if (answers[sample_edge][24:23] != 1 || count_events(EV_LEARN, key, first) != 1) begin
+      model.fail($sformatf("miss behind a queued DELETE answered learn %0d, learned %0d times",
+                           answers[sample_edge][24:23], count_events(EV_LEARN, key, first)));
+    end
     lookup_only(key);
     idle(60);
+
+    // Finding 4.3, second form: a key deleted just after its learn is
+    // learned again by the next misses at line rate
+    key   = random_key();
+    first = event_log.size();
+    lookup_only(key);
+    send_config(OP_DELETE, {8'd0, key}, sample_edge);
+    for (int i = 0; i < 30; i++) lookup(key, sample_edge);
+    idle(14);
+    if (count_events(EV_LEARN, key, first) != 2 || count_events(EV_DELETE_DONE, key, first) != 1 ||
+        answers[sample_edge][38] != 1) begin
+      model.fail($sformatf("key deleted after its learn: %0d learns, %0d deletes, last lookup hit %0d",
+                           count_events(EV_LEARN, key, first), count_events(EV_DELETE_DONE, key, first),
+                           answers[sample_edge][38]));
+    end
+    idle(40);
 
     // Insert against a pending learn of the same key
     key   = random_key();
