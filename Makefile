@@ -15,8 +15,11 @@ TEST_DIR  := $(BUILD)/tests
 FLOW_HOME ?= /opt/orfs/flow
 export SYN_DIR PNR_DIR THREADS FLOW_HOME
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 -include tb/bench.mk
+-include tb/unit/unit.mk
 -include model/model.mk
 
 OPENROAD     := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
@@ -30,7 +33,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/report.tcl tools/tools.mk $(
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route finish gds eco views check-floorplan test-check-floorplan \
-        ci-flow signoff-early clean FORCE
+        ci ci-flow ci-signoff ci-checks hash-rank signoff-early signoff clean FORCE
 
 all: place
 
@@ -173,17 +176,20 @@ $(PNR_DIR)/flt_eco.gds: $(PNR_DIR)/9_eco.def flow/gds_merge.py
 # Hand-off views
 # ------------------------------------------------------------------------------
 # Abstract, timing models by corner and constraints; the netlist, parasitics and
-# GDS are 7_finish.v, 7_finish.spef and flt.gds beside them.
+# GDS are 7_finish.v, 7_finish.spef and flt.gds beside them (9_eco.v, 9_eco.spef
+# and flt_eco.gds after the ECO).
+# FINAL_STAGE is the layout that signoff/flt.toml reads (7_finish or 9_eco).
+FINAL_STAGE  ?= 7_finish
 VIEW_CORNERS := slow typical fast
 VIEW_DIR     := $(PNR_DIR)/views
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/flt_$(corner).lib) $(PNR_DIR)/flt.gds
 
-$(STAMP_DIR)/views.sha256: $(PNR_DIR)/7_finish.odb flow/8_views.tcl constraints/flt_func.sdc $(FLOW_COMMON) FORCE
+$(STAMP_DIR)/views.sha256: $(PNR_DIR)/$(FINAL_STAGE).odb flow/8_views.tcl constraints/flt_func.sdc $(FLOW_COMMON) FORCE
 	$(update_stamp)
 
 $(VIEW_DIR)/flt_%.lib: $(STAMP_DIR)/views.sha256
 	@mkdir -p $(PNR_DIR)/logs
-	VIEW_CORNER=$* $(RUN_LAYOUT) flow/8_views.tcl > $(PNR_DIR)/logs/8_views_$*.log 2>&1 \
+	VIEW_CORNER=$* VIEW_STAGE=$(FINAL_STAGE) $(RUN_LAYOUT) flow/8_views.tcl > $(PNR_DIR)/logs/8_views_$*.log 2>&1 \
 	    || (tail -30 $(PNR_DIR)/logs/8_views_$*.log; exit 1)
 
 # ------------------------------------------------------------------------------
@@ -219,8 +225,41 @@ test-check-floorplan: $(PNR_DIR)/3_place.def $(PNR_DIR)/2_floorplan.def
 # constraint that matches nothing, an illegal placement or a supply pin off the grid.
 ci-flow: place check-floorplan test-check-floorplan
 
+ci-signoff:
+	signoff run signoff/flt.toml --only lock,design,bench --out $(BUILD)/signoff_ci
+
 signoff-early: $(PNR_DIR)/3_place.def
 	signoff run signoff/flt.toml --early $< --out $(BUILD)/signoff_early
+
+hash-rank:
+	python3 scripts/hash_rank.py
+
+# Failing cases of the checks that run on the placed netlist, in about four
+# minutes together
+ci-checks: test-eqcheck test-scan-shift test-latency-report
+
+# The steps run one after another, and the first to fail stops the run.
+ci:
+	$(MAKE) --no-print-directory ci-signoff
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory eqcheck EQ_STAGE=3_place
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=3_place
+	$(MAKE) --no-print-directory signoff-early
+	$(MAKE) --no-print-directory hash-rank
+	$(MAKE) --no-print-directory ci-checks EQ_STAGE=3_place SCAN_STAGE=3_place
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# The whole flow from a clean build folder, the hand-off views, the checks on
+# the final layout and the full sign-off run
+signoff:
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory gds eco views
+	$(MAKE) --no-print-directory checks EQ_STAGE=$(FINAL_STAGE) SCAN_STAGE=$(FINAL_STAGE) LATENCY_STAGE=$(FINAL_STAGE) \
+	    TARGET_LAYOUT=$(PNR_DIR)/$(FINAL_STAGE).odb SKEW_DB=$(PNR_DIR)/$(FINAL_STAGE).odb
+	$(MAKE) --no-print-directory xcheck
+	signoff run signoff/flt.toml --out $(BUILD)/signoff
 
 clean:
 	rm -rf $(SYN_DIR) $(PNR_DIR) $(STAMP_DIR) $(TEST_DIR)

@@ -2,7 +2,8 @@
 # 8_views.tcl   Abstract, timing model and constraints for the top level
 # ==============================================================================
 # One session per corner (VIEW_CORNER), since a session with several corners
-# gives the fast model the slow clock-to-output.
+# gives the fast model the slow clock-to-output. VIEW_STAGE names the layout
+# (7_finish, or 9_eco once sign-off reads the ECO).
 
 set stage_corners [list $::env(VIEW_CORNER)]
 source flow/load.tcl
@@ -11,14 +12,14 @@ file mkdir $view_dir
 
 # The model would count each port's driving cell into every arc, so it is
 # written with ideal drivers, and the top level supplies its own.
-read_db $pnr_dir/7_finish.odb
+read_db $pnr_dir/$::env(VIEW_STAGE).odb
 set ::clock_tree_built 1
 set ::ideal_port_drivers 1
 read_constraints constraints/flt_func.sdc
 set_propagated_clock [all_clocks]
 source $rc_script
 foreach {layer resistance} $m8_m9_rc { set_layer_rc -layer $layer -resistance $resistance }
-read_spef $pnr_dir/7_finish.spef
+read_spef $pnr_dir/$::env(VIEW_STAGE).spef
 
 write_timing_model -corner $::env(VIEW_CORNER) -library_name flt_$::env(VIEW_CORNER) \
     $view_dir/flt_$::env(VIEW_CORNER).lib
