@@ -9,7 +9,7 @@ M7_HOLD_FACTOR  ?= 0
 M7_THREADS      := 4
 M7_RUN           = SYN_DIR=$(SYN_DIR) PNR_DIR=$(PNR_DIR) THREADS=$(M7_THREADS) $(RUN_LAYOUT) scripts/m7_aggressors.tcl
 
-.PHONY: m7-aggressors
+.PHONY: m7-aggressors test-m7-aggressors
 
 # ------------------------------------------------------------------------------
 # Extraction
@@ -67,3 +67,18 @@ $(M7_DIR)/aggressors_fast.txt: $(M7_DIR)/aggressors_hold.spef scripts/m7_aggress
 
 m7-aggressors: $(foreach layout,empty aggressors,$(foreach corner,slow fast,$(M7_DIR)/$(layout)_$(corner).txt))
 	@M7_STEP=judge M7_DIR=$(M7_DIR) tclsh scripts/m7_aggressors.tcl
+
+# ------------------------------------------------------------------------------
+# Failing case
+# ------------------------------------------------------------------------------
+# The check must fail when the coupling to the aggressors is counted 20 times
+# for setup. It runs in an inner make in a folder of its own.
+test-m7-aggressors:
+	@mkdir -p $(M7_DIR)/tests
+	@if $(MAKE) --no-print-directory m7-aggressors M7_DIR=$(M7_DIR)/tests/setup_factor_20 M7_SETUP_FACTOR=20 \
+	        > $(M7_DIR)/tests/setup_factor_20.log 2>&1; then \
+	    echo "m7-aggressors passed with the setup coupling counted 20 times"; exit 1; fi
+	@grep -q '^M7 AGGRESSORS FAIL: setup slack -' $(M7_DIR)/tests/setup_factor_20.log \
+	    || (echo "m7-aggressors failed for another reason"; tail -30 $(M7_DIR)/tests/setup_factor_20.log; exit 1)
+	@grep -E '^(FIGURE |M7 AGGRESSORS)' $(M7_DIR)/tests/setup_factor_20.log
+	@echo "m7-aggressors fails with the setup coupling counted 20 times, as it must"
