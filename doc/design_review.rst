@@ -106,9 +106,11 @@ the test or run that covers it. Run names are those of the testbench
      - Block sign-off extracts M7 with the reserved tracks empty, so the
        coupling to the top level's buses is missing from the parasitics.
      - medium
-     - An extraction with a wire on every reserved M7 track as an
-       aggressor is planned for the routed block.
-     - not built yet
+     - The routed block is extracted again with a wire on every reserved
+       M7 track, and timed with each coupling to those wires doubled for
+       setup and dropped for hold (``make m7-aggressors``).
+     - ``make m7-aggressors``: setup -146.6 ps at SS against +20.9 ps with
+       the tracks empty, hold +7.6 ps at FF; still open
    * - R2-3
      - An insert of a key that is already present had no defined outcome.
      - medium
