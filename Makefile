@@ -234,9 +234,10 @@ signoff-early: $(PNR_DIR)/3_place.def
 hash-rank:
 	python3 scripts/hash_rank.py
 
-# Failing cases of the checks that run on the placed netlist, in about four
-# minutes together
-ci-checks: test-eqcheck test-scan-shift test-latency-report
+# Failing cases that take seconds on the placed netlist. The equivalence case
+# is left to make test-checks, since its search took 2 to 6 minutes and once
+# ended undecided on a loaded machine.
+ci-checks: test-scan-shift test-latency-report
 
 # The steps run one after another, and the first to fail stops the run.
 ci:
@@ -265,4 +266,3 @@ clean:
 	rm -rf $(SYN_DIR) $(PNR_DIR) $(STAMP_DIR) $(TEST_DIR)
 
 -include scripts/checks.mk
--include scripts/m7.mk
