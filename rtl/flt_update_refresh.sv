@@ -226,9 +226,16 @@ module flt_update_refresh
 
   logic [63:0] fresh_word;
 
+  // The age is cleared through a constant part-select per way, because a
+  // variable part-select as a target becomes a negative-offset select in
+  // the synthesized netlist, which Verilator reads as zero.
   always_comb begin
-    fresh_word                  = read_word;
-    fresh_word[16*way+12 +: 3] = 3'd0;
+    fresh_word = read_word;
+    for (int w = 0; w < 4; w++) begin
+      if (way == 2'(w)) begin
+        fresh_word[16*w+12 +: 3] = 3'd0;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
