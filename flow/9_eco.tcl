@@ -23,6 +23,7 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 extract_parasitics -for_timing
 report_stage 9_eco_before extracted
+report_check_types -max_slew -max_capacitance -violators > $report_dir/9_eco_before_electrical.rpt
 
 remove_fillers
 set before [dict create]
@@ -36,6 +37,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -hold -hold_margin $hold_margin
+
+# A hold buffer on a long net can leave it over the slew limit, so slew is
+# repaired again behind it, with the wider margin that sign-off's extraction
+# needs on such nets.
+repair_design -slew_margin $eco_slew_margin
 
 # Cells that repair left alone are locked while the others are legalized, so
 # only new and resized cells move.
@@ -110,6 +116,7 @@ write_verilog $pnr_dir/9_eco.v
 extract_parasitics -for_timing
 write_spef $pnr_dir/9_eco.spef
 report_stage 9_eco extracted
+report_check_types -max_slew -max_capacitance -violators > $report_dir/9_eco_electrical.rpt
 
 set summary [open $report_dir/9_eco_changes.txt w]
 if {$changes} {

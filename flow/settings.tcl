@@ -152,3 +152,10 @@ set fill_cells {}
 foreach {flavour letter} $cell_flavours {
     foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${fill}_ASAP7_75t_$letter }
 }
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+# Sign-off read 0.330 ns (limit 0.32) at a hold buffer that fed four SRAM write
+# data pins 150 um apart, where the layout's own extraction read under 0.25 ns.
+set eco_slew_margin 30
