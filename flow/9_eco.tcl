@@ -36,7 +36,8 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
-repair_timing -setup -hold -hold_margin $hold_margin
+# Only ends under the hold margin are padded, so the change stays small.
+repair_timing -setup -hold -hold_margin $hold_margin -hold_missed_only
 
 # A hold buffer on a long net can leave it over the slew limit, so slew is
 # repaired again behind it, with the wider margin that sign-off's extraction
