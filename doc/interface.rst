@@ -372,6 +372,12 @@ therefore deleted at the step after the one that brought its age to the
 limit, which is the (limit + 1)-th step after it was added or refreshed.
 A full sweep takes (1,024 + ``STASH_DEPTH``) step intervals.
 
+The refresh queue holds 4 requests, and requests for one slot are merged.
+A request that finds the queue full is dropped, so an entry whose hits
+all fall into such cycles can age out although it was hit. It takes hits
+on more than 4 distinct slots with a non-zero age within the few cycles
+that the refreshes ahead of them take.
+
 Note that a hit at age 0 requests no refresh. Deleting at the step that
 brings the age to the limit would therefore delete, with a limit of 1, an
 entry that has been hit at every packet since it was added.
