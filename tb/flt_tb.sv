@@ -1084,8 +1084,9 @@ module flt_tb;
   //   sparse   (4.1) hit twice a sweep, must never age out
   //   first    (4.4) one hit at age 0 near the first step, one cycle
   //            apart from member to member
-  //   second   (4.2) two hits 10 cycles apart at age 1 near the second
-  //            step, so that a refresh finishes just before it
+  //   second   (4.2) two hits 17 cycles apart at age 1 near the second
+  //            step, so that a refresh finishes just before the step and
+  //            the second hit's request is merged into it
   //   stash    (4.5) stash entries, one hit at age 0 near the first step
   //
   // With limit 2, window flows are hit only in a burst of 40 cycles that
@@ -1184,7 +1185,7 @@ module flt_tb;
     if (limit == 1) begin
       for (int i = 0; i < 48 + STASH_DEPTH; i++) begin
         member_family.push_back(i < 48 ? i % 2 : 2);
-        member_offset.push_back(i < 48 ? (i % 2 == 0 ? 26 - i / 2 : 32 - i / 2) : 24 - (i - 48));
+        member_offset.push_back(i < 48 ? (i % 2 == 0 ? 26 - i / 2 : 30 - i / 2) : 24 - (i - 48));
         member_base.push_back(-1);
         member_hit.push_back(-1);
       end
@@ -1253,7 +1254,7 @@ module flt_tb;
           if (member_hit[plan_member[due]] < 0) begin
             member_hit[plan_member[due]] = sample_edge;
             if (member_family[plan_member[due]] == 1) begin
-              plan_edge.push_back(sample_edge + 10);
+              plan_edge.push_back(sample_edge + 17);
               plan_key.push_back(plan_key[due]);
               plan_member.push_back(plan_member[due]);
             end
