@@ -266,3 +266,4 @@ clean:
 	rm -rf $(SYN_DIR) $(PNR_DIR) $(STAMP_DIR) $(TEST_DIR)
 
 -include scripts/checks.mk
+-include scripts/m7.mk
