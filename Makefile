@@ -179,7 +179,7 @@ $(PNR_DIR)/flt_eco.gds: $(PNR_DIR)/9_eco.def flow/gds_merge.py
 # GDS are 7_finish.v, 7_finish.spef and flt.gds beside them (9_eco.v, 9_eco.spef
 # and flt_eco.gds after the ECO).
 # FINAL_STAGE is the layout that signoff/flt.toml reads (7_finish or 9_eco).
-FINAL_STAGE  ?= 7_finish
+FINAL_STAGE  ?= 9_eco
 VIEW_CORNERS := slow typical fast
 VIEW_DIR     := $(PNR_DIR)/views
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/flt_$(corner).lib) $(PNR_DIR)/flt.gds
@@ -254,13 +254,18 @@ ci:
 # ------------------------------------------------------------------------------
 # The whole flow from a clean build folder, the hand-off views, the checks on
 # the final layout and the full sign-off run
+# A failing check of our own does not stop the sign-off run, so that every
+# figure is produced; the target fails at the end if anything failed.
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory gds eco views
+	@status=0; \
 	$(MAKE) --no-print-directory checks EQ_STAGE=$(FINAL_STAGE) SCAN_STAGE=$(FINAL_STAGE) LATENCY_STAGE=$(FINAL_STAGE) \
-	    TARGET_LAYOUT=$(PNR_DIR)/$(FINAL_STAGE).odb SKEW_DB=$(PNR_DIR)/$(FINAL_STAGE).odb
-	$(MAKE) --no-print-directory xcheck
-	signoff run signoff/flt.toml --out $(BUILD)/signoff
+	    TARGET_LAYOUT=$(PNR_DIR)/$(FINAL_STAGE).odb SKEW_DB=$(PNR_DIR)/$(FINAL_STAGE).odb || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory m7-aggressors M7_LAYOUT=$(PNR_DIR)/$(FINAL_STAGE).odb || status=1; \
+	signoff run signoff/flt.toml --out $(BUILD)/signoff || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(SYN_DIR) $(PNR_DIR) $(STAMP_DIR) $(TEST_DIR)

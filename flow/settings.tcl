@@ -62,7 +62,7 @@ set core_margin      1.08
 # The frozen outline is the core's width and height in um, as the floorplan
 # log gives them (the die adds core_margin on every side). Empty, the core
 # follows the cell area.
-set fixed_core {}
+set fixed_core {302.508 200.880}
 
 # ------------------------------------------------------------------------------
 # Macros

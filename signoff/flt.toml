@@ -13,8 +13,8 @@ layout  = "build/pnr"
 
 [files]
 synth = "$netlist/flt_synth.v"
-def   = "$layout/7_finish.def"
-gds   = "$layout/flt.gds"
+def   = "$layout/9_eco.def"
+gds   = "$layout/flt_eco.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
