@@ -1,0 +1,60 @@
+..
+   ===========================================================================
+   runs.rst   Table of layout and sign-off runs
+   ===========================================================================
+
+=====================
+Cunene-FLT runs
+=====================
+
+Each run that decided something has a record in this folder. The table
+gives the stage each run reached and its figures. Slack is the sign-off
+figure where sign-off judged the run, else the flow's own extracted timing
+at SS (setup) and FF (hold). Overflow is that of global routing, and DRC
+the router's violations. Area is the standard-cell area without taps and
+fill. A dash marks a figure that the run did not produce.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 18 9 9 9 9 7 10 10
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - R01
+     - ``eb93a5b``
+     - finish, sign-off timing and layout
+     - +14.6
+     - 0
+     - +3.2
+     - --
+     - 0
+     - 8,616
+     - 54,862
+   * - R02
+     - ``46d6413``
+     - route (stash depth 9)
+     - +40.2
+     - 0
+     - +1.7
+     - --
+     - --
+     - 8,033
+     - 50,725
+   * - R03
+     - (trial)
+     - clock tree
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
