@@ -218,6 +218,40 @@ The regions are:
   read-back buses east and the match buses east.
 * East: stash, resolver and result output register, under the result pins.
 
+6.1 Outline
+-----------
+
+The core is sized from the synthesized cell area and the macro area at 52%
+utilization and an aspect ratio of 3:2, rounded to the site width and to
+eight rows. The frozen figures are listed below (stash depth 8, RTL freeze
+of the README).
+
+=====================================  =====================
+Figure                                 Value
+=====================================  =====================
+Synthesized cell area, with taps       6,439 um2
+Macro area                             25,281 um2
+Core                                   302.508 x 200.880 um
+Die (1.08 um margin on every side)     304.668 x 203.040 um
+Utilization at the floorplan           52.2 %
+=====================================  =====================
+
+6.2 Regions
+-----------
+
+Each way tile is two key banks of 16.72 um with a 16.2 um channel between
+them, 49.9 um in all, and the four tiles of a row take 199.6 um. The
+fingerprint banks form a fifth pair of the same width west of the tiles,
+against the spine, and the east region keeps 21.6 um for the stash, the
+resolver and the result register. The west region takes the rest of the
+width, about 31 um. The two rows of key banks are 84 um tall each, which
+leaves a spine of about 32.9 um. A tile's 850 cells take about 150 um2 of
+its channel's 1,360 um2, and the rest of the channel carries the buses
+from the spine to the pins of its two banks.
+
+6.3 M7 reservation
+------------------
+
 The top level takes every third M7 track (x = 0.016 + 0.064 k um with k
 divisible by 3). Each reserved track carries a routing obstruction over
 the whole die, and the abstract leaves those tracks open.
