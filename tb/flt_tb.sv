@@ -604,6 +604,7 @@ module flt_tb;
     HashSolver    low_part;
     HashSolver    high_part;
     logic [111:0] keys [$];
+    logic [111:0] neighbours [$];
     logic [111:0] key;
     int           b0;
     int           b1;
@@ -640,6 +641,20 @@ module flt_tb;
     end
 
     // Hits in every way and stash entry, twice
+    repeat (2) foreach (keys[i]) lookup_only(keys[i]);
+
+    // Keys of the neighbouring bucket pair share the key bank words. Every
+    // key of the pair is then overwritten with the opposite action bits,
+    // and each write must keep the other bucket's halves of its words.
+    for (int i = 0; i < 8; i++) begin
+      neighbours.push_back(colliding_key(solver, b0 ^ 1, b1 ^ 1, fp[i]));
+      insert_key(neighbours[i], 16'(16'h6000 + i));
+    end
+    for (int i = 0; i < 8 + STASH_DEPTH; i++) begin
+      insert_key(keys[i], ~((i % 3 == 1) ? 16'(16'h2000 + i) : 16'h1357));
+    end
+    idle(40);
+    foreach (neighbours[i]) lookup_only(neighbours[i]);
     repeat (2) foreach (keys[i]) lookup_only(keys[i]);
 
     // Absent keys on the same pair, some with a stored fingerprint, and
@@ -679,6 +694,7 @@ module flt_tb;
     end
     idle(100);
     foreach (keys[i]) lookup_only(keys[i]);
+    foreach (neighbours[i]) lookup_only(neighbours[i]);
     idle(14);
     if (!rows_reached(0, 16)) model.fail("a key bank or the stash was not reached");
     quiesce();
