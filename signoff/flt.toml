@@ -100,3 +100,13 @@ driver = "BUFx8_ASAP7_75t_R"
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["key_data[112]", "key_data[113]", "key_data[114]", "key_data[115]",
+          "key_data[116]", "key_data[117]", "key_data[118]", "key_data[119]"]
+reason = "no lookup or configuration packet uses key_data[119:112]; the interface specification leaves them unused"
