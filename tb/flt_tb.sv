@@ -617,11 +617,14 @@ module flt_tb;
     low_part  = new(0, 47);
     high_part = new(48, 111);
 
-    // Keys on one bucket pair fill eight ways and the stash
+    // Keys on one bucket pair fill eight ways and the stash. Keys 2 and 7
+    // share the fingerprint of the way below them, so that an insert over
+    // them reads that way first.
     b0 = $urandom_range(511, 0);
     b1 = $urandom_range(511, 0);
     for (int i = 0; i < 8 + STASH_DEPTH; i++) begin
-      fp[i] = (i % 6 == 5) ? fp[i - 1] : $urandom_range(4095, 0);
+      if (i == 2 || i == 7) fp[i] = fp[i - 2];
+      else fp[i] = (i % 6 == 5) ? fp[i - 1] : $urandom_range(4095, 0);
       keys.push_back(colliding_key(solver, b0, b1, fp[i]));
     end
     first = event_log.size();
@@ -1397,7 +1400,7 @@ module flt_tb;
     start();
     set_seeds(0, 0);
     age_phase(1, 2);
-    age_phase(2, 2);
+    age_phase(2, 3);
   endtask
 
   // ==========================================================================
