@@ -58,3 +58,13 @@ fill. A dash marks a figure that the run did not produce.
      - --
      - --
      - --
+   * - R04
+     - ``ab413cd``
+     - ECO, full sign-off
+     - +28.8
+     - 0
+     - +13.6
+     - --
+     - 0 (818 M4.S.2 in the deck)
+     - 7,821
+     - 48,990
