@@ -64,7 +64,7 @@ fill. A dash marks a figure that the run did not produce.
      - +28.8
      - 0
      - +13.6
-     - --
+     - 0 (113 over adjusted)
      - 0 (818 M4.S.2 in the deck)
      - 7,821
      - 48,990
