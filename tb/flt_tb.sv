@@ -617,13 +617,13 @@ module flt_tb;
     low_part  = new(0, 47);
     high_part = new(48, 111);
 
-    // Keys on one bucket pair fill eight ways and the stash. Keys 2 and 7
-    // share the fingerprint of the way below them, so that an insert over
-    // them reads that way first.
+    // Keys on one bucket pair fill eight ways and the stash. Keys 2, 4, 5
+    // and 7 share the fingerprint of key 0, so that an insert over them
+    // reads another way first.
     b0 = $urandom_range(511, 0);
     b1 = $urandom_range(511, 0);
     for (int i = 0; i < 8 + STASH_DEPTH; i++) begin
-      if (i == 2 || i == 7) fp[i] = fp[i - 2];
+      if (i == 2 || i == 4 || i == 7) fp[i] = fp[0];
       else fp[i] = (i % 6 == 5) ? fp[i - 1] : $urandom_range(4095, 0);
       keys.push_back(colliding_key(solver, b0, b1, fp[i]));
     end
