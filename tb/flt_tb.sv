@@ -548,8 +548,11 @@ module flt_tb;
         end
         learn_index++;
       end
-      if (i % 8 == 0 || recent.size() == 0) key = random_key();
+      // Until the first learn event the hot flows stand in for the recent
+      // ones, so that the load is one new key in eight from the start.
+      if (i % 8 == 0) key = random_key();
       else if (i % 8 == 4) key = hot[(i / 8) % hot.size()];
+      else if (recent.size() == 0) key = hot[i % hot.size()];
       else key = recent[$urandom_range(recent.size() - 1, 0)];
       lookup(key, sample_edge);
       if (i == 0) begin
