@@ -144,8 +144,12 @@ set slew_margin        10
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
-set signal_layers    M2-M7
-set clock_layers     M4-M7
+# Signals and clocks stay below M7. Every free M7 track lies beside one of
+# the top level's, and with those switching against the block the routed
+# design lost 167 ps of setup (runs/r05_m7_aggressors.rst); without M7 it
+# keeps positive slack with them.
+set signal_layers    M2-M6
+set clock_layers     M4-M6
 set route_adjustment 0.25
 set route_iterations 64
 set fill_cells {}
