@@ -108,9 +108,11 @@ the test or run that covers it. Run names are those of the testbench
      - medium
      - The routed block is extracted again with a wire on every reserved
        M7 track, and timed with each coupling to those wires doubled for
-       setup and dropped for hold (``make m7-aggressors``).
-     - ``make m7-aggressors``: setup -146.6 ps at SS against +20.9 ps with
-       the tracks empty, hold +7.6 ps at FF; still open
+       setup and dropped for hold (``make m7-aggressors``). It failed by
+       146.6 ps with signals on M7, so signals and clocks are routed on M2
+       to M6 only.
+     - ``make m7-aggressors``, R05: setup +10.4 ps at SS and hold +7.8 ps
+       at FF with the aggressors
    * - R2-3
      - An insert of a key that is already present had no defined outcome.
      - medium

@@ -37,11 +37,14 @@ top level times its own drivers into the block's pins.
 
 The top level owns every third M7 track, at x = 0.016 + 0.064 k um with k
 divisible by 3, over the whole block. The block puts no signal, clock or
-supply shape on those tracks, and the abstract leaves them open. The
-block's own M7 wires run on the tracks between them, so every block wire
-on M7 has a reserved track beside it. The block's timing was signed off
-with those tracks empty, which leaves out the coupling of the top level's
-buses (``doc/design_review.rst``, R2-2).
+supply shape on those tracks, and the abstract leaves them open. The block
+routes no signal or clock on M7 at all, because every free M7 track lies
+beside a reserved one. M7 carries only the landing pads of the supply via
+stacks from M6 to M8, on free tracks. The block was also timed with a
+switching wire on every reserved track (``make m7-aggressors``) and keeps
+positive setup and hold slack (R05), with coupling doubled for setup and
+dropped for hold. That analysis assumes minimum-width wires on every
+reserved track and no timing windows.
 
 M8 and M9 carry the block's supply straps, which are its supply pins. The
 top level connects to them from its own grid and must not route signals on

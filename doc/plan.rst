@@ -254,7 +254,10 @@ from the spine to the pins of its two banks.
 
 The top level takes every third M7 track (x = 0.016 + 0.064 k um with k
 divisible by 3). Each reserved track carries a routing obstruction over
-the whole die, and the abstract leaves those tracks open.
+the whole die, and the abstract leaves those tracks open. Every free M7
+track lies beside a reserved one, so the top level's buses would couple
+into any block wire on M7. Signals and clocks are therefore routed on M2
+to M6, and M7 holds only the landing pads of the supply via stacks.
 
 7. Size
 =======
