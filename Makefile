@@ -225,8 +225,10 @@ test-check-floorplan: $(PNR_DIR)/3_place.def $(PNR_DIR)/2_floorplan.def
 # constraint that matches nothing, an illegal placement or a supply pin off the grid.
 ci-flow: place check-floorplan test-check-floorplan
 
+# Coverage and mutants join the bench from RTL freeze on (about 2 and 4
+# minutes).
 ci-signoff:
-	signoff run signoff/flt.toml --only lock,design,bench --out $(BUILD)/signoff_ci
+	signoff run signoff/flt.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 signoff-early: $(PNR_DIR)/3_place.def
 	signoff run signoff/flt.toml --early $< --out $(BUILD)/signoff_early
