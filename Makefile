@@ -258,6 +258,9 @@ ci:
 # the final layout and the full sign-off run
 # A failing check of our own does not stop the sign-off run, so that every
 # figure is produced; the target fails at the end if anything failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory gds eco views
@@ -266,7 +269,7 @@ signoff:
 	    TARGET_LAYOUT=$(PNR_DIR)/$(FINAL_STAGE).odb SKEW_DB=$(PNR_DIR)/$(FINAL_STAGE).odb || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory m7-aggressors M7_LAYOUT=$(PNR_DIR)/$(FINAL_STAGE).odb || status=1; \
-	signoff run signoff/flt.toml --out $(BUILD)/signoff || status=1; \
+	signoff run signoff/flt.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
 	exit $$status
 
 clean:
