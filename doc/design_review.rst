@@ -80,7 +80,7 @@ the test or run that covers it. Run names are those of the testbench
      - medium
      - The first synthesis gives the count, the stash depth is set from it,
        and the planned size is corrected if still off. No padding.
-     - first synthesis record in ``runs/``
+     - ``runs/r02_stash_depth.rst`` (cells by build, stash depth 8)
    * - DR-8
      - Two inserts queued behind learns both took the action register's
        later value.
