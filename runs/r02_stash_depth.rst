@@ -52,22 +52,22 @@ every module of 50 gates or more kept (``tools/synth.tcl`` in its
 reads has fewer cells (34,275), because synthesis optimizes across units
 there.
 
-===================  =======  =========  ===========
-Unit                 Cells    Flip-flops Area (um2)
-===================  =======  =========  ===========
-u_update             12,958   3,017      1,945.6
-u_stash              5,207    1,108      732.2
-u_resolve            2,246    962        361.1
-u_event_fifo         2,056    1,038      413.9
-u_counters           1,762    356        219.4
-u_hash               1,713    254        265.3
-u_command            1,317    578        217.0
-u_config             1,266    364        186.0
-u_fingerprint        1,025    340        155.2
-u_ingress            746      369        124.9
-8 way tiles, each    846-852  262        150.3-150.8
-flt_top, reset tree  290      6          31.1
-total                37,376   10,488     5,856.0
+===================  =======  ==========  ===========
+Unit                 Cells    Flip-flops  Area (um2)
+===================  =======  ==========  ===========
+u_update             12,958   3,017       1,945.6
+u_stash              5,207    1,108       732.2
+u_resolve            2,246    962         361.1
+u_event_fifo         2,056    1,038       413.9
+u_counters           1,762    356         219.4
+u_hash               1,713    254         265.3
+u_command            1,317    578         217.0
+u_config             1,266    364         186.0
+u_fingerprint        1,025    340         155.2
+u_ingress            746      369         124.9
+8 way tiles, each    846-852  262         150.3-150.8
+flt_top, reset tree  290      6           31.1
+total                37,376   10,488      5,856.0
 ===================  =======  =========  ===========
 
 Compared with the plan's estimate, the update engine is more than twice
