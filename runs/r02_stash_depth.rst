@@ -68,7 +68,7 @@ u_ingress            746      369         124.9
 8 way tiles, each    846-852  262         150.3-150.8
 flt_top, reset tree  290      6           31.1
 total                37,376   10,488      5,856.0
-===================  =======  =========  ===========
+===================  =======  ==========  ===========
 
 Compared with the plan's estimate, the update engine is more than twice
 its budget (5,500 cells): its insertion queue holds 8 entries of 161 bits
