@@ -70,11 +70,22 @@ The failing checks, as the command printed them::
 * structure: key_data[119:112] carry nothing in any packet. They are
   listed under ``[[allow]]`` with that reason.
 * goals: the three learn drops fall in the first 400 cycles of the
-  workload, when the testbench sends only new keys until the first learn
-  event, which is not the specified load of one new key in eight.
+  workload, when the testbench sent only new keys until the first learn
+  event, which is not the specified load of one new key in eight. With the
+  load kept at one new key in eight from the start, the workload gives no
+  drop and a queue peak of 1.
 * coverage and mutants: the ageing run failed under the coverage build,
-  and five mutants survived. Both go to the testbench.
-* drc: every marker lies at an SRAM pin column, a same-net M4 wire ending
-  24 nm short of its pin. The routing stage is being changed.
+  and five mutants survived. The testbench's ageing cases were corrected
+  and better tests were written: coverage 99.2% of lines and 97.8% of
+  branches, mutants 26 of 30 and 19 of 20 in control logic.
+* drc: every marker lies inside an SRAM abstract, between a signal pin
+  and the macro's own M4 supply strap 24 nm away (1,212 such pins in the
+  kit's LEF views, 409 of them in the windows that were checked). The GDS
+  merge had drawn the LEF pins and straps into the SRAM cells, so the deck
+  judged the abstract as a layout. The SRAM cells are now written as
+  outlines, which sign-off takes as black boxes whose pins it draws and
+  checks the block's wires against. The same layout re-merged gave no
+  M4.S.2 marker.
 * m7-aggressors: with every reserved M7 track switching against the block,
-  setup falls from +20.9 ps to -146.6 ps (review case R2-2). Open.
+  setup falls from +20.9 ps to -146.6 ps (review case R2-2). Signals and
+  clocks were moved off M7 (R05).
