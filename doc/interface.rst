@@ -179,19 +179,19 @@ exception of seed writes (section 5.2).
 The opcodes are listed below. An unknown opcode is answered with status 3
 and counted as a protocol error.
 
-======  ====================  ==============================================  ===============
-Code    Name                  Payload                                         Answer
-======  ====================  ==============================================  ===============
-0x01    ``SET_SEED0``         [31:0] seed of subtable 0                       done or refused
-0x02    ``SET_SEED1``         [31:0] seed of subtable 1                       done or refused
-0x03    ``SET_AGEING``        [15:0] step interval, [18:16] age limit         done or refused
-0x04    ``SET_LEARN``         [0] learn enable, [31:16] learned action        done
-0x05    ``SET_INSERT_ACTION`` [15:0] action of later inserts                  done
-0x06    ``INSERT``            [111:0] key                                     queued or refused
-0x07    ``DELETE``            [111:0] key                                     queued or refused
-0x08    ``READ``              [7:0] register index                            done, with data
-0x09    ``CLEAR``             [7:0] counter index, 0xFF for all               done
-======  ====================  ==============================================  ===============
+====  =====================  ========================================  =================
+Code  Name                   Payload                                   Answer
+====  =====================  ========================================  =================
+0x01  ``SET_SEED0``          [31:0] seed of subtable 0                 done or refused
+0x02  ``SET_SEED1``          [31:0] seed of subtable 1                 done or refused
+0x03  ``SET_AGEING``         [15:0] step interval, [18:16] age limit   done or refused
+0x04  ``SET_LEARN``          [0] learn enable, [31:16] learned action  done
+0x05  ``SET_INSERT_ACTION``  [15:0] action of later inserts            done
+0x06  ``INSERT``             [111:0] key                               queued or refused
+0x07  ``DELETE``             [111:0] key                               queued or refused
+0x08  ``READ``               [7:0] register index                      done, with data
+0x09  ``CLEAR``              [7:0] counter index, 0xFF for all         done
+====  =====================  ========================================  =================
 
 A seed write is refused unless learning is disabled, the table, the stash,
 the insertion queue, the refresh queue and the update engine are empty, no

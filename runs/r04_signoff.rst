@@ -3,9 +3,9 @@
    r04_signoff.rst   First full sign-off after RTL freeze
    ===========================================================================
 
-==================================================
+===================================================
 R04: first full sign-off after RTL freeze (ab413cd)
-==================================================
+===================================================
 
 1. What was run
 ===============

@@ -24,21 +24,22 @@ to M2 to M6 (``signal_layers`` and ``clock_layers`` in
 
 The figures are listed below.
 
-=================================  ============  ============
-Figure                             R04, M2-M7    M2-M6
-=================================  ============  ============
-setup at SS, reserved tracks empty +20.9 ps      +4.6 ps
-setup at SS, aggressors switching  -146.6 ps     +10.4 ps
-hold at FF, aggressors switching   +10.9 ps      +7.8 ps
-block nets coupled to an aggressor 24,916        23,436
-sign-off setup, func SS            +28.8 ps      +12.6 ps
-sign-off hold, func FF             +13.6 ps      +1.9 ps
-placed cells                       48,990        50,235
-router violations                  0             0
-=================================  ============  ============
+===========================================  ==========  ========
+Figure                                       R04, M2-M7  M2-M6
+===========================================  ==========  ========
+setup at SS, reserved tracks empty +20.9 ps  +4.6 ps
+setup at SS, aggressors switching            -146.6 ps   +10.4 ps
+hold at FF, aggressors switching             +10.9 ps    +7.8 ps
+block nets coupled to an aggressor 24,916    23,436
+sign-off setup, func SS                      +28.8 ps    +12.6 ps
+sign-off hold, func FF                       +13.6 ps    +1.9 ps
+placed cells                                 48,990      50,235
+router violations                            0           0
+===========================================  ==========  ========
 
-The R04 figures are from the flow's own extraction, the M2-M6 column's
-sign-off figures from the sign-off command. With M7 in use, 94 endpoints
+The aggressor rows come from the check's own extraction, and the sign-off
+rows from the sign-off command (R04's full run, and the M2-M6 layout's run
+of slack, electrical, clocks and routing). With M7 in use, 94 endpoints
 failed, the worst from ``u_resolve.way_match8[0]`` to
 ``u_resolve.action9[5]``, on long spine nets whose M7 segments each run
 beside a reserved track. Every free M7 track lies next to a reserved one,

@@ -68,3 +68,23 @@ fill. A dash marks a figure that the run did not produce.
      - 0 (818 M4.S.2 in the deck)
      - 7,821
      - 48,990
+   * - R05
+     - ``ab413cd``
+     - route to M6, ECO, sign-off timing
+     - +12.6
+     - 0
+     - +1.9
+     - 0 (140 over adjusted)
+     - 0
+     - 7,960
+     - 50,235
+   * - R06
+     - ``dcc9fd3``
+     - full sign-off, SIGNOFF PASS
+     - +12.6
+     - 0
+     - +1.9
+     - 0 (140 over adjusted)
+     - 0
+     - 7,960
+     - 50,235
