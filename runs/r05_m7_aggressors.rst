@@ -24,18 +24,18 @@ to M2 to M6 (``signal_layers`` and ``clock_layers`` in
 
 The figures are listed below.
 
-===========================================  ==========  ========
-Figure                                       R04, M2-M7  M2-M6
-===========================================  ==========  ========
-setup at SS, reserved tracks empty +20.9 ps  +4.6 ps
-setup at SS, aggressors switching            -146.6 ps   +10.4 ps
-hold at FF, aggressors switching             +10.9 ps    +7.8 ps
-block nets coupled to an aggressor 24,916    23,436
-sign-off setup, func SS                      +28.8 ps    +12.6 ps
-sign-off hold, func FF                       +13.6 ps    +1.9 ps
-placed cells                                 48,990      50,235
-router violations                            0           0
-===========================================  ==========  ========
+==================================  ==========  ========
+Figure                              R04, M2-M7  M2-M6
+==================================  ==========  ========
+setup at SS, reserved tracks empty  +20.9 ps    +4.6 ps
+setup at SS, aggressors switching   -146.6 ps   +10.4 ps
+hold at FF, aggressors switching    +10.9 ps    +7.8 ps
+block nets coupled to an aggressor  24,916      23,436
+sign-off setup, func SS             +28.8 ps    +12.6 ps
+sign-off hold, func FF              +13.6 ps    +1.9 ps
+placed cells                        48,990      50,235
+router violations                   0           0
+==================================  ==========  ========
 
 The aggressor rows come from the check's own extraction, and the sign-off
 rows from the sign-off command (R04's full run, and the M2-M6 layout's run
