@@ -23,3 +23,6 @@ EQUIVALENCE    = eqcheck
 
 # $(FOUR_STATE_SIM) -f FILES.f --top BENCH PLUSARGS compiles and runs in four states.
 FOUR_STATE_SIM = $(SIMULATOR) sim --threads 4
+
+# Equivalence job and gate-level simulation targets, included by scripts/checks.mk
+EQUIVALENCE_MK = tools/eqcheck/eqcheck.mk

@@ -47,9 +47,9 @@ define run_eqcheck
 	exit $$status
 endef
 
-.PHONY: eqcheck test-eqcheck
+.PHONY: equivalence test-equivalence
 
-eqcheck: $(EQ_NETLIST) $(RTL_FILES) tools/eqcheck/job.yaml scripts/drop_output.tcl
+equivalence: $(EQ_NETLIST) $(RTL_FILES) tools/eqcheck/job.yaml scripts/drop_output.tcl
 	$(run_eqcheck)
 
 # The check must find the difference (exit 1) in a netlist with one gate's
@@ -57,10 +57,10 @@ eqcheck: $(EQ_NETLIST) $(RTL_FILES) tools/eqcheck/job.yaml scripts/drop_output.t
 # never starts a stage of its own.
 EQ_BAD_NETLIST := $(CHECK_TEST_DIR)/swapped_gate.v
 
-test-eqcheck: $(EQ_NETLIST)
+test-equivalence: $(EQ_NETLIST)
 	@mkdir -p $(CHECK_TEST_DIR)
 	tclsh tests/cases/swap_gate_inputs.tcl $(EQ_NETLIST) $(EQ_BAD_NETLIST)
-	@if $(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(EQ_BAD_NETLIST) EQ_DIR=$(CHECK_TEST_DIR)/eqcheck \
+	@if $(MAKE) --no-print-directory equivalence EQ_NETLIST=$(EQ_BAD_NETLIST) EQ_DIR=$(CHECK_TEST_DIR)/eqcheck \
 	        > $(CHECK_TEST_DIR)/eqcheck.log 2>&1; then \
 	    echo "eqcheck passed a netlist with swapped gate inputs"; exit 1; fi
 	@grep -qx 'FIGURE eqcheck_exit 1' $(CHECK_TEST_DIR)/eqcheck.log \
