@@ -245,7 +245,7 @@ ci-checks: test-scan-shift test-latency-report
 ci:
 	$(MAKE) --no-print-directory ci-signoff
 	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory eqcheck EQ_STAGE=3_place
+	$(MAKE) --no-print-directory equivalence EQ_STAGE=3_place
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=3_place
 	$(MAKE) --no-print-directory signoff-early
 	$(MAKE) --no-print-directory hash-rank

@@ -16,13 +16,13 @@ ROUTED_STAGE = $(lastword $(foreach stage,3_place 6_route 7_finish,$(if $(wildca
 # Filters the layout tool's chatter from a check's log
 LAYOUT_NOISE := '^(\[(INFO|WARNING)|read |generated-by)'
 
-include tools/eqcheck/eqcheck.mk
+include $(EQUIVALENCE_MK)
 
 .PHONY: checks test-checks scan-shift test-scan-shift latency-report test-latency-report \
         layout-targets test-layout-targets port-skew test-port-skew
 
-checks: eqcheck scan-shift latency-report layout-targets port-skew
-test-checks: test-eqcheck test-scan-shift test-latency-report test-layout-targets test-port-skew
+checks: equivalence scan-shift latency-report layout-targets port-skew
+test-checks: test-equivalence test-scan-shift test-latency-report test-layout-targets test-port-skew
 
 # ------------------------------------------------------------------------------
 # Netlists and scan chains of the layout databases

@@ -1,7 +1,7 @@
 # ==============================================================================
 # late_port_register.tcl   Clock tree with the result valid register clocked late
 # ==============================================================================
-# laypnr -exit tests/cases/late_port_register.tcl, with CASE_IN and CASE_OUT
+# Run by the layout tool with CASE_IN and CASE_OUT set.
 # Four buffers go between res_valid's register and its clock leaf.
 
 read_db $::env(CASE_IN)
