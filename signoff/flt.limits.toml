@@ -78,3 +78,11 @@ max    = 15
 figure = "latency_spread_cycles"
 value  = "bench_latency_max_cycles - bench_latency_min_cycles"
 max    = 0
+
+# ----------------------------------------------------------------------------
+# Outline frozen with the RTL (die 304.668 x 203.040 um)
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 61860
