@@ -32,6 +32,7 @@ FLOW_SDC    := constraints/flt_common.sdc constraints/flt_flow.sdc
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/report.tcl tools/tools.mk $(FLOW_SDC)
 
 .DELETE_ON_ERROR:
+.PRECIOUS: $(STAMP_DIR)/%.sha256 $(PNR_DIR)/%.spef $(PNR_DIR)/reports/%_timing.txt
 .PHONY: all synth floorplan place cts route finish gds eco views check-floorplan test-check-floorplan \
         ci ci-flow ci-signoff ci-checks hash-rank signoff-early signoff clean FORCE
 
@@ -110,7 +111,7 @@ $(PNR_DIR)/reports/3_place.png: $(PNR_DIR)/3_place.def flow/picture.tcl
 # ------------------------------------------------------------------------------
 cts: $(PNR_DIR)/5_cts.odb
 route: $(PNR_DIR)/6_route.odb
-finish: $(PNR_DIR)/7_finish.odb $(PNR_DIR)/reports/7_finish.png
+finish: $(PNR_DIR)/7_finish.odb $(PNR_DIR)/reports/7_finish_timing.txt $(PNR_DIR)/reports/7_finish.png
 gds: $(PNR_DIR)/flt.gds
 
 $(STAMP_DIR)/cts.sha256: $(PNR_DIR)/3_place.odb flow/5_cts.tcl $(FLOW_COMMON) FORCE
@@ -132,9 +133,28 @@ $(STAMP_DIR)/finish.sha256: $(PNR_DIR)/6_route.odb flow/7_finish.tcl $(FLOW_COMM
 
 $(PNR_DIR)/7_finish.odb: $(STAMP_DIR)/finish.sha256
 	$(call run_layout,7_finish)
-	@cat $(PNR_DIR)/reports/7_finish.txt
 
-$(PNR_DIR)/7_finish.def: $(PNR_DIR)/7_finish.odb ;
+$(PNR_DIR)/7_finish.def $(PNR_DIR)/7_finish.v: $(PNR_DIR)/7_finish.odb ;
+
+# ------------------------------------------------------------------------------
+# Extraction and timing of routed stages
+# ------------------------------------------------------------------------------
+# Routed stages are timed on the extraction that sign-off runs, since the
+# layout tool's own extractor reads more capacitance.
+$(STAMP_DIR)/extract_%.sha256: $(PNR_DIR)/%.def flow/extract.tcl flow/settings.tcl FORCE
+	$(update_stamp)
+
+$(PNR_DIR)/%.spef: $(STAMP_DIR)/extract_%.sha256
+	@mkdir -p $(PNR_DIR)/logs
+	EXTRACT_DEF=$(PNR_DIR)/$*.def EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl > $(PNR_DIR)/logs/$*_extract.log 2>&1 \
+	    || (tail -30 $(PNR_DIR)/logs/$*_extract.log; exit 1)
+
+$(STAMP_DIR)/timing_%.sha256: $(PNR_DIR)/%.spef $(PNR_DIR)/%.odb flow/timing.tcl $(FLOW_COMMON) FORCE
+	$(update_stamp)
+
+$(PNR_DIR)/reports/%_timing.txt: $(STAMP_DIR)/timing_%.sha256
+	TIMING_STAGE=$* $(RUN_LAYOUT) flow/timing.tcl > $(PNR_DIR)/logs/$*_timing.log 2>&1 || (tail -30 $(PNR_DIR)/logs/$*_timing.log; exit 1)
+	@cp $(PNR_DIR)/reports/$*.txt $@ && cat $@
 
 $(PNR_DIR)/reports/7_finish.png: $(PNR_DIR)/7_finish.def flow/picture.tcl
 	$(draw)
@@ -158,16 +178,24 @@ $(PNR_DIR)/flt.gds: $(PNR_DIR)/7_finish.def flow/gds_merge.py
 # ------------------------------------------------------------------------------
 # Incremental repair of the finished layout. Its results stand beside those of
 # 7_finish, and sign-off reads whichever of the two signoff/flt.toml names.
-eco: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/flt_eco.gds
+eco: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/reports/9_eco_timing.txt $(PNR_DIR)/flt_eco.gds
 
-$(STAMP_DIR)/eco.sha256: $(PNR_DIR)/7_finish.odb flow/9_eco.tcl $(FLOW_COMMON) FORCE
-	$(update_stamp)
+# Two rounds, each on the extraction of the layout before it: the first round's
+# estimates of the nets that it rewires can miss by several ps, and the second
+# repairs what that left on extracted wires.
+define eco_round
+$(STAMP_DIR)/$(2).sha256: $(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).spef flow/9_eco.tcl $(FLOW_COMMON) FORCE
+	$$(update_stamp)
 
-$(PNR_DIR)/9_eco.odb: $(STAMP_DIR)/eco.sha256
-	$(call run_layout,9_eco)
-	@cat $(PNR_DIR)/reports/9_eco.txt $(PNR_DIR)/reports/9_eco_changes.txt
+$(PNR_DIR)/$(2).odb: $(STAMP_DIR)/$(2).sha256
+	@mkdir -p $(PNR_DIR)/logs
+	ECO_FROM=$(1) ECO_TO=$(2) $(RUN_LAYOUT) flow/9_eco.tcl > $(PNR_DIR)/logs/$(2).log 2>&1 || (tail -30 $(PNR_DIR)/logs/$(2).log; exit 1)
+	@cat $(PNR_DIR)/reports/$(2)_before.txt $(PNR_DIR)/reports/$(2)_changes.txt
 
-$(PNR_DIR)/9_eco.def $(PNR_DIR)/9_eco.v $(PNR_DIR)/9_eco.spef: $(PNR_DIR)/9_eco.odb ;
+$(PNR_DIR)/$(2).def $(PNR_DIR)/$(2).v: $(PNR_DIR)/$(2).odb ;
+endef
+$(eval $(call eco_round,7_finish,9_eco_1))
+$(eval $(call eco_round,9_eco_1,9_eco))
 
 $(PNR_DIR)/flt_eco.gds: $(PNR_DIR)/9_eco.def flow/gds_merge.py
 	$(merge_gds)
@@ -175,22 +203,47 @@ $(PNR_DIR)/flt_eco.gds: $(PNR_DIR)/9_eco.def flow/gds_merge.py
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# Abstract, timing models by corner and constraints; the netlist, parasitics and
-# GDS are 7_finish.v, 7_finish.spef and flt.gds beside them (9_eco.v, 9_eco.spef
-# and flt_eco.gds after the ECO).
-# FINAL_STAGE is the layout that signoff/flt.toml reads (7_finish or 9_eco).
+# Every view comes from the layout that sign-off judges (FINAL_STAGE, as named
+# in signoff/flt.toml), and lands in one folder with a manifest.
 FINAL_STAGE  ?= 9_eco
+FINAL_GDS    := $(PNR_DIR)/$(if $(filter 9_eco,$(FINAL_STAGE)),flt_eco.gds,flt.gds)
 VIEW_CORNERS := slow typical fast
 VIEW_DIR     := $(PNR_DIR)/views
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/flt_$(corner).lib) $(PNR_DIR)/flt.gds
+VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/flt_$(corner).lib)
+VIEW_COPIES  := $(VIEW_DIR)/flt.gds $(VIEW_DIR)/flt.v $(VIEW_DIR)/flt.spef $(VIEW_DIR)/latency_report.txt
 
-$(STAMP_DIR)/views.sha256: $(PNR_DIR)/$(FINAL_STAGE).odb flow/8_views.tcl constraints/flt_func.sdc $(FLOW_COMMON) FORCE
+views: $(VIEW_DIR)/manifest.txt
+
+$(STAMP_DIR)/views.sha256: $(PNR_DIR)/$(FINAL_STAGE).odb $(PNR_DIR)/$(FINAL_STAGE).spef flow/8_views.tcl constraints/flt_func.sdc $(FLOW_COMMON) FORCE
 	$(update_stamp)
 
 $(VIEW_DIR)/flt_%.lib: $(STAMP_DIR)/views.sha256
 	@mkdir -p $(PNR_DIR)/logs
 	VIEW_CORNER=$* VIEW_STAGE=$(FINAL_STAGE) $(RUN_LAYOUT) flow/8_views.tcl > $(PNR_DIR)/logs/8_views_$*.log 2>&1 \
 	    || (tail -30 $(PNR_DIR)/logs/8_views_$*.log; exit 1)
+
+$(VIEW_DIR)/flt.lef $(VIEW_DIR)/flt.sdc: $(VIEW_DIR)/flt_slow.lib ;
+
+$(VIEW_DIR)/flt.gds: $(FINAL_GDS)
+	@mkdir -p $(@D) && cp $< $@
+
+$(VIEW_DIR)/flt.v: $(PNR_DIR)/$(FINAL_STAGE).v
+	@mkdir -p $(@D) && cp $< $@
+
+$(VIEW_DIR)/flt.spef: $(PNR_DIR)/$(FINAL_STAGE).spef
+	@mkdir -p $(@D) && cp $< $@
+
+$(VIEW_DIR)/latency_report.txt: FORCE
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory latency-report LATENCY_STAGE=$(FINAL_STAGE) LATENCY_REPORT=$@
+
+$(VIEW_DIR)/manifest.txt: $(VIEW_LIBS) $(VIEW_DIR)/flt.lef $(VIEW_DIR)/flt.sdc $(VIEW_COPIES) scripts/views_manifest.py
+	python3 scripts/views_manifest.py --stage $(FINAL_STAGE) --out $@ \
+	    $(VIEW_DIR)/flt.gds=flow/gds_merge.py $(VIEW_DIR)/flt.lef=flow/8_views.tcl \
+	    $(foreach lib,$(VIEW_LIBS),$(lib)=flow/8_views.tcl) $(VIEW_DIR)/flt.sdc=flow/8_views.tcl \
+	    $(VIEW_DIR)/flt.v=flow/$(FINAL_STAGE).tcl $(VIEW_DIR)/flt.spef=flow/extract.tcl \
+	    $(VIEW_DIR)/latency_report.txt=scripts/latency_report.tcl
+	@cat $@
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets

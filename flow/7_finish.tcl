@@ -1,5 +1,5 @@
 # ==============================================================================
-# 7_finish.tcl   Fill, final checks, DEF, netlist and parasitics
+# 7_finish.tcl   Fill, final checks, DEF and netlist
 # ==============================================================================
 
 set stage_corners {slow fast}
@@ -20,8 +20,3 @@ check_supply_pins 7_finish
 write_db      $pnr_dir/7_finish.odb
 write_def     $pnr_dir/7_finish.def
 write_verilog $pnr_dir/7_finish.v
-
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
-write_spef $pnr_dir/7_finish.spef
-report_stage 7_finish extracted

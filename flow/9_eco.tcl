@@ -4,8 +4,10 @@
 
 set stage_corners {slow fast}
 source flow/load.tcl
+set eco_from $::env(ECO_FROM)
+set eco_to   $::env(ECO_TO)
 
-read_db $pnr_dir/7_finish.odb
+read_db $pnr_dir/$eco_from.odb
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
@@ -21,9 +23,11 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Starting point
 # ------------------------------------------------------------------------------
-extract_parasitics -for_timing
-report_stage 9_eco_before extracted
-report_check_types -max_slew -max_capacitance -violators > $report_dir/9_eco_before_electrical.rpt
+# Repair reads the layout's parasitics from the sign-off extraction
+# (flow/extract.tcl), and nets that it touches get estimates.
+read_spef $pnr_dir/$eco_from.spef
+report_stage ${eco_to}_before extracted
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${eco_to}_before_electrical.rpt
 
 remove_fillers
 set before [dict create]
@@ -37,7 +41,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 # Only ends under the hold margin are padded, so the change stays small.
-repair_timing -setup -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -setup -hold -hold_margin $eco_hold_margin -hold_missed_only
 
 # A hold buffer on a long net can leave it over the slew limit, so slew is
 # repaired again behind it, with the wider margin that sign-off's extraction
@@ -97,9 +101,9 @@ global_connect
 global_route -end_incremental
 
 if {$changes} {
-    detailed_route -output_drc $report_dir/9_eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    detailed_route -output_drc $report_dir/${eco_to}_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
         -top_routing_layer [lindex [split $signal_layers -] end] -droute_end_iter $route_iterations
-    check_antennas -report_file $report_dir/9_eco_antennas.rpt
+    check_antennas -report_file $report_dir/${eco_to}_antennas.rpt
 }
 
 # ------------------------------------------------------------------------------
@@ -108,18 +112,13 @@ if {$changes} {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-check_supply_pins 9_eco
+check_supply_pins $eco_to
 
-write_db      $pnr_dir/9_eco.odb
-write_def     $pnr_dir/9_eco.def
-write_verilog $pnr_dir/9_eco.v
+write_db      $pnr_dir/$eco_to.odb
+write_def     $pnr_dir/$eco_to.def
+write_verilog $pnr_dir/$eco_to.v
 
-extract_parasitics -for_timing
-write_spef $pnr_dir/9_eco.spef
-report_stage 9_eco extracted
-report_check_types -max_slew -max_capacitance -violators > $report_dir/9_eco_electrical.rpt
-
-set summary [open $report_dir/9_eco_changes.txt w]
+set summary [open $report_dir/${eco_to}_changes.txt w]
 if {$changes} {
     puts $summary [format "%-24s %12d" "cells added"   [llength $new_cells]]
     puts $summary [format "%-24s %12d" "cells resized" [llength $resized]]
@@ -129,4 +128,4 @@ if {$changes} {
     puts $summary "no change: the finished layout left nothing to repair"
 }
 close $summary
-puts [read [open $report_dir/9_eco_changes.txt]]
+puts [read [open $report_dir/${eco_to}_changes.txt]]

@@ -35,6 +35,10 @@ foreach {corner tag} {slow SS typical TT fast FF} {
 }
 
 set rc_script    $platform_dir/setRC.tcl
+
+# Cut resistance in ohms for extraction, as in the platform's setRC.tcl (V9 as V8), since
+# the technology LEF has none
+set cut_resistance {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 set track_script $platform_dir/openRoad/make_tracks.tcl
 
 # ------------------------------------------------------------------------------
@@ -160,6 +164,11 @@ foreach {flavour letter} $cell_flavours {
 # ------------------------------------------------------------------------------
 # ECO
 # ------------------------------------------------------------------------------
+# The ECO times on the sign-off extraction and agrees with sign-off within
+# 1 ps on hold, so its margin covers only the top level's flat timing, which
+# read block hold 4 to 6 ps worse than the block alone.
+set eco_hold_margin 6
+
 # Sign-off read 0.330 ns (limit 0.32) at a hold buffer that fed four SRAM write
 # data pins 150 um apart, where the layout's own extraction read under 0.25 ns.
 set eco_slew_margin 30
