@@ -219,6 +219,7 @@ set ruler [string repeat - [expr {$label_width + $rule_width + 10}]]
 set table [open $report w]
 puts $table "Placed cells of $layout by class"
 puts $table "Synthesized netlist $netlist"
+puts $table "Written by scripts/cell_classes.tcl"
 puts $table ""
 puts $table [format "%-*s %-*s %8s" $label_width Class $rule_width Rule Cells]
 puts $table $ruler

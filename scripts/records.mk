@@ -1,5 +1,5 @@
 # ==============================================================================
-# records.mk   Cell classes and worst sign-off paths for the run records
+# records.mk   Cell classes and worst sign-off paths
 # ==============================================================================
 
 RECORD_DIR      := $(BUILD)/records
