@@ -330,3 +330,4 @@ clean:
 
 -include scripts/checks.mk
 -include scripts/m7.mk
+include scripts/records.mk
