@@ -277,3 +277,4 @@ clean:
 
 -include scripts/checks.mk
 -include scripts/m7.mk
+include scripts/views.mk
