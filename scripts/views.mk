@@ -19,7 +19,7 @@ VIEWS_CORNERS  := slow typical fast
 VIEWS_OUT      ?= $(BUILD)/checks/views
 VIEWS_TEST_DIR := $(BUILD)/checks/views_tests
 VIEWS_THREADS  := 4
-VIEWS_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+VIEWS_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 # A top-level register of the kit's RVT flip-flops on each port
 VIEWS_REGISTER := DFFHQNx2_ASAP7_75t_R
