@@ -72,3 +72,162 @@ Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``, with
 The scan flip-flops have only an inverted output, so a chain may invert
 the shifted data. The chain lengths are printed by ``make scan-shift``.
 Scan shift is timed at 4.0 ns.
+
+5. Views check
+==============
+
+``make check-views`` reads the hand-off views back as the top level reads
+them. The abstract and each timing model are placed in a top-level netlist
+in which the block has a top-level register (``DFFHQNx2_ASAP7_75t_R``)
+abutting each port but ``clk``, all clocked by one top clock, and each
+model is compared with the routed netlist from which it was written. The
+report is ``build/checks/views/report.txt``, and the pin table of the
+abstract is written beside it (``pins.rst``, by ``scripts/pin_table.py``).
+The target fails on any miss and on any input that it cannot read.
+
+5.1 Inputs
+----------
+
+The check reads the files listed below, whose names are set at the top of
+``scripts/views.mk``.
+
+========================================  ==============================================
+File (under ``build/pnr/``)               Read for
+========================================  ==============================================
+``views/flt.lef``                         pins, reserved M7 tracks, supply pins, and the
+                                          block instance of the top-level netlist
+``views/flt_{slow,typical,fast}.lib``     the timing model, one corner per session
+``views/flt.sdc``                         clock, clock uncertainty and derates
+``9_eco.v``, ``9_eco.spef``               the routed netlist the views were written from
+========================================  ==============================================
+
+5.2 Abstract
+------------
+
+Each port of the specification must be present with its direction and
+must touch the edge that ``doc/interface.rst`` section 2 gives it. No M7
+shape of the abstract, pin or obstruction, may come within 0.048 um of the
+centre of a reserved track anywhere in the block, which is half the
+track's width of 0.032 um plus the M7 spacing of 0.032 um, so a
+minimum-width wire of the top level fits on every reserved track. VDD and
+VSS must have shapes on both M8 and M9. The LEF reader stops at any
+statement that it does not know, so a shape that it cannot see never
+passes as open.
+
+5.3 Timing
+----------
+
+Each corner is timed in three sessions, each with only that corner's
+libraries loaded.
+
+1. The routed netlist gives the mean clock arrival of the port registers,
+   midway between early and late arrival, with an ideal clock edge at
+   ``clk``. The top-level registers are clocked at this mean, while the
+   block's ``clk`` pin takes the edge itself, because the model carries the
+   block's insertion delay.
+2. The model is timed in the top-level netlist. Its pins are compared with
+   those of the abstract, and the worst setup and hold slack from the
+   registers on each input group and the latest and earliest
+   clock-to-output of each output group are taken. The arrival and slew
+   that each register gives at its pin, and the load that each register
+   puts on its pin, are written down.
+3. The routed netlist is timed alone under those arrivals, slews and
+   loads, and gives the same figures. Each port that the netlist
+   times must have the matching arcs in the model (``key_data[126:112]``,
+   which the block ignores, have neither).
+
+The port budgets of the specification (``doc/plan.rst`` section 3.2) are
+then applied to the model's pins, counted from the top-level registers'
+clock. Inputs arrive the budget after it and outputs are due the budget
+before the next edge, and for hold both budgets are 0. No slack may be
+negative.
+
+The model's delays are nominal, while its setup and hold checks already
+hold the block's derates. The check therefore applies the derates of
+``flt.sdc`` to the model's clock-to-output as to any top-level cell and
+leaves its checks unscaled. The top level must treat the model in the same
+way, or its clock-to-output comes out 5% short at late and long at early.
+
+5.4 Tolerance
+-------------
+
+A model must agree with the netlist within 1.0 ps on each figure. Both
+sides see the same arrivals, slews and loads at the pins, so they can
+differ only through the way the model was made and through its table
+lookups. The contributions are listed below.
+
+* The clock reaches the model's ``clk`` pin with no slew, which is the
+  first breakpoint of the tables, so the clock axis adds nothing.
+* The registers' data slews (22 to 38 ps at the slow corner, 10 to 24 ps
+  at the others) fall between breakpoints of the setup and hold tables,
+  which change by at most 8.1 ps from one breakpoint to the next. The
+  check's figures put the resulting error at 0.1 ps or less.
+* A register's D pin (0.53 to 0.62 fF) loads an output 0.5 fF into the
+  first interval of the clock-to-output tables, which ends at 5.76 fF.
+  The table is a straight line across that interval, while the netlist's
+  delay bends away from it by 0.11 ps at 0.5 fF and by 0.47 ps at most (at
+  3 fF), at the slow corner.
+* At the breakpoints of the tables, where no interpolation enters, the late
+  clock-to-output of the models lies above the netlist's by at most
+  0.59 ps (slow), 0.41 ps (typical) and 0.34 ps (fast), and the early one
+  by at most 0.07 ps. The cause was not traced.
+* The models were written with ideal drivers, so a model takes the
+  register's ramp at its pin as given, and the netlist is driven by the
+  same ramp. A real driver also sees the resistance of the port net. The
+  block's data port nets have at most 104 ohm and 0.16 fF (``9_eco.spef``),
+  an RC product under 0.02 ps, which leaves that out. The ``clk`` port net
+  (1.7 kohm, 16.6 fF) is driven by the top level's clock tree, which is
+  balanced to the measured arrival instead (section 3).
+* The Liberty values are rounded to 0.01 ps.
+
+The late clock-to-output at the slow corner collects the most, 0.59 ps of
+offset, 0.11 ps of bend, 0.02 ps for the driver and 0.01 ps of rounding,
+0.73 ps in all, and the tolerance rounds that up to 1.0 ps. A larger top-level load within the first interval could add up to
+0.36 ps more. The tolerance is under a thirtieth of the smallest budget
+slack, so a model within it cannot hide a missed budget. The breakpoint
+and bend figures were measured in the netlist session at each corner
+(commit ``57e8ff9``) with the derates set to 1 and the outputs unloaded,
+against the first entry of each clock-to-output table, and with the load
+of ``res_data[23]`` stepped from 0 to 5.66 fF. That measurement is not part
+of the check.
+
+5.5 Results
+-----------
+
+The figures below were measured by ``make check-views`` at commit
+``57e8ff9``, on the views of ``make eco views THREADS=4`` built at commit
+``d8db998``. The abstract passed its checks. All 335 ports are on their
+edges, none of the 1,587 reserved M7 tracks is covered by any of the
+3,875 M7 shapes, and VDD has 12 straps on M8 and 14 on M9, VSS 13 and 14.
+The results by corner are listed below.
+
+=======  ======================  ===================  ====================
+Corner   Mean clock arrival of   Worst difference,    Worst budget slack
+         307 port registers      model and netlist
+=======  ======================  ===================  ====================
+slow     324.4 ps                0.5 ps               63.4 ps (evt_ready
+                                                      setup)
+typical  235.3 ps                0.4 ps               53.5 ps (evt hold)
+fast     184.2 ps                0.2 ps               37.6 ps (evt hold)
+=======  ======================  ===================  ====================
+
+The setup and hold figures of the models agree with the netlist within
+0.1 ps at all three corners, and the clock-to-output within 0.5 ps. The
+budget slacks through the models are listed below, setup before hold.
+
+===========  ==============  ==============  ==============
+Group        slow (ps)       typical (ps)    fast (ps)
+===========  ==============  ==============  ==============
+key          194.1, 85.1     292.0, 54.0     342.8, 39.2
+rst_n        261.5, 106.3    331.6, 67.4     367.8, 46.7
+evt_ready    63.4, 85.9      148.1, 63.3     187.8, 48.7
+res          146.4, 127.4    243.5, 87.6     297.6, 61.0
+evt          76.5, 79.0      166.5, 53.5     207.7, 37.6
+===========  ==============  ==============  ==============
+
+``make test-check-views`` at the same commit showed that the check fails
+on an abstract with an M7 obstruction added on the reserved track at
+x = 152.272 um (reported as covering it) and on a slow model with the
+setup arc of ``key_data[5]`` removed (reported as a port that the netlist
+times without a setup check in the model). Both runs ended in
+``VIEWS FAIL`` with the other checks passing.
