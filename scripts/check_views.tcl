@@ -1,9 +1,9 @@
 # ==============================================================================
 # check_views.tcl   Timing models against the netlist in a top level
 # ==============================================================================
-# laypnr -exit scripts/check_views.tcl, with VIEWS_STEP (clock, model, then
-# netlist), VIEWS_CORNER and the files that scripts/views.mk names. Each session
-# loads one corner only.
+# Run by scripts/views.mk through the layout tool, with VIEWS_STEP (clock,
+# model, then netlist), VIEWS_CORNER and the files that views.mk names. Each
+# session loads one corner only.
 
 source flow/settings.tcl
 set_thread_count $::env(CHECK_THREADS)
