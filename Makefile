@@ -331,3 +331,4 @@ clean:
 -include scripts/checks.mk
 -include scripts/m7.mk
 include scripts/records.mk
+include scripts/views.mk
