@@ -24,5 +24,20 @@ EQUIVALENCE    = eqcheck
 # $(FOUR_STATE_SIM) -f FILES.f --top BENCH PLUSARGS compiles and runs in four states.
 FOUR_STATE_SIM = $(SIMULATOR) sim --threads 4
 
+# ------------------------------------------------------------------------------
+# Testbench
+# ------------------------------------------------------------------------------
+# $(BENCH_SIM) -f FILES.f --top BENCH PLUSARGS compiles and runs one bench run,
+# $(BENCH_ELAB) with the same files only compiles. The SRAM models set no time
+# unit, so they take the bench's.
+BENCH_SIM  = $(FOUR_STATE_SIM) --timescale 1ns/1ps
+BENCH_ELAB = $(SIMULATOR) elab --timescale 1ns/1ps
+
+# $(BENCH_VERILATOR) OBJ_DIR -f FILES.f --top BENCH builds OBJ_DIR/VBENCH,
+# which runs in two states. The sign-off command runs the bench in Verilator,
+# so this build is kept working beside the simulator's runs.
+BENCH_VERILATOR = verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps \
+                  -Wno-fatal -Wno-lint -Wno-style -Mdir
+
 # Equivalence job and gate-level simulation targets, included by scripts/checks.mk
 EQUIVALENCE_MK = tools/eqcheck/eqcheck.mk
