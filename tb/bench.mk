@@ -11,41 +11,70 @@ TB_CELLS   := $(firstword $(wildcard sim/ICGx1_ASAP7_75t_R.v) \
                 $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v)
 TB_JSON     = python3 -c 'import json, sys; d = json.load(open("design.json")); $(1)'
 TB_PERIOD  := $(shell $(call TB_JSON,print(d["clocks"][0]["period_ns"])))
+TB_LIST    := $(TB_DIR)/files.f
+TB_RUNS    := $(TB_DIR)/runs.txt
 TB_BINARY  := $(TB_DIR)/obj/V$(TB_TOP)
 
-.PHONY: bench bench-build bench-one xcheck xcheck-bad
+.PHONY: bench bench-build bench-one bench-verilator bench-verilator-build xcheck xcheck-bad
 
 # ------------------------------------------------------------------------------
-# Verilator runs
+# File list and runs
 # ------------------------------------------------------------------------------
-bench-build: $(TB_BINARY)
-
-$(TB_BINARY): $(TB_FILES) $(TB_RTL) $(TB_MODELS) rtl/files.f
+$(TB_LIST): $(TB_FILES) $(TB_RTL) $(TB_MODELS) rtl/files.f
 	@mkdir -p $(TB_DIR)
-	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	    --top-module $(TB_TOP) -Mdir $(TB_DIR)/obj -Irtl \
-	    $(TB_MODELS) $(TB_CELLS) $(TB_RTL) $(TB_FILES) > $(TB_DIR)/build.log 2>&1 \
-	    || (grep -m 20 '%Error' $(TB_DIR)/build.log; exit 1)
+	@printf '%s\n' $(TB_MODELS) $(TB_CELLS) $(TB_RTL) $(TB_FILES) > $@
 
-# Every run of design.json's bench entry, each with its own log
-bench: $(TB_BINARY)
-	@$(call TB_JSON,print("\n".join(d["bench"]["plusargs"]))) > $(TB_DIR)/runs.txt
+$(TB_RUNS): design.json
+	@mkdir -p $(TB_DIR)
+	@$(call TB_JSON,print("\n".join(d["bench"]["plusargs"]))) > $@
+
+# $(call run_bench,COMMAND,LOG_DIR) runs every line of TB_RUNS, one log each,
+# and fails unless every log ends in BENCH PASS. Lines starting with "- " are
+# the simulator's own.
+define run_bench
+	@mkdir -p $(2)
 	@status=0; \
 	while read -r args; do \
 	    name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
 	    start=$$(date +%s.%N); \
-	    $(TB_BINARY) $$args +period_ns=$(TB_PERIOD) > $(TB_DIR)/$$name.log 2>&1; \
+	    $(1) $$args +period_ns=$(TB_PERIOD) > $(2)/$$name.log 2>&1; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	    last=$$(grep -v '^- ' $(TB_DIR)/$$name.log | tail -1); \
+	    last=$$(grep -v '^- ' $(2)/$$name.log | tail -1); \
 	    printf '%-24s %6.2f s  %s\n' "$$name" "$$seconds" "$$last"; \
 	    [ "$$last" = "BENCH PASS" ] || status=1; \
-	done < $(TB_DIR)/runs.txt; \
+	done < $(TB_RUNS); \
 	exit $$status
+endef
+
+# ------------------------------------------------------------------------------
+# Simulator runs
+# ------------------------------------------------------------------------------
+# Each run compiles the bench again, which takes about a quarter of a second.
+bench-build: $(TB_LIST)
+	$(BENCH_ELAB) -f $(TB_LIST) --top $(TB_TOP) > $(TB_DIR)/build.log 2>&1 || (tail -20 $(TB_DIR)/build.log; exit 1)
+
+# Every run of design.json's bench entry, each with its own log
+bench: bench-build $(TB_RUNS)
+	$(call run_bench,$(BENCH_SIM) -f $(TB_LIST) --top $(TB_TOP),$(TB_DIR))
 
 # make bench-one TEST=ageing [ARGS=+seed=3]
-bench-one: $(TB_BINARY)
-	$(TB_BINARY) +test=$(TEST) $(ARGS) +period_ns=$(TB_PERIOD) | tee $(TB_DIR)/$(TEST).log
+bench-one: bench-build
+	$(BENCH_SIM) -f $(TB_LIST) --top $(TB_TOP) +test=$(TEST) $(ARGS) +period_ns=$(TB_PERIOD) | tee $(TB_DIR)/$(TEST).log
 	@grep -v '^- ' $(TB_DIR)/$(TEST).log | tail -1 | grep -qx 'BENCH PASS'
+
+# ------------------------------------------------------------------------------
+# Verilator runs
+# ------------------------------------------------------------------------------
+# The same runs in Verilator, in which the sign-off command runs the bench.
+# The build takes about five minutes.
+bench-verilator-build: $(TB_BINARY)
+
+$(TB_BINARY): $(TB_LIST)
+	$(BENCH_VERILATOR) $(TB_DIR)/obj -f $(TB_LIST) --top $(TB_TOP) > $(TB_DIR)/verilator_build.log 2>&1 \
+	    || (grep -m 20 '%Error' $(TB_DIR)/verilator_build.log; exit 1)
+
+bench-verilator: $(TB_BINARY) $(TB_RUNS)
+	$(call run_bench,$(TB_BINARY),$(TB_DIR)/verilator)
 
 # ------------------------------------------------------------------------------
 # Four-state reset check
