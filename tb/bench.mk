@@ -28,9 +28,9 @@ $(TB_RUNS): design.json
 	@mkdir -p $(TB_DIR)
 	@$(call TB_JSON,print("\n".join(d["bench"]["plusargs"]))) > $@
 
-# $(call run_bench,COMMAND,LOG_DIR) runs every line of TB_RUNS, one log each,
-# and fails unless every log ends in BENCH PASS. Lines starting with "- " are
-# the simulator's own.
+# $(call run_bench,COMMAND,LOG_DIR) runs every line of TB_RUNS, one log each.
+# A run passes when it exits with 0, its log holds no BENCH FAIL and its last
+# line is BENCH PASS. Lines starting with "- " are the simulator's own.
 define run_bench
 	@mkdir -p $(2)
 	@status=0; \
@@ -38,10 +38,15 @@ define run_bench
 	    name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
 	    start=$$(date +%s.%N); \
 	    $(1) $$args +period_ns=$(TB_PERIOD) > $(2)/$$name.log 2>&1; \
+	    exit_code=$$?; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	    last=$$(grep -v '^- ' $(2)/$$name.log | tail -1); \
-	    printf '%-24s %6.2f s  %s\n' "$$name" "$$seconds" "$$last"; \
-	    [ "$$last" = "BENCH PASS" ] || status=1; \
+	    verdict=$$(grep -v '^- ' $(2)/$$name.log | tail -1); \
+	    if [ "$$verdict" = "BENCH PASS" ] && grep -q 'BENCH FAIL' $(2)/$$name.log; then \
+	        verdict=$$(grep -m 1 'BENCH FAIL' $(2)/$$name.log); \
+	    fi; \
+	    [ $$exit_code -eq 0 ] || verdict="$$verdict (exit $$exit_code)"; \
+	    printf '%-24s %6.2f s  %s\n' "$$name" "$$seconds" "$$verdict"; \
+	    [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done < $(TB_RUNS); \
 	exit $$status
 endef
