@@ -159,6 +159,9 @@ $(PNR_DIR)/reports/%_timing.txt: $(STAMP_DIR)/timing_%.sha256
 $(PNR_DIR)/reports/7_finish.png: $(PNR_DIR)/7_finish.def flow/picture.tcl
 	$(draw)
 
+$(PNR_DIR)/reports/9_eco.png: $(PNR_DIR)/9_eco.def flow/picture.tcl
+	$(draw)
+
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -178,7 +181,7 @@ $(PNR_DIR)/flt.gds: $(PNR_DIR)/7_finish.def flow/gds_merge.py
 # ------------------------------------------------------------------------------
 # Incremental repair of the finished layout. Its results stand beside those of
 # 7_finish, and sign-off reads whichever of the two signoff/flt.toml names.
-eco: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/reports/9_eco_timing.txt $(PNR_DIR)/flt_eco.gds
+eco: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/reports/9_eco_timing.txt $(PNR_DIR)/reports/9_eco.png $(PNR_DIR)/flt_eco.gds
 
 # Two rounds, each on the extraction of the layout before it: the first round's
 # estimates of the nets that it rewires can miss by several ps, and the second
@@ -320,9 +323,12 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory checks EQ_STAGE=$(FINAL_STAGE) SCAN_STAGE=$(FINAL_STAGE) LATENCY_STAGE=$(FINAL_STAGE) \
 	    TARGET_LAYOUT=$(PNR_DIR)/$(FINAL_STAGE).odb SKEW_DB=$(PNR_DIR)/$(FINAL_STAGE).odb || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory cell-classes CLASS_STAGE=$(FINAL_STAGE) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory m7-aggressors M7_LAYOUT=$(PNR_DIR)/$(FINAL_STAGE).odb || status=1; \
 	signoff run signoff/flt.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory worst-paths SIGNOFF_DIR=$(BUILD)/signoff || status=1; \
 	exit $$status
 
 clean:

@@ -9,7 +9,7 @@ set design_top   flt_top
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
 
-# RVT comes first, so flip-flops, clock buffers and taps take it. Synthesis
+# RVT comes first, so flip-flops and taps take it. Synthesis
 # maps to RVT and LVT; layout repair may also swap late cells to SLVT, which
 # the specification limits to 28% of the cells.
 set cell_flavours  {RVT R LVT L SLVT SL}
@@ -136,14 +136,23 @@ set scan_buffer   BUFx2_ASAP7_75t_R
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
+# The tree is built of LVT buffers up to BUFx16f with clusters of 30, which
+# took insertion at SS from 360-382 ps (RVT up to BUFx12f, clusters of 20) to
+# 290-307 ps. Every ps of clock path that launch and capture do not share
+# costs 5% of it in OCV on both setup and hold (runs/r07_closure.rst).
 set clock_layer        M5
-set clock_buffer       BUFx12f_ASAP7_75t_R
-set clock_tree_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_cluster_size 20
+set clock_buffer       BUFx16f_ASAP7_75t_L
+set clock_tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_cluster_size 30
 set clock_max_skew     20
 set port_skew_limit    30
-set hold_margin        15
 set slew_margin        10
+
+# Hold margin of the repairs before extraction. Worst hold fell 6.6 ps from
+# the tree's estimates to the routed extraction in R07's trials, and the ECO
+# pads the rest to eco_hold_margin on extracted wires; the earlier margin of
+# 15 ps padded 1,540 more cells, most on scan links.
+set hold_margin        8
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -22,7 +22,8 @@ include $(EQUIVALENCE_MK)
         layout-targets test-layout-targets port-skew test-port-skew
 
 checks: equivalence scan-shift latency-report layout-targets port-skew
-test-checks: test-equivalence test-scan-shift test-latency-report test-layout-targets test-port-skew
+test-checks: test-equivalence test-scan-shift test-latency-report test-layout-targets test-port-skew \
+             test-check-views test-cell-classes test-worst-paths
 
 # ------------------------------------------------------------------------------
 # Netlists and scan chains of the layout databases

@@ -54,7 +54,7 @@ test-cell-classes: scripts/cell_classes.tcl tests/cases/stray_cell.tcl
 # ------------------------------------------------------------------------------
 # Worst sign-off paths
 # ------------------------------------------------------------------------------
-SIGNOFF_DIR ?= $(BUILD)/signoff/flt
+SIGNOFF_DIR ?= $(BUILD)/signoff
 WORST_PATHS ?= $(RECORD_DIR)/worst_paths.txt
 
 worst-paths: scripts/worst_paths.py
