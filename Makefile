@@ -32,7 +32,7 @@ FLOW_SDC    := constraints/flt_common.sdc constraints/flt_flow.sdc
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/report.tcl tools/tools.mk $(FLOW_SDC)
 
 .DELETE_ON_ERROR:
-.PRECIOUS: $(STAMP_DIR)/%.sha256 $(PNR_DIR)/%.spef $(PNR_DIR)/reports/%_timing.txt
+.PRECIOUS: $(STAMP_DIR)/extract_%.sha256 $(STAMP_DIR)/timing_%.sha256 $(PNR_DIR)/%.spef $(PNR_DIR)/reports/%_timing.txt
 .PHONY: all synth floorplan place cts route finish gds eco views check-floorplan test-check-floorplan \
         ci ci-flow ci-signoff ci-checks hash-rank signoff-early signoff clean FORCE
 

@@ -7,32 +7,92 @@
 Cunene-FLT integration notes
 =============================
 
+Cunene-FLT is a flat ASAP7 block of 304.668 x 203.040 um with 20 SRAM
+macros, one clock (``clk``, 840 ps) and a synchronous reset. It is
+integrated from the views listed in section 1 and these notes alone. Each
+figure names the run that measured it (records in ``runs/``).
+
 1. Hand-off views
 =================
 
-``make views`` builds the views that the top level reads, from the finished
-database. They are listed below.
+``make views`` writes every view of the layout that sign-off judges
+(``9_eco``) into ``build/pnr/views/``, with ``manifest.txt`` giving each
+file's stage, the script that wrote it, the commit, its size and its
+SHA-256 (``scripts/views_manifest.py``). The views are listed below.
 
-=====================================  ==================================================
-File (under ``build/pnr/``)            Content
-=====================================  ==================================================
-``flt.gds``                            layout, cells merged from the ASAP7 platform
-``views/flt.lef``                      abstract, with every reserved M7 track left open
-``views/flt_slow.lib``                 timing model, SS 0.63 V 100 C
-``views/flt_typical.lib``              timing model, TT
-``views/flt_fast.lib``                 timing model, FF
-``views/flt.sdc``                      constraints of the functional mode as signed off
-``7_finish.v``                         routed netlist
-``7_finish.spef``                      parasitics of the routed netlist
-``checks/latency_report.txt``          lookup latency by key bank, stash, miss and answer
-=====================================  ==================================================
+=========================  =================================================
+File                       Content
+=========================  =================================================
+``flt.gds``                layout, cells merged from the ASAP7 platform, the
+                           SRAMs as outlines to be filled by their own cells
+``flt.lef``                abstract, every reserved M7 track left open
+``flt_slow.lib``           timing model, SS 0.63 V 100 C
+``flt_typical.lib``        timing model, TT 0.70 V 25 C
+``flt_fast.lib``           timing model, FF 0.77 V 0 C
+``flt.v``                  routed netlist
+``flt.spef``               parasitics of the routed netlist
+``flt.sdc``                constraints of the functional mode as signed off
+``latency_report.txt``     lookup latency by key bank, stash, miss and
+                           answer, from the workload run on ``flt.v``
+=========================  =================================================
 
-Each timing model is written in a session with only its own corner loaded,
-because a session with several corners gives the fast model the slow
-clock-to-output. The models are written with ideal port drivers, so the
-top level times its own drivers into the block's pins.
+Each timing model is written in a session with only its own corner
+loaded, because a session with several corners gives the fast model the
+slow clock-to-output. The models are written with ideal port drivers, so
+the top level times its own drivers into the block's pins. Their
+clock-to-output arcs are nominal, while their setup and hold checks
+already hold the block's derates, so the top level derates the arcs like
+any cell and leaves the checks as they are (section 10.3).
 
-2. Routing over the block
+2. Pins
+=======
+
+The pins by edge are listed in ``doc/pins.rst``, which
+``scripts/pin_table.py`` generates from the abstract (``make pin-table``).
+Key inputs, ``clk`` and ``rst_n`` are on the west edge, results on the
+east, events on the north and scan on the south, all on M4 (west and
+east) or M5 (north and south).
+
+3. Clock
+========
+
+``clk`` enters on the west edge. The clock tree is built of LVT buffers
+up to ``BUFx16f``, seven to nine levels deep. The port budgets of the
+specification (``doc/plan.rst`` section 3.2) count from the mean clock
+arrival at the block's registers, so the top level balances its own
+registers to that arrival. The figures are listed below (R08, ``make
+port-skew`` on the final layout, ideal edge at ``clk``).
+
+=====================================  ==============
+Figure                                 Value
+=====================================  ==============
+Mean arrival at SS                     291.4 ps
+Mean arrival at FF                     179.6 ps
+Latest port register at SS             305.1 ps
+Port registers from the mean           13.7 ps at most (limit 30 ps)
+=====================================  ==============
+
+4. Reset
+========
+
+``rst_n`` is synchronous, registered at the pin and spread by a reset tree
+of depth 2. The block ignores packets from two edges after ``rst_n`` is
+first sampled low until two edges after it is first sampled high
+(``doc/interface.rst`` section 3.2). One low edge is enough. The
+initialization walk that follows ends at most 300 cycles after the release,
+and lookups before its end are answered as misses. The parser must be
+released from the same reset.
+
+5. Supply and IR drop
+=====================
+
+M8 and M9 carry the block's supply straps, which are its supply pins (VDD
+and VSS, 12 and 13 straps on M8, 14 each on M9). The top level connects to
+them from its own grid. The block's static drop is 1.34 % per rail (R08),
+with the SRAMs at their full access rate and the supply held at every M9
+strap. The chip's own drop to those straps adds to it.
+
+6. Routing over the block
 =========================
 
 The top level owns every third M7 track, at x = 0.016 + 0.064 k um with k
@@ -40,41 +100,49 @@ divisible by 3, over the whole block. The block puts no signal, clock or
 supply shape on those tracks, and the abstract leaves them open. The block
 routes no signal or clock on M7 at all, because every free M7 track lies
 beside a reserved one. M7 carries only the landing pads of the supply via
-stacks from M6 to M8, on free tracks. The block was also timed with a
-switching wire on every reserved track (``make m7-aggressors``) and keeps
-positive setup and hold slack (R05), with coupling doubled for setup and
-dropped for hold. That analysis assumes minimum-width wires on every
-reserved track and no timing windows.
+stacks from M6 to M8, on free tracks.
 
-M8 and M9 carry the block's supply straps, which are its supply pins. The
-top level connects to them from its own grid and must not route signals on
-M8 or M9 over the block.
+The block was timed with a switching wire on every reserved track
+(``make m7-aggressors``), with the coupling to those wires doubled for
+setup and dropped for hold. It kept +AGGR_SETUP ps of setup at SS and
++AGGR_HOLD ps of hold at FF (R08). That analysis assumes minimum-width
+wires on every reserved track, switching at the worst time for every net
+(no timing windows), and gives the capture clock the same coupling factor
+as the data. The top level must not route on M8 or M9 over the block, nor
+put anything on the free M7 tracks.
 
-3. Clock and reset
-==================
+7. Timing
+=========
 
-``clk`` enters on the west edge at mid-height. The insertion delay at the
-port registers and their spread around the mean arrival are given in the
-README's results table, with the run that measured them. The port budgets
-of the specification count from the mean clock arrival at the block's port
-registers, so the top level balances its own registers to that arrival.
+The block is signed off at 840 ps with 25 ps of setup and 8 ps of hold
+uncertainty, 5% OCV on cells and wires and 10% on the SRAMs (R08 setup
++SETUP ps at SS, hold +HOLD ps at FF). The SRAMs have typical views
+only, used at every corner, so every figure that rests on an SRAM path is
+an estimate. Hold inside a flat top level can read a few ps worse than in
+the block alone, and the block keeps a hold margin of 6 ps in its ECO for
+that.
 
-``rst_n`` is synchronous and is registered at the pin. The block ignores
-packets from two edges after ``rst_n`` is first sampled low until two edges
-after it is first sampled high (``doc/interface.rst`` section 3.2). The
-parser must be released from the same reset.
-
-4. Scan
+8. Scan
 =======
 
 Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``, with
 ``scan_en`` as the shift enable and the test enable of every clock gate.
-The scan flip-flops have only an inverted output, so a chain may invert
-the shifted data. The chain lengths are printed by ``make scan-shift``.
-Scan shift is timed at 4.0 ns.
+The even chains hold 655 flip-flops and the odd ones 656 (10,488 in all,
+``make scan-shift`` in R08). The scan flip-flops have only an inverted
+output, so the data is inverted once for each flip-flop, and comes out of
+the even chains inverted and out of the odd ones as shifted in. Scan shift
+is timed at 4.0 ns.
 
-5. Views check
-==============
+9. Latency
+==========
+
+Every lookup is answered exactly 12 cycles after its key input register,
+for every key bank, the stash, misses and configuration answers.
+``latency_report.txt`` gives the rows, measured by the workload run on the
+routed netlist (R08).
+
+10. Views check
+===============
 
 ``make check-views`` reads the hand-off views back as the top level reads
 them. The abstract and each timing model are placed in a top-level netlist
@@ -85,8 +153,8 @@ report is ``build/checks/views/report.txt``, and the pin table of the
 abstract is written beside it (``pins.rst``, by ``scripts/pin_table.py``).
 The target fails on any miss and on any input that it cannot read.
 
-5.1 Inputs
-----------
+10.1 Inputs
+-----------
 
 The check reads the files listed below, whose names are set at the top of
 ``scripts/views.mk``.
@@ -101,8 +169,8 @@ File (under ``build/pnr/``)               Read for
 ``9_eco.v``, ``9_eco.spef``               the routed netlist the views were written from
 ========================================  ==============================================
 
-5.2 Abstract
-------------
+10.2 Abstract
+-------------
 
 Each port of the specification must be present with its direction and
 must touch the edge that ``doc/interface.rst`` section 2 gives it. No M7
@@ -114,8 +182,8 @@ VSS must have shapes on both M8 and M9. The LEF reader stops at any
 statement that it does not know, so a shape that it cannot see never
 passes as open.
 
-5.3 Timing
-----------
+10.3 Timing
+-----------
 
 Each corner is timed in three sessions, each with only that corner's
 libraries loaded.
@@ -148,8 +216,8 @@ hold the block's derates. The check therefore applies the derates of
 leaves its checks unscaled. The top level must treat the model in the same
 way, or its clock-to-output comes out 5% short at late and long at early.
 
-5.4 Tolerance
--------------
+10.4 Tolerance
+--------------
 
 A model must agree with the netlist within 1.0 ps on each figure. Both
 sides see the same arrivals, slews and loads at the pins, so they can
@@ -191,8 +259,8 @@ against the first entry of each clock-to-output table, and with the load
 of ``res_data[23]`` stepped from 0 to 5.66 fF. That measurement is not part
 of the check.
 
-5.5 Results
------------
+10.5 Results
+------------
 
 The figures below were measured by ``make check-views`` at commit
 ``57e8ff9``, on the views of ``make eco views THREADS=4`` built at commit

@@ -278,13 +278,41 @@ Routed, depth 9                        50,725
 Per stash entry, routed                about 610
 =====================================  ==============
 
-Layout adds about 15,700 cells to the synthesized netlist at depth 16. Most
-of it does not scale with the stash: about 8,500 hold buffers, mostly on
-SRAM inputs, which need 50 ps of hold, the clock tree, and 830 buffers of
-the scan enable tree. Depth 8 gives about 50,100 placed cells and depth 9
-gives 50,725, so the depth is 8, the lowest that the architecture accepts.
-The planned cell budget of the architecture (about 42,000 placed cells)
-left out most of the hold buffering and is replaced by these figures.
+Depth 8 gave 50,235 placed cells in R06 and depth 9 gave 50,725 in R02, so
+the depth is 8, the lowest that the architecture accepts. The planned cell
+budget of the architecture (about 42,000 placed cells) left out most of the
+layout's additions and is replaced by these figures.
+
+The layout's additions were then cut at their causes (``runs/r07_closure.rst``).
+The hold repair had padded scan links to a 15 ps margin on an analysis that
+read hold about 5 ps high, and the clock tree took 360 to 382 ps of
+insertion at SS. With the flow timed on the sign-off extraction, a hold
+margin of 8 ps before extraction and 6 ps in the ECO, and a tree of LVT
+buffers, the layout holds the placed cells listed below (R07, commit
+``b66ab20``, ``make cell-classes``).
+
+==================================  ==========  ==========
+Class                               R06         R07
+==================================  ==========  ==========
+synthesized logic                   33,607      33,654
+clock tree and SRAM clock buffers   1,264       1,088
+clock gates and tie cells           64          64
+port and scan output buffers        336         336
+scan enable tree                    724         734
+hold buffers on SRAM inputs         626         320
+hold buffers on scan links          6,807       4,193
+other hold buffers                  1,727       1,083
+setup and slew repair               5,080       4,959
+placed cells                        50,235      46,431
+==================================  ==========  ==========
+
+The planned size is therefore 46,400 placed cells at stash depth 8, about
+7% under the 50,000 of the requirements. Nothing is added to make up the
+difference, and the stash depth stays at 8 under the RTL freeze. Hold
+buffers remain the largest addition. Most of them sit on scan links, whose
+shift paths are repaired for hold in the flow, and the SRAM inputs need
+50 ps of hold with the SRAM clock about 40 ps after the registers that
+launch into them.
 
 8. Power grid
 =============

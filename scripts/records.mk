@@ -5,7 +5,7 @@
 RECORD_DIR      := $(BUILD)/records
 RECORD_TEST_DIR := $(RECORD_DIR)/tests
 
-.PHONY: cell-classes test-cell-classes worst-paths test-worst-paths
+.PHONY: cell-classes test-cell-classes worst-paths test-worst-paths correlation
 
 # ------------------------------------------------------------------------------
 # Placed cells by class
@@ -79,3 +79,21 @@ test-worst-paths: scripts/worst_paths.py tests/cases/signoff_timing_copy.py
 	@mkdir -p $(RECORD_TEST_DIR)
 	$(call worst_paths_case,no_shift_hold,--drop shift/FF/hold.rpt,a run without the shift hold report,missing file .*shift/FF/hold.rpt)
 	$(call worst_paths_case,reworded_setup,--reword func/SS/setup.rpt,a setup report with an unknown line,setup.rpt:[0-9]*: unparsed line)
+
+# ------------------------------------------------------------------------------
+# Correlation with sign-off
+# ------------------------------------------------------------------------------
+# Sign-off's ten worst setup (SS) and hold (FF) ends of the functional mode,
+# timed in the flow's session on the final layout with its own SPEF.
+CORRELATION_DB   ?= $(PNR_DIR)/$(FINAL_STAGE).odb
+CORRELATION_SPEF ?= $(PNR_DIR)/$(FINAL_STAGE).spef
+
+correlation:
+	@mkdir -p $(RECORD_DIR)
+	@for side in setup hold; do \
+	    CORRELATION_SIDE=$$side CORRELATION_DB=$(CORRELATION_DB) CORRELATION_SPEF=$(CORRELATION_SPEF) \
+	    CORRELATION_SIGNOFF=$(SIGNOFF_DIR) CORRELATION_OUT=$(RECORD_DIR)/correlation_$$side.txt \
+	    $(RUN_LAYOUT) scripts/correlation.tcl > $(RECORD_DIR)/correlation_$$side.log 2>&1 \
+	    || { tail -20 $(RECORD_DIR)/correlation_$$side.log; exit 1; }; \
+	    cat $(RECORD_DIR)/correlation_$$side.txt; \
+	done

@@ -27,7 +27,7 @@ VIEWS_REGISTER := DFFHQNx2_ASAP7_75t_R
 VIEWS_INPUTS = $(VIEWS_LEF) $(VIEWS_SDC) $(VIEWS_NETLIST) $(VIEWS_SPEF) \
                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_LIB_$(corner)))
 
-.PHONY: check-views test-check-views
+.PHONY: check-views test-check-views pin-table
 
 # ------------------------------------------------------------------------------
 # Check
@@ -95,3 +95,10 @@ test-check-views:
 	    || (echo "check-views failed for another reason"; tail -30 $(VIEWS_TEST_DIR)/arc_removed.log; exit 1)
 	@grep -E 'MISS|has no setup|^VIEWS' $(VIEWS_TEST_DIR)/arc_removed/report.txt
 	@echo "check-views fails on a model with a setup arc removed, as it must"
+
+# ------------------------------------------------------------------------------
+# Pin table of the specification
+# ------------------------------------------------------------------------------
+# doc/pins.rst is generated from the abstract and committed.
+pin-table:
+	python3 scripts/pin_table.py $(VIEWS_LEF) doc/pins.rst
