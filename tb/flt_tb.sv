@@ -64,6 +64,21 @@ module flt_tb;
 
   localparam int WATCHDOG_CYCLES = 400000;
 
+  typedef enum int {
+    RUN_NONE,
+    RUN_WORKLOAD,
+    RUN_BANKS,
+    RUN_RESET,
+    RUN_B2B,
+    RUN_FULL,
+    RUN_FILL,
+    RUN_AGEING,
+    RUN_LINERATE,
+    RUN_SEEDS,
+    RUN_EXPLICIT,
+    RUN_RANDOM
+  } run_t;
+
   FltModel      model;
   int           edge_no;
   packet_t      in_flight [$];
@@ -83,6 +98,8 @@ module flt_tb;
   int           scan_edge;
   int           scan_origin;
   string        test_name;
+  string        test_list [$];
+  run_t         running;
   bit           verbose;
 
   // Presented events, for the tests to inspect
@@ -1743,8 +1760,39 @@ module flt_tb;
   // Run selection and watchdog
   // ==========================================================================
 
+  // +test= names one run, or several separated by commas. These follow one
+  // another in one simulation, each from its own reset.
+  function automatic run_t run_of(string name);
+    case (name)
+      "workload": return RUN_WORKLOAD;
+      "banks":    return RUN_BANKS;
+      "reset":    return RUN_RESET;
+      "b2b":      return RUN_B2B;
+      "full":     return RUN_FULL;
+      "fill":     return RUN_FILL;
+      "ageing":   return RUN_AGEING;
+      "linerate": return RUN_LINERATE;
+      "seeds":    return RUN_SEEDS;
+      "explicit": return RUN_EXPLICIT;
+      "random":   return RUN_RANDOM;
+      default:    return RUN_NONE;
+    endcase
+  endfunction
+
+  function automatic void split_tests(string text);
+    int from;
+    from = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        test_list.push_back(text.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
   initial begin
-    int seed;
+    int    seed;
+    string tests;
     model            = new();
     edge_no          = 0;
     reset_acted      = 0;
@@ -1764,25 +1812,119 @@ module flt_tb;
     evt_ready        = 1'b0;
     scan_en          = 1'b0;
     scan_in          = '0;
+    running          = RUN_NONE;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("test=%s", tests)) tests = "workload";
     verbose = $test$plusargs("verbose");
 
-    case (test_name)
-      "workload": test_workload();
-      "banks":    test_banks();
-      "reset":    test_reset();
-      "b2b":      test_b2b();
-      "full":     test_full_queue();
-      "fill":     test_fill();
-      "ageing":   test_ageing();
-      "linerate": test_line_rate();
-      "seeds":    test_seeds();
-      "explicit": test_explicit();
-      "random":   test_random(30000);
-      default:    model.fail($sformatf("unknown test %s", test_name));
-    endcase
+    split_tests(tests);
+    foreach (test_list[i]) begin
+      test_name = test_list[i];
+      if (run_of(test_name) == RUN_NONE) begin
+        model.fail($sformatf("unknown test %s", test_name));
+        finish_fail();
+      end
+    end
+    foreach (test_list[i]) begin
+      #1ps;
+      test_name = test_list[i];
+      running   = run_of(test_name);
+      wait (running == RUN_NONE);
+    end
     finish_pass();
+  end
+
+  // Every run has an initial block of its own, which the simulator compiles
+  // as a function of its own (with all runs in one block the bench took five
+  // minutes to build). The blocks wait on a change of the selection, since a
+  // condition wait in each slowed the runs by half, so a run is selected
+  // 1 ps after the previous one ends, when every block waits again.
+  initial forever begin
+    @(running);
+    if (running == RUN_WORKLOAD) begin
+      test_workload();
+      running = RUN_NONE;
+    end
+  end
+
+  initial forever begin
+    @(running);
+    if (running == RUN_BANKS) begin
+      test_banks();
+      running = RUN_NONE;
+    end
+  end
+
+  initial forever begin
+    @(running);
+    if (running == RUN_RESET) begin
+      test_reset();
+      running = RUN_NONE;
+    end
+  end
+
+  initial forever begin
+    @(running);
+    if (running == RUN_B2B) begin
+      test_b2b();
+      running = RUN_NONE;
+    end
+  end
+
+  initial forever begin
+    @(running);
+    if (running == RUN_FULL) begin
+      test_full_queue();
+      running = RUN_NONE;
+    end
+  end
+
+  initial forever begin
+    @(running);
+    if (running == RUN_FILL) begin
+      test_fill();
+      running = RUN_NONE;
+    end
+  end
+
+  initial forever begin
+    @(running);
+    if (running == RUN_AGEING) begin
+      test_ageing();
+      running = RUN_NONE;
+    end
+  end
+
+  initial forever begin
+    @(running);
+    if (running == RUN_LINERATE) begin
+      test_line_rate();
+      running = RUN_NONE;
+    end
+  end
+
+  initial forever begin
+    @(running);
+    if (running == RUN_SEEDS) begin
+      test_seeds();
+      running = RUN_NONE;
+    end
+  end
+
+  initial forever begin
+    @(running);
+    if (running == RUN_EXPLICIT) begin
+      test_explicit();
+      running = RUN_NONE;
+    end
+  end
+
+  initial forever begin
+    @(running);
+    if (running == RUN_RANDOM) begin
+      test_random(30000);
+      running = RUN_NONE;
+    end
   end
 
   initial begin
