@@ -51,13 +51,13 @@
       "+test=workload",
       "+test=banks",
       "+test=reset",
-      "+test=b2b",
+      "+test=b2b,seeds",
       "+test=full",
       "+test=fill",
       "+test=ageing",
-      "+test=linerate",
-      "+test=seeds",
-      "+test=explicit",
+      "+test=linerate,refreshwindow",
+      "+test=explicit,sharedfp",
+      "+test=budget",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

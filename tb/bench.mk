@@ -79,3 +79,25 @@ xcheck-bad:
 	else \
 	    grep 'BENCH FAIL' $(XCHECK_BAD_DIR)/run/xcheck.log | head -1; echo "xcheck failed as expected"; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Engine budget on a slowed copy
+# ------------------------------------------------------------------------------
+# A copy of the RTL whose sequencer starts one operation in 24 cycles must
+# fail the budget run with learn drops.
+.PHONY: bench-budget-bad
+
+BUDGET_BAD_DIR := $(TB_DIR)/budget_bad
+
+bench-budget-bad:
+	@rm -rf $(BUDGET_BAD_DIR) && mkdir -p $(BUDGET_BAD_DIR)
+	cp -r rtl $(BUDGET_BAD_DIR)/rtl
+	patch -d $(BUDGET_BAD_DIR) -p1 < tests/cases/budget_slow_engine.patch
+	@if $(MAKE) --no-print-directory bench-one TEST=budget TB_DIR=$(BUDGET_BAD_DIR)/tb \
+	        TB_RTL="$(addprefix $(BUDGET_BAD_DIR)/,$(TB_RTL))" > $(BUDGET_BAD_DIR)/make.log 2>&1; then \
+	    echo "budget run passed on a slowed sequencer"; exit 1; \
+	elif grep -q 'BENCH FAIL budget: .* learn drops' $(BUDGET_BAD_DIR)/tb/budget.log; then \
+	    grep -m 1 'BENCH FAIL budget' $(BUDGET_BAD_DIR)/tb/budget.log; echo "budget run failed as expected"; \
+	else \
+	    tail -5 $(BUDGET_BAD_DIR)/make.log; echo "budget run did not end in learn drops"; exit 1; \
+	fi

@@ -76,7 +76,10 @@ module flt_tb;
     RUN_LINERATE,
     RUN_SEEDS,
     RUN_EXPLICIT,
-    RUN_RANDOM
+    RUN_RANDOM,
+    RUN_SHAREDFP,
+    RUN_REFRESHWINDOW,
+    RUN_BUDGET
   } run_t;
 
   FltModel      model;
@@ -1757,6 +1760,421 @@ module flt_tb;
   endtask
 
   // ==========================================================================
+  // Helpers for the full-table runs
+  // ==========================================================================
+
+  function automatic logic [11:0] fingerprint_of(logic [111:0] key);
+    logic [31:0] hash;
+    hash = hash0(key, model.seed0);
+    return hash[20:9];
+  endfunction
+
+  function automatic int valid_ways(int subtable, int bucket);
+    int count;
+    count = 0;
+    for (int w = 0; w < 4; w++) count += model.slot_valid[subtable * 2048 + bucket * 4 + w];
+    return count;
+  endfunction
+
+  // INSERTs in order, as fast as the engine takes them. At most six are
+  // outstanding, so that none is refused.
+  task automatic insert_all(logic [111:0] keys [$]);
+    int sent;
+    int done;
+    int scanned;
+    int sample_edge;
+    sent    = 0;
+    done    = 0;
+    scanned = event_log.size();
+    while (done < keys.size()) begin
+      while (scanned < event_log.size()) begin
+        if (int'(event_log[scanned][127:125]) == EV_INSERT_DONE) done++;
+        scanned++;
+      end
+      if (sent < keys.size() && sent - done < 6) begin
+        send_config(OP_INSERT, {8'd0, keys[sent]}, sample_edge);
+        sent++;
+      end else begin
+        idle(1);
+      end
+    end
+  endtask
+
+  // Eight keys on each bucket pair (b, b), which fill way 0 to 3 of both
+  // buckets in turn, then keys that go to the stash. Pairs below
+  // short_pairs get six keys and keep way 3 of both buckets free.
+  task automatic fill_table(HashSolver solver, int stash_keys, int short_pairs,
+                            output logic [111:0] keys [$]);
+    keys.delete();
+    for (int b = 0; b < 512; b++) begin
+      for (int k = 0; k < (b < short_pairs ? 6 : 8); k++) begin
+        keys.push_back(colliding_key(solver, b, b, $urandom_range(4095, 0)));
+      end
+    end
+    for (int e = 0; e < stash_keys; e++) begin
+      keys.push_back(colliding_key(solver, 511 - e, 511 - e, $urandom_range(4095, 0)));
+    end
+    insert_all(keys);
+  endtask
+
+  // Scanner phase from the first age-out in the event log
+  function automatic void take_phase(ref int scanned);
+    while (scanned < event_log.size()) begin
+      if (int'(event_log[scanned][127:125]) == EV_AGE_OUT && scan_edge < 0) begin
+        scan_edge   = event_edge[scanned];
+        scan_origin = scan_position(event_log[scanned][124:112]);
+      end
+      scanned++;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Run 12: inserts that share a fingerprint, under hits at line rate
+  // ==========================================================================
+
+  // Each INSERT shares its key's fingerprint with an entry of its bucket
+  // pair and goes to way 0 or 2 of a bucket, so it compares the way with the
+  // fingerprint first and then reads the way it writes. Lookups with a
+  // fingerprint hit take the command register in every second cycle, and
+  // here every lookup has one: seven in eight hit, and the eighth is a new
+  // flow that shares the fingerprint of a hot flow. Every insert must
+  // finish while the hits go on, and no learn queued behind one may be
+  // dropped.
+  task automatic test_shared_fp();
+    localparam int CASES   = 6;
+    localparam int LOOKUPS = 1600;
+    localparam int SPACING = 200;
+    HashSolver    solver;
+    logic [111:0] keys [$];
+    logic [111:0] hot [$];
+    logic [111:0] sources [$];
+    logic [111:0] members [$];
+    logic [111:0] shared [CASES];
+    logic [111:0] key;
+    logic [111:0] source;
+    logic [12:0]  location;
+    logic [31:0]  data;
+    int           sizes [3];
+    int           sent_edge [CASES];
+    int           done_edge;
+    int           slowest;
+    int           late;
+    int           sample_edge;
+    int           first;
+    int           next;
+    int           slot;
+    int           b0;
+    int           b1;
+
+    start();
+    set_seeds(0, 0);
+    solver = new(0, 111);
+
+    // Bucket pairs of 1, 4 and 5 keys, so that the shared key goes to
+    // subtable 1 way 0, subtable 0 way 2 or subtable 1 way 2. Hot flows on
+    // buckets 400 and up lend their fingerprints to the new flows.
+    sizes = '{1, 4, 5};
+    for (int c = 0; c < CASES; c++) begin
+      b0 = 64 * c + $urandom_range(63, 0);
+      b1 = 64 * c + $urandom_range(63, 0);
+      members.delete();
+      for (int k = 0; k < sizes[c % 3]; k++) begin
+        key = colliding_key(solver, b0, b1, $urandom_range(4095, 0));
+        members.push_back(key);
+        keys.push_back(key);
+      end
+      source    = members[$urandom_range(members.size() - 1, 0)];
+      shared[c] = colliding_key(solver, b0, b1, fingerprint_of(source));
+    end
+    for (int i = 0; i < 24; i++) begin
+      key = colliding_key(solver, $urandom_range(511, 400), $urandom_range(511, 400),
+                          $urandom_range(4095, 0));
+      sources.push_back(key);
+      keys.push_back(key);
+    end
+    configure_only(OP_SET_IACTION, 120'h5FA0);
+    insert_all(keys);
+    hot = keys;
+    quiesce();
+    foreach (shared[c]) begin
+      slot = model.place_slot(shared[c]);
+      if (slot == NONE || slot % 2 != 0 || model.find_slot(shared[c]) != NONE) begin
+        model.fail($sformatf("shared key %0d does not go to way 0 or 2", c));
+      end
+    end
+    clear_all();
+    configure_only(OP_SET_IACTION, 120'h5FA1);
+    set_learn(1, 16'h5FA2);
+
+    first = event_log.size();
+    next  = 0;
+    for (int i = 0; i < LOOKUPS; i++) begin
+      if (i % SPACING == 40 && next < CASES) begin
+        send_config(OP_INSERT, {8'd0, shared[next]}, sent_edge[next]);
+        next++;
+      end else if (i % 8 == 7) begin
+        source   = sources[$urandom_range(sources.size() - 1, 0)];
+        location = location_of_slot(model.find_slot(source));
+        if (location[11]) key = colliding_key(solver, $urandom_range(511, 400), int'(location[10:2]),
+                                              fingerprint_of(source));
+        else key = colliding_key(solver, int'(location[10:2]), $urandom_range(511, 400), fingerprint_of(source));
+        lookup_only(key);
+      end else begin
+        lookup_only(hot[$urandom_range(hot.size() - 1, 0)]);
+      end
+    end
+    idle(14);
+
+    // Each insert gave its event before the next was sent
+    slowest = 0;
+    late    = 0;
+    foreach (shared[c]) begin
+      done_edge = -1;
+      for (int e = first; e < event_log.size(); e++) begin
+        if (int'(event_log[e][127:125]) == EV_INSERT_DONE && event_log[e][111:0] == shared[c]) begin
+          done_edge = event_edge[e];
+        end
+      end
+      if (done_edge < 0 || done_edge > sent_edge[c] + 2 * SPACING) late++;
+      else if (done_edge - sent_edge[c] > slowest) slowest = done_edge - sent_edge[c];
+    end
+    $display("sharedfp: slowest insert done %0d cycles after its packet, %0d of %0d late, %0d learns, %0d drops",
+             slowest, late, CASES, count_kind(EV_LEARN, first), model.seen_drops);
+    if (late != 0) model.fail($sformatf("%0d shared-fingerprint inserts not done within %0d cycles of hits",
+                                        late, 2 * SPACING));
+    if (model.seen_drops != 0) model.fail($sformatf("%0d learn drops behind shared-fingerprint inserts",
+                                                    model.seen_drops));
+    set_learn(0, 16'h5FA2);
+    quiesce();
+    foreach (shared[c]) lookup_only(shared[c]);
+    read_register(R_DROPS, data);
+    if (data != 0) model.fail($sformatf("learn drops %0d, expected 0", data));
+    quiesce();
+  endtask
+
+  // ==========================================================================
+  // Run 13: a refresh counts for its own slot
+  // ==========================================================================
+
+  // A refresh counts at the scan step of its slot for 12 cycles after it
+  // finished, and for no other slot. Each pair is an entry A, refreshed 200
+  // cycles before the second step of its bucket, and an entry B eight
+  // buckets on, hit shortly before that step at an offset that grows by 4
+  // cycles from pair to pair. No other refresh falls between the two, so
+  // B's is the next one after A's. A and B must both age out at the second
+  // step after their own refresh.
+  task automatic test_refresh_window();
+    localparam int SWEEP = (1024 + STASH_DEPTH) * 16;
+    localparam int PAIRS = 12;
+    HashSolver    solver;
+    logic [111:0] entry [2 * PAIRS];
+    int           base [2 * PAIRS];
+    int           plan_edge [$];
+    logic [111:0] plan_key [$];
+    int           position;
+    int           start_position;
+    int           first;
+    int           scanned;
+    int           end_edge;
+    int           sample_edge;
+    int           age_edge [2 * PAIRS];
+    int           due;
+    string        text;
+
+    start();
+    set_seeds(0, 0);
+    solver = new(0, 111);
+    configure_only(OP_SET_IACTION, 120'h7A7A);
+    set_ageing(16, 1);
+
+    // Idle probes give the scanner's phase at the first age-out
+    first     = event_log.size();
+    scanned   = first;
+    scan_edge = -1;
+    for (int i = 0; i < 32; i++) configure_only(OP_INSERT, {8'd0, random_key()});
+    while (scan_edge < 0) begin
+      idle(1);
+      take_phase(scanned);
+    end
+
+    // Pairs on idle buckets of subtable 0, at least 120 steps ahead
+    position = (scan_origin + (edge_no - scan_edge) / 16) % (1024 + STASH_DEPTH);
+    if (position + 120 + 16 * PAIRS < 512) start_position = position + 120;
+    else start_position = (position + 120 > 1024 + STASH_DEPTH) ? position + 120 - 1024 - STASH_DEPTH : 0;
+    for (int p = 0; p < PAIRS; p++) begin
+      for (int m = 0; m < 2; m++) begin
+        position = start_position + 16 * p + 8 * m;
+        while (valid_ways(0, position) != 0) position++;
+        entry[2 * p + m] = colliding_key(solver, position, $urandom_range(511, 0), $urandom_range(4095, 0));
+        configure_only(OP_INSERT, {8'd0, entry[2 * p + m]});
+      end
+    end
+    idle(40);
+    end_edge = 0;
+    for (int i = 0; i < 2 * PAIRS; i++) begin
+      base[i] = step_event_edge(scan_position(location_of_slot(model.find_slot(entry[i]))), edge_no);
+      if (base[i] + 2 * SWEEP + 200 > end_edge) end_edge = base[i] + 2 * SWEEP + 200;
+    end
+    for (int p = 0; p < PAIRS; p++) begin
+      plan_edge.push_back(base[2 * p] + SWEEP - 200);
+      plan_key.push_back(entry[2 * p]);
+      plan_edge.push_back(base[2 * p] + SWEEP - 2 - 4 * p);
+      plan_key.push_back(entry[2 * p + 1]);
+    end
+
+    model.strict_ageing = 1;
+    while (edge_no < end_edge) begin
+      due = -1;
+      foreach (plan_edge[i]) if (due < 0 && plan_edge[i] <= edge_no + 2) due = i;
+      if (due >= 0) begin
+        lookup(plan_key[due], sample_edge);
+        if (sample_edge != plan_edge[due]) model.fail($sformatf("planned hit at edge %0d sampled at %0d",
+                                                                plan_edge[due], sample_edge));
+        plan_edge.delete(due);
+        plan_key.delete(due);
+      end else begin
+        idle(1);
+      end
+    end
+    model.strict_ageing = 0;
+
+    // Both entries of a pair age out two sweeps after their first step
+    text = "";
+    for (int i = 0; i < 2 * PAIRS; i++) begin
+      age_edge[i] = -1;
+      for (int e = first; e < event_log.size(); e++) begin
+        if (int'(event_log[e][127:125]) == EV_AGE_OUT && event_log[e][111:0] == entry[i]) age_edge[i] = event_edge[e];
+      end
+      if (age_edge[i] < 0) begin
+        model.fail($sformatf("entry %s of pair %0d (B hit %0d cycles before A's step) not aged out, expected near edge %0d",
+                             i % 2 ? "B" : "A", i / 2, 2 + 4 * (i / 2), base[i] + 2 * SWEEP));
+      end else if (age_edge[i] < base[i] + 2 * SWEEP - 64 || age_edge[i] > base[i] + 2 * SWEEP + 64) begin
+        model.fail($sformatf("entry %s of pair %0d (B hit %0d cycles before A's step) aged out at edge %0d, expected near edge %0d",
+                             i % 2 ? "B" : "A", i / 2, 2 + 4 * (i / 2), age_edge[i], base[i] + 2 * SWEEP));
+      end
+    end
+    for (int p = 0; p < PAIRS; p++) begin
+      text = {text, $sformatf(" %0d:%0d/%0d", 2 + 4 * p, age_edge[2 * p] - base[2 * p] - 2 * SWEEP,
+                              age_edge[2 * p + 1] - base[2 * p + 1] - 2 * SWEEP)};
+    end
+    $display("refreshwindow B offset, then A and B age-outs from their predicted steps:%s", text);
+    set_ageing(0, 1);
+    quiesce();
+  endtask
+
+  // ==========================================================================
+  // Run 14: the engine budget on a full table
+  // ==========================================================================
+
+  // A new flow for a freed table slot, paired with a bucket that holds more
+  // entries (or as many, for subtable 0)
+  function automatic logic [111:0] flow_for_slot(HashSolver solver, logic [12:0] location, output bit ok);
+    logic [111:0] key;
+    int           other;
+    ok = 0;
+    if (location[12]) return '0;
+    for (int tries = 0; tries < 40; tries++) begin
+      other = $urandom_range(511, 0);
+      if (valid_ways(location[11] ? 0 : 1, other) < valid_ways(location[11], int'(location[10:2])) + location[11]) continue;
+      if (location[11]) key = colliding_key(solver, other, int'(location[10:2]), $urandom_range(4095, 0));
+      else key = colliding_key(solver, int'(location[10:2]), other, $urandom_range(4095, 0));
+      if (model.place_slot(key) == slot_of_location(location)) begin
+        ok = 1;
+        return key;
+      end
+    end
+    return '0;
+  endfunction
+
+  // Every bucket of both subtables holds three hot flows and, in way 3, an
+  // idle one, and the stash holds seven hot flows. Ageing runs at the
+  // shortest step with limit 1, and the lookups hit the hot flows in a
+  // shuffled round at line rate. The first sweep ages every entry once. In
+  // the second every step deletes an idle flow, and every eighth lookup is a
+  // new flow for a slot that an age-out freed, so that the table stays full.
+  // The hot flows need a refresh a sweep each, more than the refresh queue
+  // takes, so some of them age out too. They are not looked up again. No
+  // learn may be dropped.
+  task automatic test_budget();
+    localparam int SWEEP = (1024 + STASH_DEPTH) * 16;
+    HashSolver    solver;
+    logic [111:0] keys [$];
+    logic [111:0] hot [$];
+    logic [111:0] key;
+    logic [12:0]  freed [$];
+    logic [31:0]  data;
+    int           registers [4];
+    int           read_start [4];
+    int           read_end [4];
+    int           value [4];
+    int           scanned;
+    int           window_end;
+    int           lookups;
+    int           next_hot;
+    int           slot;
+    bit           ok;
+
+    start();
+    set_seeds(0, 0);
+    solver = new(0, 111);
+    configure_only(OP_SET_IACTION, 120'hB0D0);
+    fill_table(solver, STASH_DEPTH - 1, 0, keys);
+    quiesce();
+    foreach (keys[i]) begin
+      slot = model.find_slot(keys[i]);
+      if (slot >= 4096 || slot % 4 != 3) hot.push_back(keys[i]);
+    end
+    hot.shuffle();
+    clear_all();
+    set_learn(1, 16'hB0D1);
+    set_ageing(16, 1);
+
+    scanned    = event_log.size();
+    scan_edge  = -1;
+    window_end = 1 << 30;
+    lookups    = 0;
+    next_hot   = 0;
+    registers  = '{R_BUSY, R_LEARNS, R_AGEOUTS, R_FAILS};
+    while (edge_no < window_end) begin
+      while (scanned < event_log.size()) begin
+        if (int'(event_log[scanned][127:125]) == EV_AGE_OUT) begin
+          if (scan_edge < 0) begin
+            scan_edge   = event_edge[scanned];
+            scan_origin = scan_position(event_log[scanned][124:112]);
+            window_end  = scan_edge + SWEEP;
+            foreach (registers[r]) send_config(OP_READ, 120'(registers[r]), read_start[r]);
+          end
+          freed.push_back(event_log[scanned][124:112]);
+        end
+        scanned++;
+      end
+      ok = 0;
+      if (lookups % 8 == 7 && freed.size() > 0) key = flow_for_slot(solver, freed.pop_front(), ok);
+      while (!ok) begin
+        key      = hot[next_hot];
+        next_hot = (next_hot + 1) % hot.size();
+        ok       = model.find_slot(key) != NONE;
+      end
+      lookup_only(key);
+      lookups++;
+    end
+    foreach (registers[r]) send_config(OP_READ, 120'(registers[r]), read_end[r]);
+    idle(14);
+
+    foreach (registers[r]) value[r] = int'(answers[read_end[r]][31:0] - answers[read_start[r]][31:0]);
+    $display("FIGURE budget_engine_busy_pct %0.1f", 100.0 * real'(value[0]) / real'(read_end[0] - read_start[0]));
+    read_register(R_QPEAK, data);
+    $display("FIGURE budget_queue_peak %0d", data);
+    $display("FIGURE budget_learn_drops %0d", model.seen_drops);
+    $display("budget: %0d cycles from the first age-out, %0d learns, %0d age-outs, %0d learn failures",
+             read_end[0] - read_start[0], value[1], value[2], value[3]);
+    if (model.seen_drops != 0) model.fail($sformatf("%0d learn drops at the engine budget", model.seen_drops));
+    set_learn(0, 16'hB0D1);
+    set_ageing(0, 1);
+    quiesce();
+  endtask
+
+  // ==========================================================================
   // Run selection and watchdog
   // ==========================================================================
 
@@ -1764,18 +2182,21 @@ module flt_tb;
   // another in one simulation, each from its own reset.
   function automatic run_t run_of(string name);
     case (name)
-      "workload": return RUN_WORKLOAD;
-      "banks":    return RUN_BANKS;
-      "reset":    return RUN_RESET;
-      "b2b":      return RUN_B2B;
-      "full":     return RUN_FULL;
-      "fill":     return RUN_FILL;
-      "ageing":   return RUN_AGEING;
-      "linerate": return RUN_LINERATE;
-      "seeds":    return RUN_SEEDS;
-      "explicit": return RUN_EXPLICIT;
-      "random":   return RUN_RANDOM;
-      default:    return RUN_NONE;
+      "workload":      return RUN_WORKLOAD;
+      "banks":         return RUN_BANKS;
+      "reset":         return RUN_RESET;
+      "b2b":           return RUN_B2B;
+      "full":          return RUN_FULL;
+      "fill":          return RUN_FILL;
+      "ageing":        return RUN_AGEING;
+      "linerate":      return RUN_LINERATE;
+      "seeds":         return RUN_SEEDS;
+      "explicit":      return RUN_EXPLICIT;
+      "random":        return RUN_RANDOM;
+      "sharedfp":      return RUN_SHAREDFP;
+      "refreshwindow": return RUN_REFRESHWINDOW;
+      "budget":        return RUN_BUDGET;
+      default:         return RUN_NONE;
     endcase
   endfunction
 
@@ -1923,6 +2344,30 @@ module flt_tb;
     @(running);
     if (running == RUN_RANDOM) begin
       test_random(30000);
+      running = RUN_NONE;
+    end
+  end
+
+  initial forever begin
+    @(running);
+    if (running == RUN_SHAREDFP) begin
+      test_shared_fp();
+      running = RUN_NONE;
+    end
+  end
+
+  initial forever begin
+    @(running);
+    if (running == RUN_REFRESHWINDOW) begin
+      test_refresh_window();
+      running = RUN_NONE;
+    end
+  end
+
+  initial forever begin
+    @(running);
+    if (running == RUN_BUDGET) begin
+      test_budget();
       running = RUN_NONE;
     end
   end
