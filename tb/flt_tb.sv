@@ -79,7 +79,8 @@ module flt_tb;
     RUN_RANDOM,
     RUN_SHAREDFP,
     RUN_REFRESHWINDOW,
-    RUN_BUDGET
+    RUN_BUDGET,
+    RUN_REFRESHRATE
   } run_t;
 
   FltModel      model;
@@ -2175,6 +2176,129 @@ module flt_tb;
   endtask
 
   // ==========================================================================
+  // Run 15: refreshes at line rate
+  // ==========================================================================
+
+  // Every table slot holds an entry except way 3 of the first 32 bucket
+  // pairs, and the stash is full. Every lookup hits the next entry of a
+  // shuffled round over all of them at line rate, so each entry is hit
+  // about twice a sweep and no two requests are for one slot within the
+  // refresh window. Ageing runs at the shortest step with limit 1, and every
+  // 256th lookup is a new flow for a free slot. An entry hit between two
+  // steps of its bucket must not age out at the second.
+  task automatic test_refresh_rate();
+    localparam int SWEEP  = (1024 + STASH_DEPTH) * 16;
+    localparam int MARGIN = 64;
+    HashSolver    solver;
+    logic [111:0] keys [$];
+    logic [111:0] round [$];
+    logic [111:0] key;
+    int           pending [$];
+    int           recent_hit [SLOTS][4];
+    logic [31:0]  data;
+    logic [39:0]  word;
+    int           first;
+    int           scanned;
+    int           end_edge;
+    int           sample_edge;
+    int           slot;
+    int           next;
+    int           lookups;
+    int           ageouts;
+    int           hit_ageouts;
+    int           lost_hits;
+    int           short_pair;
+    bit           found;
+
+    start();
+    set_seeds(0, 0);
+    solver = new(0, 111);
+    configure_only(OP_SET_IACTION, 120'hF1A0);
+    fill_table(solver, STASH_DEPTH, 32, keys);
+    round = keys;
+    round.shuffle();
+    quiesce();
+    clear_all();
+    set_learn(1, 16'hF1A1);
+    set_ageing(16, 1);
+
+    foreach (recent_hit[i, h]) recent_hit[i][h] = FAR_PAST;
+    end_edge    = edge_no + 2 * SWEEP + 400;
+    first       = event_log.size();
+    scanned     = first;
+    next        = 0;
+    lookups     = 0;
+    short_pair  = 0;
+    ageouts     = 0;
+    hit_ageouts = 0;
+    lost_hits   = 0;
+    while (edge_no < end_edge) begin
+      // Results: the last four hits of each slot
+      while (pending.size() > 0 && answers.exists(pending[0])) begin
+        word = answers[pending[0]];
+        if (word[38]) begin
+          slot = slot_of_location(word[37:25]);
+          for (int h = 3; h > 0; h--) recent_hit[slot][h] = recent_hit[slot][h - 1];
+          recent_hit[slot][0] = pending[0];
+        end
+        void'(pending.pop_front());
+      end
+
+      // Age-outs: was the entry hit since the step before? A hit counts
+      // when it was sampled between a sweep and 64 cycles before the event
+      // and 64 cycles after that, which leaves room for the delay from step
+      // to event.
+      while (scanned < event_log.size()) begin
+        if (int'(event_log[scanned][127:125]) == EV_AGE_OUT) begin
+          ageouts++;
+          slot  = slot_of_location(event_log[scanned][124:112]);
+          found = 0;
+          for (int h = 0; h < 4; h++) begin
+            if (recent_hit[slot][h] >= event_edge[scanned] - SWEEP + MARGIN &&
+                recent_hit[slot][h] <= event_edge[scanned] - MARGIN) begin
+              found = 1;
+              lost_hits++;
+            end
+          end
+          if (found) begin
+            hit_ageouts++;
+            if (hit_ageouts <= 4) $display("refreshrate: key %h at %s aged out at edge %0d, hit at edge %0d",
+                                           event_log[scanned][111:0], location_text(event_log[scanned][124:112]),
+                                           event_edge[scanned], recent_hit[slot][0]);
+          end
+          for (int h = 0; h < 4; h++) recent_hit[slot][h] = FAR_PAST;
+        end
+        scanned++;
+      end
+
+      if (lookups % 256 == 255 && short_pair < 64) begin
+        key = colliding_key(solver, short_pair / 2, short_pair / 2, $urandom_range(4095, 0));
+        short_pair++;
+        round.push_back(key);
+      end else begin
+        key  = round[next];
+        next = (next + 1) % round.size();
+      end
+      lookup(key, sample_edge);
+      pending.push_back(sample_edge);
+      lookups++;
+    end
+    idle(14);
+    read_register(R_REFRESH, data);
+
+    $display("FIGURE refresh_written %0d", data);
+    $display("FIGURE refresh_hits_lost %0d", lost_hits);
+    $display("FIGURE refresh_aged_out_hit %0d", hit_ageouts);
+    $display("refreshrate: %0d lookups, %0d age-outs, %0d of them hit since the step before, %0d learns",
+             lookups, ageouts, hit_ageouts, count_kind(EV_LEARN, first));
+    if (hit_ageouts != 0) model.fail($sformatf("%0d entries hit between two steps aged out at the second",
+                                               hit_ageouts));
+    set_learn(0, 16'hF1A1);
+    set_ageing(0, 1);
+    quiesce();
+  endtask
+
+  // ==========================================================================
   // Run selection and watchdog
   // ==========================================================================
 
@@ -2196,6 +2320,7 @@ module flt_tb;
       "sharedfp":      return RUN_SHAREDFP;
       "refreshwindow": return RUN_REFRESHWINDOW;
       "budget":        return RUN_BUDGET;
+      "refreshrate":   return RUN_REFRESHRATE;
       default:         return RUN_NONE;
     endcase
   endfunction
@@ -2368,6 +2493,14 @@ module flt_tb;
     @(running);
     if (running == RUN_BUDGET) begin
       test_budget();
+      running = RUN_NONE;
+    end
+  end
+
+  initial forever begin
+    @(running);
+    if (running == RUN_REFRESHRATE) begin
+      test_refresh_rate();
       running = RUN_NONE;
     end
   end
