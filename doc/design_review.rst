@@ -14,7 +14,9 @@ The plan was reviewed against the requirements before design work by
 reviews that worked concrete cases through it. Each finding below names
 the failing case, its severity, the fix taken into the specification, and
 the test or run that covers it. Run names are those of the testbench
-(``design.json``) unless stated.
+(``design.json``) unless stated. Some entries of ``design.json`` hold two
+runs separated by a comma (``explicit,sharedfp``), and each keeps its own
+name here.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +35,10 @@ the test or run that covers it. Run names are those of the testbench
      - The engine overlaps one key bank operation with refreshes and scan
        steps on free fingerprint bank cycles, with interlocks per bucket
        pair and stash entry. Budget in ``doc/plan.rst`` section 4.1.
-     - ``test=workload`` (learn drops, engine busy share, queue peak)
+     - ``test=workload`` (learn drops, engine busy share, queue peak),
+       ``test=budget`` on a full table, which fails with learn drops on a
+       sequencer slowed to one operation in 24 cycles
+       (``make bench-budget-bad``)
    * - DR-2
      - A key offered in the first cycle after reset was cleared by the
        input register's own reset, and results went on for the tree depth
@@ -58,14 +63,15 @@ the test or run that covers it. Run names are those of the testbench
      - medium
      - Finished learns and refreshes stay in the duplicate checks for 12
        cycles, and refreshes of one slot are merged.
-     - ``test=newflow``
+     - ``test=linerate``
    * - DR-5
      - An entry one step below the age limit was hit and then aged out
        before its refresh reached the engine.
      - medium
      - A slot with a queued refresh, or with a fingerprint hit of a lookup
        in flight, counts as refreshed at its scan step.
-     - ``test=ageing`` (age limits 1 and 2)
+     - ``test=ageing`` (age limits 1 and 2), ``test=refreshwindow`` (a
+       finished refresh counts for its own slot only)
    * - DR-6
      - Learns queued from reset made seed writes impossible, and a seed
        write two cycles after an absent key let the key be learned under
@@ -73,7 +79,7 @@ the test or run that covers it. Run names are those of the testbench
      - medium
      - Learning is off at reset, a seed write needs an empty idle table,
        and every packet carries a seed epoch bit.
-     - ``test=seed``
+     - ``test=seeds``
    * - DR-7
      - The cell estimate fell well short of the 50,000 of the
        requirements at every stash depth.
@@ -132,4 +138,118 @@ the test or run that covers it. Run names are those of the testbench
      - medium
      - A seed write is refused while an insert is on its way to the queue
        and within 12 cycles of the last accepted seed write.
-     - ``test=seed``
+     - ``test=seeds``
+
+2. Mutants
+==========
+
+The mutants check (``signoff help function``) draws 30 mutants over all
+modules and 20 more in control logic. Run R06 caught 26 of the 30 and 19
+of the 20. Three runs were added for the survivors, written from
+``doc/interface.rst``. With them in the bench the check caught 28 of 30
+and 19 of 20 (``signoff run signoff/flt.toml --only mutants --out
+build/signoff_mutants -j 4`` at commit ``9cfba04``).
+
+2.1 Runs for the survivors
+--------------------------
+
+The added runs, the behaviour that each checks and the mutant that each
+catches are listed below. Figures are from ``make bench`` at commit
+``7ad3e53``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 30 16
+
+   * - Run
+     - Behaviour checked
+     - Mutant caught
+     - Result on the RTL
+   * - ``test=sharedfp``
+     - An ``INSERT`` whose key shares its fingerprint with another entry
+       of its bucket pair, and goes to way 0 or 2, finishes while every
+       lookup has a fingerprint hit at line rate, one in eight being a new
+       flow. No learn queued behind it is dropped.
+     - 25, ``read_tile[0]`` held at 1 (``flt_update_main.sv`` line 513).
+       Such an insert reads the wrong way whenever a lookup holds the
+       command register, and retries on every lookup cycle until the hits
+       stop, so the insertion queue fills and learns are dropped.
+     - 6 inserts, slowest 37 cycles, 199 learns, no drop
+   * - ``test=refreshwindow``
+     - An entry refreshed 200 cycles before a scan step of its bucket, with
+       the next refresh on another bucket 2 to 46 cycles before that step,
+       ages out at the second step after its own refresh.
+     - 26, a bit of the finished-refresh timer inverted
+       (``flt_update_refresh.sv`` line 148). A refresh that finishes more
+       than 12 cycles after the one before it makes that earlier slot count
+       as refreshed for 15 more cycles, so the earlier entry lives a sweep
+       longer.
+     - 12 pairs, every age-out at its predicted step
+   * - ``test=budget``
+     - Every bucket holds three hot flows and an idle one, and the stash
+       seven hot flows. At step interval 16 and limit 1, every step of the
+       second sweep deletes an idle flow, and every eighth lookup is a new
+       flow for a freed slot, so that the table stays full. No learn is
+       dropped.
+     - none of the survivors (section 2.2). A sequencer slowed to one
+       operation in 24 cycles fails it with 231 learn drops
+       (``make bench-budget-bad``).
+     - busy 97.6 %, queue peak 1, no drop, 903 learns and 1,181 age-outs
+       in 16,512 cycles
+
+In ``test=budget`` the engine busy share counts the refresh unit and the
+scanner as well as the sequencer, and most of it is refreshes. The queue
+peak of 1 is the sequencer's margin. About 157 of the age-outs are hot
+flows whose refreshes found the refresh queue full (section 2.3), and
+those flows are not looked up again.
+
+2.2 Survivors
+-------------
+
+The three mutants that survive change only the time that an engine
+operation takes. The specification sets no time for an operation, and
+the engine stays within its budget with each of them: ``test=budget``
+gave queue peak 1 on copies of the RTL with mutant 13 and with mutant 30
+(copies in the build folder, not kept). They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Mutant
+     - Change
+     - Reason it survives
+   * - 13 (all)
+     - ``scan_banks[3]`` held at 1 in the scanner's fingerprint bank grant
+       (``flt_update.sv`` line 422)
+     - The scanner waits whenever the sequencer claims bank 3, whichever
+       bank it reads, so a scan step can start a few cycles later. No age
+       or event changes.
+   * - 30 (all)
+     - ``READ_KEYS`` goes to ``WAIT_2`` in place of ``RESOLVE`` when no way
+       is read (``flt_update_main.sv`` line 512)
+     - A delete of an absent key, or a learn or insert that finds both
+       buckets full and no fingerprint hit, takes two more cycles.
+   * - 104 (control)
+     - ``op.kind != KIND_DELETE`` held at 1 in ``need_tile``
+       (``flt_update_main.sv`` line 322)
+     - A delete of an absent key also reads and writes the key banks of a
+       free way. No lookup compares that way, because its fingerprint
+       slot stays invalid, and a later learn or insert there writes the
+       key banks again.
+
+2.3 Open: refreshes at line rate
+--------------------------------
+
+The run ``test=refreshrate`` fills the table (4,040 entries) and hits
+every entry in a shuffled round at line rate, so that each is hit about
+twice a sweep and no two refreshes merge, with ageing at step 16 and
+limit 1 and a new flow every 256 lookups. It requires that no entry hit
+between two steps of its bucket ages out at the second. On the frozen
+RTL 808 entries do so within two sweeps. Their 1,617 hits in that time
+all found a nonzero age, and none of their refreshes was written, while
+4,700 refreshes were written in all (``make bench-one TEST=refreshrate``
+at commit ``9cfba04``). Every hit at a nonzero age requests a refresh,
+which is up to one every second cycle at line rate, and the 4-entry
+refresh queue drops the requests that find it full. The run is not in
+``design.json`` until the refresh capacity is decided.
