@@ -14,6 +14,8 @@ rtl/flt_config.sv
 rtl/flt_counters.sv
 rtl/flt_update_queue.sv
 rtl/flt_update_main.sv
+rtl/flt_update_refresh_lane.sv
+rtl/flt_update_refresh_stash.sv
 rtl/flt_update_refresh.sv
 rtl/flt_scanner.sv
 rtl/flt_update.sv

@@ -115,9 +115,10 @@ package flt_pkg;
   // ==========================================================================
   // update engine types
   // ==========================================================================
-  localparam int QUEUE_DEPTH     = 8;
-  localparam int REFRESH_DEPTH   = 4;
-  localparam int FINISHED_WINDOW = 12;
+  localparam int QUEUE_DEPTH         = 8;
+  localparam int REFRESH_DEPTH       = 4;
+  localparam int STASH_REFRESH_DEPTH = 4;
+  localparam int FINISHED_WINDOW     = 12;
 
   localparam logic [1:0] KIND_LEARN  = 2'd0;
   localparam logic [1:0] KIND_INSERT = 2'd1;

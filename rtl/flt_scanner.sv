@@ -33,9 +33,8 @@ module flt_scanner
   input  logic                               head_valid,
   input  logic [8:0]                         head_b0,
   input  logic [8:0]                         head_b1,
-  input  logic                               refresh_held,
-  input  logic                               refresh_subtable,
-  input  logic [8:0]                         refresh_bucket,
+  input  logic [3:0]                         refresh_held,
+  input  logic [3:0][8:0]                    refresh_bucket,
 
   // Bucket held by the scanner
   output logic                               held,
@@ -167,7 +166,7 @@ module flt_scanner
                   | (main_active & subtable & (main_b1 == bucket))
                   | (head_valid & ~subtable & (head_b0 == bucket))
                   | (head_valid & subtable & (head_b1 == bucket))
-                  | (refresh_held & (refresh_subtable == subtable) & (refresh_bucket == bucket));
+                  | (refresh_held[{subtable, bucket[0]}] & (refresh_bucket[{subtable, bucket[0]}] == bucket));
 
   assign start      = ready & ~at_stash & ~conflict;
   assign stash_wait = (ready & at_stash) | (state == STASH) | (state == STASH_OUT);
@@ -242,7 +241,7 @@ module flt_scanner
   // that, and a stash step waits while a lookup's stash compare is under
   // way. Lookups are two cycles apart, so a stash step waits one cycle at
   // most. A held write keeps its bank request and becomes a read, which
-  // keeps the bucket compare off the refresh unit's grant.
+  // keeps the bucket compare off the grants of the refresh lanes.
   logic read_conflict;
   logic compare_busy;
 

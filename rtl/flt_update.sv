@@ -179,7 +179,7 @@ module flt_update
   );
 
   // ==========================================================================
-  // Sequencer, scanner and refresh unit
+  // Sequencer, scanner and refresh lanes
   // ==========================================================================
   logic                        fp_free;
   logic                        event_room;
@@ -230,17 +230,15 @@ module flt_update
   logic                        scan_push_grant;
   logic [127:0]                scan_push_data;
 
-  logic                        refresh_held;
-  logic                        refresh_subtable;
-  logic [8:0]                  refresh_bucket;
+  logic [3:0]                  refresh_held;
+  logic [3:0][8:0]             refresh_bucket;
   logic                        refresh_active;
   logic                        refresh_empty;
-  logic                        refresh_fp_request;
-  logic                        refresh_fp_write;
-  logic [1:0]                  refresh_fp_bank;
-  logic [7:0]                  refresh_fp_address;
-  logic [63:0]                 refresh_fp_wdata;
-  logic                        refresh_fp_grant;
+  logic [3:0]                  refresh_fp_request;
+  logic [3:0]                  refresh_fp_write;
+  logic [3:0][7:0]             refresh_fp_address;
+  logic [3:0][63:0]            refresh_fp_wdata;
+  logic [3:0]                  refresh_fp_grant;
   logic                        refresh_age_write;
   logic [STASH_INDEX_BITS-1:0] refresh_age_index;
 
@@ -271,7 +269,6 @@ module flt_update
     .scan_bucket      (scan_bucket),
     .scan_stash_wait  (scan_stash_wait),
     .refresh_held     (refresh_held),
-    .refresh_subtable (refresh_subtable),
     .refresh_bucket   (refresh_bucket),
     .fp_claim         (main_fp_claim),
     .fp_request       (main_fp_request),
@@ -329,7 +326,6 @@ module flt_update
     .head_b0          (head_b0),
     .head_b1          (head_b1),
     .refresh_held     (refresh_held),
-    .refresh_subtable (refresh_subtable),
     .refresh_bucket   (refresh_bucket),
     .held             (scan_held),
     .held_subtable    (scan_subtable),
@@ -382,7 +378,6 @@ module flt_update
     .scan_subtable (scan_subtable),
     .scan_bucket   (scan_bucket),
     .held          (refresh_held),
-    .held_subtable (refresh_subtable),
     .held_bucket   (refresh_bucket),
     .active        (refresh_active),
     .empty         (refresh_empty),
@@ -391,7 +386,6 @@ module flt_update
     .query_stash   (refresh_entry),
     .fp_request    (refresh_fp_request),
     .fp_write      (refresh_fp_write),
-    .fp_bank       (refresh_fp_bank),
     .fp_address    (refresh_fp_address),
     .fp_wdata      (refresh_fp_wdata),
     .fp_grant      (refresh_fp_grant),
@@ -407,20 +401,17 @@ module flt_update
   // ==========================================================================
   // Fingerprint bank arbiter
   // ==========================================================================
-  // Per bank, the sequencer comes first, then the scanner, then refreshes.
-  // Units on different banks are served in the same cycle.
+  // Per bank, the sequencer comes first, then the scanner, then the bank's
+  // refresh lane. Units on different banks are served in the same cycle.
   logic [3:0] scan_banks;
-  logic [3:0] refresh_banks;
 
   always_comb begin
-    scan_banks    = 4'h0;
-    refresh_banks = 4'h0;
-    scan_banks[scan_fp_bank]       = scan_fp_request;
-    refresh_banks[refresh_fp_bank] = refresh_fp_request;
+    scan_banks = 4'h0;
+    scan_banks[scan_fp_bank] = scan_fp_request;
   end
 
   assign scan_fp_grant    = fp_free & ~(|(main_fp_claim & scan_banks));
-  assign refresh_fp_grant = fp_free & ~(|(main_fp_claim & refresh_banks)) & ~(|(scan_banks & refresh_banks));
+  assign refresh_fp_grant = {4{fp_free}} & ~main_fp_claim & ~scan_banks;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -440,10 +431,10 @@ module flt_update
         eng_fp_addr[k]  = scan_fp_address;
         eng_fp_wdata[k] = scan_fp_wdata;
       end else begin
-        eng_fp_ce[k]    = refresh_banks[k] & refresh_fp_grant;
-        eng_fp_we[k]    = refresh_banks[k] & refresh_fp_grant & refresh_fp_write;
-        eng_fp_addr[k]  = refresh_fp_address;
-        eng_fp_wdata[k] = refresh_fp_wdata;
+        eng_fp_ce[k]    = refresh_fp_request[k] & refresh_fp_grant[k];
+        eng_fp_we[k]    = refresh_fp_request[k] & refresh_fp_grant[k] & refresh_fp_write[k];
+        eng_fp_addr[k]  = refresh_fp_address[k];
+        eng_fp_wdata[k] = refresh_fp_wdata[k];
       end
     end
   end

@@ -27,14 +27,13 @@ module flt_update_main
   output logic [8:0]                   held_b1,
   output logic                         finish_learn,
 
-  // Buckets held by the scanner and the refresh unit
+  // Buckets held by the scanner and the refresh lanes
   input  logic                         scan_held,
   input  logic                         scan_subtable,
   input  logic [8:0]                   scan_bucket,
   input  logic                         scan_stash_wait,
-  input  logic                         refresh_held,
-  input  logic                         refresh_subtable,
-  input  logic [8:0]                   refresh_bucket,
+  input  logic [3:0]                   refresh_held,
+  input  logic [3:0][8:0]              refresh_bucket,
 
   // Fingerprint banks
   output logic [3:0]                   fp_claim,
@@ -120,13 +119,16 @@ module flt_update_main
   // Start
   // ==========================================================================
   // The head waits while the scanner or a refresh holds one of its buckets,
-  // and while the scanner waits for a stash step.
+  // and while the scanner waits for a stash step. Refresh lanes 0 and 1
+  // hold buckets of subtable 0, lanes 2 and 3 those of subtable 1.
   logic head_conflict;
 
   assign head_conflict = (scan_held & ~scan_subtable & (scan_bucket == head_b0))
                        | (scan_held & scan_subtable & (scan_bucket == head_b1))
-                       | (refresh_held & ~refresh_subtable & (refresh_bucket == head_b0))
-                       | (refresh_held & refresh_subtable & (refresh_bucket == head_b1));
+                       | (refresh_held[0] & (refresh_bucket[0] == head_b0))
+                       | (refresh_held[1] & (refresh_bucket[1] == head_b0))
+                       | (refresh_held[2] & (refresh_bucket[2] == head_b1))
+                       | (refresh_held[3] & (refresh_bucket[3] == head_b1));
 
   // The next operation starts in the cycle in which the last one finishes.
   logic ending;
