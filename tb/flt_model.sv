@@ -15,6 +15,11 @@ package flt_model_pkg;
   localparam int NONE         = -1;
   localparam int FAR_PAST     = -1000000000;
 
+  // What the ports tell of a slot's age
+  localparam int AGE_UNKNOWN = 0;
+  localparam int AGE_ZERO    = 1;
+  localparam int AGE_NONZERO = 2;
+
   // Event types
   localparam int EV_LEARN       = 1;
   localparam int EV_AGE_OUT     = 2;
@@ -270,6 +275,9 @@ package flt_model_pkg;
     logic [15:0]   slot_action_a [SLOTS];
     logic [15:0]   slot_action_b [SLOTS];
     int            slot_last_hit [SLOTS];
+    int            slot_write_edge [SLOTS];
+    int            slot_age [SLOTS];
+    int            slot_refresh_edge [SLOTS];
     int            occupancy;
 
     change_t       changes [$];
@@ -311,6 +319,9 @@ package flt_model_pkg;
     int            seen_silent_since_clear;
     bit            ageing_since_reset;
     int            clear_edge;
+    bit            refreshes_known;
+    int            expected_refreshes;
+    int            refresh_clear_edge;
     bit            answered_full;
 
     // Latency table: 16 key banks, stash, misses, configuration
@@ -350,8 +361,11 @@ package flt_model_pkg;
 
     function void reset_state(int b_edge);
       for (int i = 0; i < SLOTS; i++) begin
-        slot_valid[i]    = 0;
-        slot_last_hit[i] = FAR_PAST;
+        slot_valid[i]        = 0;
+        slot_last_hit[i]     = FAR_PAST;
+        slot_write_edge[i]   = FAR_PAST;
+        slot_age[i]          = AGE_UNKNOWN;
+        slot_refresh_edge[i] = FAR_PAST;
       end
       occupancy          = 0;
       clear_edge         = now;
@@ -396,6 +410,15 @@ package flt_model_pkg;
       seen_silent_since_clear = 0;
       clear_edge              = edge_no;
       answered_full           = 0;
+      clear_refreshes(edge_no);
+    endfunction
+
+    // The refresh counter is exact while every hit since its clear found a
+    // slot of known age with ageing off, and no refreshed slot changed.
+    function void clear_refreshes(int edge_no);
+      refreshes_known    = (step_interval == 0);
+      expected_refreshes = 0;
+      refresh_clear_edge = edge_no;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -484,6 +507,9 @@ package flt_model_pkg;
       slot_action_a[slot] = action_a;
       slot_action_b[slot] = action_b;
       slot_last_hit[slot] = FAR_PAST;
+      refreshed_slot_changed(slot);
+      slot_write_edge[slot] = edge_no;
+      slot_age[slot]        = written_age();
       c.new_view = view_now(key);
       log_change(c);
     endfunction
@@ -495,9 +521,57 @@ package flt_model_pkg;
       c.key     = slot_key[slot];
       c.old_view  = view_now(slot_key[slot]);
       slot_valid[slot] = 0;
+      refreshed_slot_changed(slot);
+      slot_age[slot] = AGE_UNKNOWN;
       occupancy--;
       c.new_view = view_now(c.key);
       log_change(c);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Ages and refreshes
+    // ------------------------------------------------------------------------
+
+    // A written entry has age 0, unless a scan step may have followed the
+    // write. The write came no earlier than an event margin before the port
+    // last showed the event FIFO empty.
+    function int written_age();
+      if (step_interval != 0) return AGE_UNKNOWN;
+      if (ageing_off_edge == FAR_PAST) return AGE_ZERO;
+      if (fifo_empty_edge - event_margin > ageing_off_edge + LATENCY) return AGE_ZERO;
+      return AGE_UNKNOWN;
+    endfunction
+
+    // A refresh still on its way to a slot that changes may not be written.
+    function void refreshed_slot_changed(int slot);
+      if (slot_refresh_edge[slot] >= refresh_clear_edge) refreshes_known = 0;
+    endfunction
+
+    // A hit on a slot of nonzero age requests a refresh. Requests for one
+    // slot merge until the refresh is written, and later hits find age 0.
+    function void refresh_hit(int slot, int edge_no);
+      slot_last_hit[slot] = edge_no;
+      if (step_interval != 0 || edge_no <= ageing_off_edge + event_margin) begin
+        slot_age[slot]  = AGE_UNKNOWN;
+        refreshes_known = 0;
+      end else if (slot_age[slot] == AGE_NONZERO) begin
+        slot_age[slot]          = AGE_ZERO;
+        slot_refresh_edge[slot] = edge_no;
+        expected_refreshes++;
+      end else if (slot_age[slot] == AGE_UNKNOWN) begin
+        refreshes_known = 0;
+      end
+    endfunction
+
+    // Called by the bench after a full sweep of ageing without lookups and
+    // with a limit that deletes no entry: every slot neither hit nor written
+    // since the sweep began has a nonzero age.
+    function void mark_aged(int since);
+      for (int i = 0; i < SLOTS; i++) begin
+        if (!slot_valid[i]) continue;
+        if (slot_last_hit[i] < since && slot_write_edge[i] < since) slot_age[i] = AGE_NONZERO;
+        else slot_age[i] = AGE_UNKNOWN;
+      end
     endfunction
 
     function void log_change(change_t c);
@@ -926,11 +1000,14 @@ package flt_model_pkg;
         end
         slot = slot_of_location(location);
         if (slot_valid[slot] && slot_key[slot] == key) begin
-          slot_last_hit[slot] = edge_no;
+          refresh_hit(slot, edge_no);
           if (slot_action_a[slot] != slot_action_b[slot]) begin
             slot_action_a[slot] = action;
             slot_action_b[slot] = action;
           end
+        end else begin
+          // An entry that the model does not hold yet or any more
+          refreshes_known = 0;
         end
         return;
       end
@@ -1203,6 +1280,10 @@ package flt_model_pkg;
           expect_status(refuse ? ST_REFUSED : ST_DONE, status, "SET_AGEING");
           if (!refuse) begin
             if (step_interval != 0 && packet[15:0] == 0) ageing_off_edge = edge_no;
+            if (step_interval == 0 && packet[15:0] != 0) begin
+              refreshes_known = 0;
+              for (int i = 0; i < SLOTS; i++) slot_age[i] = AGE_UNKNOWN;
+            end
             step_interval = packet[15:0];
             age_limit     = packet[18:16];
             if (step_interval != 0) ageing_since_reset = 1;
@@ -1293,6 +1374,7 @@ package flt_model_pkg;
                    index != R_PROTOCOL) begin
         // Engine counters alone are cleared at quiet points only
         if (!quiet) fail($sformatf("CLEAR of engine counter %h outside a quiet point", index));
+        if (index == R_REFRESH) clear_refreshes(edge_no);
       end
     endfunction
 
@@ -1343,7 +1425,8 @@ package flt_model_pkg;
           bound(data, lower, upper, "engine busy");
         end
         R_REFRESH: begin
-          if (step_interval == 0 && ageing_off_edge == FAR_PAST) expect_data(0, data, "refreshes");
+          if (refreshes_known && quiet) expect_data(expected_refreshes, data, "refreshes");
+          else if (refreshes_known) bound(data, 0, expected_refreshes, "refreshes");
           else bound(data, 0, seen_hits_since_clear, "refreshes");
         end
         R_QPEAK: begin

@@ -1440,6 +1440,7 @@ module flt_tb;
     int           sample_edge;
     int           edges [$];
     int           queued;
+    int           aged_from;
 
     start();
     set_seeds(0, 0);
@@ -1479,10 +1480,12 @@ module flt_tb;
 
     // One sweep with a high age limit leaves every flow at age 1. A hit
     // stream at line rate then writes one refresh per flow, merged.
+    aged_from = edge_no;
     set_ageing(16, 7);
     idle((1024 + STASH_DEPTH) * 16 + 200);
     set_ageing(0, 7);
     quiesce();
+    model.mark_aged(aged_from);
     clear_all();
     foreach (flows[i]) begin
       for (int j = 0; j < 40; j++) lookup_only(flows[i]);
@@ -2180,12 +2183,17 @@ module flt_tb;
   // ==========================================================================
 
   // Every table slot holds an entry except way 3 of the first 32 bucket
-  // pairs, and the stash is full. Every lookup hits the next entry of a
-  // shuffled round over all of them at line rate, so each entry is hit
-  // about twice a sweep and no two requests are for one slot within the
-  // refresh window. Ageing runs at the shortest step with limit 1, and every
-  // 256th lookup is a new flow for a free slot. An entry hit between two
-  // steps of its bucket must not age out at the second.
+  // pairs, and the stash is full. A sweep without lookups leaves every entry
+  // at a nonzero age, and with ageing off a shuffled round then hits each
+  // entry once at line rate. Every hit requests a refresh, one every second
+  // cycle, and the refreshes written must equal the requests.
+  //
+  // Then every lookup hits the next entry of a shuffled round over all of
+  // them at line rate, so each entry is hit about twice a sweep and no two
+  // requests are for one slot within the refresh window. Ageing runs at the
+  // shortest step with limit 1, and every 256th lookup is a new flow for a
+  // free slot. An entry hit between two steps of its bucket must not age
+  // out at the second.
   task automatic test_refresh_rate();
     localparam int SWEEP  = (1024 + STASH_DEPTH) * 16;
     localparam int MARGIN = 64;
@@ -2209,15 +2217,54 @@ module flt_tb;
     int           lost_hits;
     int           short_pair;
     bit           found;
+    int           aged_from;
+    int           requests;
+    int           burst_start;
+    int           burst_cycles;
+    int           seed;
 
+    // Every initial block draws from a generator of its own, so +seed=
+    // reseeds the one of this run.
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     start();
     set_seeds(0, 0);
     solver = new(0, 111);
     configure_only(OP_SET_IACTION, 120'hF1A0);
     fill_table(solver, STASH_DEPTH, 32, keys);
+    quiesce();
+
+    // Burst: one hit on every entry, each at a nonzero age
+    aged_from = edge_no;
+    set_ageing(16, 7);
+    idle(SWEEP + 200);
+    set_ageing(0, 7);
+    quiesce();
+    model.mark_aged(aged_from);
+    clear_all();
     round = keys;
     round.shuffle();
+    burst_start = edge_no;
+    foreach (round[i]) lookup_only(round[i]);
+    burst_cycles = edge_no - burst_start;
+    idle(100);
+    read_register(R_REFRESH, data);
+    requests = model.expected_refreshes;
+
+    $display("FIGURE refresh_burst_requests %0d", requests);
+    $display("FIGURE refresh_burst_written %0d", data);
+    $display("FIGURE refresh_burst_dropped %0d", requests - int'(data));
+    $display("refreshrate: %0d hits in %0d cycles, %0d refresh requests, %0d refreshes written",
+             round.size(), burst_cycles, requests, data);
+    if (!model.refreshes_known || requests != round.size()) begin
+      model.fail($sformatf("%0d hits gave %0d refresh requests of known age", round.size(), requests));
+    end
+    if (int'(data) != requests) begin
+      model.fail($sformatf("%0d of %0d refresh requests at line rate dropped", requests - int'(data), requests));
+    end
     quiesce();
+
+    // Ageing at line rate
+    round.shuffle();
     clear_all();
     set_learn(1, 16'hF1A1);
     set_ageing(16, 1);
