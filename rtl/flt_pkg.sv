@@ -116,7 +116,7 @@ package flt_pkg;
   // update engine types
   // ==========================================================================
   localparam int QUEUE_DEPTH         = 8;
-  localparam int REFRESH_DEPTH       = 4;
+  localparam int REFRESH_DEPTH       = 8;
   localparam int STASH_REFRESH_DEPTH = 4;
   localparam int FINISHED_WINDOW     = 12;
 
