@@ -57,7 +57,7 @@
       "+test=full",
       "+test=fill",
       "+test=ageing",
-      "+test=linerate,refreshwindow",
+      "+test=linerate,refreshwindow,refreshrate",
       "+test=explicit,sharedfp",
       "+test=budget",
       "+test=random +seed=1",
