@@ -2096,9 +2096,8 @@ module flt_tb;
   // shuffled round at line rate. The first sweep ages every entry once. In
   // the second every step deletes an idle flow, and every eighth lookup is a
   // new flow for a slot that an age-out freed, so that the table stays full.
-  // The hot flows need a refresh a sweep each, more than the refresh queue
-  // takes, so some of them age out too. They are not looked up again. No
-  // learn may be dropped.
+  // A hot flow that ages out all the same is not looked up again. No learn
+  // may be dropped.
   task automatic test_budget();
     localparam int SWEEP = (1024 + STASH_DEPTH) * 16;
     HashSolver    solver;
