@@ -54,7 +54,7 @@
       "+test=banks",
       "+test=reset",
       "+test=b2b,seeds",
-      "+test=full",
+      "+test=full,refreshlane",
       "+test=fill",
       "+test=ageing",
       "+test=linerate,refreshwindow,refreshrate",

@@ -80,7 +80,8 @@ module flt_tb;
     RUN_SHAREDFP,
     RUN_REFRESHWINDOW,
     RUN_BUDGET,
-    RUN_REFRESHRATE
+    RUN_REFRESHRATE,
+    RUN_REFRESHLANE
   } run_t;
 
   FltModel      model;
@@ -2345,6 +2346,248 @@ module flt_tb;
   endtask
 
   // ==========================================================================
+  // Run 16: a refresh lane that fills, and refreshes of way 3 at a step
+  // ==========================================================================
+
+  // Forty entries sit in way 0 of the even buckets 0 to 78 of subtable 0,
+  // all on fingerprint bank 0. A sweep without lookups leaves them at a
+  // nonzero age, and with ageing off they are hit in a row at line rate,
+  // one request every second cycle for one lane. With its bank free the
+  // lane takes the first request one cycle after it came and the next ones
+  // 6, 10, 14 and so on cycles after the first, and a request is dropped
+  // exactly when it finds LANE_DEPTH queued: requests 15, 17 and every
+  // second one after. Ageing then runs at the shortest step with limit 1,
+  // so an entry whose request was dropped ages out at its first step, and
+  // a refreshed one at its second.
+  //
+  // The members of a family then sit in way 3 of idle bucket pairs of
+  // subtable 0, behind three entries in each bucket, and each is hit once
+  // before the second step after its insert, at offsets one cycle apart.
+  // A hit well before the step is written before it (deleted at step 3), a
+  // refresh queued, in progress, finished in the last 12 cycles or still
+  // in the pipeline at the step counts (step 4), and a hit after the step
+  // does not (step 2).
+  //
+  // The stash is full, and in two sweeps each stash entry from 1 on is hit
+  // once near the step of the entry before it, at offsets one cycle apart
+  // from trial to trial, so that one refresh waits for the scanner's age
+  // write. Entry 0 is hit well before its own step. Every entry hit so must
+  // outlive its own step, 16 cycles on.
+  task automatic test_refresh_lane();
+    localparam int SWEEP      = (1024 + STASH_DEPTH) * 16;
+    localparam int ENTRIES    = 40;
+    localparam int MEMBERS    = 33;
+    localparam int LANE_DEPTH = 8;
+    localparam int STASH_PAIR = 500;
+    HashSolver    solver;
+    logic [111:0] keys [$];
+    logic [111:0] stash_keys [$];
+    logic [111:0] trial_key [$];
+    int           trial_hit [$];
+    logic [111:0] pairs [$];
+    logic [111:0] member_key [$];
+    int           member_base [$];
+    int           member_hit [$];
+    logic [111:0] plan_key [$];
+    int           plan_edge [$];
+    int           plan_member [$];
+    int           steps [$];
+    bit           dropped [ENTRIES];
+    bit           taken [int];
+    bit           fingerprints [int];
+    logic [12:0]  location;
+    logic [31:0]  data;
+    int           accepted;
+    int           takes;
+    int           expected_drops;
+    int           aged_from;
+    int           ageing_edge;
+    int           first;
+    int           scanned;
+    int           end_edge;
+    int           requests;
+    int           first_step;
+    int           age_edge;
+    int           early;
+    int           bucket;
+    int           sample_edge;
+    int           due;
+    int           fp;
+    string        text;
+
+    start();
+    set_seeds(0, 0);
+    solver = new(0, 111);
+    configure_only(OP_SET_IACTION, 120'h1A4E);
+    for (int i = 0; i < ENTRIES; i++) begin
+      keys.push_back(colliding_key(solver, 2 * i, $urandom_range(400, 100), $urandom_range(4095, 0)));
+    end
+    insert_all(keys);
+    for (int k = 0; k < 8 + STASH_DEPTH; k++) pairs.push_back(colliding_key(solver, STASH_PAIR, STASH_PAIR, k));
+    insert_all(pairs);
+    for (int e = 0; e < STASH_DEPTH; e++) stash_keys.push_back(pairs[8 + e]);
+    pairs.delete();
+    quiesce();
+    foreach (keys[i]) begin
+      if (model.find_slot(keys[i]) != 8 * i) model.fail($sformatf("entry %0d not in way 0 of bucket %0d", i, 2 * i));
+    end
+    foreach (stash_keys[e]) begin
+      if (model.find_slot(stash_keys[e]) != 4096 + e) model.fail($sformatf("stash key %0d not in stash entry %0d", e, e));
+    end
+
+    // Requests that find the lane full
+    accepted       = 0;
+    expected_drops = 0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      takes      = (i == 0) ? 0 : 1 + (2 * i - 3) / 4;
+      dropped[i] = (accepted - takes >= LANE_DEPTH);
+      if (dropped[i]) expected_drops++;
+      else accepted++;
+    end
+
+    // Every entry at a nonzero age, then the forty hits in a row
+    aged_from = edge_no;
+    set_ageing(16, 7);
+    idle(SWEEP + 200);
+    set_ageing(0, 7);
+    quiesce();
+    model.mark_aged(aged_from);
+    clear_all();
+    foreach (keys[i]) lookup_only(keys[i]);
+    idle(100);
+    read_register(R_REFRESH, data);
+    requests = model.expected_refreshes;
+
+    // The model counts a refresh for every request, and this lane drops some.
+    model.refreshes_known = 0;
+
+    // Ageing at limit 1, and the family once the scanner's phase is known
+    first       = event_log.size();
+    scanned     = first;
+    scan_edge   = -1;
+    ageing_edge = edge_no;
+    set_ageing(16, 1);
+    while (scan_edge < 0) begin
+      idle(1);
+      take_phase(scanned);
+    end
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      plan_edge.push_back(step_event_edge(1024, edge_no + 400) + sweep * SWEEP - 60);
+      plan_key.push_back(stash_keys[0]);
+      plan_member.push_back(-1);
+      for (int j = 0; j + 1 < STASH_DEPTH; j++) begin
+        plan_edge.push_back(step_event_edge(1024 + j, edge_no + 400) + sweep * SWEEP - 26 + (STASH_DEPTH - 1) * sweep + j);
+        plan_key.push_back(stash_keys[j + 1]);
+        plan_member.push_back(-2);
+      end
+    end
+    for (int m = 0; m < MEMBERS; m++) begin
+      do begin
+        bucket = free_bucket_ahead(150, taken);
+        taken[bucket] = 1;
+      end while (valid_ways(1, bucket) != 0);
+      for (int k = -2; k <= 2; k++) taken[bucket + k] = 1;
+      fingerprints.delete();
+      for (int k = 0; k < 7; k++) begin
+        do fp = $urandom_range(4095, 0); while (fingerprints.exists(fp));
+        fingerprints[fp] = 1;
+        pairs.push_back(colliding_key(solver, bucket, bucket, fp));
+      end
+      member_key.push_back(pairs[pairs.size() - 1]);
+      member_hit.push_back(-1);
+    end
+    scanned = event_log.size();
+    insert_all(pairs);
+    end_edge = ageing_edge + 2 * SWEEP + 400;
+    foreach (member_key[m]) begin
+      member_base.push_back(-1);
+      for (int e = scanned; e < event_log.size(); e++) begin
+        if (int'(event_log[e][127:125]) != EV_INSERT_DONE || event_log[e][111:0] != member_key[m]) continue;
+        location = event_log[e][124:112];
+        if (location[12] || location[11] || location[1:0] != 2'd3) begin
+          model.fail($sformatf("member %0d at %s, not in way 3 of subtable 0", m, location_text(location)));
+        end
+        member_base[m] = step_event_edge(scan_position(location), event_edge[e]);
+      end
+      plan_edge.push_back(member_base[m] + SWEEP - 4 - m);
+      plan_key.push_back(member_key[m]);
+      plan_member.push_back(m);
+      if (member_base[m] + 3 * SWEEP + 400 > end_edge) end_edge = member_base[m] + 3 * SWEEP + 400;
+    end
+    while (edge_no < end_edge) begin
+      due = -1;
+      foreach (plan_edge[i]) if (due < 0 && plan_edge[i] <= edge_no + 1) due = i;
+      if (due >= 0) begin
+        lookup(plan_key[due], sample_edge);
+        if (plan_member[due] >= 0) member_hit[plan_member[due]] = sample_edge;
+        if (plan_member[due] == -2) begin
+          trial_key.push_back(plan_key[due]);
+          trial_hit.push_back(sample_edge);
+        end
+        plan_edge.delete(due);
+        plan_key.delete(due);
+        plan_member.delete(due);
+      end else begin
+        idle(1);
+      end
+    end
+    set_ageing(0, 1);
+    idle(100);
+
+    // The entries whose request was dropped age out at their first step
+    early = 0;
+    text  = "";
+    foreach (keys[i]) begin
+      age_edge = -1;
+      for (int e = first; e < event_log.size(); e++) begin
+        if (int'(event_log[e][127:125]) == EV_AGE_OUT && event_log[e][111:0] == keys[i]) age_edge = event_edge[e];
+      end
+      // Buckets that the scanner passed before the first age-out came
+      // first in the sweep
+      first_step = step_event_edge(scan_position(location_of_slot(8 * i)), ageing_edge);
+      if (first_step - SWEEP > ageing_edge) first_step -= SWEEP;
+      if (age_edge >= first_step - 64 && age_edge <= first_step + 64) begin
+        early++;
+        text = {text, $sformatf(" %0d", i)};
+        if (!dropped[i]) model.fail($sformatf("entry %0d aged out at its first step, its request within the lane's room", i));
+      end else if (age_edge >= first_step + SWEEP - 64 && age_edge <= first_step + SWEEP + 64) begin
+        if (dropped[i]) model.fail($sformatf("entry %0d refreshed, its request to a full lane", i));
+      end else begin
+        model.fail($sformatf("entry %0d aged out at edge %0d, first step near edge %0d", i, age_edge, first_step));
+      end
+    end
+    $display("FIGURE lane_requests %0d", requests);
+    $display("FIGURE lane_written %0d", data);
+    $display("FIGURE lane_dropped %0d", requests - int'(data));
+    $display("refreshlane: %0d requests to one lane at line rate, %0d written, aged out at the first step:%s",
+             requests, data, text);
+    if (requests != ENTRIES) model.fail($sformatf("%0d hits gave %0d refresh requests", ENTRIES, requests));
+    if (requests - int'(data) != expected_drops || early != expected_drops) begin
+      model.fail($sformatf("%0d requests dropped and %0d entries aged out early, expected %0d",
+                           requests - int'(data), early, expected_drops));
+    end
+
+    steps.push_back(3);
+    steps.push_back(4);
+    steps.push_back(2);
+    check_family("way 3 at the second step", steps, member_key, member_base, member_hit, 1, first);
+
+    // A stash entry outlives the step after its hit
+    foreach (trial_key[t]) begin
+      for (int e = first; e < event_log.size(); e++) begin
+        if (int'(event_log[e][127:125]) == EV_AGE_OUT && event_log[e][111:0] == trial_key[t] &&
+            event_edge[e] > trial_hit[t] && event_edge[e] <= trial_hit[t] + 200) begin
+          model.fail($sformatf("stash trial %0d: entry hit at edge %0d aged out at edge %0d", t,
+                               trial_hit[t], event_edge[e]));
+        end
+      end
+    end
+    $display("refreshlane: %0d stash trials", trial_key.size());
+    if (trial_key.size() != 2 * (STASH_DEPTH - 1)) model.fail("stash trials not all made");
+    quiesce();
+  endtask
+
+  // ==========================================================================
   // Run selection and watchdog
   // ==========================================================================
 
@@ -2367,6 +2610,7 @@ module flt_tb;
       "refreshwindow": return RUN_REFRESHWINDOW;
       "budget":        return RUN_BUDGET;
       "refreshrate":   return RUN_REFRESHRATE;
+      "refreshlane":   return RUN_REFRESHLANE;
       default:         return RUN_NONE;
     endcase
   endfunction
@@ -2547,6 +2791,14 @@ module flt_tb;
     @(running);
     if (running == RUN_REFRESHRATE) begin
       test_refresh_rate();
+      running = RUN_NONE;
+    end
+  end
+
+  initial forever begin
+    @(running);
+    if (running == RUN_REFRESHLANE) begin
+      test_refresh_lane();
       running = RUN_NONE;
     end
   end
