@@ -135,3 +135,25 @@ bench-budget-bad:
 	else \
 	    tail -5 $(BUDGET_BAD_DIR)/make.log; echo "budget run did not end in learn drops"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Refresh capacity on shallow lanes
+# ------------------------------------------------------------------------------
+# A copy of the RTL whose bank refresh lanes hold two requests must fail the
+# refreshrate run with dropped requests in its burst.
+.PHONY: bench-refresh-bad
+
+REFRESH_BAD_DIR := $(TB_DIR)/refresh_bad
+
+bench-refresh-bad:
+	@rm -rf $(REFRESH_BAD_DIR) && mkdir -p $(REFRESH_BAD_DIR)
+	cp -r rtl $(REFRESH_BAD_DIR)/rtl
+	patch -d $(REFRESH_BAD_DIR) -p1 < tests/cases/refresh_shallow_lanes.patch
+	@if $(MAKE) --no-print-directory bench-one TEST=refreshrate TB_DIR=$(REFRESH_BAD_DIR)/tb \
+	        TB_RTL="$(addprefix $(REFRESH_BAD_DIR)/,$(TB_RTL))" > $(REFRESH_BAD_DIR)/make.log 2>&1; then \
+	    echo "refreshrate run passed with shallow refresh lanes"; exit 1; \
+	elif grep -q 'BENCH FAIL refreshrate: .* refresh requests at line rate dropped' $(REFRESH_BAD_DIR)/tb/refreshrate.log; then \
+	    grep -m 1 'BENCH FAIL refreshrate' $(REFRESH_BAD_DIR)/tb/refreshrate.log; echo "refreshrate run failed as expected"; \
+	else \
+	    tail -5 $(REFRESH_BAD_DIR)/make.log; echo "refreshrate run did not end in dropped requests"; exit 1; \
+	fi

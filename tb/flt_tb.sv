@@ -2355,7 +2355,7 @@ module flt_tb;
   // one request every second cycle for one lane. With its bank free the
   // lane takes the first request one cycle after it came and the next ones
   // 6, 10, 14 and so on cycles after the first, and a request is dropped
-  // exactly when it finds LANE_DEPTH queued: requests 15, 17 and every
+  // exactly when it finds LANE_DEPTH queued: the 16th, the 18th and every
   // second one after. Ageing then runs at the shortest step with limit 1,
   // so an entry whose request was dropped ages out at its first step, and
   // a refreshed one at its second.
