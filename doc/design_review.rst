@@ -11,9 +11,10 @@ Cunene-FLT design review
 ===========
 
 The plan was reviewed against the requirements before design work by
-reviews that worked concrete cases through it. Each finding below names
-the failing case, its severity, the fix taken into the specification, and
-the test or run that covers it. Run names are those of the testbench
+reviews that worked concrete cases through it, and F-1 came from a bench
+run after the RTL freeze. Each finding below names the failing case, its
+severity, the fix taken into the specification, and the test or run that
+covers it. Run names are those of the testbench
 (``design.json``) unless stated. Some entries of ``design.json`` hold two
 runs separated by a comma (``explicit,sharedfp``), and each keeps its own
 name here.
@@ -139,6 +140,22 @@ name here.
      - A seed write is refused while an insert is on its way to the queue
        and within 12 cycles of the last accepted seed write.
      - ``test=seeds``
+   * - F-1
+     - ``test=refreshrate`` hit every entry of a full table at line rate
+       with ageing at step 16 and limit 1. On the frozen RTL 827 entries
+       hit between two steps of their bucket aged out at the second, and
+       with every hit at a nonzero age 2,687 of 4,040 refresh requests were
+       dropped. The single refresh unit carried one refresh at a time, at
+       most one in 6 cycles at line rate, behind a queue of 4.
+     - high
+     - A refresh lane for each fingerprint bank, with 8 requests, and one
+       for the stash. A bank lane finishes a refresh every 4 cycles, and
+       lanes of different banks share the free cycles
+       (``doc/interface.rst`` 7.4, ``doc/plan.rst`` 4.1). The RTL changed
+       after the freeze in commits ``c441d1b`` and ``5725200``.
+     - ``test=refreshrate`` (no request dropped, no entry aged out after a
+       hit), ``test=refreshlane`` (a lane that fills drops exactly the
+       requests beyond the bound), ``make bench-refresh-bad``
 
 2. Mutants
 ==========
@@ -150,12 +167,19 @@ of the 20. Three runs were added for the survivors, written from
 and 19 of 20 (``signoff run signoff/flt.toml --only mutants --out
 build/signoff_mutants -j 4`` at commit ``9cfba04``).
 
+The refresh lanes of F-1 changed the draw. With them the check caught 28
+of 30 and 17 of 20 at commit ``d104a16``, and three survivors lay in the
+lanes. ``test=refreshlane`` was added for those, and at commit
+``acfb488`` the check caught 29 of 30 and 19 of 20 (``signoff run
+signoff/flt.toml --only bench,coverage,mutants --out build/signoff_fn2
+-j 4``). Coverage there was 99.5 % of lines and 98.5 % of branches.
+
 2.1 Runs for the survivors
 --------------------------
 
 The added runs, the behaviour that each checks and the mutant that each
 catches are listed below. Figures are from ``make bench`` at commit
-``7ad3e53``.
+``7ad3e53``, and for ``test=refreshlane`` at commit ``c9c2fd6``.
 
 .. list-table::
    :header-rows: 1
@@ -196,21 +220,44 @@ catches are listed below. Figures are from ``make bench`` at commit
        (``make bench-budget-bad``).
      - busy 97.6 %, queue peak 1, no drop, 903 learns and 1,181 age-outs
        in 16,512 cycles
+   * - ``test=refreshlane``
+     - Forty entries on one fingerprint bank are hit in a row at line rate
+       at a nonzero age. Exactly the requests beyond the bound of
+       ``doc/interface.rst`` 7.4 are dropped, and each of their entries
+       ages out at its first step. Entries in way 3 hit 3 to 35 cycles
+       before their second step follow the steps 3, 4 and 2 of the
+       second-step family of ``test=ageing``. A stash entry hit near the
+       scanner's age write of the entry before it outlives its own step.
+     - 106, ``~valid[tail]`` held at 1 in the push of lane 0
+       (``flt_update_refresh_lane.sv`` line 102), which overwrites a queued
+       request. 8, bit 3 of the scanner's query from lanes 0 to 2 held at
+       0 (``flt_update_refresh.sv`` line 130), so that a refresh of way 3
+       that is queued or finished at the step does not count. 96, the
+       stash lane loads its current entry in every cycle
+       (``flt_update_refresh_stash.sv`` line 98), so that a refresh that
+       waits for the scanner's age write writes another entry.
+     - 13 of 40 requests dropped and 27 written, 33 way-3 entries in
+       order, 14 stash trials
 
-In ``test=budget`` the engine busy share counts the refresh unit and the
+In ``test=budget`` the engine busy share counts the refresh lanes and the
 scanner as well as the sequencer, and most of it is refreshes. The queue
-peak of 1 is the sequencer's margin. About 157 of the age-outs are hot
-flows whose refreshes found the refresh queue full (section 2.3), and
-those flows are not looked up again.
+peak of 1 is the sequencer's margin. On the frozen RTL about 157 of the
+age-outs were hot flows whose refreshes found the refresh queue full
+(section 2.3), and those flows are not looked up again. With the refresh
+lanes ``make bench`` at commit ``c9c2fd6`` gives busy 98.1 %, queue peak
+1, no drop, 1,024 learns and 1,022 age-outs, one for about each step, and
+``make bench-budget-bad`` fails with 334 learn drops.
 
 2.2 Survivors
 -------------
 
-The three mutants that survive change only the time that an engine
-operation takes. The specification sets no time for an operation, and
-the engine stays within its budget with each of them: ``test=budget``
-gave queue peak 1 on copies of the RTL with mutant 13 and with mutant 30
-(copies in the build folder, not kept). They are listed below.
+The two mutants that survive at commit ``acfb488`` change only the work
+that an engine operation does or the time it takes, and no age or event.
+They were mutants 13 and 104 of the draw before the refresh lanes, which
+also held a third of that kind (30, two more cycles for an operation that
+reads no way). ``test=budget`` gave queue peak 1 on copies of the RTL
+with mutant 13 and with mutant 30 (copies in the build folder, not kept).
+They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -219,37 +266,38 @@ gave queue peak 1 on copies of the RTL with mutant 13 and with mutant 30
    * - Mutant
      - Change
      - Reason it survives
-   * - 13 (all)
+   * - 15 (all)
      - ``scan_banks[3]`` held at 1 in the scanner's fingerprint bank grant
-       (``flt_update.sv`` line 422)
+       (``flt_update.sv`` line 413)
      - The scanner waits whenever the sequencer claims bank 3, whichever
        bank it reads, so a scan step can start a few cycles later. No age
        or event changes.
-   * - 30 (all)
-     - ``READ_KEYS`` goes to ``WAIT_2`` in place of ``RESOLVE`` when no way
-       is read (``flt_update_main.sv`` line 512)
-     - A delete of an absent key, or a learn or insert that finds both
-       buckets full and no fingerprint hit, takes two more cycles.
-   * - 104 (control)
+   * - 103 (control)
      - ``op.kind != KIND_DELETE`` held at 1 in ``need_tile``
-       (``flt_update_main.sv`` line 322)
+       (``flt_update_main.sv`` line 324)
      - A delete of an absent key also reads and writes the key banks of a
        free way. No lookup compares that way, because its fingerprint
        slot stays invalid, and a later learn or insert there writes the
        key banks again.
 
-2.3 Open: refreshes at line rate
---------------------------------
+2.3 Refreshes at line rate
+--------------------------
 
 The run ``test=refreshrate`` fills the table (4,040 entries) and hits
 every entry in a shuffled round at line rate, so that each is hit about
-twice a sweep and no two refreshes merge, with ageing at step 16 and
-limit 1 and a new flow every 256 lookups. It requires that no entry hit
-between two steps of its bucket ages out at the second. On the frozen
-RTL 808 entries do so within two sweeps. Their 1,617 hits in that time
-all found a nonzero age, and none of their refreshes was written, while
-4,700 refreshes were written in all (``make bench-one TEST=refreshrate``
-at commit ``9cfba04``). Every hit at a nonzero age requests a refresh,
-which is up to one every second cycle at line rate, and the 4-entry
-refresh queue drops the requests that find it full. The run is not in
-``design.json`` until the refresh capacity is decided.
+twice a sweep and no two refreshes merge, with ageing at step 16 and limit
+1 and a new flow every 256 lookups. It requires that no entry hit between
+two steps of its bucket ages out at the second. On the frozen RTL 827
+entries did so within two sweeps (``make bench-one TEST=refreshrate`` at
+commit ``d1f43e8``, in the simulator), and 808 in Verilator, in which that
+target ran at commit ``9cfba04``. Every hit at a nonzero age requests a
+refresh, which is up to one every second cycle at line rate, and the
+4-entry refresh queue of the single refresh unit dropped the requests that
+found it full.
+
+The refresh lanes of F-1 carry one request every second cycle when the
+requests are spread over the banks. The run now begins with a burst in
+which every lookup requests a refresh, and counts the dropped requests
+from the refresh counter. Its figures before and after the lanes are in
+``doc/interface.rst`` section 7.4. It is in ``design.json``, in the entry
+of ``linerate`` and ``refreshwindow``.

@@ -194,7 +194,7 @@ Code  Name                   Payload                                   Answer
 ====  =====================  ========================================  =================
 
 A seed write is refused unless learning is disabled, the table, the stash,
-the insertion queue, the refresh queue and the update engine are empty, no
+the insertion queue, the refresh lanes and the update engine are empty, no
 ``INSERT`` sampled before it is still on its way to the insertion queue,
 and no seed write was accepted in the 12 cycles before it. A seed write
 affects the hash of packets sampled ``L`` cycles after it or later.
@@ -259,7 +259,7 @@ Index  Register             Reset     Content
 =====  ===================  ========  =============================================
 
 The status register holds ``init_done`` (bit 0), learn enable (bit 1),
-``idle`` (bit 2: update engine, insertion queue and refresh queue empty),
+``idle`` (bit 2: update engine, insertion queue and refresh lanes empty),
 the seed epoch (bit 3), the insertion queue fill (bits 7:4) and the number
 of stash entries in use (bits 12:8). Other bits read 0.
 
@@ -372,11 +372,74 @@ therefore deleted at the step after the one that brought its age to the
 limit, which is the (limit + 1)-th step after it was added or refreshed.
 A full sweep takes (1,024 + ``STASH_DEPTH``) step intervals.
 
-The refresh queue holds 4 requests, and requests for one slot are merged.
-A request that finds the queue full is dropped, so an entry whose hits
-all fall into such cycles can age out although it was hit. It takes hits
-on more than 4 distinct slots with a non-zero age within the few cycles
-that the refreshes ahead of them take.
+Refresh requests wait in five lanes, one for each fingerprint bank and one
+for the stash. Bank lane *k* takes the slots of subtable ``k[1]`` in the
+buckets whose bit 0 equals ``k[0]``. The lanes are listed below.
+
+===============  ================  ========  ==================================
+Lane             Slots             Requests  Refreshes
+===============  ================  ========  ==================================
+bank lanes 0-3   one bank each     8         one every 4 cycles, with the bank
+stash lane       stash entries     4         one every 2 cycles
+===============  ================  ========  ==================================
+
+Requests for one slot are merged while the slot has a refresh queued, in
+progress or finished in the last 12 cycles. A bank lane reads and writes
+the slot's fingerprint word in two successive cycles in which no lookup
+reads the fingerprint banks, and the lanes of different banks use the same
+cycles. Learns, inserts, deletes and scan steps take a bank before its
+lane. Each of their accesses to the bank can delay the lane by 2 cycles.
+The refresh counter takes one refresh a cycle, so refreshes that several
+lanes write in one cycle are counted in the cycles after, and status bit
+``idle`` waits for them.
+
+Lookups at line rate request at most one refresh every second cycle. Spread
+evenly over the four banks, that is one request every 8 cycles for each
+lane, half of what a lane carries. A request is dropped only when it finds
+8 requests of its bank queued, and the slot can then age one step more
+although it was hit. While its bank is left to it, a bank lane takes the
+first request of a run 1 cycle after it came, and the next ones 6, 10, 14
+and so on cycles after the first. A request is therefore never dropped
+while, counted from a request that found its lane idle and empty, the
+first *n* + 1 cycles bring at most 9 + (*n* - 3) / 4 requests of the bank,
+rounded down. Requests that all fall on one bank at line rate pass that
+bound with the 16th request, and from then on every second one is dropped.
+
+The run ``test=refreshrate`` measures the refresh capacity. It fills the
+table with 4,040 entries. In its burst, a sweep without lookups leaves
+every entry at a nonzero age, and with ageing off a shuffled round hits
+each entry once at line rate, so that every lookup requests a refresh. The
+requests less the refreshes written are the dropped requests. In its
+ageing phase, every lookup hits the next entry of a shuffled round for two
+sweeps at step interval 16 and age limit 1, and an entry hit between two
+steps of its bucket must not age out at the second. The figures of ``make
+bench-one TEST=refreshrate`` in the simulator are listed below.
+
+=======================================  ===============  ===============
+Figure                                   Single unit      Refresh lanes
+=======================================  ===============  ===============
+Burst, requests                          4,040            4,040
+Burst, refreshes written                 1,353            4,040
+Burst, requests dropped                  2,687            0
+Ageing phase, lookups                    16,712           16,712
+Ageing phase, refreshes written          4,686            7,200
+Ageing phase, entries aged out after     827              0
+a hit
+=======================================  ===============  ===============
+
+The single unit is the RTL of commit ``d1f43e8``, which held 4 requests
+and carried one refresh at a time. Its ageing phase is the run of that
+commit, which stops at its failure. Its burst is the run of commit
+``acfb488`` with the RTL of ``d1f43e8`` given as ``TB_RTL``. The refresh
+lanes are those of commit ``acfb488``. With 4 requests in each bank lane
+(commit ``21cc43c``), the burst dropped 1 or 2 requests in 5 of 10 runs
+with ``+seed=1`` to ``10``, 7 in all, and with 8 requests (commit
+``c9c2fd6``) no run with ``+seed=1`` to ``20`` dropped one.
+
+The run ``test=refreshlane`` sends 40 requests to bank lane 0 at line
+rate. Requests 16, 18 and every second one after are dropped (13), as
+the bound above gives, and each entry whose request was dropped ages out
+at its first step.
 
 Note that a hit at age 0 requests no refresh. Deleting at the step that
 brings the age to the limit would therefore delete, with a limit of 1, an

@@ -130,25 +130,44 @@ cycle is free for the engine on both.
 
 At the workload of the specification (a key every second cycle, one in
 eight new), a learn arrives every 16 cycles, and once the table is full
-ageing must free one entry in the same time. The use of the shared
-resources in 16 cycles is listed below.
+ageing must free one entry in the same time. Every hit at a nonzero age
+requests a refresh, which at line rate is up to one every second cycle.
+The use of the shared resources in 16 cycles is listed below.
 
-==========================  =========================  ========================
+==========================  =========================  ===================================
 Operation per 16 cycles     Command register slots     Fingerprint bank cycles
-==========================  =========================  ========================
-Lookups (8, 7 with a hit)   7                          8 (all four banks)
-Learn (1)                   2 (compare, write)         2 (read, write)
+==========================  =========================  ===================================
+Lookups (8, 7 with a hit)   7                          8 cycles, all four banks
+Learn (1)                   2 (compare, write)         3 (read of two banks, write of one)
 Age-out (1)                 1 (key read)               shares the scan step
 Scan step (1 at step 16)    0                          2 (read, write)
-Refreshes                   0                          2 each, on free banks
-==========================  =========================  ========================
+Refreshes (up to 8)         0                          2 each (read, write)
+==========================  =========================  ===================================
 
 Lookups leave 9 command slots free in 16 cycles, of which learns and
 age-outs take 3. The fingerprint banks are free in 8 of 16 cycles, four
-banks at a time, and operations on different banks proceed in the same
-cycle. The engine overlaps one key bank operation with refreshes and scan
-steps, and holds an interlock on each subtable and bucket pair and stash
-entry that an operation in flight uses.
+banks at a time, which gives 32 bank cycles. Refreshes take up to 16 of
+them, learns and the scan step 5, and 11 remain. Operations on different
+banks proceed in the same cycle.
+
+Each fingerprint bank has a refresh lane of its own, and the stash a lane
+that only writes ages (``doc/interface.rst`` section 7.4). A bank lane
+reads the word in one free cycle and writes it in the next free cycle, and
+takes its next request in the cycle of the write, so it finishes a refresh
+every 4 cycles while the sequencer and the scanner leave its bank alone.
+That is twice the mean load of a bank at line rate, one request in 8
+cycles. The hashes spread requests over the banks at random, and a bank
+lane holds 8 requests for the runs that fall on one bank. With 4, the burst
+of ``test=refreshrate`` dropped up to 2 of 4,040 requests in a run (commit
+``21cc43c``), and with 8 none in 20 runs (commit ``c9c2fd6``).
+
+The engine overlaps one key bank operation with refreshes and scan steps,
+and holds an interlock on each subtable and bucket pair and stash entry
+that an operation in flight uses. A refresh lane holds the bucket of its
+refresh from the read to the write, and the sequencer and the scanner check
+the bucket of every lane. The lanes grow the update engine from 12,958 to
+18,319 cells in synthesis (``make synth``, ``build/syn/units.txt``, at
+commits ``d1f43e8`` and ``5725200``).
 
 4.2 Duplicate window
 --------------------
