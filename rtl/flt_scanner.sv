@@ -185,7 +185,7 @@ module flt_scanner
   // Lookups in flight
   // ==========================================================================
   // A slot that a lookup still in the pipeline has hit counts as refreshed.
-  // The lookup's refresh reaches the refresh queue six edges after its
+  // The lookup's refresh reaches a refresh queue seven edges after its
   // fingerprint hit record, and the history covers that gap. A stash entry
   // counts from its registered match, one edge before sth_hit.
   logic [FPH_DEPTH-1:0]                  fph_history_valid;

@@ -70,7 +70,9 @@ module flt_update_refresh_lane
   // ==========================================================================
   // The lane keeps a slot as word address and way, {bucket[8:1], way},
   // since its bank fixes the subtable and bucket bit 0.
+  logic                                staged;
   logic [9:0]                          slot;
+  logic [11:0]                         slot_fp;
   logic [REFRESH_DEPTH-1:0]            valid;
   logic [REFRESH_DEPTH-1:0][9:0]       queued;
   logic [REFRESH_DEPTH-1:0][11:0]      fingerprint;
@@ -85,7 +87,23 @@ module flt_update_refresh_lane
   logic                                take;
   logic                                done;
 
-  assign slot = {request_loc[10:3], request_loc[1:0]};
+  // Requests come from the resolver at the east end, and each lane
+  // registers its own before the merge compares. Requests are two cycles
+  // apart, so a registered one has reached the queue before the next one.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staged <= 1'b0;
+    end else begin
+      staged <= request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request) begin
+      slot    <= {request_loc[10:3], request_loc[1:0]};
+      slot_fp <= request_fp;
+    end
+  end
 
   always_comb begin
     merge = (state != IDLE) & (current == slot);
@@ -99,7 +117,7 @@ module flt_update_refresh_lane
 
   // A request that finds the queue full is dropped, so the slot may age
   // one step more.
-  assign push = request & ~merge & ~valid[tail];
+  assign push = staged & ~merge & ~valid[tail];
 
   // The next request is taken in the cycle in which the last one finishes.
   // Its bucket check then falls into the busy cycle after the write, and
@@ -123,10 +141,15 @@ module flt_update_refresh_lane
     end
   end
 
+  // A request is written into the free entry at the tail whether or not it
+  // merges, which keeps the merge compare off the write enables. Only a push
+  // makes the entry valid.
   always_ff @(posedge clk) begin
-    if (push) begin
-      queued[tail]      <= slot;
-      fingerprint[tail] <= request_fp;
+    for (int e = 0; e < REFRESH_DEPTH; e++) begin
+      if (staged && tail == POINTER_BITS'(e) && !valid[e]) begin
+        queued[e]      <= slot;
+        fingerprint[e] <= slot_fp;
+      end
     end
     if (take) begin
       current    <= queued[head];
@@ -162,7 +185,7 @@ module flt_update_refresh_lane
     end
   end
 
-  assign empty = ~(|valid);
+  assign empty = ~staged & ~(|valid);
 
   // ==========================================================================
   // Scanner query

@@ -45,6 +45,7 @@ module flt_update_refresh_stash
   // ==========================================================================
   // Queue
   // ==========================================================================
+  logic                                           staged;
   logic [ENTRY_BITS-1:0]                          entry;
   logic [STASH_REFRESH_DEPTH-1:0]                 valid;
   logic [STASH_REFRESH_DEPTH-1:0][ENTRY_BITS-1:0] queued;
@@ -58,7 +59,20 @@ module flt_update_refresh_stash
   logic                                           take;
   logic                                           done;
 
-  assign entry = request_loc[ENTRY_BITS-1:0];
+  // Request register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staged <= 1'b0;
+    end else begin
+      staged <= request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request) begin
+      entry <= request_loc[ENTRY_BITS-1:0];
+    end
+  end
 
   always_comb begin
     merge = (state != IDLE) & (current == entry);
@@ -70,7 +84,7 @@ module flt_update_refresh_stash
     end
   end
 
-  assign push = request & ~merge & ~valid[tail];
+  assign push = staged & ~merge & ~valid[tail];
   assign take = (state == IDLE) & valid[head] & init_done;
 
   always_ff @(posedge clk) begin
@@ -91,8 +105,10 @@ module flt_update_refresh_stash
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      queued[tail] <= entry;
+    for (int e = 0; e < STASH_REFRESH_DEPTH; e++) begin
+      if (staged && tail == POINTER_BITS'(e) && !valid[e]) begin
+        queued[e] <= entry;
+      end
     end
     if (take) begin
       current <= queued[head];
@@ -127,7 +143,7 @@ module flt_update_refresh_stash
     end
   end
 
-  assign empty = ~(|valid);
+  assign empty = ~staged & ~(|valid);
 
   // ==========================================================================
   // Scanner query

@@ -2353,9 +2353,9 @@ module flt_tb;
   // all on fingerprint bank 0. A sweep without lookups leaves them at a
   // nonzero age, and with ageing off they are hit in a row at line rate,
   // one request every second cycle for one lane. With its bank free the
-  // lane takes the first request one cycle after it came and the next ones
+  // lane takes the first request two cycles after it came and the next ones
   // 6, 10, 14 and so on cycles after the first, and a request is dropped
-  // exactly when it finds LANE_DEPTH queued: the 16th, the 18th and every
+  // exactly when it finds LANE_DEPTH queued: the 17th, the 19th and every
   // second one after. Ageing then runs at the shortest step with limit 1,
   // so an entry whose request was dropped ages out at its first step, and
   // a refreshed one at its second.
@@ -2439,7 +2439,7 @@ module flt_tb;
     accepted       = 0;
     expected_drops = 0;
     for (int i = 0; i < ENTRIES; i++) begin
-      takes      = (i == 0) ? 0 : 1 + (2 * i - 3) / 4;
+      takes      = (i == 0) ? 0 : 1 + (2 * i - 2) / 4;
       dropped[i] = (accepted - takes >= LANE_DEPTH);
       if (dropped[i]) expected_drops++;
       else accepted++;
