@@ -1455,6 +1455,10 @@ package flt_model_pkg;
       if (data[12:8] > STASH_DEPTH) fail($sformatf("status stash use %0d", data[12:8]));
       if (edge_no > reset_b_edge + 300 && data[0] != 1) fail("init_done clear 300 cycles after reset");
 
+      // A reset empties the queues, and nothing is queued during the walk
+      // unless a packet queued it
+      if (data[0] == 0 && ops.size() == 0 && data[2] != 1) fail("status not idle during the initialization walk");
+
       // A request queued well before the read, whose event has not come
       // while the event port is empty, is still in the queue or the engine
       if (fifo_empty_edge == now && data[2] == 1) begin
