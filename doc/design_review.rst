@@ -152,7 +152,8 @@ name here.
        for the stash. A bank lane finishes a refresh every 4 cycles, and
        lanes of different banks share the free cycles
        (``doc/interface.rst`` 7.4, ``doc/plan.rst`` 4.1). The RTL changed
-       after the freeze in commits ``c441d1b`` and ``5725200``.
+       after the freeze in commits ``c441d1b``, ``5725200`` and
+       ``6bd117b``.
      - ``test=refreshrate`` (no request dropped, no entry aged out after a
        hit), ``test=refreshlane`` (a lane that fills drops exactly the
        requests beyond the bound), ``make bench-refresh-bad``
@@ -169,17 +170,21 @@ build/signoff_mutants -j 4`` at commit ``9cfba04``).
 
 The refresh lanes of F-1 changed the draw. With them the check caught 28
 of 30 and 17 of 20 at commit ``d104a16``, and three survivors lay in the
-lanes. ``test=refreshlane`` was added for those, and at commit
-``acfb488`` the check caught 29 of 30 and 19 of 20 (``signoff run
-signoff/flt.toml --only bench,coverage,mutants --out build/signoff_fn2
--j 4``). Coverage there was 99.5 % of lines and 98.5 % of branches.
+lanes. ``test=refreshlane`` was added for those, and the check caught 29
+of 30 and 19 of 20 at commit ``acfb488``. The request register of each
+lane (commit ``6bd117b``) brought one more survivor, its reset value, for
+which the reference model now requires the engine idle during the
+initialization walk. At commit ``86bf965`` the check caught 29 of 30 and
+19 of 20 (``signoff run signoff/flt.toml --only bench,coverage,mutants
+--out build/signoff_fn4 -j 4``), and coverage was 99.5 % of lines and
+98.5 % of branches.
 
 2.1 Runs for the survivors
 --------------------------
 
 The added runs, the behaviour that each checks and the mutant that each
 catches are listed below. Figures are from ``make bench`` at commit
-``7ad3e53``, and for ``test=refreshlane`` at commit ``c9c2fd6``.
+``7ad3e53``, and for ``test=refreshlane`` at commit ``6bd117b``.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +241,7 @@ catches are listed below. Figures are from ``make bench`` at commit
        stash lane loads its current entry in every cycle
        (``flt_update_refresh_stash.sv`` line 98), so that a refresh that
        waits for the scanner's age write writes another entry.
-     - 13 of 40 requests dropped and 27 written, 33 way-3 entries in
+     - 12 of 40 requests dropped and 28 written, 33 way-3 entries in
        order, 14 stash trials
 
 In ``test=budget`` the engine busy share counts the refresh lanes and the
@@ -244,14 +249,14 @@ scanner as well as the sequencer, and most of it is refreshes. The queue
 peak of 1 is the sequencer's margin. On the frozen RTL about 157 of the
 age-outs were hot flows whose refreshes found the refresh queue full
 (section 2.3), and those flows are not looked up again. With the refresh
-lanes ``make bench`` at commit ``c9c2fd6`` gives busy 98.1 %, queue peak
+lanes ``make bench`` at commit ``6bd117b`` gives busy 98.0 %, queue peak
 1, no drop, 1,024 learns and 1,022 age-outs, one for about each step, and
 ``make bench-budget-bad`` fails with 334 learn drops.
 
 2.2 Survivors
 -------------
 
-The two mutants that survive at commit ``acfb488`` change only the work
+The two mutants that survive at commit ``86bf965`` change only the work
 that an engine operation does or the time it takes, and no age or event.
 They were mutants 13 and 104 of the draw before the refresh lanes, which
 also held a third of that kind (30, two more cycles for an operation that
@@ -272,7 +277,7 @@ They are listed below.
      - The scanner waits whenever the sequencer claims bank 3, whichever
        bank it reads, so a scan step can start a few cycles later. No age
        or event changes.
-   * - 103 (control)
+   * - 104 (control)
      - ``op.kind != KIND_DELETE`` held at 1 in ``need_tile``
        (``flt_update_main.sv`` line 324)
      - A delete of an absent key also reads and writes the key banks of a

@@ -398,12 +398,12 @@ evenly over the four banks, that is one request every 8 cycles for each
 lane, half of what a lane carries. A request is dropped only when it finds
 8 requests of its bank queued, and the slot can then age one step more
 although it was hit. While its bank is left to it, a bank lane takes the
-first request of a run 1 cycle after it came, and the next ones 6, 10, 14
+first request of a run 2 cycles after it came, and the next ones 6, 10, 14
 and so on cycles after the first. A request is therefore never dropped
 while, counted from a request that found its lane idle and empty, the
-first *n* + 1 cycles bring at most 9 + (*n* - 3) / 4 requests of the bank,
+first *n* + 1 cycles bring at most 9 + (*n* - 2) / 4 requests of the bank,
 rounded down. Requests that all fall on one bank at line rate pass that
-bound with the 16th request, and from then on every second one is dropped.
+bound with the 17th request, and from then on every second one is dropped.
 
 The run ``test=refreshrate`` measures the refresh capacity. It fills the
 table with 4,040 entries. In its burst, a sweep without lookups leaves
@@ -430,16 +430,16 @@ a hit
 The single unit is the RTL of commit ``d1f43e8``, which held 4 requests
 and carried one refresh at a time. Its ageing phase is the run of that
 commit, which stops at its failure. Its burst is the run of commit
-``acfb488`` with the RTL of ``d1f43e8`` given as ``TB_RTL``. The refresh
-lanes are those of commit ``acfb488``. With 4 requests in each bank lane
+``86bf965`` with the RTL of ``d1f43e8`` given as ``TB_RTL``. The refresh
+lanes are those of commit ``86bf965``. With 4 requests in each bank lane
 (commit ``21cc43c``), the burst dropped 1 or 2 requests in 5 of 10 runs
 with ``+seed=1`` to ``10``, 7 in all, and with 8 requests (commit
-``c9c2fd6``) no run with ``+seed=1`` to ``20`` dropped one.
+``6bd117b``) no run with ``+seed=1`` to ``20`` dropped one.
 
 The run ``test=refreshlane`` sends 40 requests to bank lane 0 at line
-rate. Requests 16, 18 and every second one after are dropped (13), as
-the bound above gives, and each entry whose request was dropped ages out
-at its first step.
+rate. The 17th, the 19th and every second request after are dropped (12
+of 40), as the lane's timing above gives, and each entry whose request
+was dropped ages out at its first step.
 
 Note that a hit at age 0 requests no refresh. Deleting at the step that
 brings the age to the limit would therefore delete, with a limit of 1, an

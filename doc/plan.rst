@@ -159,15 +159,18 @@ That is twice the mean load of a bank at line rate, one request in 8
 cycles. The hashes spread requests over the banks at random, and a bank
 lane holds 8 requests for the runs that fall on one bank. With 4, the burst
 of ``test=refreshrate`` dropped up to 2 of 4,040 requests in a run (commit
-``21cc43c``), and with 8 none in 20 runs (commit ``c9c2fd6``).
+``21cc43c``), and with 8 none in 20 runs (commit ``6bd117b``). Requests
+come from the resolver at the east end, and each lane registers them
+before its merge compares, which would otherwise load each bit of the
+request with about 90 inputs.
 
 The engine overlaps one key bank operation with refreshes and scan steps,
 and holds an interlock on each subtable and bucket pair and stash entry
 that an operation in flight uses. A refresh lane holds the bucket of its
 refresh from the read to the write, and the sequencer and the scanner check
 the bucket of every lane. The lanes grow the update engine from 12,958 to
-18,319 cells in synthesis (``make synth``, ``build/syn/units.txt``, at
-commits ``d1f43e8`` and ``5725200``).
+18,138 cells in synthesis (``make synth``, ``build/syn/units.txt``, at
+commits ``d1f43e8`` and ``6bd117b``).
 
 4.2 Duplicate window
 --------------------
