@@ -136,14 +136,15 @@ set scan_buffer   BUFx2_ASAP7_75t_R
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# The tree is built of LVT buffers up to BUFx16f with clusters of 30, which
-# took insertion at SS from 360-382 ps (RVT up to BUFx12f, clusters of 20) to
-# 290-307 ps. Every ps of clock path that launch and capture do not share
-# costs 5% of it in OCV on both setup and hold (runs/r07_closure.rst).
+# The tree is built of LVT buffers up to BUFx16f, which took insertion at SS
+# from 360-382 ps (RVT up to BUFx12f) to 266-283 ps, since 5% of every ps of
+# clock path that launch and capture do not share is lost on both setup and
+# hold. With clusters of 30 one leaf ran a long wire and clocked res_valid
+# 34 ps late (runs/r07_closure.rst).
 set clock_layer        M5
 set clock_buffer       BUFx16f_ASAP7_75t_L
 set clock_tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_cluster_size 30
+set clock_cluster_size 20
 set clock_max_skew     20
 set port_skew_limit    30
 set slew_margin        10
