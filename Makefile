@@ -152,9 +152,15 @@ $(PNR_DIR)/%.spef: $(STAMP_DIR)/extract_%.sha256
 $(STAMP_DIR)/timing_%.sha256: $(PNR_DIR)/%.spef $(PNR_DIR)/%.odb flow/timing.tcl $(FLOW_COMMON) FORCE
 	$(update_stamp)
 
+# Setup is read with the slow corner alone and hold with the fast corner
+# alone, as sign-off reads them.
 $(PNR_DIR)/reports/%_timing.txt: $(STAMP_DIR)/timing_%.sha256
-	TIMING_STAGE=$* $(RUN_LAYOUT) flow/timing.tcl > $(PNR_DIR)/logs/$*_timing.log 2>&1 || (tail -30 $(PNR_DIR)/logs/$*_timing.log; exit 1)
-	@cp $(PNR_DIR)/reports/$*.txt $@ && cat $@
+	@for corner in slow fast; do \
+	    TIMING_STAGE=$* TIMING_CORNER=$$corner $(RUN_LAYOUT) flow/timing.tcl > $(PNR_DIR)/logs/$*_timing_$$corner.log 2>&1 \
+	        || { tail -30 $(PNR_DIR)/logs/$*_timing_$$corner.log; exit 1; }; \
+	done
+	@{ grep '^setup' $(PNR_DIR)/reports/$*_slow.txt; grep '^hold' $(PNR_DIR)/reports/$*_fast.txt; \
+	   grep -v '^setup\|^hold' $(PNR_DIR)/reports/$*_slow.txt; } > $@ && cat $@
 
 $(PNR_DIR)/reports/7_finish.png: $(PNR_DIR)/7_finish.def flow/picture.tcl
 	$(draw)
@@ -185,20 +191,23 @@ eco: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/reports/9_eco_timing.txt $(PNR_DIR)/reports
 
 # Two rounds, each on the extraction of the layout before it: the first round's
 # estimates of the nets that it rewires can miss by several ps, and the second
-# repairs what that left on extracted wires.
+# repairs what that left on extracted wires. The second round loads the fast
+# corner alone, so that the port budgets at hold count from the same register
+# as in sign-off.
 define eco_round
 $(STAMP_DIR)/$(2).sha256: $(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).spef flow/9_eco.tcl $(FLOW_COMMON) FORCE
 	$$(update_stamp)
 
 $(PNR_DIR)/$(2).odb: $(STAMP_DIR)/$(2).sha256
 	@mkdir -p $(PNR_DIR)/logs
-	ECO_FROM=$(1) ECO_TO=$(2) $(RUN_LAYOUT) flow/9_eco.tcl > $(PNR_DIR)/logs/$(2).log 2>&1 || (tail -30 $(PNR_DIR)/logs/$(2).log; exit 1)
+	ECO_FROM=$(1) ECO_TO=$(2) ECO_CORNERS="$(3)" $(RUN_LAYOUT) flow/9_eco.tcl > $(PNR_DIR)/logs/$(2).log 2>&1 \
+	    || (tail -30 $(PNR_DIR)/logs/$(2).log; exit 1)
 	@cat $(PNR_DIR)/reports/$(2)_before.txt $(PNR_DIR)/reports/$(2)_changes.txt
 
 $(PNR_DIR)/$(2).def $(PNR_DIR)/$(2).v: $(PNR_DIR)/$(2).odb ;
 endef
-$(eval $(call eco_round,7_finish,9_eco_1))
-$(eval $(call eco_round,9_eco_1,9_eco))
+$(eval $(call eco_round,7_finish,9_eco_1,slow fast))
+$(eval $(call eco_round,9_eco_1,9_eco,fast))
 
 $(PNR_DIR)/flt_eco.gds: $(PNR_DIR)/9_eco.def flow/gds_merge.py
 	$(merge_gds)

@@ -2,7 +2,7 @@
 # 9_eco.tcl   Timing and electrical repair on the finished layout
 # ==============================================================================
 
-set stage_corners {slow fast}
+set stage_corners $::env(ECO_CORNERS)
 source flow/load.tcl
 set eco_from $::env(ECO_FROM)
 set eco_to   $::env(ECO_TO)
@@ -40,8 +40,15 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
-# Only ends under the hold margin are padded, so the change stays small.
-repair_timing -setup -hold -hold_margin $eco_hold_margin -hold_missed_only
+# Only ends under the hold margin are padded, so the change stays small. A
+# round with the fast corner alone repairs hold only: its port budgets count
+# from the register nearest the fast corner's mean arrival, as sign-off's
+# do, while a session with both corners takes one register for both.
+if {$stage_corners eq "fast"} {
+    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+} else {
+    repair_timing -setup -hold -hold_margin $eco_hold_margin -hold_missed_only
+}
 
 # A hold buffer on a long net can leave it over the slew limit, so slew is
 # repaired again behind it, with the wider margin that sign-off's extraction

@@ -2,7 +2,7 @@
 # timing.tcl   Timing of a routed stage on its sign-off extraction
 # ==============================================================================
 
-set stage_corners {slow fast}
+set stage_corners [list $::env(TIMING_CORNER)]
 source flow/load.tcl
 set stage $::env(TIMING_STAGE)
 
@@ -13,5 +13,5 @@ set_propagated_clock [all_clocks]
 read_spef $pnr_dir/$stage.spef
 
 source flow/report.tcl
-report_stage $stage extracted
-report_check_types -max_slew -max_capacitance -violators > $report_dir/${stage}_electrical.rpt
+report_stage ${stage}_$::env(TIMING_CORNER) extracted
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${stage}_$::env(TIMING_CORNER)_electrical.rpt

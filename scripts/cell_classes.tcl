@@ -11,7 +11,7 @@ proc setting {name default} {
 set stage   [setting CLASS_STAGE 9_eco]
 set layout  [setting CLASS_LAYOUT $::env(PNR_DIR)/$stage.odb]
 set netlist [setting CLASS_NETLIST $::env(SYN_DIR)/flt_synth.v]
-set summary [setting CLASS_SUMMARY $::env(PNR_DIR)/reports/$stage.txt]
+set summary [setting CLASS_SUMMARY $::env(PNR_DIR)/reports/${stage}_timing.txt]
 set report  [setting CLASS_REPORT $::env(PNR_DIR)/reports/cell_classes.txt]
 
 # ------------------------------------------------------------------------------
