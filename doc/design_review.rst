@@ -306,3 +306,66 @@ which every lookup requests a refresh, and counts the dropped requests
 from the refresh counter. Its figures before and after the lanes are in
 ``doc/interface.rst`` section 7.4. It is in ``design.json``, in the entry
 of ``linerate`` and ``refreshwindow``.
+
+3. Closure findings
+===================
+
+A reading of the signed-off R06 design raised the findings below. Each was
+answered by a run or a test, and the table names it. R08 is the recorded
+sign-off of the final layout (``runs/r08_signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - No.
+     - Finding
+     - Cause and fix
+     - Run or test
+   * - C-1
+     - Hold at FF read +1.9 ps in sign-off and +6.5 ps in the flow's
+       analysis of the same layout, while the flow repaired to 15 ps.
+     - The layout tool's extractor gave 13% more capacitance than the
+       extraction that sign-off runs. Routed stages are now extracted as
+       sign-off extracts them, the ECO runs two rounds on that extraction
+       with a margin of 6 ps, and the margin before extraction is 8 ps.
+     - ``runs/r07_closure.rst`` section 1 (ten worst ends within 0.8 ps
+       but one), ``make correlation`` in R08
+   * - C-2
+     - 34,275 synthesized cells became 50,235 placed, and the plan put the
+       growth on SRAM hold buffers.
+     - 6,807 of the 9,160 hold buffers sat on scan links, padded to the
+       inflated margin. The margin of C-1 and the shorter clock tree cut
+       them. The planned size is corrected in ``doc/plan.rst`` section 7.
+     - ``make cell-classes`` in R07 and R08
+   * - C-3
+     - Clock insertion at SS was 349 ps, 42% of the period, with 5% OCV
+       on the unshared part.
+     - LVT clock buffers up to ``BUFx16f`` took the tree from 6 to 9
+       levels and 360 to 382 ps to 7 to 8 levels and 266 to 283 ps (tree
+       estimates). Earlier SRAM clocks broke the port skew limit and were
+       not kept.
+     - ``runs/r07_closure.rst`` section 2 (trials), R08 clocks check
+   * - C-4
+     - No record showed a path of the signed-off layout.
+     - ``make worst-paths`` cuts the three worst setup and hold paths and
+       the worst shift path from the sign-off reports and counts the ends
+       within 30 ps of the worst by class.
+     - ``runs/r08/worst_paths.txt``
+   * - C-5
+     - Four mutants survived, one (``read_tile[0]`` at 1) without a test.
+     - Runs ``sharedfp``, ``refreshwindow`` and ``budget`` (section 2.1).
+       The two that survive change only an operation's time (section 2.2).
+     - mutants check of R08
+   * - C-6
+     - A refresh that found the queue full was dropped, although a hit
+       refreshes its age.
+     - F-1 in section 1.
+     - ``test=refreshrate``, ``test=refreshlane``
+   * - C-7
+     - ``make bench`` ran in Verilator with no reason given.
+     - The bench runs in the team's simulator. Line and branch coverage
+       stay in Verilator, where the sign-off command measures them,
+       because the simulator measures none (``tools/README.rst``
+       section 5.2).
+     - ``make bench``, ``make bench-verilator``

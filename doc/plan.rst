@@ -310,31 +310,32 @@ The hold repair had padded scan links to a 15 ps margin on an analysis that
 read hold about 5 ps high, and the clock tree took 360 to 382 ps of
 insertion at SS. With the flow timed on the sign-off extraction, a hold
 margin of 8 ps before extraction and 6 ps in the ECO, and a tree of LVT
-buffers, the layout holds the placed cells listed below (R07, commit
-``b66ab20``, ``make cell-classes``).
+buffers, the frozen RTL placed 46,431 cells (R07). The refresh lanes
+(``doc/design_review.rst`` F-1) then added about 5,500 synthesized cells.
+The placed cells by class are listed below (``make cell-classes``).
 
-==================================  ==========  ==========
-Class                               R06         R07
-==================================  ==========  ==========
-synthesized logic                   33,607      33,654
-clock tree and SRAM clock buffers   1,264       1,088
-clock gates and tie cells           64          64
-port and scan output buffers        336         336
-scan enable tree                    724         734
-hold buffers on SRAM inputs         626         320
-hold buffers on scan links          6,807       4,193
-other hold buffers                  1,727       1,083
-setup and slew repair               5,080       4,959
-placed cells                        50,235      46,431
-==================================  ==========  ==========
+==================================  ==========  ==========  ==========
+Class                               R06         R07         R08
+==================================  ==========  ==========  ==========
+synthesized logic                   33,607      33,654      39,201
+clock tree and SRAM clock buffers   1,264       1,088       875
+clock gates and tie cells           64          64          64
+port and scan output buffers        336         336         336
+scan enable tree                    724         734         777
+hold buffers on SRAM inputs         626         320         611
+hold buffers on scan links          6,807       4,193       3,852
+other hold buffers                  1,727       1,083       813
+setup and slew repair               5,080       4,959       5,137
+placed cells                        50,235      46,431      51,666
+==================================  ==========  ==========  ==========
 
-The planned size is therefore 46,400 placed cells at stash depth 8, about
-7% under the 50,000 of the requirements. Nothing is added to make up the
-difference, and the stash depth stays at 8 under the RTL freeze. Hold
+The planned size is therefore about 51,700 placed cells at stash depth 8
+(R08, commit ``bb3c161``), 3% over the 50,000 of the requirements. The
+stash depth stays at 8, the lowest that the architecture accepts. Hold
 buffers remain the largest addition. Most of them sit on scan links, whose
 shift paths are repaired for hold in the flow, and the SRAM inputs need
-50 ps of hold with the SRAM clock about 40 ps after the registers that
-launch into them.
+50 ps of hold with the SRAM clock after the registers that launch into
+them (by 40 ps on average at FF in R06).
 
 8. Power grid
 =============

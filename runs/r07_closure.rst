@@ -61,7 +61,7 @@ and within 1.6 ps on nine of the ten setup ends. The exception is
 ``target_way[0]``, read from an SRAM output, 5.7 ps low in the flow. Derates,
 clock propagation, CRPR and the port delays are the same in both, and a
 session with the slow and fast corners loaded gave the same hold figures
-as one with the fast corner alone. The extractor's
+on these ends as one with the fast corner alone. The extractor's
 own settings (coupling threshold, merge resistance, resistance from the
 LEF, its older engine) moved the capacitance by at most 4%.
 
@@ -84,6 +84,21 @@ high. The margin before extraction (clock tree and global routing) is
 8 ps, because worst hold fell 6.6 ps from the tree's estimates to the
 routed extraction in trial F3 (+8.1 ps at ``5_cts``, +1.5 ps at
 ``7_finish``).
+
+The first sign-off of the layout with the refresh lanes (commit
+``bb3c161``) showed one more term. It failed hold at FF by 1.8 ps on
+``scan_in[7]`` to ``u_way_s1_w0.key[4]/SI``, where the flow had read
++6.4 ps. The port budgets count from the register nearest the mean clock
+arrival (``at_mean_arrival``). Sign-off times each corner alone and takes
+the register nearest the fast corner's mean, while the flow's session with
+both corners took one register for both, which the fast corner clocks
+about 10 ps later. Every input's hold at FF therefore read about 10 ps
+high in the flow. The second ECO round now loads the fast corner alone and
+repairs hold only, and ``flow/timing.tcl`` reads setup with the slow
+corner alone and hold with the fast corner alone. On the same layout
+that round found -13.1 ps and added 12 cells, and the flow then read
++6.3 ps of hold. With one corner loaded the flow reads those port ends
+2.7 ps lower than sign-off (``make correlation`` on the failing run).
 
 2. Clock tree
 =============
@@ -156,6 +171,28 @@ of the flow's analysis at ``b66ab20`` is shown below with its clocks.
      34.4 1105.0   clock reconvergence pessimism
             30.8   slack (MET)
 
+The refresh lanes (``doc/design_review.rst`` R3-6) later added 1,206
+registers. On that RTL (commit ``86bf965``, ``make eco`` with 8 threads)
+the tree of clusters of 30 had 1,142 buffers, 8 to 11 levels and 327.6 to
+345.8 ps of insertion, and one leaf (``BUFx8``, 78 ps at SS) that ran a
+long wire to ``res_valid`` clocked it 33.7 ps from the mean of the port
+registers, over the limit of 30 ps. Three trials from that design's
+``3_place`` database, with 4 threads, are listed below.
+
+=====  ===============================  ========  ================  =======  =====  ======  =====  ======
+Trial  Clusters                         Buffers   Insertion (ps)    Depth    Port   Setup   Hold   Cells
+                                                                             skew   (ps)    (ps)
+=====  ===============================  ========  ================  =======  =====  ======  =====  ======
+R2     30                               1,142     327.6 to 345.8    8 to 11  33.7   +31.1   +6.8   54,516
+V1     30, at most 50 um across         1,094     345.6 to 364.2    8 to 10  13.7   +41.6   +6.3   52,890
+V2     20                               855       265.7 to 282.8    7 to 8   12.8   +44.1   +6.4   51,666
+V3     30, at most 35 um across         1,062     300.2 to 314.2    7 to 9   20.9   +46.8   +6.1   51,958
+=====  ===============================  ========  ================  =======  =====  ======  =====  ======
+
+Clusters of 20 gave the shortest and shallowest tree, the smallest port
+skew and the fewest cells, and were taken (commit ``bb3c161``). The
+figures of the signed-off layout are in ``runs/r08_signoff.rst``.
+
 A trunk pre-routed on M5 and M6 along the spine was not tried. The trunk
 with two arms of R03 gave 63 ps of port skew, and the figures above leave
 the tree with the smallest share of the period that the trials reached.
@@ -203,14 +240,14 @@ on SRAM inputs. Clocking the SRAMs earlier was tried (E3, F1, F2) and
 broke the port skew limit, as section 2 says.
 
 The placed count fell to 46,431, below the 50,000 of the requirements.
-The stash depth stays at 8 under the RTL freeze, and no cells were added
-to make up the difference. ``doc/plan.rst`` section 7 gives the corrected
-size.
+No cells were added to make up the difference. The refresh lanes of the
+RTL change after the freeze (``doc/design_review.rst`` F-1) later brought
+it to 51,666 (R08), and ``doc/plan.rst`` section 7 gives that size.
 
 4. What was not run
 ===================
 
 The clock trunk along the spine and clock gates moved by hand were not
 tried (section 2). The trials ran with 4 threads, and only F6's settings
-were run again with 8. The sign-off figures of the final layout are in
-``runs/r08_signoff.rst``.
+were run again with 8 before the RTL change. The sign-off figures of the
+final layout are in ``runs/r08_signoff.rst``.
