@@ -57,20 +57,24 @@ east) or M5 (north and south).
 ========
 
 ``clk`` enters on the west edge. The clock tree is built of LVT buffers
-up to ``BUFx16f``, seven to nine levels deep. The port budgets of the
+up to ``BUFx16f``, seven or eight levels deep. The port budgets of the
 specification (``doc/plan.rst`` section 3.2) count from the mean clock
 arrival at the block's registers, so the top level balances its own
 registers to that arrival. The figures are listed below (R08, ``make
-port-skew`` on the final layout, ideal edge at ``clk``).
+port-skew`` on the final layout, ideal edge at ``clk``, mean over all
+registers).
 
 =====================================  ==============
 Figure                                 Value
 =====================================  ==============
-Mean arrival at SS                     291.4 ps
-Mean arrival at FF                     179.6 ps
-Latest port register at SS             305.1 ps
-Port registers from the mean           13.7 ps at most (limit 30 ps)
+Mean arrival at SS                     266.6 ps
+Mean arrival at FF                     164.8 ps
+Latest port register at SS             279.5 ps
+Port registers from the mean           12.8 ps at most (limit 30 ps)
 =====================================  ==============
+
+The views check (section 10) measures the mean over the 307 port
+registers alone, which is earlier (240.0 ps at SS).
 
 4. Reset
 ========
@@ -88,9 +92,10 @@ released from the same reset.
 
 M8 and M9 carry the block's supply straps, which are its supply pins (VDD
 and VSS, 12 and 13 straps on M8, 14 each on M9). The top level connects to
-them from its own grid. The block's static drop is 1.34 % per rail (R08),
-with the SRAMs at their full access rate and the supply held at every M9
-strap. The chip's own drop to those straps adds to it.
+them from its own grid. The block's static drop is 1.35 % on VDD and
+1.43 % on VSS (R08), with the SRAMs at their full access rate and the
+supply held at every M9 strap. The chip's own drop to those straps adds to
+it.
 
 6. Routing over the block
 =========================
@@ -104,8 +109,10 @@ stacks from M6 to M8, on free tracks.
 
 The block was timed with a switching wire on every reserved track
 (``make m7-aggressors``), with the coupling to those wires doubled for
-setup and dropped for hold. It kept +AGGR_SETUP ps of setup at SS and
-+AGGR_HOLD ps of hold at FF (R08). That analysis assumes minimum-width
+setup and dropped for hold. It kept +29.6 ps of setup at SS and +4.2 ps
+of hold at FF (R08), against +36.3 ps and +6.9 ps with the tracks empty.
+It uses the layout tool's extraction, which reads about 13% more
+capacitance than sign-off's. That analysis assumes minimum-width
 wires on every reserved track, switching at the worst time for every net
 (no timing windows), and gives the capture clock the same coupling factor
 as the data. The top level must not route on M8 or M9 over the block, nor
@@ -116,7 +123,7 @@ put anything on the free M7 tracks.
 
 The block is signed off at 840 ps with 25 ps of setup and 8 ps of hold
 uncertainty, 5% OCV on cells and wires and 10% on the SRAMs (R08 setup
-+SETUP ps at SS, hold +HOLD ps at FF). The SRAMs have typical views
++48.9 ps at SS, hold +6.9 ps at FF). The SRAMs have typical views
 only, used at every corner, so every figure that rests on an SRAM path is
 an estimate. Hold inside a flat top level can read a few ps worse than in
 the block alone, and the block keeps a hold margin of 6 ps in its ECO for
@@ -127,11 +134,11 @@ that.
 
 Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``, with
 ``scan_en`` as the shift enable and the test enable of every clock gate.
-The even chains hold 655 flip-flops and the odd ones 656 (10,488 in all,
+Chains 0 and 8 hold 730 flip-flops and the others 731 (11,694 in all,
 ``make scan-shift`` in R08). The scan flip-flops have only an inverted
 output, so the data is inverted once for each flip-flop, and comes out of
-the even chains inverted and out of the odd ones as shifted in. Scan shift
-is timed at 4.0 ns.
+the chains of 731 inverted and out of the two of 730 as shifted in. Scan
+shift is timed at 4.0 ns.
 
 9. Latency
 ==========
@@ -262,39 +269,38 @@ of the check.
 10.5 Results
 ------------
 
-The figures below were measured by ``make check-views`` at commit
-``57e8ff9``, on the views of ``make eco views THREADS=4`` built at commit
-``d8db998``. The abstract passed its checks. All 335 ports are on their
-edges, none of the 1,587 reserved M7 tracks is covered by any of the
-3,875 M7 shapes, and VDD has 12 straps on M8 and 14 on M9, VSS 13 and 14.
-The results by corner are listed below.
+The figures below were measured by ``make check-views`` in run R08
+(``make signoff`` at commit ``690ea0e``), on the views of that run. The
+abstract passed its checks. All 335 ports are on their edges, none of the
+1,587 reserved M7 tracks is covered by any of the 3,875 M7 shapes, and VDD
+has 12 straps on M8 and 14 on M9, VSS 13 and 14. The results by corner
+are listed below.
 
 =======  ======================  ===================  ====================
 Corner   Mean clock arrival of   Worst difference,    Worst budget slack
          307 port registers      model and netlist
 =======  ======================  ===================  ====================
-slow     324.4 ps                0.5 ps               63.4 ps (evt_ready
-                                                      setup)
-typical  235.3 ps                0.4 ps               53.5 ps (evt hold)
-fast     184.2 ps                0.2 ps               37.6 ps (evt hold)
+slow     240.0 ps                0.9 ps               64.8 ps (key hold)
+typical  185.1 ps                0.5 ps               38.4 ps (key hold)
+fast     154.8 ps                0.5 ps               23.9 ps (key hold)
 =======  ======================  ===================  ====================
 
 The setup and hold figures of the models agree with the netlist within
-0.1 ps at all three corners, and the clock-to-output within 0.5 ps. The
+0.1 ps at all three corners, and the clock-to-output within 0.9 ps. The
 budget slacks through the models are listed below, setup before hold.
 
 ===========  ==============  ==============  ==============
 Group        slow (ps)       typical (ps)    fast (ps)
 ===========  ==============  ==============  ==============
-key          194.1, 85.1     292.0, 54.0     342.8, 39.2
-rst_n        261.5, 106.3    331.6, 67.4     367.8, 46.7
-evt_ready    63.4, 85.9      148.1, 63.3     187.8, 48.7
-res          146.4, 127.4    243.5, 87.6     297.6, 61.0
-evt          76.5, 79.0      166.5, 53.5     207.7, 37.6
+key          213.4, 64.8     299.5, 38.4     344.4, 23.9
+rst_n        310.1, 68.7     366.7, 38.9     395.6, 24.6
+evt_ready    77.4, 65.6      148.6, 45.6     183.0, 32.7
+res          104.6, 120.5    207.0, 74.0     265.1, 47.2
+evt          72.8, 93.4      143.5, 62.7     179.5, 43.3
 ===========  ==============  ==============  ==============
 
-``make test-check-views`` at the same commit showed that the check fails
-on an abstract with an M7 obstruction added on the reserved track at
+``make test-check-views`` at commit ``57e8ff9`` showed that the check
+fails on an abstract with an M7 obstruction added on the reserved track at
 x = 152.272 um (reported as covering it) and on a slow model with the
 setup arc of ``key_data[5]`` removed (reported as a port that the netlist
 times without a setup check in the model). Both runs ended in

@@ -244,7 +244,18 @@ No cells were added to make up the difference. The refresh lanes of the
 RTL change after the freeze (``doc/design_review.rst`` F-1) later brought
 it to 51,666 (R08), and ``doc/plan.rst`` section 7 gives that size.
 
-4. What was not run
+4. Sign-off of the frozen RTL's layout
+======================================
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit
+``b66ab20`` (the frozen RTL with the flow of sections 1 to 3) ended in
+``SIGNOFF PASS`` with every check of the project's own passing, at +30.9 ps
+of setup and +5.7 ps of hold. ``signoff run signoff/flt.toml --release``
+on the same build, with that record, also ended in ``SIGNOFF PASS``
+(29 passed, ``record`` compared). These runs were not committed as the
+release, because the refresh lanes changed the RTL afterwards.
+
+5. What was not run
 ===================
 
 The clock trunk along the spine and clock gates moved by hand were not

@@ -88,3 +88,24 @@ fill. A dash marks a figure that the run did not produce.
      - 0
      - 7,960
      - 50,235
+   * - R07
+     - ``b66ab20``
+     - trials of the tree and margins, then full sign-off with the frozen
+       RTL, SIGNOFF PASS, and a release run of it, SIGNOFF PASS
+     - +30.9
+     - 0
+     - +5.7
+     - 0 (173 over adjusted)
+     - 0
+     - 7,615
+     - 46,431
+   * - R08
+     - ``690ea0e``
+     - full sign-off with the refresh lanes, recorded, SIGNOFF PASS
+     - +48.9
+     - 0
+     - +6.9
+     - 0 (193 over adjusted)
+     - 0
+     - 8,431
+     - 51,666
