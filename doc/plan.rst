@@ -256,7 +256,13 @@ Macro area                             25,281 um2
 Core                                   302.508 x 200.880 um
 Die (1.08 um margin on every side)     304.668 x 203.040 um
 Utilization at the floorplan           52.2 %
+Same, with the refresh lanes (R08)     54.1 %
 =====================================  =====================
+
+The refresh lanes (``doc/design_review.rst`` F-1) changed the RTL after
+the outline was frozen, and the outline stays, so the utilization at the
+floorplan rose to 54.1%. The floorplan check holds the frozen outline to
+that figure (``frozen_utilization`` in ``flow/settings.tcl``).
 
 6.2 Regions
 -----------

@@ -68,6 +68,11 @@ set core_margin      1.08
 # follows the cell area.
 set fixed_core {302.508 200.880}
 
+# The refresh lanes, an RTL change after the freeze, raised the utilization
+# at the floorplan in the frozen outline from 52.2% to 54.1%, and the
+# floorplan check holds the frozen outline to that figure.
+set frozen_utilization 54.1
+
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------

@@ -72,8 +72,9 @@ close $file
 set floorplan_util [expr {100 * [placed_area $floorplan_masters] / $core_area}]
 set aspect [expr {$core_width / $core_height}]
 
-verdict "utilization at the floorplan" [format "%.2f %% (target %.0f +- 1)" $floorplan_util [expr {100 * $core_utilization}]] \
-    [expr {abs($floorplan_util - 100 * $core_utilization) <= 1.0}]
+set utilization_target [expr {[llength $fixed_core] ? $frozen_utilization : 100 * $core_utilization}]
+verdict "utilization at the floorplan" [format "%.2f %% (target %.1f +- 1)" $floorplan_util $utilization_target] \
+    [expr {abs($floorplan_util - $utilization_target) <= 1.0}]
 verdict "utilization as placed" [format "%.2f %% (at most %.1f points more)" $placed_util $util_growth] \
     [expr {$placed_util - $floorplan_util <= $util_growth}]
 verdict "core aspect (width over height)" [format "%.3f (target %.3f +- 0.03)" $aspect $core_aspect] \
