@@ -329,10 +329,10 @@ clock gates and tie cells           64          64          64
 port and scan output buffers        336         336         336
 scan enable tree                    724         734         777
 hold buffers on SRAM inputs         626         320         611
-hold buffers on scan links          6,807       4,193       3,852
-other hold buffers                  1,727       1,083       813
+hold buffers on scan links          6,807       4,193       3,855
+other hold buffers                  1,727       1,083       820
 setup and slew repair               5,080       4,959       5,137
-placed cells                        50,235      46,431      51,666
+placed cells                        50,235      46,431      51,676
 ==================================  ==========  ==========  ==========
 
 The planned size is therefore about 51,700 placed cells at stash depth 8

@@ -242,7 +242,7 @@ broke the port skew limit, as section 2 says.
 The placed count fell to 46,431, below the 50,000 of the requirements.
 No cells were added to make up the difference. The refresh lanes of the
 RTL change after the freeze (``doc/design_review.rst`` F-1) later brought
-it to 51,666 (R08), and ``doc/plan.rst`` section 7 gives that size.
+it to 51,676 (R08), and ``doc/plan.rst`` section 7 gives that size.
 
 4. Sign-off of the frozen RTL's layout
 ======================================

@@ -61,7 +61,7 @@ port registers from the mean           18.1 ps              18.5 ps (FF)
 mean clock arrival at SS               349 ps               259.1 ps
 clock slew at TT                       28.6 ps              33.8 ps
 synthesized cells                      34,275               39,800
-placed cells                           50,235               51,666
+placed cells                           50,235               51,676
 cell area                              7,960 um2            8,431 um2
 utilization                            55.2 %               55.9 %
 SLVT share                             3.2 %                7.3 %
@@ -116,8 +116,8 @@ the tracks empty. It uses the layout tool's extraction, which reads
 about 13% more capacitance than sign-off's, so its figures are lower than
 sign-off's on both setup and hold.
 
-The placed count is 51,666, 3% over the 50,000 of the requirements, with
-39,201 synthesized cells, 5,276 hold buffers and 875 clock buffers
+The placed count is 51,676, 3% over the 50,000 of the requirements, with
+39,201 synthesized cells, 5,286 hold buffers and 875 clock buffers
 (``runs/r08/cell_classes.txt``, ``doc/plan.rst`` section 7).
 
 4. What was not run

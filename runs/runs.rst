@@ -108,4 +108,15 @@ fill. A dash marks a figure that the run did not produce.
      - 0 (193 over adjusted)
      - 0
      - 8,431
-     - 51,666
+     - 51,676
+   * - R09
+     - ``5b393f0``
+     - release 1.0, full sign-off under the release bars with the record
+       compared, SIGNOFF PASS
+     - +48.9
+     - 0
+     - +6.9
+     - 0 (193 over adjusted)
+     - 0
+     - 8,431
+     - 51,676
