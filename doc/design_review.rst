@@ -369,3 +369,116 @@ sign-off of the final layout (``runs/r08_signoff.rst``).
        because the simulator measures none (``tools/README.rst``
        section 5.2).
      - ``make bench``, ``make bench-verilator``
+
+4. Release 1.1 review
+=====================
+
+The change of release 1.1 (the ageing hold of ``doc/interface.rst``
+section 7.4) was reviewed before its RTL against the requirements and the
+change's first specification with its failing case (``test=hotbank``).
+That specification held a bank for the next 256 steps after a dropped
+request, with held steps that wrote nothing, and held the stash likewise.
+The findings and the decisions that the specification had left open are
+listed below with the form that was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V-1
+     - Age limit 3. An entry at age 3 is hit and its request dropped. The
+       next step of its bucket is held, the step after it deletes the
+       entry one sweep after the hit, where a refresh keeps it three.
+       At limit 1 a hold and a refresh cannot be told apart.
+     - high
+     - The hold lasts 256 x (*L* + 1) steps of the bank, the lifetime that
+       a refresh gives, so a dropped slot lives at least as long as a
+       refreshed one.
+     - ``test=hotbank`` limit-3 phase, which fails on the first form
+       (16 entries aged out at the second step)
+   * - V-2
+     - "Ageing resumes within one sweep" counted only to the last held
+       step. The first unheld step can come 1,554 step intervals after a
+       drop, and drops one sweep apart with a drifting phase left a whole
+       sweep unheld, against "no ageing while drops recur".
+     - medium
+     - The bound is restated from the last overrun, in steps of the bank
+       and in sweeps of (1,024 + ``STASH_DEPTH``) step intervals.
+     - ``test=hotbank`` (ageing resumes at the step that the bound gives)
+   * - V-3
+     - Line-rate hits "without end" stop dropping once held steps leave
+       every age at 0, so the example of endless drops was wrong.
+     - medium
+     - Held steps write nothing, so ages stay and hits keep requesting;
+       the example is restated for overruns, and the run makes its drops
+       in bursts.
+     - ``test=hotbank`` (260 drops in two bursts)
+   * - V-4
+     - The stash lane cannot fill, so a stash hold is unreachable logic
+       whose mutants survive.
+     - low
+     - No stash hold. The reason the stash lane cannot overrun is stated.
+     - ``test=refreshlane`` stash trials; the mutants check
+   * - V-5
+     - ``SET_AGEING`` lowering the limit below ages in the table lets them
+       wrap past the limit. This is release 1.0 behaviour.
+     - low
+     - None in 1.1, since the hold does not change it. Listed as a known
+       limit.
+     - none
+   * - V-6
+     - A step that writes in the cycle of a drop is held by an earlier
+       hold if one runs.
+     - low
+     - Worded as "not held by it".
+     - ``test=hotbank`` second burst
+   * - V-7
+     - Figures assumed a stash depth of 8.
+     - low
+     - Sweeps are given as 1,024 + ``STASH_DEPTH`` steps.
+     - none
+   * - V-8
+     - If ``SET_AGEING`` restarted the scanner, the count would run out
+       before the hit bucket is stepped.
+     - high if decided so
+     - The scanner keeps its position across ``SET_AGEING`` and with
+       ageing off; only reset returns it to bucket 0.
+     - ``test=ageing``
+   * - V-9
+     - A drop in the cycle of the last held write: if the count ran down,
+       the hit bucket's next step would not be held.
+     - high if decided so
+     - The overrun reloads the count in that cycle.
+     - ``test=hotbank`` second burst
+   * - V-10
+     - A step writing one cycle after the drop must be held, or the hit
+       has left the pipeline's record and the slot ages.
+     - high if decided so
+     - The overrun sets the count at the next edge, and the count gates
+       the write in the following cycle. A step writing in the overrun's
+       own cycle still sees the hit in the pipeline's record.
+     - model ``update_engine`` (``make model``)
+   * - V-11
+     - A held step under way could still push an age-out event for an
+       entry that stays valid.
+     - high if decided so
+     - A held step gives no event and returns to idle at its write.
+     - ``test=hotbank`` (no age-out of a hit entry, events checked by the
+       reference model)
+   * - V-12
+     - If reset kept the table, clearing the counts would let a hit entry
+       age out.
+     - high if decided so
+     - Reset clears the table and the counts together.
+     - ``test=reset``
+   * - V-13
+     - No register shows a hold or a drop.
+     - low
+     - None, so the ECO stays small. Dropped requests are the requests
+       less the refreshes written.
+     - ``test=hotbank`` (counts drops so)

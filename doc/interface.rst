@@ -395,15 +395,50 @@ lanes write in one cycle are counted in the cycles after, and status bit
 
 Lookups at line rate request at most one refresh every second cycle. Spread
 evenly over the four banks, that is one request every 8 cycles for each
-lane, half of what a lane carries. A request is dropped only when it finds
-8 requests of its bank queued, and the slot can then age one step more
-although it was hit. While its bank is left to it, a bank lane takes the
+lane, half of what a lane carries. A request that finds 8 requests of its
+bank queued is an overrun, and is dropped unless it merges. While its bank is left to it, a bank lane takes the
 first request of a run 2 cycles after it came, and the next ones 6, 10, 14
 and so on cycles after the first. A request is therefore never dropped
 while, counted from a request that found its lane idle and empty, the
 first *n* + 1 cycles bring at most 9 + (*n* - 2) / 4 requests of the bank,
 rounded down. Requests that all fall on one bank at line rate pass that
-bound with the 17th request, and from then on every second one is dropped.
+bound with the 17th request, and from then on every second one is dropped
+while the hit entries are at a nonzero age.
+
+An overrun of bank lane *k* holds the ageing of bank *k* for the next
+256 x (*L* + 1) steps of its buckets, where *L* is the age limit at the
+overrun. That is *L* + 1 sweeps, the lifetime that a refresh gives. A
+held step reads its bucket but writes nothing, deletes nothing and gives no
+event, so every slot keeps its age, and it is not a refresh. Another
+overrun of the bank restarts the count, also in the cycle of a held write.
+A step whose write falls in the cycle after the overrun or later is held,
+including a step that was already under way. A step that writes in the
+cycle of the overrun is not held by it, and gives the hit slot age 0 as a
+slot hit by a lookup still in the pipeline. Reset clears the counts along
+with the table. ``SET_AGEING`` leaves the counts and the scanner position,
+and with ageing off the counts wait for steps to resume. The stash lane
+has no hold because it cannot overrun: a stash entry requests a refresh
+only at a nonzero age, requests for one entry merge as above, and a step
+raises at most one age per step interval, so the lane receives at most
+``STASH_DEPTH`` requests and then one per step interval, and writes one
+every 2 cycles.
+
+A slot whose request was dropped at age *a* keeps that age through the
+hold and is deleted no earlier than 2 *L* + 2 - *a* steps of its bucket
+after the hit, later than the *L* + 1 that a written refresh gives.
+Ageing of a bank resumes 256 x (*L* + 1) steps of its buckets after its
+last overrun, that is within *L* + 1 sweeps, (1,024 + ``STASH_DEPTH``) x
+(*L* + 1) step intervals plus the cycles that steps wait for the bank. An
+entry that is not hit is therefore deleted at most *L* + 1 sweeps later
+than without a hold. While hits keep overrunning a bank lane, that bank
+does not age. No register, counter or event shows a hold: age-outs count
+only deletes by steps that are not held, status bit ``idle`` does not
+wait for the counts, and dropped requests are seen as the requests less
+the refreshes written.
+
+Release 1.0 (commit ``5b393f0``) had no hold. A dropped request was lost,
+and the slot could age one step more although it was hit, which at age
+limit 1 deleted a live entry.
 
 The run ``test=refreshrate`` measures the refresh capacity. It fills the
 table with 4,040 entries. In its burst, a sweep without lookups leaves
@@ -438,8 +473,9 @@ with ``+seed=1`` to ``10``, 7 in all, and with 8 requests (commit
 
 The run ``test=refreshlane`` sends 40 requests to bank lane 0 at line
 rate. The 17th, the 19th and every second request after are dropped (12
-of 40), as the lane's timing above gives, and each entry whose request
-was dropped ages out at its first step.
+of 40), as the lane's timing above gives. In release 1.0 each entry whose
+request was dropped aged out at its first step. In release 1.1 none ages
+out during the hold, and the bank ages again after it.
 
 Note that a hit at age 0 requests no refresh. Deleting at the step that
 brings the age to the limit would therefore delete, with a limit of 1, an
