@@ -34,7 +34,8 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/report.tcl tools/tools.mk $(
 .DELETE_ON_ERROR:
 .PRECIOUS: $(STAMP_DIR)/extract_%.sha256 $(STAMP_DIR)/timing_%.sha256 $(PNR_DIR)/%.spef $(PNR_DIR)/reports/%_timing.txt
 .PHONY: all synth floorplan place cts route finish gds eco views check-floorplan test-check-floorplan \
-        ci ci-flow ci-signoff ci-checks hash-rank signoff-early signoff clean FORCE
+        ci ci-flow ci-signoff ci-checks hash-rank signoff-early signoff signoff-release-1.0 signoff-release-1.1 \
+        clean FORCE
 
 all: place
 
@@ -218,7 +219,8 @@ $(PNR_DIR)/flt_eco.gds: $(PNR_DIR)/9_eco.def flow/gds_merge.py
 # Every view comes from the layout that sign-off judges (FINAL_STAGE, as named
 # in signoff/flt.toml), and lands in one folder with a manifest.
 FINAL_STAGE  ?= 9_eco
-FINAL_GDS    := $(PNR_DIR)/$(if $(filter 9_eco,$(FINAL_STAGE)),flt_eco.gds,flt.gds)
+FINAL_GDS    ?= $(PNR_DIR)/$(if $(filter 9_eco,$(FINAL_STAGE)),flt_eco.gds,flt.gds)
+VIEW_NETLIST_SCRIPT ?= flow/$(FINAL_STAGE).tcl
 VIEW_CORNERS := slow typical fast
 VIEW_DIR     := $(PNR_DIR)/views
 VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/flt_$(corner).lib)
@@ -253,7 +255,7 @@ $(VIEW_DIR)/manifest.txt: $(VIEW_LIBS) $(VIEW_DIR)/flt.lef $(VIEW_DIR)/flt.sdc $
 	python3 scripts/views_manifest.py --stage $(FINAL_STAGE) --out $@ \
 	    $(VIEW_DIR)/flt.gds=flow/gds_merge.py $(VIEW_DIR)/flt.lef=flow/8_views.tcl \
 	    $(foreach lib,$(VIEW_LIBS),$(lib)=flow/8_views.tcl) $(VIEW_DIR)/flt.sdc=flow/8_views.tcl \
-	    $(VIEW_DIR)/flt.v=flow/$(FINAL_STAGE).tcl $(VIEW_DIR)/flt.spef=flow/extract.tcl \
+	    $(VIEW_DIR)/flt.v=$(VIEW_NETLIST_SCRIPT) $(VIEW_DIR)/flt.spef=flow/extract.tcl \
 	    $(VIEW_DIR)/latency_report.txt=scripts/latency_report.tcl
 	@cat $@
 
@@ -309,6 +311,7 @@ ci-checks: test-scan-shift test-latency-report
 # The steps run one after another, and the first to fail stops the run.
 ci:
 	$(MAKE) --no-print-directory ci-signoff
+	$(MAKE) --no-print-directory eco1-ci
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equivalence EQ_STAGE=3_place
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=3_place
@@ -319,16 +322,27 @@ ci:
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# The whole flow from a clean build folder, the hand-off views, the checks on
-# the final layout and the full sign-off run
-# A failing check of our own does not stop the sign-off run, so that every
-# figure is produced; the target fails at the end if anything failed.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the main figures.
+# The whole flow of release 1.0 from a clean build folder, then the checks and
+# sign-off run of 1.0 beside the ECO of release 1.1 with its own checks and
+# sign-off run. A failing check of our own does not stop the sign-off runs,
+# so that every figure is produced; the target fails at the end if anything
+# failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that
+# moves the main figures, and ECO1_SIGNOFF_FLAGS does so for 1.1 alone.
 SIGNOFF_FLAGS ?=
+ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory gds eco views
+	@( $(MAKE) --no-print-directory signoff-release-1.0 > $(BUILD)/signoff_1.0.log 2>&1; echo $$? > $(BUILD)/signoff_1.0.status ) & \
+	status=0; \
+	$(MAKE) --no-print-directory signoff-release-1.1 || status=1; \
+	wait; \
+	cat $(BUILD)/signoff_1.0.log; \
+	[ "$$(cat $(BUILD)/signoff_1.0.status)" = 0 ] || status=1; \
+	exit $$status
+
+# Release 1.0: the checks on its final layout and its sign-off run
+signoff-release-1.0:
 	@status=0; \
 	$(MAKE) --no-print-directory checks EQ_STAGE=$(FINAL_STAGE) SCAN_STAGE=$(FINAL_STAGE) LATENCY_STAGE=$(FINAL_STAGE) \
 	    TARGET_LAYOUT=$(PNR_DIR)/$(FINAL_STAGE).odb SKEW_DB=$(PNR_DIR)/$(FINAL_STAGE).odb || status=1; \
@@ -340,10 +354,19 @@ signoff:
 	$(MAKE) --no-print-directory worst-paths SIGNOFF_DIR=$(BUILD)/signoff || status=1; \
 	exit $$status
 
+# Release 1.1: the ECO on the 1.0 database, its views, checks and sign-off run
+signoff-release-1.1:
+	@status=0; \
+	$(MAKE) --no-print-directory eco1 || exit 1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	signoff run signoff/flt_eco1.toml $(ECO1_SIGNOFF_FLAGS) --out $(BUILD)/signoff_eco1 || status=1; \
+	exit $$status
+
 clean:
-	rm -rf $(SYN_DIR) $(PNR_DIR) $(STAMP_DIR) $(TEST_DIR)
+	rm -rf $(SYN_DIR) $(PNR_DIR) $(STAMP_DIR) $(TEST_DIR) build/eco1
 
 -include scripts/checks.mk
 -include scripts/m7.mk
 include scripts/records.mk
 include scripts/views.mk
+include scripts/eco1.mk

@@ -5,11 +5,13 @@
 TB_DIR     := $(BUILD)/tb
 TB_TOP     := flt_tb
 TB_FILES   := tb/flt_model.sv tb/flt_tb.sv
-TB_RTL     := $(shell grep -v '^ *\(\#\|$$\)' rtl/files.f 2>/dev/null)
+TB_RTL_LIST ?= rtl/files.f
+TB_RTL     := $(shell grep -v '^ *\(\#\|$$\)' $(TB_RTL_LIST) 2>/dev/null)
 TB_MODELS  := sim/fakeram_256x128.v sim/fakeram_256x64.v
 TB_CELLS   := $(firstword $(wildcard sim/ICGx1_ASAP7_75t_R.v) \
                 $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v)
-TB_JSON     = python3 -c 'import json, sys; d = json.load(open("design.json")); $(1)'
+DESIGN_JSON ?= design.json
+TB_JSON     = python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); $(1)'
 TB_PERIOD  := $(shell $(call TB_JSON,print(d["clocks"][0]["period_ns"])))
 TB_LIST    := $(TB_DIR)/files.f
 TB_RUNS    := $(TB_DIR)/runs.txt
@@ -20,11 +22,11 @@ TB_BINARY  := $(TB_DIR)/obj/V$(TB_TOP)
 # ------------------------------------------------------------------------------
 # File list and runs
 # ------------------------------------------------------------------------------
-$(TB_LIST): $(TB_FILES) $(TB_RTL) $(TB_MODELS) rtl/files.f
+$(TB_LIST): $(TB_FILES) $(TB_RTL) $(TB_MODELS) $(TB_RTL_LIST)
 	@mkdir -p $(TB_DIR)
 	@printf '%s\n' $(TB_MODELS) $(TB_CELLS) $(TB_RTL) $(TB_FILES) > $@
 
-$(TB_RUNS): design.json
+$(TB_RUNS): $(DESIGN_JSON)
 	@mkdir -p $(TB_DIR)
 	@$(call TB_JSON,print("\n".join(d["bench"]["plusargs"]))) > $@
 

@@ -1,0 +1,331 @@
+# ==============================================================================
+# 10_patch.tcl   Functional patch of the finished layout
+# ==============================================================================
+
+source flow/load.tcl
+set patch_start $::env(PATCH_START)
+set patch_file  $::env(PATCH_FILE)
+set patch_to    $::env(PATCH_TO)
+
+read_db $patch_start
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_propagated_clock [all_clocks]
+source $rc_script
+foreach {layer resistance} $m8_m9_rc { set_layer_rc -layer $layer -resistance $resistance }
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+remove_fillers
+global_route -start_incremental
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# ------------------------------------------------------------------------------
+# Netlist edits
+# ------------------------------------------------------------------------------
+# The edit list names new cells, the registers that the new RTL adds, the pins
+# of unchanged cells that move to a new net, and registers that it drops.
+# The database keeps the brackets of a register's bit in its name escaped
+# (u_scanner.state\[2\]), while netlists write them bare.
+proc database_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc patch_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [database_name $name]] }
+    if {$inst eq "NULL"} { error "no cell $name in the database" }
+    return $inst
+}
+
+proc patch_net {name} {
+    set block [ord::get_db_block]
+    if {$name in {<0> <1>}} { error "constant $name in the patch: synthesis ties them by cells" }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [database_name $name]] }
+    if {$net eq "NULL"} {
+        set port [$block findBTerm $name]
+        if {$port ne "NULL"} { return [$port getNet] }
+        set net [odb::dbNet_create $block $name]
+    }
+    return $net
+}
+
+set new_cells {}
+set new_flops {}
+set rewired_nets [dict create]
+set current ""
+set handle [open $patch_file]
+while {[gets $handle line] >= 0} {
+    if {[string match {#*} $line] || [string trim $line] eq ""} continue
+    set fields [regexp -all -inline {\S+} $line]
+    switch -- [lindex $fields 0] {
+        register {
+            lassign $fields - name master clock_source
+            if {![regexp {^DFF([HL])QNx([0-9]+)_(ASAP7_75t_.*)$} $master -> edge strength suffix]} {
+                error "register $name of $master has no scan twin"
+            }
+            set current [odb::dbInst_create $block [$db findMaster "SDF${edge}x${strength}_$suffix"] [database_name $name]]
+            lappend new_flops [list $current $clock_source]
+            lappend new_cells $current
+        }
+        cell {
+            lassign $fields - name master
+            set current [odb::dbInst_create $block [$db findMaster $master] $name]
+            lappend new_cells $current
+        }
+        pin {
+            lassign $fields - pin net_name
+            set net [patch_net $net_name]
+            [$current findITerm $pin] connect $net
+            dict set rewired_nets [$net getName] $net
+        }
+        connect {
+            lassign $fields - inst_name pin net_name
+            set iterm [[patch_inst $inst_name] findITerm $pin]
+            set old_net [$iterm getNet]
+            if {$old_net ne "NULL"} {
+                dict set rewired_nets [$old_net getName] $old_net
+                $iterm disconnect
+            }
+            set net [patch_net $net_name]
+            $iterm connect $net
+            dict set rewired_nets [$net getName] $net
+        }
+        move {
+            lassign $fields - old_name net_name
+            set old_net [patch_net $old_name]
+            set net [patch_net $net_name]
+            set moved 0
+            foreach iterm [$old_net getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getInst] in $new_cells} continue
+                $iterm disconnect
+                $iterm connect $net
+                incr moved
+            }
+            if {!$moved || [llength [$old_net getBTerms]]} { error "net $old_name cannot move to $net_name" }
+            dict set rewired_nets [$old_net getName] $old_net
+            dict set rewired_nets [$net getName] $net
+        }
+        remove {
+            set inst [patch_inst [lindex $fields 1]]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} { dict set rewired_nets [$net getName] $net }
+            }
+            odb::dbInst_destroy $inst
+        }
+        default { error "patch line not understood: $line" }
+    }
+}
+close $handle
+
+# ------------------------------------------------------------------------------
+# Dead logic
+# ------------------------------------------------------------------------------
+# Gates whose outputs no longer reach a pin or a port are removed, repeatedly,
+# since each removal can leave its drivers unloaded.
+proc unloaded {inst} {
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        incr outputs
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} { return 0 }
+    }
+    return [expr {$outputs > 0}]
+}
+
+set removed_gates 0
+set candidates [dict values $rewired_nets]
+while {[llength $candidates]} {
+    set next {}
+    foreach net $candidates {
+        if {[catch {$net getITerms} iterms]} continue
+        foreach iterm $iterms {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || ![unloaded $inst]} continue
+            foreach input [$inst getITerms] {
+                set input_net [$input getNet]
+                if {$input_net ne "NULL" && ![$input_net isSpecial] && [$input isInputSignal]} {
+                    lappend next $input_net
+                    dict set rewired_nets [$input_net getName] $input_net
+                }
+            }
+            foreach output [$inst getITerms] {
+                set output_net [$output getNet]
+                if {$output_net ne "NULL" && [$output isOutputSignal]} {
+                    dict unset rewired_nets [$output_net getName]
+                    odb::dbNet_destroy $output_net
+                }
+            }
+            odb::dbInst_destroy $inst
+            incr removed_gates
+        }
+    }
+    set candidates [lsort -unique $next]
+}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+# A new cell starts at the centre of the placed cells it connects to, and is
+# then legalized with every other cell locked.
+proc connected_centre {inst} {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} continue
+            lassign [$other_inst getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {![llength $xs]} { return {} }
+    return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+}
+
+for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst $new_cells {
+        set centre [connected_centre $inst]
+        if {![llength $centre]} continue
+        $inst setLocation {*}$centre
+        $inst setPlacementStatus PLACED
+    }
+}
+foreach inst $new_cells {
+    if {[$inst getPlacementStatus] eq "NONE"} { error "[$inst getName] connects to no placed cell" }
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Clock and scan of the new registers
+# ------------------------------------------------------------------------------
+# A new register takes the leaf clock net, scan enable and scan input of the
+# nearest scan flop on the same clock root, and is put on that flop's chain
+# just ahead of it.
+proc clock_root {net} {
+    global root_of
+    set name [$net getName]
+    if {[info exists root_of($name)]} { return $root_of($name) }
+    set root ""
+    foreach port [$net getBTerms] { set root [$port getName] }
+    if {$root eq ""} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            set master [[$driver getMaster] getName]
+            if {[string match {ICG*} $master]} {
+                set root [$driver getName]
+            } elseif {[string match {BUF*} $master] || [string match {CKINV*} $master] || [string match {INV*} $master]} {
+                set input [$driver findITerm A]
+                set root [clock_root [$input getNet]]
+            }
+        }
+    }
+    set root_of($name) $root
+    return $root
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match {SDF*} [[$inst getMaster] getName]] && $inst ni $new_cells} { lappend flops $inst }
+}
+foreach entry $new_flops {
+    lassign $entry inst source
+    lassign [$inst getLocation] x y
+    set ranked {}
+    foreach flop $flops {
+        lassign [$flop getLocation] fx fy
+        lappend ranked [list [expr {abs($fx - $x) + abs($fy - $y)}] $flop]
+    }
+    set neighbour ""
+    foreach candidate [lsort -integer -index 0 $ranked] {
+        set flop [lindex $candidate 1]
+        if {[clock_root [[$flop findITerm CLK] getNet]] eq $source} { set neighbour $flop; break }
+    }
+    if {$neighbour eq ""} { error "no scan flop on clock root $source near [$inst getName]" }
+
+    [$inst findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
+    [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
+    set scan_in [$neighbour findITerm SI]
+    set scan_net [$scan_in getNet]
+    [$inst findITerm SI] connect $scan_net
+    $scan_in disconnect
+    $scan_in connect [[$inst findITerm QN] getNet]
+    foreach net [list [[$neighbour findITerm CLK] getNet] $scan_net [[$inst findITerm QN] getNet]] {
+        dict set rewired_nets [$net getName] $net
+    }
+    lappend flops $inst
+    puts "patch: [$inst getName] clocked and scanned beside [$neighbour getName]"
+}
+
+# ------------------------------------------------------------------------------
+# Routing of the touched nets
+# ------------------------------------------------------------------------------
+set touched_nets $rewired_nets
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched_nets [$net getName] $net
+    }
+}
+dict for {name net} $touched_nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $report_dir/${patch_to}_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] end] -droute_end_iter $route_iterations
+check_antennas -report_file $report_dir/${patch_to}_antennas.rpt
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+source flow/report.tcl
+check_supply_pins $patch_to
+
+write_db      $pnr_dir/$patch_to.odb
+write_def     $pnr_dir/$patch_to.def
+write_verilog $pnr_dir/$patch_to.v
+
+# ------------------------------------------------------------------------------
+# Summary
+# ------------------------------------------------------------------------------
+set removed 0
+dict for {name record} $before {
+    if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+set summary [open $report_dir/${patch_to}_changes.txt w]
+puts $summary [format "%-24s %12d" "cells added"     [llength $new_cells]]
+puts $summary [format "%-24s %12d" "registers added" [llength $new_flops]]
+puts $summary [format "%-24s %12d" "gates removed"   $removed_gates]
+puts $summary [format "%-24s %12d" "cells removed"   $removed]
+puts $summary [format "%-24s %12d" "nets rerouted"   [dict size $touched_nets]]
+close $summary
+puts [read [open $report_dir/${patch_to}_changes.txt]]
