@@ -14,8 +14,11 @@ The update engine is the only writer of the fingerprint banks, the key
 banks and the stash, while lookups read them at fixed pipeline edges. Its
 protocol was model-checked in Murphi (Rumur 2025.02.02) before the engine
 RTL was written, in two models at the smallest size at which requests
-collide. ``make model`` (``model/model.mk``) runs both, outside CI, and
-fails on an error, a time-out of 300 s or a missing tool. ``make
+collide. The cycle model was later extended with the refresh lanes of
+release 1.0 and the hold of ageing after a refresh lane overrun of
+release 1.1. ``make model`` (``model/model.mk``) runs both models, and the
+cycle model a second time with the lookups that fill a refresh lane, outside
+CI, and fails on an error, a time-out of 300 s or a missing tool. ``make
 model-findings`` puts each replaced rule back, one at a time, and fails
 unless every such variant gives an error trace.
 
@@ -25,20 +28,65 @@ has one way and the stash has one entry. A third flow (KO, with another
 fingerprint) holds the subtable 0 bucket at the start, and in the message
 model also the stash, so that the table can be full. KO ages out like any
 entry. The age limit is 1. Fields that are idle
-(fingerprint and age of an invalid slot, an empty stash entry, empty queue
-and FIFO entries, finished packets) are undefined, so that they do not
+(fingerprint and age of an invalid slot, an empty stash entry, empty queue,
+lane and FIFO entries, finished packets) are undefined, so that they do not
 multiply the states.
 
-The models are listed below with the figures of one ``make model`` run,
-with 8 threads, on the shared development machine while other jobs ran.
+In the cycle model the subtable 0 bucket of K1 and K2 lies in fingerprint
+bank 0 and their subtable 1 bucket in bank 2. For the lanes run, bank 0 has
+two more buckets, held at the start by the flows O1 and O2 at the age
+limit, so that three slots of one bank can have refreshes waiting. Lookups
+of KO, O1 and O2 hit their own slot or miss, request refreshes like any
+lookup and learn nothing. The places of the cycle model are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 14 12
+   :widths: 22 12 14 40
+
+   * - Place
+     - Bank
+     - Sweep order
+     - Content at the start
+   * - Subtable 0 bucket of K1, K2
+     - 0
+     - 1
+     - KO, age 0
+   * - Bucket of O1
+     - 0
+     - 2
+     - O1, age 1 (lanes run only, else empty and not swept)
+   * - Bucket of O2
+     - 0
+     - 3
+     - O2, age 1 (lanes run only, else empty and not swept)
+   * - Subtable 1 bucket of K1, K2
+     - 2
+     - 4
+     - empty
+   * - Stash entry
+     - none
+     - 5
+     - empty
+
+Banks 1 and 3 hold no bucket, so their lanes never receive a request and
+are not modelled. The lanes of different banks are independent, because
+each waits only for its own bank and its own buckets.
+
+The models are listed below with the figures of one ``make model
+MODEL_THREADS=8`` run at commit ``03575fe``, on the development machine
+while other jobs ran (load average about 19). Time is wall time. The
+message model is unchanged since release 1.0, and the main run of the
+engine model gives the same counts as before the hold took its final
+form, because it fills no lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 14 14 10
 
    * - Model
      - Content
      - States
+     - Rules fired
      - Time
    * - ``update_messages.m``
      - The protocol as messages: lookups (fingerprint read, key read and
@@ -47,22 +95,41 @@ with 8 threads, on the shared development machine while other jobs ran.
        seed epoch, insertion queue of 1, event FIFO of 1, host taking
        events. Any interleaving of these steps.
      - 10,868,338
-     - 164 s
+     - 77,277,028
+     - 174 s
    * - ``update_engine.m``
      - The engine cycle by cycle: one rule per clock edge, with the key
        bus packet, ``evt_ready`` and the scanner's step tick as inputs.
        Lookup pipeline edges 2 to 10, fingerprint banks, command register,
-       key banks, stash, engine operation, scanner, refresh unit,
-       interlocks, duplicate windows of 12 cycles, insertion queue of 1
-       and event FIFO of 1. At most 3 packets per run.
-     - 2,244,790
-     - 97 s
+       key banks, stash, engine operation, scanner, refresh lanes of banks
+       0 and 2 and of the stash with their request register, the hold
+       of ageing of each bank after an overrun, interlocks, duplicate
+       windows of 12 cycles, insertion queue of 1 and event FIFO of 1. At
+       most 3 packets of K1 and K2 per run.
+     - 2,282,658
+     - 8,362,562
+     - 231 s
+   * - ``update_engine.m``, lanes run (``update_engine_lanes``)
+     - The same model with three lookups of KO, O1 and O2 in any order and
+       timing, then one insert of K1, and ``evt_ready`` held high. The
+       lookups fill the lane of bank 0 and overrun it, while the scanner
+       steps the buckets of bank 0 and the insert meets the subtable 0
+       bucket.
+     - 4,273,109
+     - 7,709,801
+     - 101 s
+
+``make model-findings MODEL_THREADS=8`` at the same commit gave an error
+trace for each of the eight variants of section 4 and took 1 min 55 s in
+all.
 
 2. Rules checked
 ================
 
 The rules below are those the models hold the design to. Rules 9, 10, 11
-and 14 are the corrected ones of section 4.
+and 14 are the corrected ones of section 4, and rule 15 is the change of
+release 1.1. The message model has a single refresh queue in place of the
+lanes of rule 7 and no hold.
 
 1. The update engine is the only writer of the fingerprint banks, the key
    banks and the stash. Every change is its own read-modify-write. An
@@ -90,21 +157,29 @@ and 14 are the corrected ones of section 4.
    in the same edge as the write that makes the change visible. Learn,
    age-out and completion events are never dropped. The engine holds the
    operation, with its interlocks, while the FIFO is full.
-7. A hit requests a refresh only if the age it read is not 0. Requests for
-   a slot are merged with a queued one, one in the refresh unit, and one
-   finished in the last 12 cycles. A refresh of a slot that is no longer
-   valid is dropped.
+7. A hit requests a refresh only if the age it read is not 0. The request
+   goes to the lane of the slot's fingerprint bank, or to the stash lane,
+   and waits one edge in the lane's request register. There it is merged
+   with a request for the slot that is queued, in progress or finished in
+   the last 12 cycles, else queued, or dropped if the lane held its full
+   number of requests at the last edge. A bank lane takes its next request
+   in the cycle in which the last one ends, checks the bucket the cycle
+   after, and reads and writes the fingerprint word at two free bank edges
+   with one edge between them. It does not write a slot that is no longer
+   valid or already at age 0. The stash lane writes one age every 2
+   cycles at best, and not in the cycle of a scan step's stash write.
 8. The scanner visits every bucket and stash entry once per sweep, and
    decides in the cycle of its write, not of its read. It writes a
    fingerprint word at an edge at which no lookup reads the fingerprint
    banks, and a stash entry's age at an edge at which no lookup makes its
    stash compare.
 9. At a scan step a valid slot counts as refreshed, and its age is set to
-   0, when it has a refresh queued or in the refresh unit, a refresh
+   0, when it has a refresh queued or in progress in its lane, a refresh
    finished in the last 12 cycles, or a fingerprint hit of a lookup in the
    pipeline. A lookup counts from the edge at which it read the
-   fingerprint word (edge 3) until its refresh request is queued (edge 9),
-   and for a stash entry from its stash compare (edge 8).
+   fingerprint word (edge 3) until its lane has queued, merged or dropped
+   its refresh request (edge 10), and for a stash entry from its stash
+   compare (edge 8).
 10. An entry that is not refreshed is deleted and reported if its age
     already equals the age limit at the step, and otherwise ages by one.
     An age-out reads the key words for its event before it clears the
@@ -125,11 +200,24 @@ and 14 are the corrected ones of section 4.
     edges after the fingerprint write that freed it, so a lookup that read
     the old fingerprint reads the old key words. The engine's own latency
     gives this (section 3), without a stall.
+15. A request that reaches a bank lane while the lane holds its full
+    number of requests is an overrun, whether the request then merges or
+    is dropped. An overrun holds the ageing of that bank for the next
+    (L + 1) x 256 steps of the bank's buckets, L being the age limit at
+    the overrun, which is L + 1 sweeps with one step of each bucket per
+    sweep. A step is held when its fingerprint write falls in the cycle
+    after the overrun or later, including a step already under way. A
+    held step takes its bank cycle as an unheld step does but writes
+    nothing, so every slot keeps its age (a refreshed slot too), nothing is
+    deleted and no event is given. A step that writes in the cycle of the
+    overrun is not held by it. Another overrun of the bank reloads the
+    count, also in the cycle of a held step's write. The stash lane has no
+    hold. Refreshes, learns, inserts and deletes are not held.
 
 The properties checked in both models are:
 
 * ownership: no slot changes between a writer's read and its write (the
-  engine, the scanner and the refresh unit compare their read copy at the
+  engine, the scanner and the bank lanes compare their read copy at the
   write), and every key write is to a place the engine holds,
 * data: a lookup reports a value (miss, or hit with an action) that its
   key had at some time between the key input register and the result. No
@@ -142,10 +230,21 @@ The properties checked in both models are:
   the copy must equal the table,
 * learns: a lookup miss with learning enabled leaves its key present, or a
   learn or insert of it pending, or a counted drop or failure,
-* ageing: an entry hit since its last scan step is not aged out,
-* deadlock: from every state, a state with the engine idle, both queues
-  and the event FIFO empty and every queued insert and delete completed
-  can be reached (Rumur liveness), with the event port stalled at will.
+* ageing: an entry hit since its last scan step is not aged out, whether
+  or not its refresh request was dropped,
+* refreshes: a request that is not dropped is queued or merged with a
+  refresh that will still write, and a request merged with a finished
+  refresh finds the slot at age 0, so no refresh is lost except by a drop,
+* ownership: at most one of the engine operation, the scanner and a lane
+  holds a place at any time. A fingerprint bank has one user per edge by
+  construction of the model, since every access waits for an edge at which
+  no other unit uses that bank, while the lanes of different banks use the
+  same edge,
+* deadlock: from every state, a state with the engine idle, both queues,
+  the refresh lanes, the lanes' request register and the event FIFO empty
+  and every queued insert and delete completed can be reached (Rumur
+  liveness), with the event port stalled at will (held ready in the lanes
+  run).
 
 ``update_engine.m`` also checks that a learn of a key already present is
 never queued again (K2 is only ever learned, so a second learn of it
@@ -161,7 +260,7 @@ edge 10. Edges 0 and 1 touch no table state, so a packet enters the
 model at edge 2. A lookup holds both fingerprint banks at its edge 3, the
 command register at its edge 5 if it has a fingerprint hit, and the stash
 at its edge 8 against a scan step. The engine units take what is left, in
-the order engine operation, scanner, refresh.
+the order engine operation, scanner, refresh lanes.
 The engine operation proceeds as follows.
 
 .. list-table::
@@ -192,8 +291,41 @@ The engine operation proceeds as follows.
 
 A scan step reads the fingerprint word, reads the key words through the
 command register (three edges) only if the entry may age out, and writes
-the word at the first free bank edge. A refresh reads and writes the word
-on two free bank edges. A stash step or stash refresh takes one edge.
+the word at the first free bank edge. A held step reads no key words and
+writes nothing at that edge. A stash step takes one edge. A bank lane
+proceeds as follows, counted from the edge ``r`` at which the lookup's
+refresh request (edge 9) is loaded into the request register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60
+
+   * - Step
+     - Edge
+   * - Queue or drop
+     - ``r`` + 1, against the lane as it was at edge ``r``
+   * - Take
+     - ``r`` + 2 with the lane idle, else the edge at which the refresh
+       before it ends
+   * - Bucket check
+     - the edge after the take, repeated while the engine or the scanner
+       holds the bucket
+   * - Read
+     - first edge after the check with the bank free
+   * - Stale check
+     - the edge after the read: a slot no longer valid or at age 0 ends
+       the refresh
+   * - Write
+     - first edge after the stale check with the bank free: age 0, the
+       refresh ends and enters the window of 12 cycles
+
+With lookups every second edge, a lane takes the first request of a run 2
+edges after it was loaded and the next ones every 4 edges, as the
+specification gives. A lane of depth 1 then drops the third request of a
+run at line rate, where the lane of 8 drops the 17th. The stash lane takes
+a request at ``r`` + 2 when idle and writes the age at the next edge at
+which no scan step writes the stash and neither the engine nor the scanner
+holds the entry.
 
 With this timing the key write into a freed slot comes at least eight
 edges after the fingerprint write that freed it (rule 14 needs three), and
@@ -238,7 +370,8 @@ reads 1 and its refresh sets age 0. Within 12 cycles a step ages it to 1
 again and a second hit reads 1, but its request is merged into the
 finished refresh and dropped. The next step ages K1 out although it was
 hit since the last step. The engine model finds the same sequence cycle
-by cycle.
+by cycle, and with the lanes it stops at the second request, whose merge
+with the finished refresh finds the slot at age 1.
 
 Rule: a refresh finished in the last 12 cycles also counts as refreshed at
 a scan step (rule 9). A hit that reads a non-zero age after such a refresh
@@ -320,6 +453,39 @@ absent key. The rule written into the message model is rule 14. The engine
 model, which has no such stall, shows that the engine's latency keeps the
 gap.
 
+4.7 Ageing not held after an overrun (update_engine_lanes, PLAN_NO_HOLD)
+-------------------------------------------------------------------------
+
+Release 1.0: a request that finds its lane full is dropped, and nothing
+else changes.
+
+Counterexample: KO is at age 0 in the subtable 0 bucket, O1 and O2 at age
+1 in the other two buckets of bank 0. Edges are counted from the first
+lookup's entry at edge 2 of its pipeline.
+
+* Lookups of O1, O2 and KO enter at line rate, at edges 0, 2 and 4.
+* The step of KO's bucket writes at edge 4, before KO's lookup reads its
+  word at edge 5, and ages KO to 1. KO's lookup reads age 1.
+* The steps of the buckets of O1 and O2 write at edges 7 and 10, while
+  their lookups are in the pipeline, and set both to age 0. Their
+  requests still reach lane 0 at edges 8 and 10. The lane takes O1's at
+  edge 9, reads the word at edge 11 and finds it stale at edge 12.
+* KO's request enters the request register at edge 11. At edge 12 the lane
+  takes O2's request, but it was full at edge 11, so KO's request is
+  dropped.
+* The steps of the empty subtable 1 bucket and stash entry end at edges
+  12 and 13. The step of KO's bucket starts at edge 14, reads the word at
+  edge 15 and finds KO at the limit, with no refresh queued and its lookup
+  gone. It reads the key words and ages KO out at edge 20, although KO
+  was hit since its last step.
+
+The insert of K1 that follows waits while the scanner holds the bucket.
+
+Rule: rule 15, the hold of release 1.1. KO's request finds the lane full,
+so bank 0 is held for two sweeps of its three buckets. The steps of KO's
+bucket in both sweeps keep age 1, and KO is aged out at the first unheld
+step after them only if it is not hit again.
+
 5. Decisions taken in the models
 ================================
 
@@ -346,6 +512,33 @@ make:
   packet behind a seed write reaches the queue before any packet of the
   new epoch can. The message model checks this.
 
+The lanes and the hold needed the following choices, which the
+specification of release 1.1 must state:
+
+* A lookup counts as a hit in the pipeline at a scan step until its lane
+  has queued, merged or dropped its request, which is edge 10, one edge
+  after the request at edge 9 because of the lane's request register. The
+  specification says only "still in the pipeline". A step that writes at
+  edge 10 with the lookup no longer counted and the request still in the
+  register would age out an entry that was hit, and with it the rule
+  that a step in the cycle of the overrun is not held would fail.
+* A request that arrives in the cycle in which its lane frees its head is
+  an overrun when the lane was full at the last edge, and is then dropped
+  unless it merges, as in the RTL. The lane's timing in section 7.4 of the
+  specification gives the same count.
+* A request merged with a refresh that finished in the last 12 cycles
+  finds the slot at age 0, because a scan step in that window counts the
+  slot as refreshed. The model asserts this at every such merge.
+* A held step keeps its place in the bank's schedule. It reads the word,
+  waits for a free bank edge and takes that edge without writing, and it
+  is counted against the hold at that edge. A held step of an entry at
+  the age limit reads no key words, since it cannot age the entry out.
+* The step of an empty bucket ends at its read in the model and counts
+  against the hold there. At full size a step always writes its word.
+* The stash lane waits while the engine or the scanner holds the stash
+  entry, as the refresh unit did, and holds nothing itself. The RTL only
+  waits for the scanner's stash write.
+
 6. What the models leave out
 ============================
 
@@ -368,4 +561,56 @@ make:
   steps may start at any edge rather than every step interval. Counters,
   the result word and configuration other than insert and delete are not
   modelled.
-* Reset and the initialisation walk are in neither model.
+* Lanes of depth 1 for the banks and the stash, in place of 8 and 4. A
+  lane of depth 1 is full with one request waiting and one in progress,
+  so three slots of one bank with refreshes waiting are enough for a
+  drop. The depth sets how many requests come before a drop, while the
+  drop, the hold and the merge do not depend on it, so the rules hold for
+  lanes of 8 and 4 as they do for 1.
+* Three buckets in bank 0, one in bank 2 and none in banks 1 and 3, in
+  place of 256 each, and holds of 6 steps in bank 0 and 2 in bank 2, in
+  place of 512 at the model's age limit of 1. Each hold is (L + 1) times
+  the number of buckets of its bank in the model, as at full size. Steps
+  of one bank visit its buckets in a fixed order, so a hold of that many
+  steps covers exactly L + 1 steps of every bucket of the bank, the
+  bucket of the overrunning request's entry included, whatever the number
+  of buckets. The buckets of banks 1 and 3 and the unused buckets of banks
+  0 and 2 would only add steps that change nothing in the model, and scan
+  steps already start at any edge.
+* One stash entry. A request for it that finds the stash lane full
+  always merges, so the stash lane never drops in the model. The stash has
+  no hold, because at full size its lane cannot fill. A stash entry
+  requests a refresh only at a nonzero age, its requests merge while one
+  is queued, in progress or finished in the last 12 cycles, and ages rise
+  by at most one entry per step interval of 16 cycles or more. At most
+  STASH_DEPTH requests plus one per step interval then reach the lane,
+  which carries one every 2 cycles and loses one cycle only at each stash
+  step. This argument was not checked by a model, since a full stash lane
+  would need more stash entries and their lookups than the lanes run
+  allows within its time limit.
+* Age limit 1 only. At that limit a hold of L + 1 sweeps and a refresh
+  give a dropped hit the same lifetime, and so does a hold of one sweep,
+  the count of the earlier form of the change. The lanes run with the
+  count reduced to one step per bucket (``hold_steps`` returning
+  ``bank_buckets(b)`` in a copy of ``build/model/update_engine_lanes.m``,
+  built and run by hand with 8 threads at commit ``03575fe``) found no
+  error in 4,252,736 states and 7,675,978 rules fired (118 s), so the
+  model cannot tell the two forms apart and has no findings variant for
+  the earlier form. The difference only shows at a limit of 2 or more,
+  which would need a wider age field and a check of lifetime in sweeps
+  rather than the check of hit since the last step, so it is left to the
+  testbench with a run at age limit 3. That ageing of a bank resumes after
+  its hold is not checked by the models either.
+* The lanes run has at most three lookups, all of the other flows, and
+  one insert of K1 after them, with ``evt_ready`` held high. Runs that
+  also allowed lookups of K1 and K2, deletes, event stalls or the insert
+  at any time went past five minutes. With deletes and event stalls
+  added, the search had reached 8,200,000 states after 106 s. The main
+  run keeps all of these but fills no lane. The other flows' lookups
+  learn nothing when they miss.
+* The refresh counter, its backlog and status bit ``idle`` are not
+  modelled.
+* Reset and the initialisation walk are in neither model. The hold
+  counters are cleared by reset in the specification and start at 0 in
+  the model. ``SET_AGEING`` and ageing turned off are not modelled, since
+  the age limit is fixed and scan steps may start at any edge.

@@ -7,18 +7,25 @@
 
 MODEL_DIR      := model
 MODEL_BUILD    := build/model
-MODEL_NAMES    := update_messages update_engine
+MODEL_NAMES    := update_messages update_engine update_engine_lanes
 MODEL_THREADS  ?= 8
 MODEL_TIMEOUT  ?= 300
 RUMUR          ?= rumur
 MODEL_CC       ?= gcc
 MODEL_CFLAGS   := -std=gnu11 -O2 -mcx16
 
-# Rules as first planned, one variant each, every one of which must fail
-MODEL_FINDINGS_update_messages := PLAN_AGE_COMPARE PLAN_REFRESH_WINDOW \
-                                  PLAN_LEARN_DEDUP PLAN_NO_REUSE_GAP
-MODEL_FINDINGS_update_engine   := PLAN_RECORD_EDGE PLAN_REFRESH_WINDOW \
-                                  PLAN_STASH_COMPARE
+# The lanes run is the engine model with the other flows' lookups, which
+# fill the refresh lane of bank 0, in place of lookups of K1 and K2
+MODEL_LANES_SETTINGS := PACKETS=4 FLOW_PACKETS=1 OTHER_LOOKUPS=3 FLOW_LOOKUPS=false \
+                        DELETES=false EVENT_STALLS=false
+
+# Rules as first planned, and the ageing of release 1.0, one variant each,
+# every one of which must fail
+MODEL_FINDINGS_update_messages     := PLAN_AGE_COMPARE PLAN_REFRESH_WINDOW \
+                                      PLAN_LEARN_DEDUP PLAN_NO_REUSE_GAP
+MODEL_FINDINGS_update_engine       := PLAN_RECORD_EDGE PLAN_REFRESH_WINDOW \
+                                      PLAN_STASH_COMPARE
+MODEL_FINDINGS_update_engine_lanes := PLAN_NO_HOLD
 
 .PHONY: model model-findings
 
@@ -28,6 +35,18 @@ MODEL_FINDINGS_update_engine   := PLAN_RECORD_EDGE PLAN_REFRESH_WINDOW \
 
 $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m
 	mkdir -p $(MODEL_BUILD)
+	$(RUMUR) --threads $(MODEL_THREADS) --output $@ $<
+
+$(MODEL_BUILD)/update_engine_lanes.m: $(MODEL_DIR)/update_engine.m
+	mkdir -p $(MODEL_BUILD)
+	cp $< $@
+	@for setting in $(MODEL_LANES_SETTINGS); do \
+	  name=$${setting%%=*}; value=$${setting##*=}; \
+	  sed -i "s/^\(  $$name *:\) [a-z0-9]*;/\1 $$value;/" $@; \
+	  grep -q "^  $$name *: $$value;" $@ || { echo "model: no constant $$name in $<"; rm -f $@; exit 1; }; \
+	done
+
+$(MODEL_BUILD)/update_engine_lanes.c: $(MODEL_BUILD)/update_engine_lanes.m
 	$(RUMUR) --threads $(MODEL_THREADS) --output $@ $<
 
 $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
@@ -54,12 +73,12 @@ model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%)
 	done
 
 # Each variant puts one plan rule back and must give an error trace
-model-findings:
-	@mkdir -p $(MODEL_BUILD)
+model-findings: $(MODEL_BUILD)/update_engine_lanes.m
 	@set -e; for pair in $(foreach n,$(MODEL_NAMES),$(foreach f,$(MODEL_FINDINGS_$(n)),$(n):$(f))); do \
 	  name=$${pair%%:*}; flag=$${pair##*:}; \
 	  variant=$(MODEL_BUILD)/$${name}_$$flag; \
-	  sed "s/^\(  $$flag *:\) false;/\1 true;/" $(MODEL_DIR)/$$name.m > $$variant.m; \
+	  source=$(MODEL_DIR)/$$name.m; [ -f $$source ] || source=$(MODEL_BUILD)/$$name.m; \
+	  sed "s/^\(  $$flag *:\) false;/\1 true;/" $$source > $$variant.m; \
 	  grep -q "^  $$flag *: true;" $$variant.m || { echo "model: no constant $$flag in $$name"; exit 1; }; \
 	  $(RUMUR) --threads $(MODEL_THREADS) --output $$variant.c $$variant.m > /dev/null; \
 	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$variant $$variant.c -lpthread; \

@@ -3,14 +3,23 @@
 -- =============================================================================
 
 -- One rule is one clock edge. Its parameters are the inputs of that cycle:
--- the packet on the key bus, evt_ready and the scanner's step tick. The
--- places are as in update_messages.m: subtable 0 and 1 buckets of one way
--- (each in its own fingerprint bank) and a one-entry stash, with K1 and K2
--- sharing buckets and fingerprint and KO, another flow, in subtable 0 at
--- the start. The host sends at most PACKETS packets.
+-- the packet on the key bus, evt_ready and the scanner's step tick. K1 and
+-- K2 share their buckets (subtable 0 in bank 0, subtable 1 in bank 2) and
+-- their fingerprint, and the stash has one entry. Bank 0 has two more
+-- buckets, held by the flows O1 and O2, so that its refresh lane can fill.
+-- KO, another flow, holds the subtable 0 bucket at the start. Buckets have
+-- one way. The host sends at most PACKETS packets.
 
 const
+  -- Host. The lanes run (model.mk) sends three lookups of the other flows
+  -- and then one insert, with evt_ready held high.
   PACKETS       : 3;
+  FLOW_PACKETS  : 3;
+  OTHER_LOOKUPS : 0;
+  FLOW_LOOKUPS  : true;
+  DELETES       : true;
+  EVENT_STALLS  : true;
+
   QUEUE_DEPTH   : 1;
   FIFO_DEPTH    : 1;
   HOST_DEPTH    : 3;
@@ -19,6 +28,10 @@ const
   READ_BACK     : 2;
   LEARN_ACTION  : 0;
   INSERT_ACTION : 1;
+
+  -- Refresh lanes
+  LANE_DEPTH       : 1;
+  STASH_LANE_DEPTH : 1;
 
   -- Lookup pipeline edges, counted from the key input register. A packet
   -- enters the model at edge 2, since nothing before reads the banks.
@@ -31,39 +44,52 @@ const
   RESOLVE_EDGE  : 9;
   STATUS_EDGE   : 10;
 
-  -- Rules as first planned. The findings run sets one of them at a time to
-  -- true and must fail.
+  -- Rules as first planned, and the ageing of release 1.0, which holds no
+  -- bank after an overrun. The findings run sets one of them at a time to true
+  -- and must fail.
   PLAN_RECORD_EDGE    : false;
   PLAN_REFRESH_WINDOW : false;
   PLAN_STASH_COMPARE  : false;
+  PLAN_NO_HOLD        : false;
 
   K1    : 0;
   K2    : 1;
   KO    : 2;
-  STASH : 2;
+  O1    : 3;
+  O2    : 4;
   MISS  : 0;
 
+  -- Places: the buckets of K1 and K2, the stash entry, and the buckets of
+  -- O1 and O2. Bank 0 holds three buckets, bank 2 one, banks 1 and 3 none.
+  STASH       : 2;
+  O1_BUCKET   : 3;
+  O2_BUCKET   : 4;
+  FIRST_STEP  : 0;
+
 type
-  Key        : 0..2;
+  Key        : 0..4;
   Flow       : 0..1;
   Act        : 0..1;
   Age        : 0..AGE_LIMIT;
-  Loc        : 0..2;
+  Loc        : 0..4;
   TableLoc   : 0..1;
+  Bank       : 0..3;
+  HoldCount  : 0..(AGE_LIMIT + 1) * 3;
   Outcome    : 0..2;
   Stage      : ENTRY_EDGE..STATUS_EDGE;
   Timer      : 0..WINDOW;
   Countdown  : 0..READ_BACK;
   Fp         : enum { FP_FLOW, FP_OTHER };
   OpKind     : enum { OP_LEARN, OP_INSERT, OP_DELETE };
-  PacketKind : enum { P_NONE, P_LOOKUP_K1, P_LOOKUP_K2, P_INSERT, P_DELETE };
+  PacketKind : enum { P_NONE, P_LOOKUP_K1, P_LOOKUP_K2, P_LOOKUP_KO,
+                      P_LOOKUP_O1, P_LOOKUP_O2, P_INSERT, P_DELETE };
   EventKind  : enum { EV_LEARN, EV_AGE_OUT, EV_INSERT_DONE, EV_DELETE_DONE,
                       EV_LEARN_FAILED, EV_INSERT_FAILED, EV_DELETE_NOT_FOUND };
   Command    : enum { CMD_NONE, CMD_OP_READ, CMD_OP_WRITE, CMD_SCAN_READ };
   OpPhase    : enum { E_IDLE, E_FP_READ, E_CMD_READ, E_WAIT, E_DECIDE,
                       E_CMD_WRITE, E_FP_WRITE, E_STASH_WRITE };
   ScanPhase  : enum { S_IDLE, S_FP_READ, S_CMD_READ, S_WAIT, S_WRITE };
-  RefPhase   : enum { R_IDLE, R_FP_READ, R_FP_WRITE };
+  LanePhase  : enum { L_IDLE, L_START, L_READ, L_TAKE, L_WRITE };
 
   Entry: record
     valid : boolean;
@@ -76,7 +102,7 @@ type
   Slot: record
     valid  : boolean;
     kind   : PacketKind;
-    key    : Flow;
+    key    : Key;
     fphit  : array [TableLoc] of boolean;
     fpage  : array [TableLoc] of Age;
     hit    : boolean;
@@ -103,6 +129,20 @@ type
     key  : Flow;
   end;
 
+  Lane: record
+    phase : LanePhase;
+    queue : array [0..LANE_DEPTH-1] of Loc;
+    count : 0..LANE_DEPTH;
+    slot  : Loc;
+    snap  : Entry;
+  end;
+
+  StashLane: record
+    busy  : boolean;
+    queue : array [0..STASH_LANE_DEPTH-1] of Loc;
+    count : 0..STASH_LANE_DEPTH;
+  end;
+
 var
   -- Banks and stash
   entry          : array [Loc] of Entry;
@@ -111,6 +151,7 @@ var
   -- Lookup pipeline, indexed by edges since the key input register
   pipe           : array [Stage] of Slot;
   sent           : 0..PACKETS;
+  others         : 0..OTHER_LOOKUPS;
 
   -- Insertion queue and engine operation
   queue          : array [0..QUEUE_DEPTH-1] of Operation;
@@ -132,12 +173,13 @@ var
   scan_key_read  : boolean;
   scan_wait      : Countdown;
 
-  -- Refresh queue and refresh in flight
-  refresh_queued : array [Loc] of boolean;
+  -- Refresh lanes, their request register and the holds of 1.1
+  lane           : array [Bank] of Lane;
+  stash_lane     : StashLane;
+  request        : boolean;
+  request_loc    : Loc;
   recent_refresh : array [Loc] of Timer;
-  rphase         : RefPhase;
-  ref_loc        : Loc;
-  ref_snap       : Entry;
+  hold           : array [Bank] of HoldCount;
 
   -- Event FIFO
   fifo           : array [0..FIFO_DEPTH-1] of Event;
@@ -182,9 +224,59 @@ begin
   return MISS;
 end;
 
-function is_lookup(s: Slot): boolean;
+function is_flow_lookup(s: Slot): boolean;
 begin
   return s.valid & (s.kind = P_LOOKUP_K1 | s.kind = P_LOOKUP_K2);
+end;
+
+function is_other_lookup(s: Slot): boolean;
+begin
+  return s.valid & (s.kind = P_LOOKUP_KO | s.kind = P_LOOKUP_O1 | s.kind = P_LOOKUP_O2);
+end;
+
+function is_lookup(s: Slot): boolean;
+begin
+  return is_flow_lookup(s) | is_other_lookup(s);
+end;
+
+-- Place of the other flows, which never move
+function home(k: Key): Loc;
+begin
+  return (k = O1) ? O1_BUCKET : ((k = O2) ? O2_BUCKET : 0);
+end;
+
+function bank_of(l: Loc): Bank;
+begin
+  return (l = 1) ? 2 : 0;
+end;
+
+-- Buckets of each bank in the model
+function bank_buckets(b: Bank): HoldCount;
+begin
+  if b = 0 then
+    return (OTHER_LOOKUPS > 0) ? 3 : 1;
+  end;
+  return (b = 2) ? 1 : 0;
+end;
+
+-- Steps of the bank's buckets that an overrun holds: one per bucket in
+-- each of AGE_LIMIT + 1 sweeps, the lifetime that a refresh gives
+function hold_steps(b: Bank): HoldCount;
+begin
+  return (AGE_LIMIT + 1) * bank_buckets(b);
+end;
+
+-- Sweep order: subtable 0 buckets, subtable 1 bucket, stash. The buckets
+-- of O1 and O2 are left out of runs without their lookups.
+function next_step(l: Loc): Loc;
+begin
+  switch l
+  case 0:         return (OTHER_LOOKUPS > 0) ? O1_BUCKET : 1;
+  case O1_BUCKET: return O2_BUCKET;
+  case O2_BUCKET: return 1;
+  case 1:         return STASH;
+  else            return 0;
+  end;
 end;
 
 function same_word(a: Entry; b: Entry): boolean;
@@ -200,9 +292,9 @@ end;
 -- Lookups in flight may report the value k has after this write
 procedure observe(k: Key);
 begin
-  if k != KO then
+  if k = K1 | k = K2 then
     for i: Stage do
-      if is_lookup(pipe[i]) & i < RESOLVE_EDGE then
+      if is_flow_lookup(pipe[i]) & i < RESOLVE_EDGE then
         if pipe[i].key = k then
           pipe[i].seen[value(k)] := true;
         end;
@@ -236,7 +328,7 @@ end;
 
 function op_holds(l: Loc): boolean;
 begin
-  return ophase != E_IDLE;
+  return ophase != E_IDLE & l < O1_BUCKET;
 end;
 
 function scan_holds(l: Loc): boolean;
@@ -244,20 +336,62 @@ begin
   return sphase != S_IDLE & scan_pos = l;
 end;
 
-function ref_holds(l: Loc): boolean;
+-- A bank lane holds its bucket from the read to the write. The stash lane
+-- writes in one cycle and holds nothing.
+function lane_holds(l: Loc): boolean;
 begin
-  return rphase != R_IDLE & ref_loc = l;
+  if l = STASH then
+    return false;
+  end;
+  return lane[bank_of(l)].phase != L_IDLE & lane[bank_of(l)].phase != L_START
+         & lane[bank_of(l)].slot = l;
 end;
 
--- Fingerprint hits recorded in the pipeline, from the record register up to
--- the refresh request
+function place_busy(l: Loc): boolean;
+begin
+  return scan_holds(l) | lane_holds(l);
+end;
+
+function queued(l: Loc): boolean;
+begin
+  if l = STASH then
+    return exists i: 0..STASH_LANE_DEPTH-1 do
+             i < stash_lane.count & stash_lane.queue[i] = l
+           end;
+  end;
+  return exists i: 0..LANE_DEPTH-1 do
+           i < lane[bank_of(l)].count & lane[bank_of(l)].queue[i] = l
+         end;
+end;
+
+function in_progress(l: Loc): boolean;
+begin
+  if l = STASH then
+    return stash_lane.busy;
+  end;
+  return lane[bank_of(l)].phase != L_IDLE & lane[bank_of(l)].slot = l;
+end;
+
+-- The stash lane cannot fill, so the stash is never held
+function held(l: Loc): boolean;
+begin
+  if PLAN_NO_HOLD | l = STASH then
+    return false;
+  end;
+  return hold[bank_of(l)] > 0;
+end;
+
+-- Fingerprint hits in the pipeline, from the fingerprint read until the
+-- lane has taken or dropped the refresh request
 function pipeline_hit(l: Loc): boolean;
 var first: Stage;
 begin
   first := PLAN_RECORD_EDGE ? RECORD_EDGE : FP_READ_EDGE;
   for i: Stage do
-    if is_lookup(pipe[i]) & i < RESOLVE_EDGE then
-      if l != STASH & i >= first then
+    if is_lookup(pipe[i]) & i < STATUS_EDGE then
+      if is_other_lookup(pipe[i]) then
+        if i >= first & pipe[i].hit & pipe[i].where = l then return true; end;
+      elsif l != STASH & l < O1_BUCKET & i >= first then
         if pipe[i].fphit[l] then return true; end;
       elsif l = STASH & i >= STASH_EDGE then
         if pipe[i].hit & pipe[i].where = STASH then return true; end;
@@ -269,14 +403,14 @@ end;
 
 function refreshed(l: Loc): boolean;
 begin
-  return refresh_queued[l] | ref_holds(l)
+  return queued(l) | in_progress(l)
        | (!PLAN_REFRESH_WINDOW & recent_refresh[l] > 0)
        | pipeline_hit(l);
 end;
 
 function ages_out(l: Loc; e: Entry): boolean;
 begin
-  return e.valid & !refreshed(l) & e.age = AGE_LIMIT;
+  return e.valid & !refreshed(l) & !held(l) & e.age = AGE_LIMIT;
 end;
 
 -- =============================================================================
@@ -346,7 +480,7 @@ begin
   free := false;
   if !found then
     for l: Loc do
-      if !free then
+      if !free & l < O1_BUCKET then
         if l = STASH then
           free := !entry[STASH].valid;
         else
@@ -493,19 +627,21 @@ end;
 
 startstate "reset"
 begin
+  -- O1 and O2 start at the age limit, so that their first hits request
+  -- refreshes
   for l: Loc do
-    if l != 0 then
+    if l = 1 | l = STASH | (l >= O1_BUCKET & OTHER_LOOKUPS = 0) then
       entry[l].valid := false;
       undefine entry[l].fp;
       undefine entry[l].age;
+      entry[l].key := KO;
     else
       entry[l].valid := true;
       entry[l].fp := FP_OTHER;
-      entry[l].age := 0;
+      entry[l].age := (l = 0) ? 0 : AGE_LIMIT;
+      entry[l].key := (l = O1_BUCKET) ? O1 : ((l = O2_BUCKET) ? O2 : KO);
     end;
-    entry[l].key := KO;
     entry[l].act := 0;
-    refresh_queued[l] := false;
     recent_refresh[l] := 0;
     hit_since[l] := false;
   end;
@@ -515,6 +651,7 @@ begin
     pipe[i].valid := false;
   end;
   sent := 0;
+  others := 0;
   undefine queue;
   qcount := 0;
   ophase := E_IDLE;
@@ -527,14 +664,24 @@ begin
   reserved := false;
   recent_learn[K1] := 0;
   recent_learn[K2] := 0;
-  scan_pos := 0;
+  scan_pos := FIRST_STEP;
   sphase := S_IDLE;
   undefine scan_snap;
   undefine scan_key_read;
   undefine scan_wait;
-  rphase := R_IDLE;
-  undefine ref_loc;
-  undefine ref_snap;
+  for b: Bank do
+    lane[b].phase := L_IDLE;
+    undefine lane[b].queue;
+    lane[b].count := 0;
+    undefine lane[b].slot;
+    undefine lane[b].snap;
+    hold[b] := 0;
+  end;
+  stash_lane.busy := false;
+  undefine stash_lane.queue;
+  stash_lane.count := 0;
+  request := false;
+  undefine request_loc;
   undefine fifo;
   fcount := 0;
   undefine entry[STASH].key;
@@ -553,15 +700,25 @@ end;
 ruleset packet: PacketKind; ready: boolean; tick: boolean do
 rule "edge"
   (packet = P_NONE | (sent < PACKETS & !pipe[ENTRY_EDGE].valid))
+  & ((packet = P_LOOKUP_KO | packet = P_LOOKUP_O1 | packet = P_LOOKUP_O2)
+     ? others < OTHER_LOOKUPS
+     : (packet = P_NONE | (sent - others < FLOW_PACKETS & others = OTHER_LOOKUPS)))
+  & (FLOW_LOOKUPS | !(packet = P_LOOKUP_K1 | packet = P_LOOKUP_K2))
+  & (DELETES | packet != P_DELETE)
+  & (EVENT_STALLS | ready)
   & (!tick | sphase = S_IDLE)
 ==>
 var before     : array [Loc] of Entry;
-    fp_busy    : array [TableLoc] of boolean;
+    fp_busy    : array [Bank] of boolean;
     stash_busy : boolean;
+    stash_step : boolean;
     cmd_busy   : boolean;
+    full       : boolean;
     s          : Slot;
     k          : Key;
+    l          : Loc;
     done       : boolean;
+    stepped    : boolean;
 begin
   before := entry;
 
@@ -575,13 +732,16 @@ begin
 
   -- Lookups take the fingerprint banks at edge 3, the command register at
   -- edge 5 and, for a scan step, the stash at edge 8
-  for t: TableLoc do
-    fp_busy[t] := is_lookup(pipe[FP_READ_EDGE - 1]);
+  for b: Bank do
+    fp_busy[b] := is_lookup(pipe[FP_READ_EDGE - 1]);
   end;
   stash_busy := !PLAN_STASH_COMPARE & is_lookup(pipe[STASH_EDGE - 1]);
+  stash_step := false;
   cmd_busy := false;
-  if is_lookup(pipe[COMMAND_EDGE - 1]) then
+  if is_flow_lookup(pipe[COMMAND_EDGE - 1]) then
     cmd_busy := pipe[COMMAND_EDGE - 1].fphit[0] | pipe[COMMAND_EDGE - 1].fphit[1];
+  elsif is_other_lookup(pipe[COMMAND_EDGE - 1]) then
+    cmd_busy := pipe[COMMAND_EDGE - 1].hit;
   end;
 
   -- Key banks carry out the engine command loaded at the last edge
@@ -612,7 +772,7 @@ begin
 
   switch ophase
   case E_IDLE:
-    if qcount > 0 & sphase = S_IDLE & rphase = R_IDLE then
+    if qcount > 0 & !place_busy(0) & !place_busy(1) & !place_busy(STASH) then
       op := queue[0];
       for i: 0..QUEUE_DEPTH-1 do
         if i + 1 < QUEUE_DEPTH then queue[i] := queue[i + 1]; end;
@@ -623,10 +783,10 @@ begin
     end;
 
   case E_FP_READ:
-    if !fp_busy[0] & !fp_busy[1] then
+    if !fp_busy[bank_of(0)] & !fp_busy[bank_of(1)] then
       for t: TableLoc do
         op_snap[t] := entry[t];
-        fp_busy[t] := true;
+        fp_busy[bank_of(t)] := true;
       end;
       ophase := E_CMD_READ;
     end;
@@ -664,9 +824,9 @@ begin
     if !isundefined(op_wait) then
       if op_wait > 0 then
         op_wait := op_wait - 1;
-      elsif !fp_busy[target] then
+      elsif !fp_busy[bank_of(target)] then
         assert same_word(entry[target], op_snap[target]) "fingerprint word changed under the engine";
-        fp_busy[target] := true;
+        fp_busy[bank_of(target)] := true;
         op_commit();
       end;
     end;
@@ -679,10 +839,13 @@ begin
   -- Scanner
   -- ---------------------------------------------------------------------------
 
+  -- A step counts against the hold of its bank in the cycle of its write,
+  -- and so does the step of an empty bucket, which ends at its read.
   done := false;
+  stepped := false;
   switch sphase
   case S_IDLE:
-    if tick & !op_holds(scan_pos) & !ref_holds(scan_pos) then
+    if tick & !op_holds(scan_pos) & !lane_holds(scan_pos) then
       scan_key_read := false;
       if scan_pos = STASH then
         scan_snap := entry[STASH];
@@ -698,8 +861,8 @@ begin
     end;
 
   case S_FP_READ:
-    if !fp_busy[scan_pos] then
-      fp_busy[scan_pos] := true;
+    if !fp_busy[bank_of(scan_pos)] then
+      fp_busy[bank_of(scan_pos)] := true;
       scan_snap := entry[scan_pos];
       if scan_snap.valid then
         sphase := S_WRITE;
@@ -726,22 +889,27 @@ begin
     end;
 
   case S_WRITE:
-    -- Refreshed or not is decided in the cycle of the write
+    -- Held, refreshed or not is decided in the cycle of the write. A held
+    -- step keeps its bank cycle but writes nothing, not even the age 0 of
+    -- a refreshed slot.
     if ages_out(scan_pos, scan_snap) & !scan_key_read then
       sphase := S_CMD_READ;
-    elsif (scan_pos = STASH & !stash_busy | scan_pos != STASH & !fp_busy[scan_pos])
+    elsif (scan_pos = STASH & !stash_busy | scan_pos != STASH & !fp_busy[bank_of(scan_pos)])
           & (!ages_out(scan_pos, scan_snap) | room()) then
       if scan_pos != STASH then
-        fp_busy[scan_pos] := true;
+        fp_busy[bank_of(scan_pos)] := true;
+      else
+        stash_step := true;
       end;
       assert same_word(entry[scan_pos], scan_snap) "slot changed under the scanner";
-      if refreshed(scan_pos) then
+      if held(scan_pos) then
+      elsif refreshed(scan_pos) then
         entry[scan_pos].age := 0;
       elsif ages_out(scan_pos, scan_snap) then
         assert !hit_since[scan_pos] "entry hit since the last step is aged out";
         k := entry[scan_pos].key;
         clear_entry(scan_pos);
-        if k != KO then
+        if k = K1 | k = K2 then
           recent_learn[k] := 0;
         end;
         push_event(EV_AGE_OUT, k);
@@ -749,60 +917,121 @@ begin
       else
         entry[scan_pos].age := scan_snap.age + 1;
       end;
-      hit_since[scan_pos] := false;
       done := true;
     end;
   end;
   if done then
+    if scan_pos != STASH & hold[bank_of(scan_pos)] > 0 then
+      hold[bank_of(scan_pos)] := hold[bank_of(scan_pos)] - 1;
+    end;
     hit_since[scan_pos] := false;
     sphase := S_IDLE;
     undefine scan_snap;
     undefine scan_key_read;
-    scan_pos := (scan_pos + 1) % 3;
+    scan_pos := next_step(scan_pos);
   end;
 
   -- ---------------------------------------------------------------------------
-  -- Refresh
+  -- Refresh lanes
   -- ---------------------------------------------------------------------------
 
-  switch rphase
-  case R_IDLE:
-    done := false;
-    for l: Loc do
-      if !done & refresh_queued[l] & !op_holds(l) & !scan_holds(l) then
-        done := true;
-        refresh_queued[l] := false;
-        if l = STASH then
-          if entry[STASH].valid then
-            entry[STASH].age := 0;
-            recent_refresh[STASH] := WINDOW;
-          end;
-        else
-          ref_loc := l;
-          rphase := R_FP_READ;
+  -- Whether a request finds its lane full is decided on the lane as it was
+  -- at the last edge, since the lane frees its head only with this one.
+  if request then
+    if request_loc = STASH then
+      full := stash_lane.count = STASH_LANE_DEPTH;
+    else
+      full := lane[bank_of(request_loc)].count = LANE_DEPTH;
+    end;
+  end;
+
+  for b: Bank do
+    switch lane[b].phase
+    case L_IDLE:
+    case L_START:
+      if !op_holds(lane[b].slot) & !scan_holds(lane[b].slot) then
+        lane[b].phase := L_READ;
+      end;
+    case L_READ:
+      if !fp_busy[b] then
+        fp_busy[b] := true;
+        lane[b].snap := entry[lane[b].slot];
+        lane[b].phase := L_TAKE;
+      end;
+    case L_TAKE:
+      -- A slot no longer valid or already at age 0 is not written
+      if !lane[b].snap.valid | lane[b].snap.age = 0 then
+        recent_refresh[lane[b].slot] := WINDOW;
+        lane[b].phase := L_IDLE;
+      else
+        lane[b].phase := L_WRITE;
+      end;
+    case L_WRITE:
+      if !fp_busy[b] then
+        fp_busy[b] := true;
+        l := lane[b].slot;
+        assert same_word(entry[l], lane[b].snap) "slot changed under the refresh lane";
+        entry[l].age := 0;
+        recent_refresh[l] := WINDOW;
+        lane[b].phase := L_IDLE;
+      end;
+    end;
+
+    -- The next request is taken in the cycle in which the last one ends
+    if lane[b].phase = L_IDLE then
+      undefine lane[b].slot;
+      undefine lane[b].snap;
+      if lane[b].count > 0 then
+        lane[b].slot := lane[b].queue[0];
+        for i: 0..LANE_DEPTH-1 do
+          if i + 1 < LANE_DEPTH then lane[b].queue[i] := lane[b].queue[i + 1]; end;
         end;
+        undefine lane[b].queue[LANE_DEPTH - 1];
+        lane[b].count := lane[b].count - 1;
+        lane[b].phase := L_START;
       end;
     end;
+  end;
 
-  case R_FP_READ:
-    if !fp_busy[ref_loc] then
-      fp_busy[ref_loc] := true;
-      ref_snap := entry[ref_loc];
-      rphase := R_FP_WRITE;
+  -- The stash lane writes one age a cycle, except in the cycle of a scan
+  -- step's write, and only on an entry that the engine and scanner leave
+  if stash_lane.busy & !stash_step & !op_holds(STASH) & !scan_holds(STASH) then
+    if entry[STASH].valid & entry[STASH].age != 0 then
+      entry[STASH].age := 0;
     end;
+    recent_refresh[STASH] := WINDOW;
+    stash_lane.busy := false;
+  elsif !stash_lane.busy & stash_lane.count > 0 then
+    stash_lane.busy := true;
+    for i: 0..STASH_LANE_DEPTH-1 do
+      if i + 1 < STASH_LANE_DEPTH then stash_lane.queue[i] := stash_lane.queue[i + 1]; end;
+    end;
+    undefine stash_lane.queue[STASH_LANE_DEPTH - 1];
+    stash_lane.count := stash_lane.count - 1;
+  end;
 
-  case R_FP_WRITE:
-    if !fp_busy[ref_loc] then
-      fp_busy[ref_loc] := true;
-      assert same_word(entry[ref_loc], ref_snap) "slot changed under the refresh";
-      if ref_snap.valid then
-        entry[ref_loc].age := 0;
-        recent_refresh[ref_loc] := WINDOW;
-      end;
-      rphase := R_IDLE;
-      undefine ref_loc;
-      undefine ref_snap;
+  -- Request register: merge, queue or drop. A request that finds its bank
+  -- lane full is an overrun and holds the bank whether it merges or not. It
+  -- reloads the count after this edge's step, so a step writing at this
+  -- edge is not held by it.
+  if request then
+    l := request_loc;
+    if full & l != STASH then
+      hold[bank_of(l)] := hold_steps(bank_of(l));
     end;
+    if queued(l) | in_progress(l) then
+    elsif recent_refresh[l] > 0 then
+      assert !entry[l].valid | entry[l].age = 0 "refresh merged into a finished one, slot aged since";
+    elsif full then
+    elsif l = STASH then
+      stash_lane.queue[stash_lane.count] := l;
+      stash_lane.count := stash_lane.count + 1;
+    else
+      lane[bank_of(l)].queue[lane[bank_of(l)].count] := l;
+      lane[bank_of(l)].count := lane[bank_of(l)].count + 1;
+    end;
+    request := false;
+    undefine request_loc;
   end;
 
   -- ---------------------------------------------------------------------------
@@ -814,7 +1043,7 @@ begin
     if s.valid then
       switch j
       case FP_READ_EDGE:
-        if is_lookup(s) then
+        if is_flow_lookup(s) then
           for t: TableLoc do
             s.fphit[t] := before[t].valid & before[t].fp = FP_FLOW;
             if s.fphit[t] then
@@ -823,10 +1052,19 @@ begin
               undefine s.fpage[t];
             end;
           end;
+        elsif is_other_lookup(s) then
+          -- Another flow hits its own slot only, and needs no key compare
+          s.where := home(s.key);
+          s.hit := before[s.where].valid & before[s.where].key = s.key;
+          if s.hit then
+            s.hitage := before[s.where].age;
+          else
+            undefine s.where;
+          end;
         end;
 
       case KEY_READ_EDGE:
-        if is_lookup(s) then
+        if is_flow_lookup(s) then
           s.hit := false;
           for t: TableLoc do
             if s.fphit[t] & before[t].key = s.key then
@@ -840,7 +1078,7 @@ begin
         end;
 
       case STASH_EDGE:
-        if is_lookup(s) then
+        if is_flow_lookup(s) then
           if before[STASH].valid & before[STASH].key = s.key then
             assert !s.hit "two matches for one key";
             s.hit := true;
@@ -854,26 +1092,26 @@ begin
         if is_lookup(s) then
           s.learn := false;
           if s.hit then
-            assert s.seen[s.hitact + 1] "hit on a value the key never had";
-            hit_since[s.where] := true;
-            if s.hitage != 0 & !refresh_queued[s.where] & !ref_holds(s.where)
-               & recent_refresh[s.where] = 0 then
-              refresh_queued[s.where] := true;
+            if is_flow_lookup(s) then
+              assert s.seen[s.hitact + 1] "hit on a value the key never had";
             end;
-          else
+            hit_since[s.where] := true;
+            if s.hitage != 0 then
+              assert !request "two refresh requests in one cycle";
+              request := true;
+              request_loc := s.where;
+            end;
+          elsif is_flow_lookup(s) then
             assert s.seen[MISS] "miss on a key that was present throughout";
             s.learn := true;
           end;
-          undefine s.fphit;
-          undefine s.hit;
-          undefine s.where;
           undefine s.hitact;
           undefine s.hitage;
           undefine s.seen;
         end;
 
       case STATUS_EDGE:
-        if is_lookup(s) then
+        if is_flow_lookup(s) then
           if s.learn then
             -- K2 is only ever learned, so a second learn of a present K2
             -- means the duplicate window was too short.
@@ -887,6 +1125,7 @@ begin
               if !present(s.key) then owed[s.key] := true; end;
             end;
           end;
+        elsif is_other_lookup(s) then
         elsif qcount < QUEUE_DEPTH then
           assert hcount < HOST_DEPTH "host table too small";
           host[hcount].key := K1;
@@ -899,6 +1138,10 @@ begin
           end;
           hcount := hcount + 1;
         end;
+        undefine s.fphit;
+        undefine s.hit;
+        undefine s.where;
+        undefine s.learn;
       else
       end;
     end;
@@ -912,8 +1155,17 @@ begin
     sent := sent + 1;
     pipe[ENTRY_EDGE].valid := true;
     pipe[ENTRY_EDGE].kind := packet;
-    pipe[ENTRY_EDGE].key := (packet = P_LOOKUP_K2) ? K2 : K1;
-    if is_lookup(pipe[ENTRY_EDGE]) then
+    if is_other_lookup(pipe[ENTRY_EDGE]) then
+      others := others + 1;
+    end;
+    switch packet
+    case P_LOOKUP_K2: pipe[ENTRY_EDGE].key := K2;
+    case P_LOOKUP_KO: pipe[ENTRY_EDGE].key := KO;
+    case P_LOOKUP_O1: pipe[ENTRY_EDGE].key := O1;
+    case P_LOOKUP_O2: pipe[ENTRY_EDGE].key := O2;
+    else              pipe[ENTRY_EDGE].key := K1;
+    end;
+    if is_flow_lookup(pipe[ENTRY_EDGE]) then
       for o: Outcome do pipe[ENTRY_EDGE].seen[o] := false; end;
       pipe[ENTRY_EDGE].seen[value(pipe[ENTRY_EDGE].key)] := true;
     end;
@@ -933,6 +1185,11 @@ invariant "valid slot holds the key of its fingerprint"
     entry[t].valid -> (entry[t].fp = FP_OTHER) = (entry[t].key = KO)
   end;
 
+invariant "one unit holds a place"
+  forall l: Loc do
+    (op_holds(l) ? 1 : 0) + (scan_holds(l) ? 1 : 0) + (lane_holds(l) ? 1 : 0) <= 1
+  end;
+
 invariant "events tell the table"
   fcount = 0 -> forall k: Key do mirror[k] = copies(k) end;
 
@@ -941,5 +1198,6 @@ invariant "a missed learn is pending, done or counted"
 
 -- Drained, every accepted insert and delete has had its completion event
 liveness "engine and queues drain"
-  ophase = E_IDLE & qcount = 0 & fcount = 0 & hcount = 0
-  & forall l: Loc do !refresh_queued[l] end;
+  ophase = E_IDLE & qcount = 0 & fcount = 0 & hcount = 0 & !request
+  & !stash_lane.busy & stash_lane.count = 0
+  & forall b: Bank do lane[b].phase = L_IDLE & lane[b].count = 0 end;
