@@ -1,5 +1,5 @@
 diff --git a/rtl/flt_scanner.sv b/rtl/flt_scanner.sv
-index 2375975..97ee426 100644
+index 2375975..ce11463 100644
 --- a/rtl/flt_scanner.sv
 +++ b/rtl/flt_scanner.sv
 @@ -35,6 +35,7 @@ module flt_scanner
@@ -10,7 +10,7 @@ index 2375975..97ee426 100644
  
    // Bucket held by the scanner
    output logic                               held,
-@@ -248,6 +249,52 @@ module flt_scanner
+@@ -248,6 +249,57 @@ module flt_scanner
    assign read_conflict = fp_read_valid & (subtable ? (fp_read_b1 == bucket) : (fp_read_b0 == bucket));
    assign compare_busy  = st_compare_valid;
  
@@ -22,39 +22,44 @@ index 2375975..97ee426 100644
 +  // lifetime that its refresh would have given. A held step writes nothing
 +  // and deletes nothing. A new overrun starts the count again.
 +  //
-+  // The overrun and the held writes are registered before they reach the
-+  // count, to keep the lanes' merge logic and the bank grant off its inputs.
-+  // The registered overrun holds the bank in the cycle after the overrun,
-+  // before the count is loaded, and a held write is counted one cycle late,
-+  // which is harmless with steps at least 16 cycles apart.
++  // The overrun and the bank's writes are registered before they reach the
++  // count, to keep the lanes' merge logic and the bank grant off its inputs,
++  // and a flag per bank, kept with the count, says that it is not zero. The
++  // registered overrun holds the bank in the cycle after the overrun, before
++  // the count is loaded, and a held write is counted one cycle late, which
++  // is harmless with steps at least 16 cycles apart.
 +  logic [3:0][11:0] hold_steps;
++  logic [3:0]       holding;
 +  logic [3:0]       overrun;
-+  logic [3:0]       held_written;
++  logic [3:0]       written;
 +  logic             hold;
 +  logic             bank_written;
 +
-+  assign hold         = (hold_steps[{subtable, bucket[0]}] != 12'd0) | overrun[{subtable, bucket[0]}];
++  assign hold         = holding[{subtable, bucket[0]}] | overrun[{subtable, bucket[0]}];
 +  assign bank_written = (state == WRITE) & fp_grant & ~read_conflict;
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
-+      overrun      <= '0;
-+      held_written <= '0;
++      overrun <= '0;
++      written <= '0;
 +    end else begin
-+      overrun      <= refresh_overrun;
-+      held_written <= (bank_written && hold) ? (4'h1 << {subtable, bucket[0]}) : 4'h0;
++      overrun <= refresh_overrun;
++      written <= bank_written ? (4'h1 << {subtable, bucket[0]}) : 4'h0;
 +    end
 +  end
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      hold_steps <= '0;
++      holding    <= '0;
 +    end else begin
 +      for (int k = 0; k < 4; k++) begin
 +        if (overrun[k]) begin
 +          hold_steps[k] <= {4'(age_limit) + 4'd1, 8'd0};
-+        end else if (held_written[k] && hold_steps[k] != 12'd0) begin
++          holding[k]    <= 1'b1;
++        end else if (written[k] && holding[k]) begin
 +          hold_steps[k] <= hold_steps[k] - 12'd1;
++          holding[k]    <= (hold_steps[k] != 12'd1);
 +        end
 +      end
 +    end
@@ -63,7 +68,7 @@ index 2375975..97ee426 100644
    // ==========================================================================
    // Bucket step
    // ==========================================================================
-@@ -379,7 +426,7 @@ module flt_scanner
+@@ -379,7 +431,7 @@ module flt_scanner
          end
          WRITE: begin
            if (fp_grant && !read_conflict) begin
@@ -72,7 +77,7 @@ index 2375975..97ee426 100644
            end
          end
          KEY_READ: begin
-@@ -415,7 +462,7 @@ module flt_scanner
+@@ -415,7 +467,7 @@ module flt_scanner
      end
    end
  
@@ -81,7 +86,7 @@ index 2375975..97ee426 100644
                     | ((state == PUSH) & push_grant & (out_ways == (4'h1 << out_way)))
                     | ((state == STASH) & ~compare_busy & ~entry_out)
                     | ((state == STASH_OUT) & push_grant);
-@@ -429,7 +476,7 @@ module flt_scanner
+@@ -429,7 +481,7 @@ module flt_scanner
    // Bank requests and events
    // ==========================================================================
    assign fp_request = (state == READ) | (state == WRITE);

@@ -22,7 +22,7 @@ gds   = "$layout/flt_eco1.gds"
 # ----------------------------------------------------------------------------
 
 [frozen]
-start  = "build/pnr/9_eco.odb"
+start  = "build/pnr/9_eco.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # ----------------------------------------------------------------------------
