@@ -11,6 +11,7 @@ read_db $patch_start
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
+read_spef $::env(PATCH_SPEF)
 source $rc_script
 foreach {layer resistance} $m8_m9_rc { set_layer_rc -layer $layer -resistance $resistance }
 set_dont_use $dont_use_cells
@@ -180,7 +181,7 @@ while {[llength $candidates]} {
 # Placement
 # ------------------------------------------------------------------------------
 # A new cell starts at the centre of the placed cells it connects to, and is
-# then legalized with every other cell locked.
+# then placed and legalized with every other cell locked.
 proc connected_centre {inst} {
     set xs {}
     set ys {}
@@ -211,6 +212,13 @@ foreach inst $new_cells {
     if {[$inst getPlacementStatus] eq "NONE"} { error "[$inst getName] connects to no placed cell" }
 }
 
+# The new cells gather at a few centres in an area that is already full.
+# Legalized there, they pushed 120 cells 12 rows away and overflowed the
+# global route by 928 tracks, and spread by hand along a spiral their nets
+# grew to 14 fF and missed setup by 476 ps. Global placement of the new cells
+# alone, with every other cell locked, spreads them by density and keeps
+# them near what they connect to.
+set patch_density 0.62
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
@@ -218,6 +226,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+global_placement -incremental -density $patch_density -skip_io
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
@@ -225,9 +234,14 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 # Clock and scan of the new registers
 # ------------------------------------------------------------------------------
-# A new register takes the leaf clock net, scan enable and scan input of the
-# nearest scan flop on the same clock root, and is put on that flop's chain
-# just ahead of it.
+# A new register takes the scan enable and scan input of the nearest scan
+# flop on its clock root, and is put on that flop's chain just ahead of it.
+# Of the three nearest such flops, it takes the leaf clock net whose
+# arrival, read on the routed parasitics of the start, lies nearest the
+# median over all candidates. Leaf arrivals near the patch spread by about
+# 50 ps, and new registers clocked from the nearest flop's leaf were up to
+# 42 ps ahead of the registers launching into them. Farther leaves, up to
+# the eighth nearest, drew long clock wires with their wider spacing.
 proc clock_root {net} {
     global root_of
     set name [$net getName]
@@ -241,9 +255,8 @@ proc clock_root {net} {
             set master [[$driver getMaster] getName]
             if {[string match {ICG*} $master]} {
                 set root [$driver getName]
-            } elseif {[string match {BUF*} $master] || [string match {CKINV*} $master] || [string match {INV*} $master]} {
-                set input [$driver findITerm A]
-                set root [clock_root [$input getNet]]
+            } elseif {[string match {BUF*} $master] || [string match {INV*} $master]} {
+                set root [clock_root [[$driver findITerm A] getNet]]
             }
         }
     }
@@ -255,6 +268,8 @@ set flops {}
 foreach inst [$block getInsts] {
     if {[string match {SDF*} [[$inst getMaster] getName]] && $inst ni $new_cells} { lappend flops $inst }
 }
+set candidates [dict create]
+set arrivals {}
 foreach entry $new_flops {
     lassign $entry inst source
     lassign [$inst getLocation] x y
@@ -263,31 +278,113 @@ foreach entry $new_flops {
         lassign [$flop getLocation] fx fy
         lappend ranked [list [expr {abs($fx - $x) + abs($fy - $y)}] $flop]
     }
-    set neighbour ""
+    set nearest {}
     foreach candidate [lsort -integer -index 0 $ranked] {
         set flop [lindex $candidate 1]
-        if {[clock_root [[$flop findITerm CLK] getNet]] eq $source} { set neighbour $flop; break }
+        if {[clock_root [[$flop findITerm CLK] getNet]] ne $source} continue
+        set arrival [get_property [get_pins "[$flop getName]/CLK"] arrival_max_rise]
+        lappend nearest [list $flop $arrival]
+        lappend arrivals $arrival
+        if {[llength $nearest] == 3} break
     }
-    if {$neighbour eq ""} { error "no scan flop on clock root $source near [$inst getName]" }
+    if {![llength $nearest]} { error "no scan flop on clock root $source near [$inst getName]" }
+    dict set candidates $inst $nearest
+}
+set target [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+puts [format "patch: median clock arrival of the candidates %.1f ps" $target]
 
-    [$inst findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
+foreach entry $new_flops {
+    lassign $entry inst source
+    set nearest [dict get $candidates $inst]
+    set neighbour [lindex $nearest 0 0]
+    set best 1e9
+    foreach candidate $nearest {
+        lassign $candidate flop arrival
+        if {abs($arrival - $target) < $best} {
+            set best [expr {abs($arrival - $target)}]
+            set leaf [[$flop findITerm CLK] getNet]
+        }
+    }
+
+    [$inst findITerm CLK] connect $leaf
     [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
     set scan_in [$neighbour findITerm SI]
     set scan_net [$scan_in getNet]
     [$inst findITerm SI] connect $scan_net
     $scan_in disconnect
     $scan_in connect [[$inst findITerm QN] getNet]
-    foreach net [list [[$neighbour findITerm CLK] getNet] $scan_net [[$inst findITerm QN] getNet]] {
+    foreach net [list $leaf $scan_net [[$inst findITerm QN] getNet]] {
         dict set rewired_nets [$net getName] $net
     }
-    lappend flops $inst
-    puts "patch: [$inst getName] clocked and scanned beside [$neighbour getName]"
+    puts "patch: [$inst getName] on leaf [$leaf getName], scanned ahead of [$neighbour getName]"
 }
+
+# ------------------------------------------------------------------------------
+# Setup of the new logic
+# ------------------------------------------------------------------------------
+# The count chains of the patch are made of the smallest cells, which the
+# later repair rounds leave alone while they meet timing, and the M7
+# aggressor check reads them 20 ps slower than the flow. They are repaired
+# here to a margin on placement estimates, with every unchanged cell and
+# net untouched, so only new cells are resized and only new nets buffered.
+# Unchanged paths that share a net with the patch, such as the reset tree,
+# are mended by buffering that net.
+set patch_setup_margin 60
+estimate_parasitics -placement
+set is_new [dict create]
+foreach inst $new_cells { dict set is_new [$inst getName] 1 }
+set new_nets [dict create]
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set new_nets [$net getName] 1 }
+    }
+}
+set untouched_cells [dict create]
+foreach inst [$block getInsts] {
+    if {![dict exists $is_new [$inst getName]]} {
+        dict set untouched_cells [$inst getName] 1
+        $inst setDoNotTouch 1
+    }
+}
+set untouched_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $new_nets [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend untouched_nets $net
+    }
+}
+set before_repair [llength [$block getInsts]]
+repair_timing -setup -setup_margin $patch_setup_margin
+foreach net $untouched_nets { $net setDoNotTouch 0 }
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+puts "patch: setup repair of the new logic added [expr {[llength [$block getInsts]] - $before_repair}] cells"
+
+# Repair can remove new buffers, so the list of new cells is taken again.
+set new_cells {}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $untouched_cells [$inst getName]]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend new_cells $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # ------------------------------------------------------------------------------
 # Routing of the touched nets
 # ------------------------------------------------------------------------------
-set touched_nets $rewired_nets
+# Nets are looked up by name, since repair may have removed some of them.
+set touched_nets [dict create]
+foreach name [dict keys $rewired_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched_nets $name $net }
+}
 foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

@@ -40,7 +40,7 @@ $(ECO1_SRC)/design.json: $(ECO1_PATCHES) design.json rtl/files.f $(RTL_FILES) tb
 # The patch stage takes the fan-in cones that the new RTL changes into the
 # finished 1.0 database, then two repair rounds on sign-off's extraction
 # finish it as in 1.0.
-eco1-layout: eco1-source $(ECO1_BASE)/9_eco.odb $(ECO1_BASE)/9_eco.v
+eco1-layout: eco1-source $(ECO1_BASE)/9_eco.odb $(ECO1_BASE)/9_eco.v $(ECO1_BASE)/9_eco.spef
 	$(ECO1_MAKE) $(ECO1_DIR)/pnr/$(ECO1_FINAL).odb $(ECO1_DIR)/pnr/reports/$(ECO1_FINAL)_timing.txt \
 	    $(ECO1_DIR)/pnr/reports/$(ECO1_FINAL).png $(ECO1_DIR)/pnr/flt_eco1.gds
 
@@ -52,12 +52,12 @@ $(PNR_DIR)/patch.txt: $(SYN_DIR)/flt_synth.v scripts/eco_cones.py $(ECO1_BASE)/9
 	    || (tail -20 $(PNR_DIR)/logs/patch.log; exit 1)
 	@cat $(PNR_DIR)/logs/patch.log
 
-$(STAMP_DIR)/patch.sha256: $(PNR_DIR)/patch.txt $(ECO1_BASE)/9_eco.odb flow/10_patch.tcl $(FLOW_COMMON) FORCE
+$(STAMP_DIR)/patch.sha256: $(PNR_DIR)/patch.txt $(ECO1_BASE)/9_eco.odb $(ECO1_BASE)/9_eco.spef flow/10_patch.tcl $(FLOW_COMMON) FORCE
 	$(update_stamp)
 
 $(PNR_DIR)/10_patch.odb: $(STAMP_DIR)/patch.sha256
 	@mkdir -p $(PNR_DIR)/logs
-	PATCH_START=$(ECO1_BASE)/9_eco.odb PATCH_FILE=$(PNR_DIR)/patch.txt PATCH_TO=10_patch \
+	PATCH_START=$(ECO1_BASE)/9_eco.odb PATCH_SPEF=$(ECO1_BASE)/9_eco.spef PATCH_FILE=$(PNR_DIR)/patch.txt PATCH_TO=10_patch \
 	    $(RUN_LAYOUT) flow/10_patch.tcl > $(PNR_DIR)/logs/10_patch.log 2>&1 \
 	    || (tail -30 $(PNR_DIR)/logs/10_patch.log; exit 1)
 	@cat $(PNR_DIR)/reports/10_patch_changes.txt
