@@ -305,3 +305,24 @@ x = 152.272 um (reported as covering it) and on a slow model with the
 setup arc of ``key_data[5]`` removed (reported as a port that the netlist
 times without a setup check in the model). Both runs ended in
 ``VIEWS FAIL`` with the other checks passing.
+
+11. Release 1.1
+===============
+
+Release 1.1 is a functional ECO on the layout of release 1.0, and is
+integrated from its own views, which ``make eco1-views`` writes into
+``build/eco1/pnr/views/`` with their manifest. The changes seen by the top
+level are listed below.
+
+* Function. An overrun of a refresh lane holds the ageing of its
+  fingerprint bank for (limit + 1) sweeps, so a dropped refresh no longer
+  deletes a hit entry (``doc/interface.rst`` section 7.4). Ports,
+  registers, counters and events are unchanged.
+* Pins and outline. The die, core, pins, pin order and the M7 reservation
+  are those of 1.0. The abstract differs from 1.0's only in the
+  obstructions that follow the rerouted nets.
+* Scan. The 60 registers of the change are scan flip-flops on the chains
+  of 1.0, so chain lengths grow and the inversion of some chains changes
+  (``make scan-shift`` on the final layout prints them).
+* Timing. The models are written and checked as for 1.0. Their figures
+  are listed below.

@@ -172,6 +172,18 @@ the bucket of every lane. The lanes grow the update engine from 12,958 to
 18,138 cells in synthesis (``make synth``, ``build/syn/units.txt``, at
 commits ``d1f43e8`` and ``6bd117b``).
 
+Release 1.1 adds the ageing hold of ``doc/interface.rst`` section 7.4. Each
+bank lane reports an overrun, a request that finds its 8 entries full, and
+the scanner keeps a 12-bit count of held steps for each bank, with a flag
+that says it is not zero. The overrun is registered once in the scanner,
+and the count is loaded one cycle after it with 256 x (limit + 1). The
+registered overrun holds the bank in the cycle between, so a step that
+writes in the cycle after the overrun is held, as the specification
+requires. A held write clears the scanner's write enable, and the bank's
+writes are registered before they count down, so the count sees neither
+the lanes' merge compares nor the bank grant in one cycle. Release 1.0 dropped the request and
+the slot could age out at the next step of its bucket.
+
 4.2 Duplicate window
 --------------------
 
@@ -351,3 +363,54 @@ carry the supply across the block and form its pins. M6 joins M8 through
 via stacks whose M7 landing pads sit on unreserved tracks. Macros connect
 through M5 straps over their M4 rails. Static drop must stay under 3% per
 rail, with 3 mW for each key bank and 2 mW for each fingerprint bank.
+
+9. Release 1.1 ECO
+==================
+
+Release 1.1 changes the RTL after hand-off (section 4.1, ageing hold), so
+it is built as a functional ECO on the finished database of release 1.0.
+The RTL and testbench changes are patches in ``eco/``, which ``make``
+applies to a copy in ``build/eco1/src``. The scripts of 1.0 are unchanged,
+and ``make`` rebuilds 1.0 first, so its netlist, abstract, timing models
+and latency report keep the SHA-256 of R09's manifest.
+
+The ECO runs in the steps below (``scripts/eco1.mk``).
+
+1. The patched copy is synthesized with the script of 1.0.
+2. ``scripts/eco_cones.py`` compares the new netlist with the routed 1.0
+   netlist by simulating both on the same random values of inputs,
+   register outputs and SRAM outputs, which pair by name. A new net that
+   equals a routed net while the added registers are cleared is that net
+   modified, and where this mends changed ends and changes no other, the
+   new logic is built beside the routed net and takes its loads. The
+   other changed ends get their fan-in cones copied, stopping at any net
+   whose values equal a routed net's. The whole patch is simulated once
+   more and must leave no end changed.
+3. ``flow/10_patch.tcl`` applies the edits to the 1.0 database, removes
+   the gates left without loads, places the new cells by global placement
+   with every other cell locked, and legalizes them. Each new register is
+   a scan flip-flop, put on the chain of the nearest flop just ahead of it,
+   and clocked from the leaf net of one of the three nearest flops, chosen
+   for its routed clock arrival. The new logic is repaired for setup to a
+   60 ps margin on placement estimates with every unchanged cell and net
+   untouched. Only the nets whose pins changed are routed again.
+4. The two repair rounds of 1.0 (``flow/9_eco.tcl``) repair setup at SS
+   and hold at FF on the sign-off extraction, fill, and the GDS is merged.
+
+The outline, pins, pin order and M7 reservation do not change. The size
+of the ECO is listed below (runs R11 and R12, ``runs/r11_eco1_trials.rst``).
+
+=======================================  ==========
+Figure                                   Cells
+=======================================  ==========
+logic cells of the patch                 284
+registers added (scan flip-flops)        60
+gates removed, left without loads        5
+buffers added by the repair rounds       3
+cells resized by the repair rounds       4
+placed cells, 1.0                        51,676
+placed cells, 1.1                        52,018
+=======================================  ==========
+
+The scan chains grow by the 60 registers, so their lengths differ from
+1.0's (``doc/integration.rst`` section 8).

@@ -120,3 +120,25 @@ fill. A dash marks a figure that the run did not produce.
      - 0
      - 8,431
      - 51,676
+   * - R10
+     - ``cfc4e66``
+     - bench only: ``test=hotbank`` on the RTL of 1.0 (FAIL, 260 hit
+       entries aged out) and of 1.1 (PASS)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - R11
+     - (trials)
+     - ECO of 1.1 on the 1.0 database: patch size, clocking and placement
+       of the new cells (``r11_eco1_trials.rst``)
+     - +3.1 to -541
+     - --
+     - --
+     - 0 to 982
+     - 0 to 149
+     - --
+     - --
