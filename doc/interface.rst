@@ -477,6 +477,25 @@ of 40), as the lane's timing above gives. In release 1.0 each entry whose
 request was dropped aged out at its first step. In release 1.1 none ages
 out during the hold, and the bank ages again after it.
 
+The run ``test=hotbank`` overruns bank lane 0. Every lookup hits an entry
+of bank 0 at line rate, with age limit 1 and step interval 16, in two
+bursts of 256 distinct entries with 8 learns, and then at age limit 3 with
+48 entries. It counts the dropped requests as the requests less the
+refreshes written, and requires that no entry hit between two steps of its
+bucket ages out at the second, and that a dropped entry at limit 3 lives
+longer than a refresh would keep it. The figures of release 1.0 and 1.1
+(run R10, ``runs/r10_hotbank.rst``) are listed below.
+
+=================================================  ==========  ==========
+Figure                                             1.0         1.1
+=================================================  ==========  ==========
+Requests at limit 1                                512         512
+Requests dropped at limit 1                        260         260
+Hit entries aged out at the next step              260         0
+Requests dropped at limit 3                        16          16
+Hit entries aged out early at limit 3              48          0
+=================================================  ==========  ==========
+
 Note that a hit at age 0 requests no refresh. Deleting at the step that
 brings the age to the limit would therefore delete, with a limit of 1, an
 entry that has been hit at every packet since it was added.
