@@ -40,7 +40,12 @@ $(ECO1_SRC)/design.json: $(ECO1_PATCHES) design.json rtl/files.f $(RTL_FILES) tb
 # The patch stage takes the fan-in cones that the new RTL changes into the
 # finished 1.0 database, then two repair rounds on sign-off's extraction
 # finish it as in 1.0.
-eco1-layout: eco1-source $(ECO1_BASE)/9_eco.odb $(ECO1_BASE)/9_eco.v $(ECO1_BASE)/9_eco.spef
+# The 1.0 database is checked, not made: make signoff builds it first and
+# runs 1.0's checks beside this target, and a second make of its stages would
+# race them on the stamps.
+eco1-layout: eco1-source
+	@for file in $(ECO1_BASE)/9_eco.odb $(ECO1_BASE)/9_eco.v $(ECO1_BASE)/9_eco.def $(ECO1_BASE)/9_eco.spef; do \
+	    [ -f $$file ] || { echo "eco1: $$file is missing, run make eco first"; exit 1; }; done
 	$(ECO1_MAKE) $(ECO1_DIR)/pnr/$(ECO1_FINAL).odb $(ECO1_DIR)/pnr/reports/$(ECO1_FINAL)_timing.txt \
 	    $(ECO1_DIR)/pnr/reports/$(ECO1_FINAL).png $(ECO1_DIR)/pnr/flt_eco1.gds
 
