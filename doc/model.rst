@@ -486,6 +486,10 @@ so bank 0 is held for two sweeps of its three buckets. The steps of KO's
 bucket in both sweeps keep age 1, and KO is aged out at the first unheld
 step after them only if it is not hit again.
 
+The full-size test case is ``test=hotbank`` of the release 1.1 testbench
+(``eco/tb.patch``), whose bursts overrun lane 0 as KO's request does here,
+and ``test=refreshlane``, which overruns it with 40 requests.
+
 5. Decisions taken in the models
 ================================
 

@@ -398,18 +398,20 @@ The ECO runs in the steps below (``scripts/eco1.mk``).
    and hold at FF on the sign-off extraction, fill, and the GDS is merged.
 
 The outline, pins, pin order and M7 reservation do not change. The size
-of the ECO is listed below (runs R11 and R12, ``runs/r11_eco1_trials.rst``).
+of the ECO is listed below (run R12 at commit ``ca3b458``, trials in
+``runs/r11_eco1_trials.rst``).
 
 =======================================  ==========
 Figure                                   Cells
 =======================================  ==========
 logic cells of the patch                 284
 registers added (scan flip-flops)        60
+buffers of the new logic's setup repair  12
 gates removed, left without loads        5
-buffers added by the repair rounds       3
-cells resized by the repair rounds       4
+buffers added by the repair rounds       1
+cells resized by the repair rounds       1
 placed cells, 1.0                        51,676
-placed cells, 1.1                        52,018
+placed cells, 1.1                        52,028
 =======================================  ==========
 
 The scan chains grow by the 60 registers, so their lengths differ from
