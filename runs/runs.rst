@@ -142,3 +142,15 @@ fill. A dash marks a figure that the run did not produce.
      - 0 to 149
      - --
      - --
+   * - R12
+     - ``ca3b458``
+     - release 1.1 ECO, own checks and sign-off with the record written;
+       every check passed but ``faults`` (not started, two lists of open
+       items in the tree); M7 aggressor check missed (-16.4 ps)
+     - +9.6
+     - 0
+     - +6.2
+     - --
+     - 0
+     - 8,480
+     - 52,028
