@@ -33,8 +33,9 @@ run did not start: during the run, ``signoff/pending`` was added to the
 working tree beside the existing ``tb/pending``, the copy that the fault
 check takes saw both, and the command refuses two lists of open items.
 ``tb/pending``, which was empty, was removed in commit ``2da305c``, and
-R13 runs the check again. The fault was seen failing the hot-bank run by
-hand (260 hit entries aged out).
+The fault was seen failing the hot-bank run by hand (260 hit entries aged
+out), and in R13 the ``faults`` check passed, the hot-bank run failing on
+the undone hold.
 
 The main figures are listed below beside R08, the recorded sign-off of
 release 1.0.

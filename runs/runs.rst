@@ -154,3 +154,15 @@ fill. A dash marks a figure that the run did not produce.
      - 0
      - 8,480
      - 52,028
+   * - R13
+     - ``2da305c``
+     - releases 1.0 and 1.1 from one clean checkout, both SIGNOFF PASS
+       with the record compared; own checks of 1.1: M7 aggressors and cell
+       classes failed
+     - +9.6
+     - 0
+     - +6.2
+     - --
+     - 0
+     - 8,480
+     - 52,028

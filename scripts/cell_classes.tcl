@@ -25,6 +25,7 @@ set classes {
     tie          "tie cells"                         master       {TIEHI* TIELO*}
     gate         "clock gates"                       master       {ICG*}
     synthesized  "synthesized logic"                 netlist      {}
+    patch        "ECO patch logic"                   name         {eco1_*}
     clock        "clock tree buffers and inverters"  name         {clkbuf_*}
     sram_clock   "SRAM clock buffers"                name         {sram_clock_buffer_*}
     port         "port buffers"                      name         {input[0-9]* output[0-9]*}
@@ -43,20 +44,25 @@ set classes {
 set pass_through {BUF* INV* HB* CKINV*}
 
 # ------------------------------------------------------------------------------
-# Synthesized netlist
+# Synthesized netlists
 # ------------------------------------------------------------------------------
 # Escaped names lose their backslash here and the database's bracket escapes
-# are dropped below, so both sides compare as plain text.
-if {![file readable $netlist]} { error "no synthesized netlist $netlist" }
+# are dropped below, so both sides compare as plain text. An ECO's layout
+# holds cells of the first synthesis and of the patched one, so
+# CLASS_NETLIST may name both.
 set synthesized [dict create]
-set file [open $netlist]
-while {[gets $file line] >= 0} {
-    if {![regexp {^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(} $line -> master name]} continue
-    if {$master in {module input output inout wire assign}} continue
-    dict set synthesized [string trimleft $name \\] 1
+foreach path $netlist {
+    if {![file readable $path]} { error "no synthesized netlist $path" }
+    set before [dict size $synthesized]
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        if {![regexp {^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(} $line -> master name]} continue
+        if {$master in {module input output inout wire assign}} continue
+        dict set synthesized [string trimleft $name \\] 1
+    }
+    close $file
+    if {[dict size $synthesized] == $before} { error "$path holds no instances" }
 }
-close $file
-if {![dict size $synthesized]} { error "$netlist holds no instances" }
 
 # ------------------------------------------------------------------------------
 # Layout

@@ -89,7 +89,7 @@ eco1-checks: eco1-layout
 	$(ECO1_MAKE) checks EQ_STAGE=$(ECO1_FINAL) SCAN_STAGE=$(ECO1_FINAL) LATENCY_STAGE=$(ECO1_FINAL) \
 	    TARGET_LAYOUT=$(ECO1_DIR)/pnr/$(ECO1_FINAL).odb SKEW_DB=$(ECO1_DIR)/pnr/$(ECO1_FINAL).odb || status=1; \
 	$(ECO1_MAKE) check-views || status=1; \
-	$(ECO1_MAKE) cell-classes CLASS_STAGE=$(ECO1_FINAL) || status=1; \
+	$(ECO1_MAKE) cell-classes CLASS_STAGE=$(ECO1_FINAL) CLASS_NETLIST="build/syn/flt_synth.v $(ECO1_DIR)/syn/flt_synth.v" || status=1; \
 	$(ECO1_MAKE) m7-aggressors M7_LAYOUT=$(ECO1_DIR)/pnr/$(ECO1_FINAL).odb || status=1; \
 	exit $$status
 
