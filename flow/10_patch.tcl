@@ -236,12 +236,27 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 # A new register takes the scan enable and scan input of the nearest scan
 # flop on its clock root, and is put on that flop's chain just ahead of it.
-# Of the three nearest such flops, it takes the leaf clock net whose
-# arrival, read on the routed parasitics of the start, lies nearest the
-# median over all candidates. Leaf arrivals near the patch spread by about
-# 50 ps, and new registers clocked from the nearest flop's leaf were up to
-# 42 ps ahead of the registers launching into them. Farther leaves, up to
-# the eighth nearest, drew long clock wires with their wider spacing.
+# The new registers of one bank (its hold count and its flags) share one
+# leaf clock net, since the count's carry paths run between them: in R12,
+# with each register on the leaf of one of its three nearest flops, the
+# bank's count launched from a leaf 49 ps later than the one that captured,
+# and the M7 aggressor check missed by 16.4 ps on that path. A group takes
+# the leaf that most of its registers have among their three nearest
+# flops' leaves, the tie going to the arrival nearest the median of all
+# candidates, read on the routed parasitics of the start; no leaf takes two
+# groups while another candidate is free. Farther leaves, up to the eighth
+# nearest, drew long clock wires with their wider spacing (R11).
+set register_groups {hold_steps 12 holding 1 overrun 1 written 1}
+proc register_group {name} {
+    global register_groups
+    foreach {base width} $register_groups {
+        if {[regexp [format {\.%s\\?\[(\d+)\\?\]} $base] $name -> index]} {
+            return bank[expr {$index / $width}]
+        }
+    }
+    error "new register $name belongs to no group of register_groups"
+}
+
 proc clock_root {net} {
     global root_of
     set name [$net getName]
@@ -293,18 +308,49 @@ foreach entry $new_flops {
 set target [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
 puts [format "patch: median clock arrival of the candidates %.1f ps" $target]
 
+set groups [dict create]
+foreach entry $new_flops {
+    lassign $entry inst source
+    dict lappend groups [register_group [$inst getName]] $inst
+}
+set group_leaf [dict create]
+set taken {}
+foreach group [lsort [dict keys $groups]] {
+    set votes [dict create]
+    set leaf_arrival [dict create]
+    foreach inst [dict get $groups $group] {
+        set seen {}
+        foreach candidate [dict get $candidates $inst] {
+            lassign $candidate flop arrival
+            set leaf [[$flop findITerm CLK] getNet]
+            if {$leaf in $seen} continue
+            lappend seen $leaf
+            dict incr votes $leaf
+            dict set leaf_arrival $leaf $arrival
+        }
+    }
+    set ranked {}
+    dict for {leaf count} $votes {
+        set free [expr {$leaf ni $taken}]
+        lappend ranked [list $free $count [expr {-abs([dict get $leaf_arrival $leaf] - $target)}] $leaf]
+    }
+    # Tcl's sort is stable: free leaves first, then the most votes, then the
+    # arrival nearest the median.
+    set ranked [lsort -decreasing -integer -index 0 [lsort -decreasing -integer -index 1 \
+        [lsort -decreasing -real -index 2 $ranked]]]
+    set best [lindex $ranked 0]
+    set leaf [lindex $best 3]
+    lappend taken $leaf
+    dict set group_leaf $group $leaf
+    puts [format "patch: group %s (%d registers) on leaf %s, %d of them near it, arrival %.1f ps" \
+        $group [llength [dict get $groups $group]] [$leaf getName] [lindex $best 1] [dict get $leaf_arrival $leaf]]
+}
+
 foreach entry $new_flops {
     lassign $entry inst source
     set nearest [dict get $candidates $inst]
     set neighbour [lindex $nearest 0 0]
-    set best 1e9
-    foreach candidate $nearest {
-        lassign $candidate flop arrival
-        if {abs($arrival - $target) < $best} {
-            set best [expr {abs($arrival - $target)}]
-            set leaf [[$flop findITerm CLK] getNet]
-        }
-    }
+    set leaf [dict get $group_leaf [register_group [$inst getName]]]
 
     [$inst findITerm CLK] connect $leaf
     [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
@@ -323,12 +369,15 @@ foreach entry $new_flops {
 # Setup of the new logic
 # ------------------------------------------------------------------------------
 # The count chains of the patch are made of the smallest cells, which the
-# later repair rounds leave alone while they meet timing, and the M7
-# aggressor check reads them 20 ps slower than the flow. They are repaired
+# later repair rounds leave alone while they meet timing. They are repaired
 # here to a margin on placement estimates, with every unchanged cell and
 # net untouched, so only new cells are resized and only new nets buffered.
 # Unchanged paths that share a net with the patch, such as the reset tree,
-# are mended by buffering that net.
+# are mended by buffering that net. The estimates read the patch's paths
+# far better than the routed extraction does (87.2 against 9.6 ps on the
+# worst in R12), and repair goes by the worst end, an unchanged path that
+# it may not touch; the threshold swap after routing (10_swap.tcl) takes
+# the patch's paths to their target on extracted wires.
 set patch_setup_margin 60
 estimate_parasitics -placement
 set is_new [dict create]
@@ -410,6 +459,11 @@ check_supply_pins $patch_to
 write_db      $pnr_dir/$patch_to.odb
 write_def     $pnr_dir/$patch_to.def
 write_verilog $pnr_dir/$patch_to.v
+
+# The cells that the patch added, for the threshold swap after routing.
+set listing [open $report_dir/${patch_to}_new_cells.txt w]
+foreach inst $new_cells { puts $listing [$inst getName] }
+close $listing
 
 # ------------------------------------------------------------------------------
 # Summary

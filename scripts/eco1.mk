@@ -38,7 +38,8 @@ $(ECO1_SRC)/design.json: $(ECO1_PATCHES) design.json rtl/files.f $(RTL_FILES) tb
 # Layout
 # ------------------------------------------------------------------------------
 # The patch stage takes the fan-in cones that the new RTL changes into the
-# finished 1.0 database, then two repair rounds on sign-off's extraction
+# finished 1.0 database, the swap stage speeds up the patch's late cells on
+# the routed extraction, then two repair rounds on sign-off's extraction
 # finish it as in 1.0.
 # The 1.0 database is checked, not made: make signoff builds it first and
 # runs 1.0's checks beside this target, and a second make of its stages would
@@ -69,7 +70,18 @@ $(PNR_DIR)/10_patch.odb: $(STAMP_DIR)/patch.sha256
 
 $(PNR_DIR)/10_patch.def $(PNR_DIR)/10_patch.v: $(PNR_DIR)/10_patch.odb ;
 
-$(eval $(call eco_round,10_patch,10_eco_1,slow fast))
+# Threshold swap of the patch's late cells on the routed patch's extraction.
+$(STAMP_DIR)/swap.sha256: $(PNR_DIR)/10_patch.odb $(PNR_DIR)/10_patch.spef flow/10_swap.tcl $(FLOW_COMMON) FORCE
+	$(update_stamp)
+
+$(PNR_DIR)/10_swap.odb: $(STAMP_DIR)/swap.sha256
+	@mkdir -p $(PNR_DIR)/logs
+	SWAP_FROM=10_patch SWAP_TO=10_swap $(RUN_LAYOUT) flow/10_swap.tcl > $(PNR_DIR)/logs/10_swap.log 2>&1 \
+	    || (tail -30 $(PNR_DIR)/logs/10_swap.log; exit 1)
+
+$(PNR_DIR)/10_swap.def $(PNR_DIR)/10_swap.v: $(PNR_DIR)/10_swap.odb ;
+
+$(eval $(call eco_round,10_swap,10_eco_1,slow fast))
 $(eval $(call eco_round,10_eco_1,10_eco,fast))
 
 $(PNR_DIR)/reports/10_eco.png: $(PNR_DIR)/10_eco.def flow/picture.tcl
