@@ -56,16 +56,16 @@ flt_eco1,bench_refresh_burst_requests,4040
 flt_eco1,bench_refresh_burst_written,4040
 flt_eco1,bench_refresh_hits_lost,0
 flt_eco1,bench_refresh_written,7209
-flt_eco1,cell_area_um2,8479.6
+flt_eco1,cell_area_um2,8479.95
 flt_eco1,core_area_um2,60767.8
 flt_eco1,die_area_um2,61859.8
 flt_eco1,excepted_endpoints,0
 flt_eco1,exceptions,2
-flt_eco1,hold_slack_ns,0.006204
+flt_eco1,hold_slack_ns,0.00603
 flt_eco1,latency_spread_cycles,0
 flt_eco1,period_ns,0.84
-flt_eco1,power_mw,142.337
-flt_eco1,setup_slack_ns,0.009552
+flt_eco1,power_mw,142.352
+flt_eco1,setup_slack_ns,0.045567
 flt_eco1,synth_cells,40177
 flt_eco1,timed_endpoints,52508
-flt_eco1,wire_length_um,738387
+flt_eco1,wire_length_um,738512

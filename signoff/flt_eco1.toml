@@ -24,8 +24,8 @@ gds   = "$layout/flt_eco1.gds"
 [frozen]
 start  = "build/pnr/9_eco.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_43279_", "_68203_", "_68206_", "_68207_", "_68873_", "hold9774"]
-reason = "the five gates are left without loads by the patch and removed; the hold buffer hold9774 is upsized by the first repair round and legalized 0.108 um west"
+except = ["_43279_", "_68203_", "_68206_", "_68207_", "_68873_", "hold14851"]
+reason = "the five gates are left without loads by the patch and removed; the hold buffer hold14851 is upsized by the second repair round and legalized 0.108 um west (hold14324, upsized too, keeps its place)"
 
 # ----------------------------------------------------------------------------
 # Targets of the ECO
