@@ -327,24 +327,25 @@ level are listed below.
 * Timing. The models are written and checked as for 1.0. Their figures
   are listed below.
 
-The views check of release 1.1 (``make eco1-checks``, run R12 at commit
-``ca3b458``) passed on every item. All 335 ports are on their edges, no
-reserved M7 track is covered, and the results by corner are listed below
-beside those of 1.0 (R08).
+The views check of release 1.1 (``make eco1-checks`` on the layout of
+run R15, built at commit ``fe02164``) passed on every item. All 335 ports
+are on their edges, no reserved M7 track is covered, and the results by
+corner are listed below beside those of 1.0 (R08).
 
 =======  ===================  ===================  ====================  ====================
 Corner   Mean port register   Worst difference,    Worst budget slack,   Worst budget slack,
          arrival, 1.1         model and netlist    1.1                   1.0
 =======  ===================  ===================  ====================  ====================
-slow     240.3 ps             0.9 ps               65.7 ps (evt_ready)   64.8 ps (key hold)
-typical  185.4 ps             0.7 ps               38.7 ps (rst_n hold)  38.4 ps (key hold)
-fast     155.0 ps             0.5 ps               23.9 ps               23.9 ps (key hold)
+slow     240.3 ps             0.9 ps               65.8 ps (evt_ready)   64.8 ps (key hold)
+typical  185.4 ps             0.7 ps               38.8 ps (rst_n hold)  38.4 ps (key hold)
+fast     155.0 ps             0.5 ps               23.9 ps (key hold)    23.9 ps (key hold)
 =======  ===================  ===================  ====================  ====================
 
 The port budgets move by less than 1 ps, since the ECO touches no port
 register and no clock buffer above the leaves. The M7 aggressor check
-fails on release 1.1 (section 6 and the README's known limits): the hold
-count of bank 3, which the ECO adds, reads -16.4 ps at SS with a wire
-switching on every reserved track and -13.9 ps with the tracks empty, on
-the layout tool's extraction (R12), while sign-off's timing of the same
-layout passes.
+passes on release 1.1 (same run): +27.2 ps of setup at SS with a wire
+switching on every reserved track (+30.5 ps with the tracks empty) and
++3.8 ps of hold at FF, on paths of 1.0. In R12 it failed (-16.4 ps) on
+the hold count of bank 3, whose registers sat on leaves 49 ps apart; the
+ECO now puts each bank's new registers on one leaf and speeds up the
+patch's late cells (``doc/plan.rst`` section 9, ``runs/r14_m7_closure.rst``).

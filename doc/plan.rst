@@ -389,29 +389,42 @@ The ECO runs in the steps below (``scripts/eco1.mk``).
 3. ``flow/10_patch.tcl`` applies the edits to the 1.0 database, removes
    the gates left without loads, places the new cells by global placement
    with every other cell locked, and legalizes them. Each new register is
-   a scan flip-flop, put on the chain of the nearest flop just ahead of it,
-   and clocked from the leaf net of one of the three nearest flops, chosen
-   for its routed clock arrival. The new logic is repaired for setup to a
-   60 ps margin on placement estimates with every unchanged cell and net
-   untouched. Only the nets whose pins changed are routed again.
-4. The two repair rounds of 1.0 (``flow/9_eco.tcl``) repair setup at SS
+   a scan flip-flop, put on the chain of the nearest flop just ahead of it.
+   The new registers of one bank (its hold count and flags) share one leaf
+   clock net, the one that most of them have among their three nearest
+   flops' leaves, so the count's carry paths see no skew; in R12, with a
+   leaf chosen for each register, bank 3's count launched 49 ps after it
+   captured (``runs/r14_m7_closure.rst``). The new logic is repaired for
+   setup to a 60 ps margin on placement estimates with every unchanged
+   cell and net untouched. Only the nets whose pins changed are routed
+   again.
+4. ``flow/10_swap.tcl`` reads the sign-off extraction of the routed patch
+   at SS and moves the patch's cells on each path under 50 ps one
+   threshold step faster (RVT to LVT, LVT to SLVT), until no such path is
+   left. The estimates of step 3 read the patch's worst path 78 ps better
+   than the extraction did in R12, and the M7 aggressor check reads it
+   about 26 ps worse than the flow. The flavours of a cell differ only in
+   the implant layer, so no wire changes, and unchanged cells are never
+   swapped.
+5. The two repair rounds of 1.0 (``flow/9_eco.tcl``) repair setup at SS
    and hold at FF on the sign-off extraction, fill, and the GDS is merged.
 
 The outline, pins, pin order and M7 reservation do not change. The size
-of the ECO is listed below (run R12 at commit ``ca3b458``, trials in
-``runs/r11_eco1_trials.rst``).
+of the ECO is listed below (run R15 at commit ``0951c28``, trials in
+``runs/r11_eco1_trials.rst`` and ``runs/r14_m7_closure.rst``).
 
 =======================================  ==========
 Figure                                   Cells
 =======================================  ==========
 logic cells of the patch                 284
 registers added (scan flip-flops)        60
-buffers of the new logic's setup repair  12
+buffers of the new logic's setup repair  5
+cells of the patch moved RVT to LVT      35
 gates removed, left without loads        5
-buffers added by the repair rounds       1
-cells resized by the repair rounds       1
+hold buffers added by the repair rounds  9
+1.0 hold buffers upsized by the rounds   2
 placed cells, 1.0                        51,676
-placed cells, 1.1                        52,028
+placed cells, 1.1                        52,029
 =======================================  ==========
 
 The scan chains grow by the 60 registers, so their lengths differ from

@@ -166,3 +166,39 @@ fill. A dash marks a figure that the run did not produce.
      - 0
      - 8,480
      - 52,028
+   * - R14
+     - ``fe02164``
+     - release 1.1 ECO trials: each bank's new registers on one leaf, with
+       a wider setup repair (trial A, uncommitted) or the threshold swap
+       (trial B); M7 aggressor check +26.5 and +27.2 ps; flow's extracted
+       timing
+     - +40.4
+     - 0
+     - +6.1
+     - --
+     - 0
+     - 8,480
+     - 52,029
+   * - R15
+     - ``fe02164``
+     - release 1.1 ECO (trial B), own checks all passed, sign-off with
+       the record written; failed on ``frozen`` alone (an exception that
+       matched no change)
+     - +45.6
+     - 0
+     - +6.0
+     - --
+     - 0
+     - 8,480
+     - 52,029
+   * - R16
+     - ``0951c28``
+     - R15's build judged again with the exceptions corrected: SIGNOFF
+       PASS, record compared
+     - +45.6
+     - 0
+     - +6.0
+     - --
+     - 0
+     - 8,480
+     - 52,029
