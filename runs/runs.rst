@@ -202,3 +202,14 @@ fill. A dash marks a figure that the run did not produce.
      - 0
      - 8,480
      - 52,029
+   * - R17
+     - ``0951c28``
+     - releases 1.0 and 1.1 from one clean checkout: both SIGNOFF PASS
+       with the record compared, every own check of both passed
+     - +45.6
+     - 0
+     - +6.0
+     - --
+     - 0
+     - 8,480
+     - 52,029
