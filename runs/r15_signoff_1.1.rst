@@ -80,6 +80,11 @@ Setup rose from +9.6 to +45.6 ps at SS: the hold counts no longer bind.
 The worst path is again R08's worst of 1.0, from ``u_scanner.position[5]``
 into the write data of an SRAM, with only cells of 1.0 on it. It reads
 3.3 ps less than in R08 (+48.9 ps), with launch and capture clocks within
-0.3 ps of R08's; the cause of the difference was not traced. The threshold
+0.3 ps of R08's. Compared stage by stage with the 1.0 sign-off of R17,
+three of its nets carry more capacitance with the same pins: ``net32``
+(+1.9 fF) and ``_17388_`` (+0.3 fF) keep their wires, so new wires near
+them couple to them, and ``_17604_`` (+1.0 fF) was rewired by the ECO's
+detailed routing, in the patch stage and again in the first repair round,
+although none of its pins changed. The threshold
 swap moved 35 cells of the patch from RVT to LVT; the SLVT share stays at
 7.2 %.
