@@ -213,3 +213,14 @@ fill. A dash marks a figure that the run did not produce.
      - 0
      - 8,480
      - 52,029
+   * - R18
+     - ``74af877``
+     - release commit of 1.1 from one clean checkout: both SIGNOFF PASS
+       with the record compared, every own check of both passed
+     - +45.6
+     - 0
+     - +6.0
+     - --
+     - 0
+     - 8,480
+     - 52,029
