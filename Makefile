@@ -50,9 +50,10 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# $(call run_layout,STAGE[,SCRIPT]) runs flow/STAGE.tcl, or SCRIPT in its place.
 define run_layout
 	@mkdir -p $(PNR_DIR)/logs
-	$(RUN_LAYOUT) flow/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 || (tail -30 $(PNR_DIR)/logs/$(1).log; exit 1)
+	$(RUN_LAYOUT) $(if $(2),$(2),flow/$(1).tcl) > $(PNR_DIR)/logs/$(1).log 2>&1 || (tail -30 $(PNR_DIR)/logs/$(1).log; exit 1)
 endef
 
 define draw
@@ -85,8 +86,13 @@ $(SYN_DIR)/units.txt: $(STAMP_DIR)/synth.sha256
 floorplan: $(PNR_DIR)/2_floorplan.odb
 place: $(PNR_DIR)/3_place.odb $(PNR_DIR)/reports/3_place.png
 
+# A release whose placement or clock tree stage differs names its own stage
+# script (PLACE_STAGE, CTS_STAGE) and the files that the stage reads.
 FLOORPLAN_SCRIPTS := flow/2_floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/reserve_m7.tcl flow/pdn.tcl flow/pins.tcl
-PLACE_SCRIPTS     := flow/3_place.tcl flow/scan_stitch.tcl
+PLACE_STAGE       ?= flow/3_place.tcl
+PLACE_SCRIPTS     ?= $(PLACE_STAGE) flow/scan_stitch.tcl
+CTS_STAGE         ?= flow/5_cts.tcl
+CTS_SCRIPTS       ?= $(CTS_STAGE)
 
 $(STAMP_DIR)/floorplan.sha256: $(SYN_DIR)/flt_synth.v $(FLOORPLAN_SCRIPTS) $(FLOW_COMMON) FORCE
 	$(update_stamp)
@@ -98,7 +104,7 @@ $(STAMP_DIR)/place.sha256: $(PNR_DIR)/2_floorplan.odb $(PLACE_SCRIPTS) $(FLOW_CO
 	$(update_stamp)
 
 $(PNR_DIR)/3_place.odb: $(STAMP_DIR)/place.sha256
-	$(call run_layout,3_place)
+	$(call run_layout,3_place,$(PLACE_STAGE))
 	@cat $(PNR_DIR)/reports/3_place.txt
 
 $(PNR_DIR)/3_place.def: $(PNR_DIR)/3_place.odb ;
@@ -115,11 +121,11 @@ route: $(PNR_DIR)/6_route.odb
 finish: $(PNR_DIR)/7_finish.odb $(PNR_DIR)/reports/7_finish_timing.txt $(PNR_DIR)/reports/7_finish.png
 gds: $(PNR_DIR)/flt.gds
 
-$(STAMP_DIR)/cts.sha256: $(PNR_DIR)/3_place.odb flow/5_cts.tcl $(FLOW_COMMON) FORCE
+$(STAMP_DIR)/cts.sha256: $(PNR_DIR)/3_place.odb $(CTS_SCRIPTS) $(FLOW_COMMON) FORCE
 	$(update_stamp)
 
 $(PNR_DIR)/5_cts.odb: $(STAMP_DIR)/cts.sha256
-	$(call run_layout,5_cts)
+	$(call run_layout,5_cts,$(CTS_STAGE))
 	@cat $(PNR_DIR)/reports/5_cts.txt $(PNR_DIR)/reports/5_cts_port_skew.rpt
 
 $(STAMP_DIR)/route.sha256: $(PNR_DIR)/5_cts.odb flow/6_route.tcl $(FLOW_COMMON) FORCE
@@ -370,3 +376,4 @@ clean:
 include scripts/records.mk
 include scripts/views.mk
 include scripts/eco1.mk
+include scripts/area.mk

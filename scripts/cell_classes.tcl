@@ -14,6 +14,10 @@ set netlist [setting CLASS_NETLIST $::env(SYN_DIR)/flt_synth.v]
 set summary [setting CLASS_SUMMARY $::env(PNR_DIR)/reports/${stage}_timing.txt]
 set report  [setting CLASS_REPORT $::env(PNR_DIR)/reports/cell_classes.txt]
 
+# Limits as pairs of a class (or "placed" for all placed cells) and the most
+# cells that it may hold, such as "placed 49000 hold_scan 600"; empty, none.
+set limits  [setting CLASS_LIMITS {}]
+
 # ------------------------------------------------------------------------------
 # Classes
 # ------------------------------------------------------------------------------
@@ -32,14 +36,14 @@ set classes {
     scan_out     "scan chain output buffers"         name         {scan_out_buffer_*}
     scan_enable  "scan enable tree"                  scan_enable  {rebuffer[0-9]* load_slew[0-9]* split[0-9]* max_cap[0-9]* max_length[0-9]*}
     hold_sram    "hold buffers on SRAM inputs"       hold_sram    {hold[0-9]*}
-    hold_scan    "hold buffers on scan links"        hold_scan    {hold[0-9]*}
+    hold_scan    "cells on scan links"               hold_scan    {hold[0-9]* lockup*}
     hold_other   "hold buffers elsewhere"            name         {hold[0-9]*}
     rebuffer     "setup repair buffers"              name         {rebuffer[0-9]*}
     remap        "setup repair, rebuilt logic"       name         {remap[0-9]*}
     clone        "setup repair, gate copies"         name         {clone[0-9]*}
     split        "load splitting"                    name         {split[0-9]*}
     slew         "slew repair buffers"               name         {load_slew[0-9]*}
-    length       "capacitance and length repair"     name         {max_cap[0-9]* max_length[0-9]*}
+    length       "capacitance and length repair"     name         {max_cap[0-9]* max_length[0-9]* wire[0-9]*}
 }
 set pass_through {BUF* INV* HB* CKINV*}
 
@@ -240,6 +244,34 @@ puts $table [format "%-*s %-*s %8s" $label_width "fill and decaps" $rule_width "
 puts $table [format "%-*s %-*s %8s" $label_width "SRAM macros" $rule_width [join $macro_masters ", "] [grouped $apart(macro)]]
 close $table
 
+# ------------------------------------------------------------------------------
+# Limits
+# ------------------------------------------------------------------------------
+set over {}
+if {[llength $limits] % 2} { error "CLASS_LIMITS is not a list of class and count pairs: $limits" }
+set table [open $report a]
+if {[llength $limits]} { puts $table "" }
+foreach {class most} $limits {
+    if {![string is integer -strict $most]} { error "CLASS_LIMITS: $most is not a count" }
+    if {$class eq "placed"} {
+        set found $placed
+        set label "placed cells"
+    } elseif {[info exists count($class)]} {
+        set found $count($class)
+        set label [lindex $classes [expr {[lsearch -exact $classes $class] + 1}]]
+    } else {
+        error "CLASS_LIMITS names no class $class"
+    }
+    set verdict [expr {$found <= $most ? "within" : "over"}]
+    puts $table [format "limit %-28s %8s of at most %8s  %s" $label [grouped $found] [grouped $most] $verdict]
+    if {$verdict eq "over"} { lappend over "$label: $found, limit $most" }
+}
+close $table
+
 set file [open $report]
 puts [read $file]
 close $file
+foreach {class most} $limits {
+    puts "FIGURE cells_$class [expr {$class eq "placed" ? $placed : $count($class)}]"
+}
+if {[llength $over]} { error "cells over their limit: [join $over {; }]" }

@@ -18,9 +18,11 @@ CLASS_REPORT ?= $(PNR_DIR)/reports/cell_classes.txt
 CLASS_LOG    ?= $(RECORD_DIR)/cell_classes.log
 CLASS_SCRIPT ?= scripts/cell_classes.tcl
 
+CLASS_LIMITS ?=
+
 cell-classes: $(CLASS_SCRIPT)
 	@mkdir -p $(dir $(CLASS_REPORT)) $(dir $(CLASS_LOG))
-	@CLASS_STAGE=$(CLASS_STAGE) CLASS_LAYOUT=$(CLASS_LAYOUT) CLASS_REPORT=$(CLASS_REPORT) \
+	@CLASS_STAGE=$(CLASS_STAGE) CLASS_LAYOUT=$(CLASS_LAYOUT) CLASS_REPORT=$(CLASS_REPORT) CLASS_LIMITS="$(CLASS_LIMITS)" \
 	    $(RUN_LAYOUT) $(CLASS_SCRIPT) > $(CLASS_LOG) 2>&1; \
 	status=$$?; \
 	grep -vE $(LAYOUT_NOISE) $(CLASS_LOG); \

@@ -1,0 +1,61 @@
+# ==============================================================================
+# area.mk   Release 1.2, a new layout of the 1.1 function for area and power
+# ==============================================================================
+
+# Release 1.2 lays out the patched copy of the RTL that eco1-source builds for
+# 1.1 (eco/*.patch applied) in a build folder of its own, with the 1.0 stages
+# except placement and the clock tree, which stand in flow/area/ with the
+# release's settings. Every stage runs in a make of its own whose build folder
+# is build/area, so the stage rules of the Makefile serve all three releases.
+AREA_DIR   := build/area
+AREA_FINAL := 9_eco
+AREA_PLACE := flow/area/3_place.tcl
+AREA_CTS   := flow/area/5_cts.tcl
+AREA_MAKE   = $(MAKE) --no-print-directory BUILD=$(AREA_DIR) RTL_LIST=$(ECO1_SRC)/rtl/files.f TB_RTL_LIST=$(ECO1_SRC)/rtl/files.f \
+              DESIGN_JSON=$(ECO1_SRC)/design.json TB_FILES="$(ECO1_SRC)/tb/flt_model.sv $(ECO1_SRC)/tb/flt_tb.sv" \
+              FINAL_STAGE=$(AREA_FINAL) FINAL_GDS=$(AREA_DIR)/pnr/flt_eco.gds \
+              PLACE_STAGE=$(AREA_PLACE) PLACE_SCRIPTS="$(AREA_PLACE) flow/area/settings.tcl flow/scan_stitch.tcl" \
+              CTS_STAGE=$(AREA_CTS) CTS_SCRIPTS="$(AREA_CTS) flow/area/settings.tcl flow/area/scan_by_leaf.tcl"
+
+# The baseline of release 1.2: the same copy through the 1.0 flow unchanged.
+AREA_BASE_DIR := build/area_base
+AREA_BASE_MAKE = $(MAKE) --no-print-directory BUILD=$(AREA_BASE_DIR) RTL_LIST=$(ECO1_SRC)/rtl/files.f \
+                 TB_RTL_LIST=$(ECO1_SRC)/rtl/files.f DESIGN_JSON=$(ECO1_SRC)/design.json \
+                 TB_FILES="$(ECO1_SRC)/tb/flt_model.sv $(ECO1_SRC)/tb/flt_tb.sv" \
+                 FINAL_STAGE=9_eco FINAL_GDS=$(AREA_BASE_DIR)/pnr/flt_eco.gds
+
+.PHONY: area area-layout area-place area-views area-checks area-baseline area-repair-causes area-ci
+
+area: area-layout area-views
+
+area-place: eco1-source
+	$(AREA_MAKE) place
+
+area-layout: eco1-source
+	$(AREA_MAKE) eco
+
+area-views: area-layout
+	$(AREA_MAKE) views
+
+area-baseline: eco1-source
+	$(AREA_BASE_MAKE) eco
+	$(AREA_BASE_MAKE) cell-classes CLASS_STAGE=9_eco
+
+# ------------------------------------------------------------------------------
+# Setup repair buffers by cause
+# ------------------------------------------------------------------------------
+# One row for each rebuffer* cell of a layout (REPAIR_BUILD, the baseline by
+# default) at its end and in its placement, grouped by scripts/repair_causes.py.
+REPAIR_BUILD ?= $(AREA_BASE_DIR)
+REPAIR_DIR    = $(REPAIR_BUILD)/records
+
+area-repair-causes: scripts/repair_causes.tcl scripts/repair_causes.py
+	@mkdir -p $(REPAIR_DIR)
+	REPAIR_DB=$(REPAIR_BUILD)/pnr/9_eco.odb REPAIR_SPEF=$(REPAIR_BUILD)/pnr/9_eco.spef REPAIR_TABLE=$(REPAIR_DIR)/repair_final.txt \
+	    SYN_DIR=$(REPAIR_BUILD)/syn PNR_DIR=$(REPAIR_BUILD)/pnr $(RUN_LAYOUT) scripts/repair_causes.tcl > $(REPAIR_DIR)/repair_final.log 2>&1 \
+	    || (tail -20 $(REPAIR_DIR)/repair_final.log; exit 1)
+	REPAIR_DB=$(REPAIR_BUILD)/pnr/3_place.odb REPAIR_SPEF=none REPAIR_TABLE=$(REPAIR_DIR)/repair_placed.txt \
+	    SYN_DIR=$(REPAIR_BUILD)/syn PNR_DIR=$(REPAIR_BUILD)/pnr $(RUN_LAYOUT) scripts/repair_causes.tcl > $(REPAIR_DIR)/repair_placed.log 2>&1 \
+	    || (tail -20 $(REPAIR_DIR)/repair_placed.log; exit 1)
+	python3 scripts/repair_causes.py $(REPAIR_DIR)/repair_final.txt $(REPAIR_DIR)/repair_placed.txt > $(REPAIR_DIR)/repair_causes.txt
+	@cat $(REPAIR_DIR)/repair_causes.txt

@@ -1,0 +1,148 @@
+# ============================================================================
+# flt_area.toml   Sign-off configuration of release 1.2, the area level
+# ============================================================================
+
+include = "signoff/flt.limits.toml"
+design  = "build/eco1/src/design.json"
+patience = 3
+
+# The design is the copy with eco/*.patch applied (make eco1-source), laid out
+# anew by make area: the 1.0 flow with the placement and clock tree stages of
+# flow/area/. layout and stage may name another build of the same copy, such
+# as the baseline (-D layout=build/area_base/pnr).
+[vars]
+netlist = "build/area/syn"
+layout  = "build/area/pnr"
+stage   = "9_eco"
+
+[files]
+synth = "$netlist/flt_synth.v"
+def   = "$layout/$stage.def"
+gds   = "$layout/flt_eco.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen start
+# ----------------------------------------------------------------------------
+
+[frozen]
+start  = "build/eco1/pnr/10_eco.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is a new layout of the 1.1 function: it keeps 1.1's ports, pins, pin order and outline, and places and routes every cell anew"
+
+# ----------------------------------------------------------------------------
+# Targets of release 1.2
+# ----------------------------------------------------------------------------
+
+# Below release 1.1's 142.352 mW (R16) on the workload's activity
+[[goal]]
+figure = "power_mw"
+max    = 142.35
+
+# The failing case of 1.0 must still be provoked, and must delete no hit entry.
+[[goal]]
+figure = "bench_hotbank_dropped"
+min    = 1
+
+[[goal]]
+figure = "bench_hotbank_hit_aged_out"
+max    = 0
+
+# The hot-bank run must catch the ageing hold undone.
+[[fault]]
+patch = "tests/faults/eco1_no_hold.patch"
+fails = "bench"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/flt_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/flt_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan; the 16 chains are stitched by location after global placement and strung again in the order of the clock tree once it is built"
+
+# ----------------------------------------------------------------------------
+# Port budgets the specification leaves to the block
+# ----------------------------------------------------------------------------
+
+# The reset comes from the parser's clock domain like the key bus.
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 0.336]
+
+# Scan ports carry no functional data; half the period in func, and half the
+# 4 ns shift period in shift.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# The functional buses keep their budgets in shift, where the SDC times them
+# against the slower clock.
+[[timing.port]]
+name     = "key_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.336]
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.378]
+
+[[timing.port]]
+name      = "evt_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.462]
+output_ns = [0.0, 0.462]
+
+# Drivers and loads at every port
+[[timing.port]]
+name   = "clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["key_data[112]", "key_data[113]", "key_data[114]", "key_data[115]",
+          "key_data[116]", "key_data[117]", "key_data[118]", "key_data[119]"]
+reason = "no lookup or configuration packet uses key_data[119:112]; the interface specification leaves them unused"
