@@ -34,7 +34,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/report.tcl tools/tools.mk $(
 .DELETE_ON_ERROR:
 .PRECIOUS: $(STAMP_DIR)/extract_%.sha256 $(STAMP_DIR)/timing_%.sha256 $(PNR_DIR)/%.spef $(PNR_DIR)/reports/%_timing.txt
 .PHONY: all synth floorplan place cts route finish gds eco views check-floorplan test-check-floorplan \
-        ci ci-flow ci-signoff ci-checks hash-rank signoff-early signoff signoff-release-1.0 signoff-release-1.1 \
+        ci ci-flow ci-signoff ci-checks hash-rank signoff-early signoff signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 \
         clean FORCE
 
 all: place
@@ -257,12 +257,21 @@ $(VIEW_DIR)/latency_report.txt: FORCE
 	@mkdir -p $(@D)
 	$(MAKE) --no-print-directory latency-report LATENCY_STAGE=$(FINAL_STAGE) LATENCY_REPORT=$@
 
-$(VIEW_DIR)/manifest.txt: $(VIEW_LIBS) $(VIEW_DIR)/flt.lef $(VIEW_DIR)/flt.sdc $(VIEW_COPIES) scripts/views_manifest.py
+# A release may hand off more views (VIEW_EXTRA, as FILE=GENERATOR pairs),
+# such as the scan order of 1.2.
+VIEW_EXTRA ?=
+
+$(VIEW_DIR)/scan_order.txt: $(PNR_DIR)/$(FINAL_STAGE).odb scripts/trace_scan_chains.tcl
+	@mkdir -p $(@D)
+	CHAIN_DB=$< CHAIN_TABLE=$(VIEW_DIR)/scan_chains.txt CHAIN_ORDER=$@ $(RUN_LAYOUT) scripts/trace_scan_chains.tcl \
+	    > $(VIEW_DIR)/scan_order.log 2>&1 || (tail -20 $(VIEW_DIR)/scan_order.log; exit 1)
+
+$(VIEW_DIR)/manifest.txt: $(VIEW_LIBS) $(VIEW_DIR)/flt.lef $(VIEW_DIR)/flt.sdc $(VIEW_COPIES) $(foreach pair,$(VIEW_EXTRA),$(firstword $(subst =, ,$(pair)))) scripts/views_manifest.py
 	python3 scripts/views_manifest.py --stage $(FINAL_STAGE) --out $@ \
 	    $(VIEW_DIR)/flt.gds=flow/gds_merge.py $(VIEW_DIR)/flt.lef=flow/8_views.tcl \
 	    $(foreach lib,$(VIEW_LIBS),$(lib)=flow/8_views.tcl) $(VIEW_DIR)/flt.sdc=flow/8_views.tcl \
 	    $(VIEW_DIR)/flt.v=$(VIEW_NETLIST_SCRIPT) $(VIEW_DIR)/flt.spef=flow/extract.tcl \
-	    $(VIEW_DIR)/latency_report.txt=scripts/latency_report.tcl
+	    $(VIEW_DIR)/latency_report.txt=scripts/latency_report.tcl $(VIEW_EXTRA)
 	@cat $@
 
 # ------------------------------------------------------------------------------
@@ -324,24 +333,30 @@ ci:
 	$(MAKE) --no-print-directory signoff-early
 	$(MAKE) --no-print-directory hash-rank
 	$(MAKE) --no-print-directory ci-checks EQ_STAGE=3_place SCAN_STAGE=3_place
+	$(MAKE) --no-print-directory area-ci
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 # The whole flow of release 1.0 from a clean build folder, then the checks and
-# sign-off run of 1.0 beside the ECO of release 1.1 with its own checks and
-# sign-off run. A failing check of our own does not stop the sign-off runs,
-# so that every figure is produced; the target fails at the end if anything
-# failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that
-# moves the main figures, and ECO1_SIGNOFF_FLAGS does so for 1.1 alone.
+# sign-off run of 1.0 beside the ECO of release 1.1 and, after it, the new
+# layout of release 1.2, each with its own checks and sign-off run. 1.2's
+# frozen start is 1.1's final layout, so it signs off after 1.1. A failing
+# check of our own does not stop the sign-off runs, so that every figure is
+# produced; the target fails at the end if anything failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures, and ECO1_SIGNOFF_FLAGS and AREA_SIGNOFF_FLAGS do so for
+# one release. 1.2 is judged under the release bars.
 SIGNOFF_FLAGS ?=
 ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+AREA_SIGNOFF_FLAGS ?= --release $(SIGNOFF_FLAGS)
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory gds eco views
 	@( $(MAKE) --no-print-directory signoff-release-1.0 > $(BUILD)/signoff_1.0.log 2>&1; echo $$? > $(BUILD)/signoff_1.0.status ) & \
 	status=0; \
 	$(MAKE) --no-print-directory signoff-release-1.1 || status=1; \
+	$(MAKE) --no-print-directory signoff-release-1.2 || status=1; \
 	wait; \
 	cat $(BUILD)/signoff_1.0.log; \
 	[ "$$(cat $(BUILD)/signoff_1.0.status)" = 0 ] || status=1; \
@@ -368,8 +383,17 @@ signoff-release-1.1:
 	signoff run signoff/flt_eco1.toml $(ECO1_SIGNOFF_FLAGS) --out $(BUILD)/signoff_eco1 || status=1; \
 	exit $$status
 
+# Release 1.2: the new layout, its views, checks and sign-off run
+signoff-release-1.2:
+	@status=0; \
+	$(MAKE) --no-print-directory area || exit 1; \
+	$(MAKE) --no-print-directory area-checks || status=1; \
+	$(MAKE) --no-print-directory test-area-cell-classes || status=1; \
+	signoff run signoff/flt_area.toml $(AREA_SIGNOFF_FLAGS) --out $(BUILD)/signoff_area || status=1; \
+	exit $$status
+
 clean:
-	rm -rf $(SYN_DIR) $(PNR_DIR) $(STAMP_DIR) $(TEST_DIR) build/eco1
+	rm -rf $(SYN_DIR) $(PNR_DIR) $(STAMP_DIR) $(TEST_DIR) build/eco1 build/area build/area_base
 
 -include scripts/checks.mk
 -include scripts/m7.mk

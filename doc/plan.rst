@@ -429,3 +429,147 @@ placed cells, 1.1                        52,029
 
 The scan chains grow by the 60 registers, so their lengths differ from
 1.0's (``doc/integration.rst`` section 8).
+
+10. Release 1.2 layout
+======================
+
+Release 1.2 is a new layout of the 1.1 function (section 9) in the same
+outline, with the same pins and pin order, built for fewer cells and less
+power. Its RTL is the patched copy that ``make`` already builds for 1.1, and
+its flow is the 1.0 flow with two stages of its own (``flow/area/``): the
+placement keeps no buffers of the placer's timing trials, and the clock tree
+stage strings the scan chains again in the order of the tree. Releases 1.0
+and 1.1 keep building from the same checkout (``scripts/area.mk``).
+
+10.1 Baseline
+-------------
+
+The baseline is the 1.1 RTL through the 1.0 flow unchanged, to the routed
+and extracted layout of its ECO rounds (``make area-baseline``, run R19).
+Its cells fall into the classes below (``make cell-classes``).
+
+=======================================  ==========
+Class                                    Cells
+=======================================  ==========
+synthesized logic                        39,647
+clock tree buffers and SRAM clock        1,172
+hold buffers on scan links               4,200
+hold buffers on SRAM inputs              1,470
+hold buffers elsewhere                   818
+setup repair buffers                     4,767
+scan enable tree                         807
+other repair and port cells              746
+placed cells                             53,627
+=======================================  ==========
+
+Two classes were taken up at their causes. The scan links' hold buffers
+come from chains stitched by location after placement, before the clock
+tree exists, so two flops in a row sit on different leaves in two thirds
+of the links. The setup repair buffers were broken down by
+``make area-repair-causes`` (``scripts/repair_causes.py``). In R19, 4,721
+of the 5,567 ``rebuffer`` cells (796 of them in the ``scan_en`` tree) were
+put in by the timing-driven global placement, which keeps the buffers of
+its own trial repairs. Of the 3,966 outside the ``scan_en`` tree, 99% sat
+on paths with positive slack in the placed layout (ideal clock), and every
+one ended the flow with over 50 ps at the pin that drives it, 87% with over
+100 ps.
+
+10.2 Placement
+--------------
+
+Placement is timing driven as in 1.0, but the placer keeps no buffers of its
+trial repairs (``-keep_resize_below_overflow 0``), so the netlist enters the
+clock tree stage as synthesis left it, with the slew repair's buffers on
+long and wide nets. The setup repair behind the tree then buffers only what
+still misses at the tree's real skew. The chains of 1.0 are still stitched
+by location after global placement, so the placed netlist has complete
+chains for the early checks. Their links are replaced behind the tree.
+
+10.3 Scan chains by clock leaf
+------------------------------
+
+Once the tree and the SRAM clock buffers stand, ``flow/area/scan_by_leaf.tcl``
+takes every scan input off its net, removes the cells that then drive
+nothing, and strings the 11,754 scan flops again in a depth-first walk of
+the clock tree from the ``clk`` port. At each tree net the walk takes the
+net's own flops nearest first, and then the child subtree whose flops'
+centroid lies nearest, until none is left. The flops of one leaf are
+therefore consecutive, and neighbouring leaves in the walk are siblings or
+near cousins in the tree. The walk starts in the south-west corner, where
+the scan ports lie, and is cut into 16 chains of 734 or 735 flops, each from
+``scan_in[i]`` to the buffer that drives ``scan_out[i]``.
+
+Hold on a link between two leaves depends on how much clock path the two
+do not share, since the on-chip variation derate (5%) applies to that part
+twice. In R19, links between leaves that part within four levels of the
+leaves took 0.03 hold buffers each, and links that part nearer the root
+took 0.3 to 0.9 each. The walk orders by the tree rather than by arrival:
+ordering sibling subtrees latest first, tried on R19's tree, lengthened the
+chains' wire from 42 to 53 mm and left more links whose capture clock
+arrives over 3 ps after the launch clock (72 against 52).
+
+A link whose capture leaf arrives later than its launch leaf by more than
+the hold margin needs either a lock-up latch or hold buffers. Each of these
+links took one or two buffers, while a lock-up latch is one cell that also
+loads the leaf clock and switches every cycle in functional mode, so no
+lock-up latch is used and the timing repair behind the tree pads the
+links. In R20 the repair put 27 buffers on 23 links, four of them on the
+link from ``scan_in[0]``, whose input delay is 0 ps at hold.
+
+The chains of R20 are listed below (``reports/5_cts_scan_chains.txt``).
+Depth counts tree nets from the ``clk`` port's net (depth 0).
+
+=================================  ============
+Figure                             R20
+=================================  ============
+chains                             16
+flops per chain                    734 or 735
+leaves per chain                   37 to 59
+links between leaves               715
+of these, parting at depth 7 to 9  594
+of these, parting above depth 5    18
+link wire (Manhattan)              42.4 mm
+cells on scan links                27
+lock-up latches                    0
+=================================  ============
+
+The shift mode is unchanged: 250 MHz with ``constraints/flt_shift.sdc``, and
+``scan_en`` the only control, also the test enable of every clock gate. The
+gated leaves are walked like any other, behind their gate. The functional
+mode is timed with ``scan_en`` at 0, in which the scan links are no paths.
+The flow's own constraints leave ``scan_en`` free, so the repairs time the
+links at the functional period, which covers shift. ``make scan-shift``
+shifts a pattern through every chain of the final netlist, and the order
+of each chain is handed off as ``views/scan_order.txt``
+(``doc/integration.rst`` section 12).
+
+10.4 Size and power
+-------------------
+
+The classes below compare the baseline (R19) with the 1.2 layout (R20),
+both on the flow's final stage.
+
+=======================================  ==========  ==========
+Class                                    R19         R20
+=======================================  ==========  ==========
+synthesized logic                        39,647      39,935
+clock tree buffers and SRAM clock        1,172       943
+cells on scan links                      4,200       27
+hold buffers on SRAM inputs              1,470       1,104
+hold buffers elsewhere                   818         1,475
+setup repair buffers                     4,767       2,337
+slew repair buffers                      239         1,412
+scan enable tree                         807         453
+other repair and port cells              507         533
+placed cells                             53,627      48,219
+power (``power_mw``)                     142.72      142.12
+=======================================  ==========  ==========
+
+Without the placer's buffers the placed netlist misses setup by up to
+452 ps behind the tree, mostly on nets of high fanout that the slew repair
+buffers in chains. The setup repair then adds 2,376 buffers and changes
+the threshold of about 20,000 cells. The setup repair buffers that remain
+sit on paths that end with slack as well (86% with over 100 ps at the
+buffer), since most split a register's loads so that the late one is
+driven alone. The hold buffers elsewhere grew by 657, most on register
+inputs.

@@ -15,7 +15,8 @@ AREA_MAKE   = $(MAKE) --no-print-directory BUILD=$(AREA_DIR) RTL_LIST=$(ECO1_SRC
               DESIGN_JSON=$(ECO1_SRC)/design.json TB_FILES="$(ECO1_SRC)/tb/flt_model.sv $(ECO1_SRC)/tb/flt_tb.sv" \
               FINAL_STAGE=$(AREA_FINAL) FINAL_GDS=$(AREA_DIR)/pnr/flt_eco.gds \
               PLACE_STAGE=$(AREA_PLACE) PLACE_SCRIPTS="$(AREA_PLACE) flow/area/settings.tcl flow/scan_stitch.tcl" \
-              CTS_STAGE=$(AREA_CTS) CTS_SCRIPTS="$(AREA_CTS) flow/area/settings.tcl flow/area/scan_by_leaf.tcl"
+              CTS_STAGE=$(AREA_CTS) CTS_SCRIPTS="$(AREA_CTS) flow/area/settings.tcl flow/area/scan_by_leaf.tcl" \
+              VIEW_EXTRA=$(AREA_DIR)/pnr/views/scan_order.txt=scripts/trace_scan_chains.tcl
 
 # The baseline of release 1.2: the same copy through the 1.0 flow unchanged.
 AREA_BASE_DIR := build/area_base
@@ -59,3 +60,62 @@ area-repair-causes: scripts/repair_causes.tcl scripts/repair_causes.py
 	    || (tail -20 $(REPAIR_DIR)/repair_placed.log; exit 1)
 	python3 scripts/repair_causes.py $(REPAIR_DIR)/repair_final.txt $(REPAIR_DIR)/repair_placed.txt > $(REPAIR_DIR)/repair_causes.txt
 	@cat $(REPAIR_DIR)/repair_causes.txt
+
+# ------------------------------------------------------------------------------
+# Checks of 1.2
+# ------------------------------------------------------------------------------
+# The checks of 1.0 and 1.1 on the final layout, and the cell targets of the
+# release: placed cells, and cells on scan links (hold buffers and lock-up
+# latches).
+AREA_CLASS_LIMITS := placed 49000 hold_scan 600
+
+.PHONY: area-checks area-cell-classes test-area-cell-classes
+
+area-checks: area-layout
+	@status=0; \
+	$(AREA_MAKE) checks EQ_STAGE=$(AREA_FINAL) SCAN_STAGE=$(AREA_FINAL) LATENCY_STAGE=$(AREA_FINAL) \
+	    TARGET_LAYOUT=$(AREA_DIR)/pnr/$(AREA_FINAL).odb SKEW_DB=$(AREA_DIR)/pnr/$(AREA_FINAL).odb || status=1; \
+	$(AREA_MAKE) check-floorplan || status=1; \
+	$(AREA_MAKE) check-views || status=1; \
+	$(MAKE) --no-print-directory area-cell-classes || status=1; \
+	$(AREA_MAKE) m7-aggressors M7_LAYOUT=$(AREA_DIR)/pnr/$(AREA_FINAL).odb || status=1; \
+	exit $$status
+
+area-cell-classes:
+	$(AREA_MAKE) cell-classes CLASS_STAGE=$(AREA_FINAL) CLASS_LIMITS="$(AREA_CLASS_LIMITS)"
+
+# The count must fail on a layout with 800 hold buffers on one scan link.
+AREA_CASE_DIR := $(AREA_DIR)/records/tests
+
+test-area-cell-classes: tests/cases/scan_link_buffers.tcl scripts/cell_classes.tcl
+	@mkdir -p $(AREA_CASE_DIR)
+	CASE_IN=$(AREA_DIR)/pnr/$(AREA_FINAL).odb CASE_OUT=$(AREA_CASE_DIR)/scan_link_buffers.odb \
+	    CASE_SUMMARY_IN=$(AREA_DIR)/pnr/reports/$(AREA_FINAL)_timing.txt CASE_SUMMARY_OUT=$(AREA_CASE_DIR)/scan_link_buffers_timing.txt \
+	    $(RUN_LAYOUT) tests/cases/scan_link_buffers.tcl > $(AREA_CASE_DIR)/scan_link_buffers.log 2>&1 \
+	    || (tail -20 $(AREA_CASE_DIR)/scan_link_buffers.log; exit 1)
+	@if $(AREA_MAKE) cell-classes CLASS_LAYOUT=$(AREA_CASE_DIR)/scan_link_buffers.odb \
+	        CLASS_SUMMARY=$(AREA_CASE_DIR)/scan_link_buffers_timing.txt CLASS_LIMITS="$(AREA_CLASS_LIMITS)" \
+	        CLASS_REPORT=$(AREA_CASE_DIR)/scan_link_buffers.txt CLASS_LOG=$(AREA_CASE_DIR)/scan_link_buffers_classes.log \
+	        > $(AREA_CASE_DIR)/scan_link_buffers_make.log 2>&1; then \
+	    echo "cell-classes passed a layout with 800 hold buffers on a scan link"; exit 1; fi
+	@grep -q 'cells over their limit: placed cells: [0-9]*, limit 49000; cells on scan links: [0-9]*, limit 600' \
+	        $(AREA_CASE_DIR)/scan_link_buffers_make.log \
+	    || (echo "cell-classes failed for another reason"; tail -20 $(AREA_CASE_DIR)/scan_link_buffers_make.log; exit 1)
+	@grep -E '^limit' $(AREA_CASE_DIR)/scan_link_buffers_make.log
+	@echo "cell-classes fails on a layout with 800 hold buffers on a scan link, as it must"
+
+# ------------------------------------------------------------------------------
+# CI
+# ------------------------------------------------------------------------------
+# 1.2 through global placement, the equivalence of its placed netlist and the
+# early sign-off of its constraints and taps.
+area-ci: area-place
+	$(AREA_MAKE) equivalence EQ_STAGE=3_place
+	signoff run signoff/flt_area.toml --early $(AREA_DIR)/pnr/3_place.def --out $(BUILD)/signoff_area_early
+
+# Any target of the Makefile in the 1.2 build, such as
+# make area-run AREA_TARGET="check-floorplan"
+AREA_TARGET ?=
+
+area-run:
+	$(AREA_MAKE) $(AREA_TARGET)

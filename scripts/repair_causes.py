@@ -23,12 +23,13 @@ def read_table(path, may_be_empty=False):
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.split()
-        if len(fields) != 7:
+        if len(fields) != 8:
             sys.exit(f"repair_causes: {path}:{number}: unparsed line: {line}")
-        name, unit, kind, source, fanout, hpwl, slack = fields
+        name, unit, kind, source, fanout, hpwl, slack, driver_slack = fields
         try:
             rows[name] = dict(unit=unit, kind=kind, source=source, fanout=int(fanout), hpwl=float(hpwl),
-                              slack=None if slack == "NA" else float(slack))
+                              slack=None if slack == "NA" else float(slack),
+                              driver_slack=None if driver_slack == "NA" else float(driver_slack))
         except ValueError:
             sys.exit(f"repair_causes: {path}:{number}: unparsed line: {line}")
     if not rows and not may_be_empty:
@@ -87,6 +88,10 @@ def main():
     print()
     print(table("Setup slack at the end (SS, extracted)",
                 collections.Counter(band(row["slack"], [float("-inf"), 0, 25, 50, 100, 200, 300], "ps")
+                                    for row in timing.values()), rest))
+    print()
+    print(table("Setup slack at the pin that drives the buffer, at the end",
+                collections.Counter(band(row["driver_slack"], [float("-inf"), 0, 25, 50, 100, 200, 300], "ps")
                                     for row in timing.values()), rest))
     print()
     at_placement = {name: placed[name] for name in timing if name in placed}

@@ -4,8 +4,9 @@
 # For every rebuffer* cell of the layout REPAIR_DB, the row gives where it
 # sits and what it serves: the unit of the cell that drives it through
 # buffers and inverters, that source's kind (register, SRAM, port or gate),
-# the buffer's fanout, the half-perimeter of its output net and its setup
-# slack at SS. A routed layout is timed on its extraction REPAIR_SPEF with the
+# the buffer's fanout, the half-perimeter of its output net, its setup slack
+# at SS, and that of the pin that drives its input (a buffer that shields a
+# late path from other loads shows the late path's slack there only). A routed layout is timed on its extraction REPAIR_SPEF with the
 # clock tree; REPAIR_SPEF=none times a placed one on placement estimates with
 # an ideal clock. scripts/repair_causes.py groups the rows of two stages.
 
@@ -104,7 +105,7 @@ if {$spef eq "none"} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set table [open $out_file w]
-puts $table "# buffer unit source_kind source fanout hpwl_um slack_ps   ([file tail $layout_db], spef $spef)"
+puts $table "# buffer unit source_kind source fanout hpwl_um slack_ps driver_slack_ps   ([file tail $layout_db], spef $spef)"
 set rows 0
 foreach inst [$block getInsts] {
     if {![string match {rebuffer*} [$inst getName]]} continue
@@ -118,8 +119,16 @@ foreach inst [$block getInsts] {
         set hpwl [expr {([$box dx] + [$box dy]) / double($dbu)}]
     }
     set unit [unit_of [expr {$kind in {register sram gate} ? $source : [$inst getName]}]]
-    puts $table [format "%s %s %s %s %d %.1f %s" [$inst getName] $unit $kind [string map {" " _} $source] \
-        $fanout $hpwl [slack_at [output_pin $inst]]]
+    set driver_slack NA
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+            set driver_slack [slack_at "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        }
+    }
+    puts $table [format "%s %s %s %s %d %.1f %s %s" [$inst getName] $unit $kind [string map {" " _} $source] \
+        $fanout $hpwl [slack_at [output_pin $inst]] $driver_slack]
     incr rows
 }
 close $table

@@ -44,6 +44,17 @@ proc next_link {net} {
 # ------------------------------------------------------------------------------
 set table [open $::env(CHAIN_TABLE) w]
 puts $table [format "%-6s %7s %11s" chain length inversions]
+
+# With CHAIN_ORDER set, every scan flop is also listed in shift order.
+set order NULL
+if {[info exists ::env(CHAIN_ORDER)] && $::env(CHAIN_ORDER) ne ""} {
+    set order [open $::env(CHAIN_ORDER) w]
+    puts $order "# Scan order of [file tail $::env(CHAIN_DB)], written by scripts/trace_scan_chains.tcl"
+    puts $order "# chain  position  inversions  flop"
+    puts $order "# Position 0 is next to scan_in\[chain\]. A bit shifted in at scan_in reaches the"
+    puts $order "# flop's D side of SI after 'inversions' inversions (every SDFH inverts at QN);"
+    puts $order "# the last flop of a chain drives scan_out\[chain\] through buffers."
+}
 set failed 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
@@ -68,6 +79,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set end $target
             break
         }
+        if {$order ne "NULL"} { puts $order [format "%-6d %8d %11d  %s" $chain $length $inversions [$target getName]] }
         incr length
         # The scan flops have QN only, so every flop inverts.
         incr inversions
@@ -82,5 +94,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts $table [format "%-6d %7d %11d" $chain $length $inversions]
 }
 close $table
+if {$order ne "NULL"} { close $order }
 puts [string trimright [read [open $::env(CHAIN_TABLE)]]]
 if {$failed} { error "$failed of $chain_count scan chains could not be traced" }
