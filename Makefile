@@ -389,6 +389,7 @@ signoff-release-1.2:
 	$(MAKE) --no-print-directory area || exit 1; \
 	$(MAKE) --no-print-directory area-checks || status=1; \
 	$(MAKE) --no-print-directory test-area-cell-classes || status=1; \
+	$(MAKE) --no-print-directory test-area-scan-chains || status=1; \
 	signoff run signoff/flt_area.toml $(AREA_SIGNOFF_FLAGS) --out $(BUILD)/signoff_area || status=1; \
 	exit $$status
 

@@ -349,3 +349,47 @@ switching on every reserved track (+30.5 ps with the tracks empty) and
 the hold count of bank 3, whose registers sat on leaves 49 ps apart; the
 ECO now puts each bank's new registers on one leaf and speeds up the
 patch's late cells (``doc/plan.rst`` section 9, ``runs/r14_m7_closure.rst``).
+
+12. Release 1.2
+===============
+
+Release 1.2 is a new layout of the 1.1 function, so its function, ports,
+registers, counters and events are those of 1.1. It is integrated from its
+own views, which ``make area-views`` writes into ``build/area/pnr/views/``
+with their manifest. The changes seen by the top level are listed below.
+
+* Pins and outline. The die, core, pins, pin order and the M7 reservation
+  are those of 1.1, and the sign-off run compares them with 1.1's final
+  layout (``[frozen]`` in ``signoff/flt_area.toml``). Every cell is placed
+  and routed anew, so the abstract's obstructions differ.
+* Clock. The tree is built anew. Its port registers are clocked later
+  than in 1.1, by 50 ps at the slow corner, and the timing models carry
+  that latency, so a top level balanced to 1.1's models must be balanced
+  again.
+* Scan. The 16 chains run in the order of the clock tree, not by
+  location. Chains 0, 2, 5, 8, 10 and 13 hold 734 flip-flops and the
+  others 735 (11,754 in all), so the chains of 735 return their data
+  inverted and those of 734 as shifted in. ``views/scan_order.txt`` gives
+  each flip-flop's chain, position from ``scan_in`` and inversion count,
+  for the test program's pattern mapping. There is no lock-up latch, and
+  shift stays at 4.0 ns with ``scan_en`` the only control.
+* Timing. The models are written and checked as for 1.0. Their figures are
+  listed below.
+
+The views check of release 1.2 (``make area-checks`` on the layout of run
+R20, built at commit ``2f3e374``) passed on every item. All 335 ports are on
+their edges, no reserved M7 track is covered, and the results by corner are
+listed below beside those of 1.1 (R15).
+
+=======  ===================  ===================  ====================  ====================
+Corner   Mean port register   Worst difference,    Worst budget slack,   Worst budget slack,
+         arrival, 1.2         model and netlist    1.2                   1.1
+=======  ===================  ===================  ====================  ====================
+slow     290.3 ps             0.9 ps               68.8 ps (evt_ready)   65.8 ps (evt_ready)
+typical  225.5 ps             0.7 ps               54.8 ps (key hold)    38.8 ps (rst_n hold)
+fast     188.7 ps             0.6 ps               36.7 ps (key hold)    23.9 ps (key hold)
+=======  ===================  ===================  ====================  ====================
+
+The M7 aggressor check passes on release 1.2 (same run): +16.4 ps of setup
+at SS with a wire switching on every reserved track (+19.4 ps with the
+tracks empty) and +9.1 ps of hold at FF.

@@ -69,7 +69,7 @@ area-repair-causes: scripts/repair_causes.tcl scripts/repair_causes.py
 # latches).
 AREA_CLASS_LIMITS := placed 49000 hold_scan 600
 
-.PHONY: area-checks area-cell-classes test-area-cell-classes
+.PHONY: area-checks area-cell-classes test-area-cell-classes test-area-scan-chains area-run area-ci
 
 area-checks: area-layout
 	@status=0; \
@@ -119,3 +119,17 @@ AREA_TARGET ?=
 
 area-run:
 	$(AREA_MAKE) $(AREA_TARGET)
+
+# The chain trace must fail on a layout with one scan flop left off its chain.
+test-area-scan-chains: tests/cases/flop_off_chain.tcl scripts/trace_scan_chains.tcl
+	@mkdir -p $(AREA_CASE_DIR)
+	CASE_IN=$(AREA_DIR)/pnr/$(AREA_FINAL).odb CASE_OUT=$(AREA_CASE_DIR)/flop_off_chain.odb \
+	    $(RUN_LAYOUT) tests/cases/flop_off_chain.tcl > $(AREA_CASE_DIR)/flop_off_chain.log 2>&1 \
+	    || (tail -20 $(AREA_CASE_DIR)/flop_off_chain.log; exit 1)
+	@if CHAIN_DB=$(AREA_CASE_DIR)/flop_off_chain.odb CHAIN_TABLE=$(AREA_CASE_DIR)/flop_off_chain_chains.txt \
+	        $(RUN_LAYOUT) scripts/trace_scan_chains.tcl > $(AREA_CASE_DIR)/flop_off_chain_trace.log 2>&1; then \
+	    echo "the chain trace passed a layout with a scan flop on no chain"; exit 1; fi
+	@grep -q '1 scan flops on no chain' $(AREA_CASE_DIR)/flop_off_chain_trace.log \
+	    || (echo "the chain trace failed for another reason"; tail -20 $(AREA_CASE_DIR)/flop_off_chain_trace.log; exit 1)
+	@grep -E '^(scan flops on a chain|.*on no chain)' $(AREA_CASE_DIR)/flop_off_chain_trace.log
+	@echo "the chain trace fails on a layout with a scan flop on no chain, as it must"

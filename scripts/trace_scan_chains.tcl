@@ -51,11 +51,11 @@ if {[info exists ::env(CHAIN_ORDER)] && $::env(CHAIN_ORDER) ne ""} {
     set order [open $::env(CHAIN_ORDER) w]
     puts $order "# Scan order of [file tail $::env(CHAIN_DB)], written by scripts/trace_scan_chains.tcl"
     puts $order "# chain  position  inversions  flop"
-    puts $order "# Position 0 is next to scan_in\[chain\]. A bit shifted in at scan_in reaches the"
-    puts $order "# flop's D side of SI after 'inversions' inversions (every SDFH inverts at QN);"
-    puts $order "# the last flop of a chain drives scan_out\[chain\] through buffers."
+    puts $order "# Position 0 is next to scan_in\[chain\]. Inversions counts the QN outputs and"
+    puts $order "# inverters between scan_in and the flop's SI pin."
 }
 set failed 0
+set on_chain [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -79,6 +79,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set end $target
             break
         }
+        if {[dict exists $on_chain [$target getName]]} {
+            set end "error: [$target getName] is reached a second time"
+            break
+        }
+        dict set on_chain [$target getName] $chain
         if {$order ne "NULL"} { puts $order [format "%-6d %8d %11d  %s" $chain $length $inversions [$target getName]] }
         incr length
         # The scan flops have QN only, so every flop inverts.
@@ -97,3 +102,14 @@ close $table
 if {$order ne "NULL"} { close $order }
 puts [string trimright [read [open $::env(CHAIN_TABLE)]]]
 if {$failed} { error "$failed of $chain_count scan chains could not be traced" }
+
+# Every scan flop must lie on a chain.
+set missing {}
+set flops 0
+foreach inst [$block getInsts] {
+    if {![string match {SDF*} [[$inst getMaster] getName]]} continue
+    incr flops
+    if {![dict exists $on_chain [$inst getName]]} { lappend missing [$inst getName] }
+}
+puts "scan flops on a chain: [dict size $on_chain] of $flops"
+if {[llength $missing]} { error "[llength $missing] scan flops on no chain, such as [lrange $missing 0 4]" }

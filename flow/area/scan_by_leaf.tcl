@@ -25,8 +25,10 @@ proc is_scan_flop {inst} { string match {SDF*} [[$inst getMaster] getName] }
 # ------------------------------------------------------------------------------
 # Old chains
 # ------------------------------------------------------------------------------
-# Every SI pin leaves its net. Cells that then drive nothing (the buffers that
-# placement's repair put on the old links) go, and so do nets left without pins.
+# Every SI pin leaves its net. Buffers and inverters that then drive nothing
+# (those that placement's repair put on the old links) go, but the input
+# buffers of the scan_in ports stay at the heads of the new chains, so the
+# ports keep the load that the timing models give them.
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {![is_scan_flop $inst]} continue
@@ -44,6 +46,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 proc drives_nothing {inst} {
     foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} { return 0 }
         if {![$iterm isOutputSignal]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
@@ -228,7 +231,7 @@ set report [open $report_dir/5_cts_scan_chains.txt w]
 puts $report "Scan chains stitched in the order of the clock tree (flow/area/scan_by_leaf.tcl)"
 puts $report "[llength $scan_flops] scan flops, $tree_nets clock tree nets; $removed_cells cells and $removed_nets nets of the placed chains removed"
 puts $report ""
-puts $report [format "%-6s %7s %7s %12s %14s" chain flops leaves "cross links" "link wire um"]
+puts $report [format "%-6s %7s %7s %12s %14s %12s %12s" chain flops leaves "cross links" "link wire um" "scan_in um" "scan_out um"]
 set all_cross 0
 set all_wire 0.0
 array set parted {}
@@ -238,6 +241,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [lrange $order $first $last]
 
     set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach iterm [$in_net getITerms] {
+        set head [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match {BUF*} [[$head getMaster] getName]]} continue
+        foreach output [$head getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set in_net [$output getNet] }
+        }
+    }
     set previous ""
     set leaves [dict create]
     set cross 0
@@ -268,11 +278,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lassign [$previous getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts $report [format "%-6d %7d %7d %12d %14.1f" $chain [llength $members] [dict size $leaves] $cross $wire]
+    set port_gaps {}
+    foreach {port inst} [list "scan_in\[$chain\]" [lindex $members 0] "scan_out\[$chain\]" $previous] {
+        set box [[$block findBTerm $port] getBBox]
+        lassign [$inst getLocation] x y
+        lappend port_gaps [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)) / double($dbu)}]
+    }
+    puts $report [format "%-6d %7d %7d %12d %14.1f %12.1f %12.1f" $chain [llength $members] [dict size $leaves] $cross $wire {*}$port_gaps]
     incr all_cross $cross
     set all_wire [expr {$all_wire + $wire}]
 }
 puts $report [format "%-6s %7d %7s %12d %14.1f" all $flop_count "" $all_cross $all_wire]
+puts $report "(link wire and the port columns are Manhattan distances between cell origins and pin centres)"
 puts $report ""
 puts $report "Links between leaves by the depth of the tree node where the two leaves part"
 puts $report "(the root's net is depth 0; the deeper, the more clock path the two share)"
