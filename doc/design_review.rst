@@ -482,3 +482,147 @@ listed below with the form that was built.
      - None, so the ECO stays small. Dropped requests are the requests
        less the refreshes written.
      - ``test=hotbank`` (counts drops so)
+
+5. Release 1.2 review
+=====================
+
+Before the flow of release 1.2 landed, section 10 of ``doc/plan.rst`` was
+reviewed against the requirements alone, working the cases below through
+it: links that cross leaves in each direction at SS and FF in shift, a
+lock-up latch's phase in shift and in functional capture, the last flop of
+a chain to its ``scan_out`` budget, a chain that crosses a clock gate's
+leaves, chain balance, and what the equivalence and structure checks see.
+The review had the plan of the first trial (R20). Its findings, and the
+form that was built, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A-1
+     - The walk is cut wherever a chain is full, so 15 chains start and
+       all 16 end far from the south-west scan ports (up to about 500 um
+       assumed). ``scan_out`` follows the last flop in functional mode,
+       and no budget, length or repeater was given for these links.
+     - high
+     - The port links are timed as every port: 420 ps of the 840 ps period
+       at each end in functional mode, 2.0 ns of 4.0 ns in shift
+       (``signoff/flt_area.toml``, ``constraints/flt_flow.sdc``). The chain
+       report gives each port link's length (55 to 362 um in R22), and
+       the plan states them.
+     - sign-off slack and electrical checks in both modes (R22, R23)
+   * - A-2
+     - The setup repair changed the threshold of about 20,000 cells, and
+       the plan gave no SLVT share, whose limit is 28%.
+     - high
+     - The plan gives the SLVT share of every run (5.9% in R22, 5.3% in
+       R19). The repair moves cells both ways, so R22 ends at 83.4% RVT,
+       10.6% LVT and 5.9% SLVT, near R19's 84.8%, 9.9% and 5.3%.
+     - ``make layout-targets`` (``slvt_pct``) in ``make area-checks``
+   * - A-3
+     - R20 had no timing or sign-off figures, so fewer cells were not
+       shown for a layout that closes.
+     - high
+     - Release 1.2 has its own sign-off level (``signoff/flt_area.toml``)
+       with the same locked limits, the frozen pins and outline of 1.1,
+       and a place in ``make signoff``. Its latency report and views are
+       rebuilt.
+     - R22 (record), R23 (compare under the release bars), R24 (release)
+   * - A-4
+     - The cause analysis of the setup repair buffers was measured with
+       the buffers in place, so it could not show them unneeded, and R20
+       changed placement and stitching at once.
+     - medium
+     - The two changes were run apart (R21a, R21b, plan section 10.4).
+       Each alone leaves over 49,000 placed cells. The plan says what the
+       breakdown shows and what it does not.
+     - ``runs/r20_trials_1.2.rst``
+   * - A-5
+     - Both sign-off modes hold ``scan_en`` constant, so its change from
+       shift to capture, through its tree to every scan enable and clock
+       gate test enable, is timed by no sign-off mode.
+     - medium
+     - None in 1.2. The flow times these paths at 840 ps with ``scan_en``
+       free, setup at SS and hold at FF, as in 1.0 and 1.1. Listed as an
+       open point in the plan (section 10.5) and the README.
+     - the flow's extracted timing (``9_eco_timing.txt``), not sign-off
+   * - A-6
+     - Only the shift simulation sees the chains that ship. The
+       equivalence check holds ``scan_en`` at 0 and compares no scan
+       output, and a flop dropped from every chain would pass a shift
+       test that follows the traced chains.
+     - medium
+     - The chain trace fails on a scan flop that lies on no chain or on
+       two. The order file is written by the same trace. A check of every
+       flop's position against the order file in a timed simulation was
+       not added.
+     - ``make test-area-scan-chains`` (``tests/cases/flop_off_chain.tcl``),
+       ``make scan-shift`` on the final netlist
+   * - A-7
+     - "Removes the cells that then drive nothing" also took the
+       ``scan_in`` ports' input buffers away, so a port drove its long
+       link directly and its load in the models rose.
+     - medium
+     - Only buffers and inverters are removed, and the ports' input
+       buffers stay at the heads of the chains (R22: 326 port buffers,
+       as in R21b).
+     - ``make area-cell-classes`` (port buffers), views check
+   * - A-8
+     - Repair at the functional period covers shift setup, but shift hold
+       only if the shift constraints have the same hold uncertainty,
+       derates and ``scan_in`` hold delay.
+     - medium
+     - ``flt_shift.sdc`` has the flow's 8 ps hold uncertainty, its
+       derates and 0 ps hold input delay, and the repairs aim at FF. The
+       plan states it.
+     - sign-off shift hold at FF (R22, R23)
+   * - A-9
+     - The baseline was not stated at the same stage as the 1.2 layout.
+     - low
+     - Every comparison is at ``9_eco``, after the two ECO rounds of 1.0.
+       The README gives 1.1's figures beside them.
+     - ``make area-baseline``, ``runs/r19_baseline_1.2.rst``
+   * - A-10
+     - The figures did not reconcile: 4,721 less 796 is not 3,966, and
+       2,376 buffers put in against 2,337 in the table.
+     - low
+     - The 796 are all ``rebuffer`` cells fed from ``scan_en``, of which
+       755 came from placement. Buffers put in by one repair may be taken
+       out by the next, so the table counts the cells at the end.
+     - ``make area-repair-causes``, ``make cell-classes``
+   * - A-11
+     - A power saving of 0.42% against 10% fewer cells was not shown to be
+       more than noise, with no corner, activity or split.
+     - low
+     - The run record gives the split by cell group, the corner (typical)
+       and the activity (the workload run). Power is deterministic for a
+       given layout and workload.
+     - ``scripts/power_split.py``, ``runs/r22_layout_1.2.rst``
+   * - A-12
+     - The test program and the top level were not told that patterns
+       must be made anew, which chains invert, or that no chain ends in a
+       lock-up latch.
+     - low
+     - ``doc/integration.rst`` section 12 states them and hands off the
+       order file.
+     - ``views/scan_order.txt`` in the views manifest
+   * - A-13
+     - The ``scan_en`` tree and the scan port links are sized for 840 ps,
+       though nothing needs them faster than the 4.0 ns shift period.
+     - low
+     - None. A multicycle path would need its own proof, and the tree is
+       bound by the fanout and slew limits (459 cells in R22, against
+       807 in R19).
+     - none
+   * - A-14
+     - The baseline and the repair cause breakdown are study tools kept
+       as make targets.
+     - low
+     - Kept, because every figure in the documents must be rebuilt by
+       ``make`` from committed files.
+     - none

@@ -445,8 +445,9 @@ and 1.1 keep building from the same checkout (``scripts/area.mk``).
 -------------
 
 The baseline is the 1.1 RTL through the 1.0 flow unchanged, to the routed
-and extracted layout of its ECO rounds (``make area-baseline``, run R19).
-Its cells fall into the classes below (``make cell-classes``).
+and extracted layout of its two ECO rounds (``make area-baseline``, run
+R19). Every 1.2 figure below is taken at the same stage (``9_eco``). Its
+cells fall into the classes below (``make cell-classes``).
 
 =======================================  ==========
 Class                                    Cells
@@ -458,7 +459,8 @@ hold buffers on SRAM inputs              1,470
 hold buffers elsewhere                   818
 setup repair buffers                     4,767
 scan enable tree                         807
-other repair and port cells              746
+slew repair buffers                      239
+other repair and port cells              507
 placed cells                             53,627
 =======================================  ==========
 
@@ -466,13 +468,16 @@ Two classes were taken up at their causes. The scan links' hold buffers
 come from chains stitched by location after placement, before the clock
 tree exists, so two flops in a row sit on different leaves in two thirds
 of the links. The setup repair buffers were broken down by
-``make area-repair-causes`` (``scripts/repair_causes.py``). In R19, 4,721
-of the 5,567 ``rebuffer`` cells (796 of them in the ``scan_en`` tree) were
-put in by the timing-driven global placement, which keeps the buffers of
-its own trial repairs. Of the 3,966 outside the ``scan_en`` tree, 99% sat
-on paths with positive slack in the placed layout (ideal clock), and every
-one ended the flow with over 50 ps at the pin that drives it, 87% with over
-100 ps.
+``make area-repair-causes`` (``scripts/repair_causes.py``). Of R19's 5,567
+``rebuffer`` cells, 796 are fed from ``scan_en`` and are counted in the
+scan enable tree, and 4,721 were put in by the timing-driven global
+placement, which keeps the buffers of its own trial repairs. Of these,
+3,966 lie outside the ``scan_en`` tree, and 99% of them sat on paths with
+positive slack in the placed layout (ideal clock). Every setup repair
+buffer ended the flow with over 50 ps at the pin that drives it, 87% with
+over 100 ps. These figures are taken with the buffers in place, so they
+show where the buffers sit, not that they can go. Runs R21a and R21b
+(section 10.4) take the two changes apart.
 
 10.2 Placement
 --------------
@@ -480,47 +485,54 @@ one ended the flow with over 50 ps at the pin that drives it, 87% with over
 Placement is timing driven as in 1.0, but the placer keeps no buffers of its
 trial repairs (``-keep_resize_below_overflow 0``), so the netlist enters the
 clock tree stage as synthesis left it, with the slew repair's buffers on
-long and wide nets. The setup repair behind the tree then buffers only what
-still misses at the tree's real skew. The chains of 1.0 are still stitched
-by location after global placement, so the placed netlist has complete
-chains for the early checks. Their links are replaced behind the tree.
+long and wide nets. Behind the tree this netlist misses setup by up to
+452 ps, mostly on nets of high fanout that the slew repair buffers in
+chains, such as ``evt_ready`` to the event FIFO's 130 data registers. The
+setup repair then builds those trees for timing, where it needs them (2,495
+buffers put in and 527 taken out in R22). The chains of 1.0 are still
+stitched by location after global placement, so the placed netlist has
+complete chains for the early checks. Their links are replaced behind the
+tree.
 
 10.3 Scan chains by clock leaf
 ------------------------------
 
 Once the tree and the SRAM clock buffers stand, ``flow/area/scan_by_leaf.tcl``
-takes every scan input off its net, removes the cells that then drive
-nothing, and strings the 11,754 scan flops again in a depth-first walk of
-the clock tree from the ``clk`` port. At each tree net the walk takes the
-net's own flops nearest first, and then the child subtree whose flops'
-centroid lies nearest, until none is left. The flops of one leaf are
-therefore consecutive, and neighbouring leaves in the walk are siblings or
-near cousins in the tree. The walk starts in the south-west corner, where
-the scan ports lie, and is cut into 16 chains of 734 or 735 flops, each from
-``scan_in[i]`` to the buffer that drives ``scan_out[i]``.
+takes every scan input off its net, removes the buffers and inverters that
+then drive nothing (7 in R22), and strings the 11,754 scan flops again in a
+depth-first walk of the clock tree from the ``clk`` port. The input buffers
+of the ``scan_in`` ports stay at the heads of the chains. At each tree net
+the walk takes the net's own flops nearest first, and then the child
+subtree whose flops' centroid lies nearest, until none is left. The flops
+of one leaf are therefore consecutive, and neighbouring leaves in the walk
+are siblings or near cousins in the tree. The walk starts in the south-west
+corner, where the scan ports lie, and is cut into 16 chains of 734 or 735
+flops, each from ``scan_in[i]`` to the buffer that drives ``scan_out[i]``.
 
 Hold on a link between two leaves depends on how much clock path the two
 do not share, since the on-chip variation derate (5%) applies to that part
-twice. In R19, links between leaves that part within four levels of the
-leaves took 0.03 hold buffers each, and links that part nearer the root
-took 0.3 to 0.9 each. The walk orders by the tree rather than by arrival:
-ordering sibling subtrees latest first, tried on R19's tree, lengthened the
+on both sides. In R19, links between leaves that part within four levels of
+the leaves took 0.03 hold buffers each, and links that part nearer the root
+took 0.3 to 0.9 each. The walk orders by the tree rather than by arrival.
+Ordering sibling subtrees latest first, tried on R19's tree, lengthened the
 chains' wire from 42 to 53 mm and left more links whose capture clock
 arrives over 3 ps after the launch clock (72 against 52).
 
 A link whose capture leaf arrives later than its launch leaf by more than
 the hold margin needs either a lock-up latch or hold buffers. Each of these
-links took one or two buffers, while a lock-up latch is one cell that also
-loads the leaf clock and switches every cycle in functional mode, so no
-lock-up latch is used and the timing repair behind the tree pads the
-links. In R20 the repair put 27 buffers on 23 links, four of them on the
-link from ``scan_in[0]``, whose input delay is 0 ps at hold.
+links took one or two buffers. A lock-up latch is also one cell, about
+three times a buffer's area, and it loads the leaf clock and switches every
+cycle in functional mode, so no lock-up latch is used and the timing
+repair behind the tree pads the links. A latch would be the better choice
+for a link that needed three or more buffers, which none did. In R22 the
+repair put 19 buffers on scan links, four of them on the link from
+``scan_in[0]``, whose input delay is 0 ps at hold.
 
-The chains of R20 are listed below (``reports/5_cts_scan_chains.txt``).
+The chains of R22 are listed below (``reports/5_cts_scan_chains.txt``).
 Depth counts tree nets from the ``clk`` port's net (depth 0).
 
 =================================  ============
-Figure                             R20
+Figure                             R22
 =================================  ============
 chains                             16
 flops per chain                    734 or 735
@@ -529,47 +541,75 @@ links between leaves               715
 of these, parting at depth 7 to 9  594
 of these, parting above depth 5    18
 link wire (Manhattan)              42.4 mm
-cells on scan links                27
+port links (Manhattan)             55 to 362 um
+cells on scan links                19
 lock-up latches                    0
 =================================  ============
+
+Only chain 0 starts beside its port, since the walk is cut wherever a chain
+is full. The other port links run up to 362 um. They are timed like the other ports
+(``signoff/flt_area.toml``): half of the 840 ps period at each end in
+functional mode, where ``scan_out`` follows the last flop's output, and
+2.0 ns of the 4.0 ns shift period in shift. The repairs buffer them for slew
+and timing, and those buffers count as slew or setup repair, not as cells on
+scan links.
 
 The shift mode is unchanged: 250 MHz with ``constraints/flt_shift.sdc``, and
 ``scan_en`` the only control, also the test enable of every clock gate. The
 gated leaves are walked like any other, behind their gate. The functional
-mode is timed with ``scan_en`` at 0, in which the scan links are no paths.
-The flow's own constraints leave ``scan_en`` free, so the repairs time the
-links at the functional period, which covers shift. ``make scan-shift``
-shifts a pattern through every chain of the final netlist, and the order
-of each chain is handed off as ``views/scan_order.txt``
+mode is timed with ``scan_en`` at 0. The flow's own constraints leave
+``scan_en`` free, so the repairs time the links at the functional period,
+which covers shift setup. Shift hold is covered too, since
+``flt_shift.sdc`` has the flow's 8 ps hold uncertainty and derates and the
+same 0 ps hold input delay at ``scan_in``, and the repairs aim at FF. The
+``scan_en`` tree itself is timed only by the flow (section 10.5). The chain
+trace fails on a scan flop that lies on no chain or on two, and
+``make scan-shift`` shifts a pattern through every chain of the final
+netlist. The order of each chain is handed off as ``views/scan_order.txt``
 (``doc/integration.rst`` section 12).
 
 10.4 Size and power
 -------------------
 
-The classes below compare the baseline (R19) with the 1.2 layout (R20),
-both on the flow's final stage.
+The classes below compare the baseline (R19), the first trial (R20, whose
+restitch removed the ``scan_in`` input buffers), the two changes apart
+(R21a: the restitch on 1.0's placement; R21b: 1.2's placement with chains by
+location) and the 1.2 layout (R22), all at ``9_eco``.
 
-=======================================  ==========  ==========
-Class                                    R19         R20
-=======================================  ==========  ==========
-synthesized logic                        39,647      39,935
-clock tree buffers and SRAM clock        1,172       943
-cells on scan links                      4,200       27
-hold buffers on SRAM inputs              1,470       1,104
-hold buffers elsewhere                   818         1,475
-setup repair buffers                     4,767       2,337
-slew repair buffers                      239         1,412
-scan enable tree                         807         453
-other repair and port cells              507         533
-placed cells                             53,627      48,219
-power (``power_mw``)                     142.72      142.12
-=======================================  ==========  ==========
+=================================  ========  ========  ========  ========  ========
+Class                              R19       R20       R21a      R21b      R22
+=================================  ========  ========  ========  ========  ========
+synthesized logic                  39,647    39,935    39,538    39,967    39,968
+clock tree and SRAM clock          1,172     943       1,172     943       943
+cells on scan links                4,200     27        40        4,328     19
+hold buffers on SRAM inputs        1,470     1,104     1,986     863       1,022
+hold buffers elsewhere             818       1,475     1,217     1,087     1,576
+setup repair buffers               4,767     2,337     5,030     2,311     2,534
+slew repair buffers                239       1,412     226       1,444     1,434
+scan enable tree                   807       453       758       446       459
+other repair and port cells        507       533       619       521       531
+placed cells                       53,627    48,219    50,586    51,910    48,486
+SLVT share                         5.3%      3.8%      7.2%      3.4%      5.9%
+=================================  ========  ========  ========  ========  ========
 
-Without the placer's buffers the placed netlist misses setup by up to
-452 ps behind the tree, mostly on nets of high fanout that the slew repair
-buffers in chains. The setup repair then adds 2,376 buffers and changes
-the threshold of about 20,000 cells. The setup repair buffers that remain
-sit on paths that end with slack as well (86% with over 100 ps at the
-buffer), since most split a register's loads so that the late one is
-driven alone. The hold buffers elsewhere grew by 657, most on register
-inputs.
+Each change alone leaves the placed cells above 49,000. The restitch takes
+the scan links' hold buffers out with either placement. The placement
+change takes 2,200 to 2,500 setup repair buffers out and puts about 1,200
+slew repair buffers in. The setup repair buffers that remain in R22 split a
+register's loads so that the late one is driven alone, and most end with
+slack (90% with over 100 ps at the pin that drives them). The hold buffers
+elsewhere grew by 758 over R19, most on register inputs (1,158 of them in
+R20), while those on SRAM inputs fell by 448.
+
+Power is the sign-off figure (``power_mw``), from the workload run's
+activity at the typical corner, with the SRAMs' stated power added. Its
+split by cell group (``scripts/power_split.py``) is given in
+``runs/r22_layout_1.2.rst``.
+
+10.5 Open points
+----------------
+
+* The ``scan_en`` tree, to every scan enable and clock gate test enable, is
+  timed by the flow at 840 ps with ``scan_en`` free (setup at SS and hold
+  at FF, in ``reports/9_eco_timing.txt``), but by no sign-off mode, since
+  both hold ``scan_en`` constant. This is as in 1.0 and 1.1.

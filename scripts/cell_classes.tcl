@@ -223,7 +223,7 @@ proc rule_text {rule patterns} {
     }
 }
 
-set rule_width 36
+set rule_width 46
 set label_width 34
 set ruler [string repeat - [expr {$label_width + $rule_width + 10}]]
 set table [open $report w]
