@@ -31,6 +31,44 @@ flt,setup_slack_ns,0.04894
 flt,synth_cells,39800
 flt,timed_endpoints,52268
 flt,wire_length_um,734905
+flt_area,bench_budget_engine_busy_pct,98.4
+flt_area,bench_budget_learn_drops,0
+flt_area,bench_budget_queue_peak,1
+flt_area,bench_engine_busy_pct,69.7
+flt_area,bench_hotbank_dropped,260
+flt_area,bench_hotbank_hit_aged_out,0
+flt_area,bench_hotbank_limit3_dropped,16
+flt_area,bench_hotbank_limit3_early,0
+flt_area,bench_hotbank_limit3_requests,48
+flt_area,bench_hotbank_requests,512
+flt_area,bench_lane_dropped,12
+flt_area,bench_lane_requests,40
+flt_area,bench_lane_written,28
+flt_area,bench_latency_max_cycles,12
+flt_area,bench_latency_min_cycles,12
+flt_area,bench_learn_drops,0
+flt_area,bench_lookup_mlps,595.2
+flt_area,bench_miss_pct,12.5
+flt_area,bench_queue_peak,1
+flt_area,bench_refresh_aged_out_hit,0
+flt_area,bench_refresh_burst_dropped,0
+flt_area,bench_refresh_burst_requests,4040
+flt_area,bench_refresh_burst_written,4040
+flt_area,bench_refresh_hits_lost,0
+flt_area,bench_refresh_written,7209
+flt_area,cell_area_um2,8249.41
+flt_area,core_area_um2,60767.8
+flt_area,die_area_um2,61859.8
+flt_area,excepted_endpoints,0
+flt_area,exceptions,2
+flt_area,hold_slack_ns,0.007677
+flt_area,latency_spread_cycles,0
+flt_area,period_ns,0.84
+flt_area,power_mw,142.174
+flt_area,setup_slack_ns,0.039038
+flt_area,synth_cells,40177
+flt_area,timed_endpoints,52508
+flt_area,wire_length_um,724426
 flt_eco1,bench_budget_engine_busy_pct,98.4
 flt_eco1,bench_budget_learn_drops,0
 flt_eco1,bench_budget_queue_peak,1

@@ -1,21 +1,6 @@
 # ==============================================================================
-# scan_by_leaf.tcl   Scan chains stitched again in the order of the clock tree
+# scan_by_leaf.tcl   Scan chains strung again in clock tree order
 # ==============================================================================
-# Sourced by the 1.2 clock tree stage once the tree and the SRAM clock buffers
-# stand. The chains stitched by location at placement (flow/scan_stitch.tcl)
-# are taken apart, and the scan flops are strung again in a depth-first walk
-# of the clock tree: the flops of one leaf follow each other, and sibling
-# leaves, which share their tree down to the last buffers and so arrive
-# within a few ps of each other with little on-chip variation between them,
-# follow each other too. The walk goes on, at each tree node, to the nearest
-# child subtree (the centroid of its flops), so the chain runs a short path.
-# The walk is cut into scan_chains chains of equal length (to one flop),
-# each from scan_in[i] to its scan_out buffer. Only links between leaves that
-# part high in the tree may miss hold; the timing repair that follows pads
-# them with hold buffers (doc/plan.rst, section 10).
-#
-# Needs: scan_chains, clock_tree_buffers (settings), the block with its tree.
-# Writes: $report_dir/5_cts_scan_chains.txt
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -105,7 +90,7 @@ set clock_port [$block findBTerm clk]
 if {$clock_port eq "NULL"} { error "no clk port" }
 set root_net [$clock_port getNet]
 
-# node: a net; children(net) = nets below it; flops(net) = scan flops on it
+# Child nets, leaf flops and depth of every tree net
 array set children {}
 array set leaf_flops {}
 array set depth_of {}
