@@ -363,21 +363,48 @@ with their manifest. The changes seen by the top level are listed below.
   layout (``[frozen]`` in ``signoff/flt_area.toml``). Every cell is placed
   and routed anew, so the abstract's obstructions differ.
 * Clock. The tree is built anew. Its port registers are clocked later
-  than in 1.1, by 50 ps at the slow corner, and the timing models carry
+  than in 1.1, by 46 ps at the slow corner, and the timing models carry
   that latency, so a top level balanced to 1.1's models must be balanced
   again.
-* Scan. The 16 chains run in the order of the clock tree, not by
-  location. Chains 0, 2, 5, 8, 10 and 13 hold 734 flip-flops and the
-  others 735 (11,754 in all), so the chains of 735 return their data
-  inverted and those of 734 as shifted in. ``views/scan_order.txt`` gives
-  each flip-flop's chain, position from ``scan_in`` and inversion count,
-  for the test program's pattern mapping. There is no lock-up latch, and
-  shift stays at 4.0 ns with ``scan_en`` the only control.
-* Timing. The models are written and checked as for 1.0. Their figures are
-  listed below.
+* Scan. The chains run in the order of the clock tree, not by location,
+  so test patterns made for 1.0 or 1.1 do not apply and must be made anew
+  from ``views/scan_order.txt``. It gives each flip-flop's chain, position
+  from ``scan_in`` and inversion count. No chain ends in a lock-up latch,
+  so a top level that joins these chains to those of another block with
+  another clock tree must put a lock-up latch at the join. Shift stays at
+  4.0 ns with ``scan_en`` the only control.
+* Timing. The models are written and checked as for 1.0. Their figures
+  are listed below.
+
+The chains are listed below (run R22). The scan flip-flops have only an
+inverted output, so the chains of 735 return their data inverted and those
+of 734 as shifted in. Port links are the Manhattan distances from the
+``scan_in`` pin to the first flip-flop and from the last to the
+``scan_out`` pin.
+
+=======  ==========  ===========  ================  =================
+Chain    Flip-flops  Output       ``scan_in`` link  ``scan_out`` link
+=======  ==========  ===========  ================  =================
+0        734         as shifted     54.5 um          148.1 um
+1        735         inverted      148.6 um          143.2 um
+2        734         as shifted    145.3 um          196.0 um
+3        735         inverted      196.6 um          137.1 um
+4        735         inverted      136.8 um          214.8 um
+5        734         as shifted    213.3 um          267.2 um
+6        735         inverted      266.5 um          311.5 um
+7        735         inverted      313.0 um          316.6 um
+8        734         as shifted    313.9 um          258.8 um
+9        735         inverted      260.7 um          303.7 um
+10       734         as shifted    304.1 um          271.3 um
+11       735         inverted      268.1 um          182.5 um
+12       735         inverted      178.6 um          359.3 um
+13       734         as shifted    361.8 um          267.0 um
+14       735         inverted      267.4 um          234.1 um
+15       735         inverted      233.8 um          246.7 um
+=======  ==========  ===========  ================  =================
 
 The views check of release 1.2 (``make area-checks`` on the layout of run
-R20, built at commit ``2f3e374``) passed on every item. All 335 ports are on
+R22, built at commit ``a7339b0``) passed on every item. All 335 ports are on
 their edges, no reserved M7 track is covered, and the results by corner are
 listed below beside those of 1.1 (R15).
 
@@ -385,11 +412,11 @@ listed below beside those of 1.1 (R15).
 Corner   Mean port register   Worst difference,    Worst budget slack,   Worst budget slack,
          arrival, 1.2         model and netlist    1.2                   1.1
 =======  ===================  ===================  ====================  ====================
-slow     290.3 ps             0.9 ps               68.8 ps (evt_ready)   65.8 ps (evt_ready)
-typical  225.5 ps             0.7 ps               54.8 ps (key hold)    38.8 ps (rst_n hold)
-fast     188.7 ps             0.6 ps               36.7 ps (key hold)    23.9 ps (key hold)
+slow     286.1 ps             0.9 ps               73.1 ps (evt_ready)   65.8 ps (evt_ready)
+typical  221.5 ps             0.7 ps               48.0 ps (key hold)    38.8 ps (rst_n hold)
+fast     184.8 ps             0.6 ps               30.6 ps (key hold)    23.9 ps (key hold)
 =======  ===================  ===================  ====================  ====================
 
-The M7 aggressor check passes on release 1.2 (same run): +16.4 ps of setup
-at SS with a wire switching on every reserved track (+19.4 ps with the
-tracks empty) and +9.1 ps of hold at FF.
+The M7 aggressor check passes on release 1.2 (same run): +19.5 ps of setup
+at SS with a wire switching on every reserved track (+28.3 ps with the
+tracks empty) and +9.6 ps of hold at FF.

@@ -229,7 +229,7 @@ one balanced register stage per region, so every register sees it after
 -------------------------
 
 Every flip-flop is on one of 16 scan chains of about equal length, stitched
-by placement. ``scan_en`` is the test enable of every clock gate, so the
+by placement (in release 1.2, in the order of the clock tree, section 10.3). ``scan_en`` is the test enable of every clock gate, so the
 gates are transparent in shift. Clock gates, SRAMs and the reset fan-out
 sit behind wrapper modules.
 

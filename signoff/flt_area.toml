@@ -33,6 +33,12 @@ reason = "release 1.2 is a new layout of the 1.1 function: it keeps 1.1's ports,
 # Targets of release 1.2
 # ----------------------------------------------------------------------------
 
+# Cells on scan links (at most 600) have no figure here: make area-cell-classes
+# holds them to it.
+[[goal]]
+figure = "placed_cells"
+max    = 49000
+
 # Below release 1.1's 142.352 mW (R16) on the workload's activity
 [[goal]]
 figure = "power_mw"
