@@ -391,6 +391,8 @@ signoff-release-1.2:
 	$(MAKE) --no-print-directory test-area-cell-classes || status=1; \
 	$(MAKE) --no-print-directory test-area-scan-chains || status=1; \
 	signoff run signoff/flt_area.toml $(AREA_SIGNOFF_FLAGS) --out $(BUILD)/signoff_area || status=1; \
+	$(MAKE) --no-print-directory area-repair-causes REPAIR_BUILD=$(AREA_DIR) || status=1; \
+	$(MAKE) --no-print-directory test-area-records REPAIR_BUILD=$(AREA_DIR) POWER_RUN=$(BUILD)/signoff_area || status=1; \
 	exit $$status
 
 clean:

@@ -59,6 +59,12 @@ of the 1.2 placement has 943 buffers against 1,172, and takes 0.40 mW less.
 The own checks of R20 all passed, with the M7 aggressor check at +16.4 ps of
 setup at SS and +9.1 ps of hold at FF.
 
+A power recovery pass of the layout tool's timing repair, which trades
+spare setup slack for smaller cells, was tried by hand on R20's clock tree
+database with a setup margin of 40 ps and of 0 ps. Both times it took its
+changes back, having saved no area without losing slack, so the flow has
+no such pass.
+
 3. Not run
 ==========
 

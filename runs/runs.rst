@@ -224,3 +224,56 @@ fill. A dash marks a figure that the run did not produce.
      - 0
      - 8,480
      - 52,029
+   * - R19
+     - ``2f3e374``
+     - baseline of 1.2: the 1.1 RTL through the 1.0 flow to ``9_eco``;
+       sign-off power and slack only
+     - +52.2
+     - --
+     - +6.2
+     - --
+     - --
+     - --
+     - 53,627
+   * - R20
+     - ``2f3e374``
+     - first trial of 1.2 (flow timing), every own check passed; power
+       142.12 mW
+     - +27.7
+     - --
+     - +8.8
+     - --
+     - --
+     - --
+     - 48,219
+   * - R21a
+     - ``a7339b0``
+     - restitch alone on 1.0's placement (flow timing); power 142.62 mW
+     - +43.5
+     - --
+     - +9.1
+     - --
+     - --
+     - --
+     - 50,586
+   * - R21b
+     - ``a7339b0``
+     - 1.2's placement alone, chains by location (flow timing); power
+       142.27 mW
+     - +45.6
+     - --
+     - +7.0
+     - --
+     - --
+     - --
+     - 51,910
+   * - R22
+     - ``a7339b0``
+     - release 1.2 recorded: SIGNOFF PASS, every own check passed
+     - +39.0
+     - 0
+     - +7.7
+     - --
+     - 0
+     - 8,249
+     - 48,486

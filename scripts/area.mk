@@ -50,6 +50,9 @@ area-baseline: eco1-source
 REPAIR_BUILD ?= $(AREA_BASE_DIR)
 REPAIR_DIR    = $(REPAIR_BUILD)/records
 
+# A sign-off run folder with a power report, for the power split's case
+POWER_RUN ?= $(BUILD)/signoff_area
+
 area-repair-causes: scripts/repair_causes.tcl scripts/repair_causes.py
 	@mkdir -p $(REPAIR_DIR)
 	REPAIR_DB=$(REPAIR_BUILD)/pnr/9_eco.odb REPAIR_SPEF=$(REPAIR_BUILD)/pnr/9_eco.spef REPAIR_TABLE=$(REPAIR_DIR)/repair_final.txt \
@@ -69,7 +72,7 @@ area-repair-causes: scripts/repair_causes.tcl scripts/repair_causes.py
 # latches).
 AREA_CLASS_LIMITS := placed 49000 hold_scan 600
 
-.PHONY: area-checks area-cell-classes test-area-cell-classes test-area-scan-chains area-run area-ci
+.PHONY: area-checks area-cell-classes test-area-cell-classes test-area-scan-chains test-area-records area-run area-ci
 
 area-checks: area-layout
 	@status=0; \
@@ -133,3 +136,21 @@ test-area-scan-chains: tests/cases/flop_off_chain.tcl scripts/trace_scan_chains.
 	    || (echo "the chain trace failed for another reason"; tail -20 $(AREA_CASE_DIR)/flop_off_chain_trace.log; exit 1)
 	@grep -E '^(scan flops on a chain|.*on no chain)' $(AREA_CASE_DIR)/flop_off_chain_trace.log
 	@echo "the chain trace fails on a layout with a scan flop on no chain, as it must"
+
+# The repair cause table and the power split must stop on a line of an
+# unknown form.
+test-area-records: tests/cases/reword_line.py scripts/repair_causes.py scripts/power_split.py
+	@mkdir -p $(AREA_CASE_DIR)/power_reworded/power
+	python3 tests/cases/reword_line.py $(REPAIR_DIR)/repair_final.txt $(AREA_CASE_DIR)/repair_final_reworded.txt
+	@if python3 scripts/repair_causes.py $(AREA_CASE_DIR)/repair_final_reworded.txt $(REPAIR_DIR)/repair_placed.txt \
+	        > $(AREA_CASE_DIR)/repair_causes_reworded.log 2>&1; then \
+	    echo "repair_causes passed a table with a reworded line"; exit 1; fi
+	@grep -q 'unparsed line: this line has an unknown form' $(AREA_CASE_DIR)/repair_causes_reworded.log \
+	    || (echo "repair_causes failed for another reason"; cat $(AREA_CASE_DIR)/repair_causes_reworded.log; exit 1)
+	@echo "repair_causes fails on a table with a reworded line, as it must"
+	python3 tests/cases/reword_line.py $(POWER_RUN)/power/instances.tsv $(AREA_CASE_DIR)/power_reworded/power/instances.tsv
+	@if python3 scripts/power_split.py $(AREA_CASE_DIR)/power_reworded > $(AREA_CASE_DIR)/power_split_reworded.log 2>&1; then \
+	    echo "power_split passed a table with a reworded line"; exit 1; fi
+	@grep -q 'unparsed line' $(AREA_CASE_DIR)/power_split_reworded.log \
+	    || (echo "power_split failed for another reason"; cat $(AREA_CASE_DIR)/power_split_reworded.log; exit 1)
+	@echo "power_split fails on a table with a reworded line, as it must"
