@@ -64,7 +64,18 @@ aggressor check. The power falls by 0.55 mW from the baseline, of which
 setup repair and hold buffers, against 0.91 mW more in slew repair buffers
 and 0.15 mW more in other logic (``runs/r22/power_split.txt``).
 
-3. Not run
+3. Failed and stopped runs
+==========================
+
+A first record run on R20's layout asked for ``--record`` and
+``--release`` at once, and the command refused it with ``SIGNOFF ERROR``
+(a record is written in a run of its own). The record run that followed
+on R20's layout was stopped after its first checks, when the review's
+findings (``doc/design_review.rst`` A-7) changed the stitching. A compare
+run on R22's layout was stopped after its first checks to add the placed
+cells as a goal, and R23 ran in its place.
+
+4. Not run
 ==========
 
 No timed simulation checks the scan order against ``views/scan_order.txt``,
