@@ -35,7 +35,15 @@ R22 ended with::
 
     SIGNOFF PASS flt_area: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-@R23@
+and R23, under the release bars with the record compared, ended with::
+
+    SIGNOFF PASS flt_area: 31 passed; not applicable: antenna, rebuilt, levels
+
+``record`` compared 40 of 40 figures, ``frozen`` passed with the ports,
+pins, pin order and outline of 1.1's final layout, ``goals`` with all ten
+goals met (the placed cells, the power below 1.1's and the hot-bank run
+among them), and ``faults`` with the undone ageing hold caught by the
+hot-bank run.
 
 =======================================  ==============  ==============  ==============
 Figure                                   1.1 (R15)       Baseline (R19)  1.2 (R22)

@@ -277,3 +277,14 @@ fill. A dash marks a figure that the run did not produce.
      - 0
      - 8,249
      - 48,486
+   * - R23
+     - ``0c21d9b``
+     - release 1.2 compared: SIGNOFF PASS under the release bars, record
+       compared (layout of R22)
+     - +39.0
+     - 0
+     - +7.7
+     - --
+     - 0
+     - 8,249
+     - 48,486
