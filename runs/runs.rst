@@ -288,3 +288,15 @@ fill. A dash marks a figure that the run did not produce.
      - 0
      - 8,249
      - 48,486
+   * - R24
+     - ``a8315f7``
+     - release commit of 1.2 from one clean checkout: flt, flt_eco1 and
+       flt_area (release bars) SIGNOFF PASS with the record compared, every
+       own check of the three passed
+     - +39.0
+     - 0
+     - +7.7
+     - --
+     - 0
+     - 8,249
+     - 48,486
