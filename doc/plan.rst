@@ -473,9 +473,9 @@ of the links. The setup repair buffers were broken down by
 scan enable tree, and 4,721 were put in by the timing-driven global
 placement, which keeps the buffers of its own trial repairs. Of these,
 3,966 lie outside the ``scan_en`` tree, and 99% of them sat on paths with
-positive slack in the placed layout (ideal clock). Every setup repair
-buffer ended the flow with over 50 ps at the pin that drives it, 87% with
-over 100 ps. These figures are taken with the buffers in place, so they
+positive slack in the placed layout (ideal clock). Every timed setup
+repair buffer ended the flow with over 50 ps at the pin that drives it,
+87% with over 100 ps. These figures are taken with the buffers in place, so they
 show where the buffers sit, not that they can go. Runs R21a and R21b
 (section 10.4) take the two changes apart.
 
@@ -547,12 +547,12 @@ lock-up latches                    0
 =================================  ============
 
 Only chain 0 starts beside its port, since the walk is cut wherever a chain
-is full. The other port links run up to 362 um. They are timed like the other ports
-(``signoff/flt_area.toml``): half of the 840 ps period at each end in
-functional mode, where ``scan_out`` follows the last flop's output, and
-2.0 ns of the 4.0 ns shift period in shift. The repairs buffer them for slew
-and timing, and those buffers count as slew or setup repair, not as cells on
-scan links.
+is full. The other port links run up to 362 um. They are timed like the
+other ports (``signoff/flt_area.toml``): half of the 840 ps period at each
+end in functional mode, where ``scan_out`` follows the last flop's output,
+and 2.0 ns of the 4.0 ns shift period in shift. The repairs buffer them for
+slew and timing, and those buffers count as slew or setup repair, not as
+cells on scan links.
 
 The shift mode is unchanged: 250 MHz with ``constraints/flt_shift.sdc``, and
 ``scan_en`` the only control, also the test enable of every clock gate. The
@@ -590,11 +590,12 @@ scan enable tree                   807       453       758       446       459
 other repair and port cells        507       533       619       521       531
 placed cells                       53,627    48,219    50,586    51,910    48,486
 SLVT share                         5.3%      3.8%      7.2%      3.4%      5.9%
+``power_mw``                       142.72    142.12    142.62    142.27    142.17
 =================================  ========  ========  ========  ========  ========
 
 Each change alone leaves the placed cells above 49,000. The restitch takes
 the scan links' hold buffers out with either placement. The placement
-change takes 2,200 to 2,500 setup repair buffers out and puts about 1,200
+change takes about 2,500 setup repair buffers out and puts about 1,200
 slew repair buffers in. The setup repair buffers that remain in R22 split a
 register's loads so that the late one is driven alone, and most end with
 slack (90% with over 100 ps at the pin that drives them). The hold buffers
@@ -602,9 +603,9 @@ elsewhere grew by 758 over R19, most on register inputs (1,158 of them in
 R20), while those on SRAM inputs fell by 448.
 
 Power is the sign-off figure (``power_mw``), from the workload run's
-activity at the typical corner, with the SRAMs' stated power added. Its
-split by cell group (``scripts/power_split.py``) is given in
-``runs/r22_layout_1.2.rst``.
+activity at the typical corner, with the SRAMs' stated power added. R22
+saves 0.55 mW on R19, 0.40 mW of it in the clock tree, and its split by
+cell group (``scripts/power_split.py``) is in ``runs/r22/power_split.txt``.
 
 10.5 Open points
 ----------------
