@@ -250,6 +250,9 @@ Index  Register             Reset     Content
 0x09   engine busy          0         cycles with an operation in the update engine
 0x0A   refreshes            0         refreshes written
 0x0B   queue peak           0         highest insertion queue fill since clear
+0x0C   refresh drops        0         refresh requests dropped, on any lane
+0x0D   ageing holds         0         bank lane overruns, each of which starts or
+                                      restarts an ageing hold
 0x10   seed 0               9E3779B9  seed of subtable 0
 0x11   seed 1               85EBCA6B  seed of subtable 1
 0x12   ageing               0         [18:16] age limit, [15:0] step interval
@@ -260,13 +263,18 @@ Index  Register             Reset     Content
 
 The status register holds ``init_done`` (bit 0), learn enable (bit 1),
 ``idle`` (bit 2: update engine, insertion queue and refresh lanes empty),
-the seed epoch (bit 3), the insertion queue fill (bits 7:4) and the number
-of stash entries in use (bits 12:8). Other bits read 0.
+the seed epoch (bit 3), the insertion queue fill (bits 7:4), the number
+of stash entries in use (bits 12:8) and the banks whose ageing is held
+(bit 16 + *k* for bank *k*, section 7.4). Other bits read 0.
 
 Lookups, hits, misses and protocol errors from dropped packets and unknown
 opcodes are counted in packet order, so a ``READ`` counts every packet
-sampled before it. The other counters change when the update engine
-finishes an operation.
+sampled before it. Refresh drops and ageing holds count as the request
+reaches its lane. A ``READ`` or ``CLEAR`` counts every drop and hold of a
+lookup sampled at least 24 cycles before it, and none of a lookup sampled
+after it. Those of lookups in between fall on either side. The other
+counters change when the update engine finishes an operation. A counter
+never loses an increment that meets a ``CLEAR``: it counts after it.
 
 6. Events
 =========
@@ -366,11 +374,14 @@ buckets 0 to 511 of subtable 0, then of subtable 1, then stash entries 0 to
 (or the stash entry) that has a refresh queued or finished in the last 12
 cycles, or on which a lookup still in the pipeline had a fingerprint hit
 (a stash hit for a stash entry), gets age 0. Otherwise a slot whose
-age equals the age limit is deleted and reported with an age-out event,
-and any other valid slot ages by one. An entry that is not hit is
+age is at or above the age limit is deleted and reported with an age-out
+event, and any other valid slot ages by one. An entry that is not hit is
 therefore deleted at the step after the one that brought its age to the
 limit, which is the (limit + 1)-th step after it was added or refreshed.
-A full sweep takes (1,024 + ``STASH_DEPTH``) step intervals.
+An age above the limit is left only where ``SET_AGEING`` lowered the
+limit, and such a slot is deleted at the first step of its bucket or
+entry after the change. A full sweep takes (1,024 + ``STASH_DEPTH``) step
+intervals.
 
 Refresh requests wait in five lanes, one for each fingerprint bank and one
 for the stash. Bank lane *k* takes the slots of subtable ``k[1]`` in the
@@ -410,7 +421,22 @@ An overrun of bank lane *k* holds the ageing of bank *k* for the next
 overrun. That is *L* + 1 sweeps, the lifetime that a refresh gives. A
 held step reads its bucket but writes nothing, deletes nothing and gives no
 event, so every slot keeps its age, and it is not a refresh. Another
-overrun of the bank restarts the count, also in the cycle of a held write.
+overrun of the bank restarts the count with the limit at that overrun as
+its *L*, also in the cycle of a held write.
+
+After ``SET_AGEING`` has lowered the limit, a step of a held bank whose
+bucket holds a valid slot above the limit, or at the limit while the limit
+is below the *L* of the hold, is not held. It runs as an unheld step, so
+the slots at or above the limit are deleted and the other slots of the
+bucket age by one or get age 0 as above. The ages are compared with the
+limit of the cycle in which the step reads its bucket, and the hold is
+taken as it stands at the step's write. An overrun of the bank between the
+read and the write restarts the hold at the current limit, so then only a
+slot above the limit makes the step unheld. Such a step can delete or age
+a slot whose refresh request was dropped, which the hold would otherwise
+keep. A hold's *L* does not follow a later change of the limit, so after
+the limit was raised, a slot whose request was dropped at an age above
+that *L* is kept for *L* + 1 sweeps only.
 A step whose write falls in the cycle after the overrun or later is held,
 including a step that was already under way. A step that writes in the
 cycle of the overrun is not held by it, and gives the hit slot age 0 as a
@@ -431,14 +457,22 @@ last overrun, that is within *L* + 1 sweeps, (1,024 + ``STASH_DEPTH``) x
 (*L* + 1) step intervals plus the cycles that steps wait for the bank. An
 entry that is not hit is therefore deleted at most *L* + 1 sweeps later
 than without a hold. While hits keep overrunning a bank lane, that bank
-does not age. No register, counter or event shows a hold: age-outs count
-only deletes by steps that are not held, status bit ``idle`` does not
-wait for the counts, and dropped requests are seen as the requests less
-the refreshes written.
+does not age. Status bit 16 + *k* is set while bank *k* is held, from at
+most 24 cycles after the lookup whose request overran the lane until the
+last step of the hold. Register 0x0C counts the requests dropped on every
+lane, stash lane included, and 0x0D counts the overruns of bank lanes,
+each of which starts or restarts a hold, whether its request was dropped
+or merged. Age-outs count the deletes of held steps too. Status bit
+``idle`` does not wait for the counts.
 
 Release 1.0 (commit ``5b393f0``) had no hold. A dropped request was lost,
 and the slot could age one step more although it was hit, which at age
-limit 1 deleted a live entry.
+limit 1 deleted a live entry. In releases 1.1 and 1.2 every step of a held
+bank was held, so after ``SET_AGEING`` lowered the limit, a slot of a held
+bank at or above the new limit lived on until the hold ended, up to *L* + 1
+sweeps, and no register showed a hold or a dropped request. Release 1.3
+deletes those slots at their first step and adds registers 0x0C and 0x0D
+and the held bits of the status register.
 
 The run ``test=refreshrate`` measures the refresh capacity. It fills the
 table with 4,040 entries. In its burst, a sweep without lookups leaves
@@ -551,4 +585,32 @@ Full event FIFO                                Lookups go on. The engine holds o
                                                3 and are counted as drops.
 Full table and stash                           Learns fail and are counted. Learn failed
                                                events are given only while the FIFO has room.
+``SET_AGEING`` lowering the age limit          A slot at or above the new limit is deleted at
+                                               the first step of its bucket or stash entry.
+                                               In a held bank that step runs unheld and ages
+                                               the bucket's other slots. A slot at the limit
+                                               of a hold that started after the change
+                                               leaves the step held.
+``SET_AGEING`` during a hold                   The hold runs on with its count and its *L*.
+                                               A raised limit makes no step unheld.
+Hit and step on one slot at or above a         The slot is kept at age 0 when the lookup's
+lowered limit                                  fingerprint hit is in the pipeline at the
+                                               step's write or its refresh is queued or
+                                               finished in the last 12 cycles, and else
+                                               deleted.
+Overrun while a hold runs                      The hold restarts from 256 x (*L* + 1) steps at
+                                               the current limit, and 0x0D counts it.
+Two lanes dropping in one cycle                Cannot happen. Lookups request at most one
+                                               refresh every second cycle, so at most one
+                                               lane drops or overruns in a cycle, and each
+                                               counter adds one at most.
+``READ`` or ``CLEAR`` of 0x0C or 0x0D as it    Free order for drops and holds of lookups
+counts                                         sampled less than 24 cycles before it. A
+                                               ``CLEAR`` never loses one.
+Reset during traffic                           Counters, holds and status bits return to 0,
+                                               and no drop or hold from before the reset is
+                                               counted after it. Those of lookups sampled
+                                               after edge *a* - 24 may be lost.
+``READ`` sampled at edge *b* + 2               Answered with the reset values. Every counter
+                                               reads 0 and no bank is held.
 =============================================  ============================================
