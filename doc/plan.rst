@@ -614,3 +614,101 @@ cell group (``scripts/power_split.py``) is in ``runs/r22/power_split.txt``.
   timed by the flow at 840 ps with ``scan_en`` free (setup at SS and hold
   at FF, in ``reports/9_eco_timing.txt``), but by no sign-off mode, since
   both hold ``scan_en`` constant. This is as in 1.0 and 1.1.
+
+11. Release 1.3 ECO
+===================
+
+Release 1.3 changes the function of 1.2 in three points and is built as a
+functional ECO on the finished 1.2 database, as 1.1 was on 1.0. A step
+deletes every slot at or above the age limit in a held bank too, two
+counters show the refresh requests dropped and the ageing holds started,
+and the status register shows which banks are held (``doc/interface.rst``
+sections 5.4, 7.4 and 8). The RTL and testbench changes are patches in
+``eco/`` that ``make`` applies after those of 1.1 to a copy in
+``build/eco2/src`` (``scripts/eco2.mk``). Releases 1.0 to 1.2 keep
+building from the same checkout.
+
+11.1 Ageing rule
+----------------
+
+The scanner has deleted every slot at or above the limit since 1.0, in the
+table and the stash, so a lowered limit never let an age wrap through its
+three bits there. The hold of 1.1 is the exception: a held step writes
+nothing, so after ``SET_AGEING`` lowers the limit, a held bank keeps its
+slots above the new limit until the hold ends, up to *L* + 1 sweeps later.
+In 1.3 such a step runs unheld when its bucket holds a slot above the
+limit, or at the limit while the limit is below the one that the hold
+started with. Each bank keeps that limit in three registers beside its
+hold count, loaded with the count at each overrun. A slot at the limit of
+its own hold leaves the step held, since it may be the slot whose refresh
+was dropped.
+
+The unheld step writes the word that every unheld step writes, so the
+write data to the four fingerprint banks does not change, and only the
+hold itself is gated. That keeps the patch off the 256 write data inputs
+of the banks: a first form of the RTL, in which a held step cleared the
+deleted slots and kept the others at their age, changed all of them and
+took 1,851 cells. The compares of the four ages with the limit are
+registered as the word is read (eight registers), so the hold's gate
+depends on registers and the hold flags alone, and no compare lies on the
+path from the bank's read data to its write enable.
+
+11.2 Drop and hold counters
+---------------------------
+
+Each lane gives a drop when a request finds it full and does not merge,
+and registers it beside itself (five registers), since a drop comes late
+from the merge compare over the queue and the finished window, the lanes
+lie up to 70 um apart and the counters 40 to 110 um away. Lookups request
+at most one refresh every second cycle, so one lane at most drops or
+overruns in a cycle, and each counter adds the OR of its inputs. Hold
+starts are the bank overruns that the scanner already registers beside its
+hold counts. The counters are two more of the event counters (indexes 12
+and 13), and a ``CLEAR`` in the cycle of an increment keeps the increment.
+
+The register read of 1.2 is left as it was. A ``READ`` of 0x0C or 0x0D, and
+a ``CLEAR`` of either, set one of three select registers at edge 10, and a
+``READ`` of 0x15 captures the four hold flags there. The result stage
+(edge 11) ORs the counter or the flags into the answer's data and answers
+such an operation as done, so the answer reads the new counters one cycle
+after the others. A drop passes three registers (the lane's request, its
+drop register and the counter), and an overrun two, from a request that
+resolve makes at edge 9. The interface bounds the delay from a lookup to a
+``READ`` that counts it at 24 cycles, which the testbench checks, so that
+the placement of these registers can change without changing it.
+
+11.3 ECO
+--------
+
+The stages of 1.1 run on the final 1.2 database (``9_eco``) and its
+sign-off extraction, with the register groups and the scan rule of 1.3 in
+``flow/eco2/patch_settings.tcl``.
+
+1. The copy with both patches is synthesized with the script of 1.0.
+2. ``scripts/eco_cones.py`` finds the changed fan-in cones.
+3. ``flow/10_patch.tcl`` applies them with every other cell locked. The new
+   registers of one bank (its hold limit), the eight compares, the drop
+   register, the four selects and each half of a new counter form groups,
+   and each group takes one leaf clock net, chosen as in 1.1. Each new register goes on the scan chain
+   of the nearest flop on its own leaf, just ahead of it, so every link
+   between leaves stays where the order of the clock tree put it
+   (section 10.3), and ``views/scan_order.txt`` is written again.
+4. ``flow/10_swap.tcl`` moves the patch's late cells one threshold step
+   faster on the routed extraction.
+5. The two repair rounds of 1.0 finish the layout.
+
+The outline, pins, pin order and M7 reservation do not change.
+
+11.4 Scan chain tails
+---------------------
+
+The scan stitch puts a buffer (``scan_out_buffer_0`` to ``15``) after the
+last flop of each chain, ahead of the port's output buffer. The setup
+repair after the clock tree removes buffers where it rebuilds a net, and
+took four of them, in 1.2 those of chains 5, 8, 9 and 15 (its log counts
+527 buffers removed in that step), and in 1.0 and 1.1 those of chains 4, 7,
+11 and 12. On those chains the last flop drives the output buffer through
+the repair's own buffers and inverters (``rebuffer*``, ``load_slew*``),
+which carry the scan data as well. The chain report of 1.3
+(``reports/10_eco_scan_tails.txt``) lists each chain's last flop and the
+cells from it to the port.
