@@ -626,3 +626,141 @@ form that was built, are listed below.
      - Kept, because every figure in the documents must be rebuilt by
        ``make`` from committed files.
      - none
+
+6. Release 1.3 review
+=====================
+
+Before the RTL patch of release 1.3 landed, the interface specification and
+section 11 of ``doc/plan.rst`` were reviewed against each other alone,
+working through them the cases below: the age limit lowered from 7 to 1
+with slots at every age in the table, the stash and a held bank (a hold
+started before the change and one started after it), each new row of
+section 8, a counter at its wrap, and the new registers' scan, leaf clocks
+and paths from the refresh lanes to the counters at SS and FF with the M7
+aggressors. The review had the first form of the RTL, in which a held step
+wrote the bucket itself. Its findings, and the form that was built, are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - After a lowered limit, a step of a held bank deletes a slot whose
+       refresh request was dropped, in a hold started before the change
+       and in one started after it. This breaks the rule that an entry hit
+       since its last step is not aged out at the next one.
+     - high
+     - A held bank does not know which slot lost its refresh, so no rule
+       both deletes every slot above a lowered limit at once and keeps
+       every hit entry. The first is the requirement of 1.3. The exception
+       is written in section 7.4 of the interface (such a step can delete
+       or age a slot whose request was dropped) and is a known limit.
+     - ``test=lowerlimit``, ``test=lanemerge``
+   * - R-2
+     - A hold's *L* is the limit at its overrun. With ageing off at limit
+       0, or after a lowering, a slot dropped at an age above *L* is kept
+       for *L* + 1 sweeps only once the limit is raised again.
+     - high
+     - None in 1.3, since 1.1's hold count is left as it is. Section 7.4
+       states the exception, and it is a known limit.
+     - none (listed in the README)
+   * - R-3
+     - The plan and the interface disagreed on what a held step that
+       deletes writes, and the plan's form would lose a refresh written
+       between the step's read and write.
+     - high
+     - The held step no longer writes a word of its own: a step made
+       unheld writes the word of every unheld step, which sets a refreshed
+       slot to age 0. Section 7.4 and plan 11.1 say so.
+     - ``test=lowerlimit`` (refreshes of kept slots)
+   * - R-4
+     - The reset row constrained nothing, and a drop in flight at reset
+       could be counted after it.
+     - medium
+     - Every register on the count path is reset with the engine. The row
+       now says that no drop or hold from before a reset is counted after
+       it.
+     - ``test=reset`` (24 overruns in the last 16 cycles before reset)
+   * - R-5
+     - The drop registers of five lanes shared one leaf, against the plan's
+       reason for registering them at the lanes.
+     - medium
+     - Each lane registers its own drop on a leaf near it (plan 11.2 and
+       11.3).
+     - ``reports/10_patch`` leaf choice in the patch log
+   * - R-6
+     - The coupling of the top level's M7 wires onto the new long nets was
+       not shown.
+     - medium
+     - The M7 aggressor check of 1.0 runs on the 1.3 layout.
+     - ``make m7-aggressors`` in ``make eco2-checks``
+   * - R-7
+     - The plan did not say that the patch is routed and extracted before
+       the threshold swap, nor give 1.3's figures.
+     - medium
+     - Plan 11.3 names the extraction of each step and 11.5 the figures.
+     - the run records of 1.3
+   * - R-8
+     - A new register on a gated leaf would miss counts, and added sinks
+       change a leaf's load.
+     - medium
+     - The patch takes a leaf only among flops of the register's own clock
+       root, so the counters and selects sit on leaves of ``clk`` itself.
+       The repair rounds and sign-off time the whole layout.
+     - sign-off timing and equivalence of the final netlist
+   * - R-9
+     - The held step's write enable depended on a compare of data read
+       from the banks.
+     - medium
+     - The compares are registered as the word is read, so the write
+       enable depends on registers only.
+     - sign-off timing
+   * - R-10
+     - An overrun in the cycle of a held write after a lowering left the
+       outcome open.
+     - low
+     - Section 7.4 states it: the hold is taken as it stands at the write.
+     - none at the ports (below the bench's resolution)
+   * - R-11
+     - Section 11 listed no verification.
+     - medium
+     - Plan 11.5 lists the runs, the faults and the checks.
+     - see plan 11.5
+   * - R-12
+     - Two drops in one cycle, a counter's wrap and a stash drop cannot be
+       made at the ports.
+     - low
+     - The ports give at most one request every second cycle, so each
+       counter adds one at most, and the RTL counts an OR of the lanes.
+       The wrap is 32-bit addition. Neither is tested.
+     - none (listed in the README)
+   * - R-13
+     - Whether the stash lane can drop rested on an unstated point.
+     - low
+     - Unchanged: section 7.4 argues that it cannot overrun, and 0x0C
+       counts its drops all the same.
+     - none
+   * - R-14
+     - The latencies of a count and of a held bit were not given.
+     - low
+     - Plan 11.2 gives them, and the interface bounds both at 24 cycles.
+     - the bench's 24-cycle window
+   * - R-15
+     - The new flops' place in the chains and the chain lengths were not
+       given.
+     - low
+     - Each new flop goes ahead of the nearest flop on its own leaf. The
+       chain report gives each chain's length, links between leaves and
+       tail.
+     - ``make eco2-scan-tails``, ``make scan-shift`` on the final netlist
+   * - R-16
+     - The row on a lowered limit was worded wrongly for held banks.
+     - low
+     - Reworded in section 8.
+     - ``test=lowerlimit``
