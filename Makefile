@@ -34,7 +34,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/report.tcl tools/tools.mk $(
 .DELETE_ON_ERROR:
 .PRECIOUS: $(STAMP_DIR)/extract_%.sha256 $(STAMP_DIR)/timing_%.sha256 $(PNR_DIR)/%.spef $(PNR_DIR)/reports/%_timing.txt
 .PHONY: all synth floorplan place cts route finish gds eco views check-floorplan test-check-floorplan \
-        ci ci-flow ci-signoff ci-checks hash-rank signoff-early signoff signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 \
+        ci ci-flow ci-signoff ci-checks hash-rank signoff-early signoff signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 \
         clean FORCE
 
 all: place
@@ -334,32 +334,41 @@ ci:
 	$(MAKE) --no-print-directory hash-rank
 	$(MAKE) --no-print-directory ci-checks EQ_STAGE=3_place SCAN_STAGE=3_place
 	$(MAKE) --no-print-directory area-ci
+	$(MAKE) --no-print-directory eco2-ci
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 # The whole flow of release 1.0 from a clean build folder, then the checks and
-# sign-off run of 1.0 beside the ECO of release 1.1 and, after it, the new
-# layout of release 1.2, each with its own checks and sign-off run. 1.2's
-# frozen start is 1.1's final layout, so it signs off after 1.1. A failing
-# check of our own does not stop the sign-off runs, so that every figure is
-# produced; the target fails at the end if anything failed.
+# sign-off run of 1.0 beside the ECO of release 1.1. After them come the new
+# layout of release 1.2, and its checks and sign-off run beside the ECO of
+# release 1.3 on it, each with its own checks. 1.2's frozen start is 1.1's
+# final layout, and 1.3's is 1.2's, so two sign-off runs at most go side by
+# side. A failing check of our own does not stop the sign-off runs, so that
+# every figure is produced; the target fails at the end if anything failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the main figures, and ECO1_SIGNOFF_FLAGS and AREA_SIGNOFF_FLAGS do so for
-# one release. 1.2 is judged under the release bars.
+# the main figures, and ECO1_SIGNOFF_FLAGS, AREA_SIGNOFF_FLAGS and
+# ECO2_SIGNOFF_FLAGS do so for one release. 1.2 and 1.3 are judged under the
+# release bars.
 SIGNOFF_FLAGS ?=
 ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 AREA_SIGNOFF_FLAGS ?= --release $(SIGNOFF_FLAGS)
+ECO2_SIGNOFF_FLAGS ?= --release $(SIGNOFF_FLAGS)
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory gds eco views
 	@( $(MAKE) --no-print-directory signoff-release-1.0 > $(BUILD)/signoff_1.0.log 2>&1; echo $$? > $(BUILD)/signoff_1.0.status ) & \
 	status=0; \
 	$(MAKE) --no-print-directory signoff-release-1.1 || status=1; \
-	$(MAKE) --no-print-directory signoff-release-1.2 || status=1; \
 	wait; \
-	cat $(BUILD)/signoff_1.0.log; \
-	[ "$$(cat $(BUILD)/signoff_1.0.status)" = 0 ] || status=1; \
+	$(MAKE) --no-print-directory area || status=1; \
+	( $(MAKE) --no-print-directory signoff-release-1.2 > $(BUILD)/signoff_1.2.log 2>&1; echo $$? > $(BUILD)/signoff_1.2.status ) & \
+	$(MAKE) --no-print-directory signoff-release-1.3 || status=1; \
+	wait; \
+	for release in 1.0 1.2; do \
+	    cat $(BUILD)/signoff_$$release.log; \
+	    [ "$$(cat $(BUILD)/signoff_$$release.status)" = 0 ] || status=1; \
+	done; \
 	exit $$status
 
 # Release 1.0: the checks on its final layout and its sign-off run
@@ -395,8 +404,16 @@ signoff-release-1.2:
 	$(MAKE) --no-print-directory test-area-records REPAIR_BUILD=$(AREA_DIR) POWER_RUN=$(BUILD)/signoff_area || status=1; \
 	exit $$status
 
+# Release 1.3: the ECO on the 1.2 database, its views, checks and sign-off run
+signoff-release-1.3:
+	@status=0; \
+	$(MAKE) --no-print-directory eco2 || exit 1; \
+	$(MAKE) --no-print-directory eco2-checks || status=1; \
+	signoff run signoff/flt_eco2.toml $(ECO2_SIGNOFF_FLAGS) --out $(BUILD)/signoff_eco2 || status=1; \
+	exit $$status
+
 clean:
-	rm -rf $(SYN_DIR) $(PNR_DIR) $(STAMP_DIR) $(TEST_DIR) build/eco1 build/area build/area_base
+	rm -rf $(SYN_DIR) $(PNR_DIR) $(STAMP_DIR) $(TEST_DIR) build/eco1 build/area build/area_base build/eco2
 
 -include scripts/checks.mk
 -include scripts/m7.mk
@@ -404,3 +421,4 @@ include scripts/records.mk
 include scripts/views.mk
 include scripts/eco1.mk
 include scripts/area.mk
+include scripts/eco2.mk

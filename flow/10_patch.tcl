@@ -257,6 +257,12 @@ proc register_group {name} {
     error "new register $name belongs to no group of register_groups"
 }
 
+# A later ECO names its own groups, and may put each new register on the
+# chain of the nearest flop on its own leaf, so that the chains keep the
+# order of the clock tree.
+set scan_at_leaf 0
+if {[info exists ::env(PATCH_SETTINGS)]} { source $::env(PATCH_SETTINGS) }
+
 proc clock_root {net} {
     global root_of
     set name [$net getName]
@@ -346,11 +352,26 @@ foreach group [lsort [dict keys $groups]] {
         $group [llength [dict get $groups $group]] [$leaf getName] [lindex $best 1] [dict get $leaf_arrival $leaf]]
 }
 
+proc nearest_on_leaf {inst leaf} {
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach iterm [$leaf getITerms] {
+        set flop [$iterm getInst]
+        if {$flop eq $inst || ![string match {SDF*} [[$flop getMaster] getName]]} continue
+        lassign [$flop getLocation] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $flop] }
+    }
+    if {$best eq ""} { error "no scan flop on leaf [$leaf getName] for [$inst getName]" }
+    return [lindex $best 1]
+}
+
 foreach entry $new_flops {
     lassign $entry inst source
     set nearest [dict get $candidates $inst]
     set neighbour [lindex $nearest 0 0]
     set leaf [dict get $group_leaf [register_group [$inst getName]]]
+    if {$scan_at_leaf} { set neighbour [nearest_on_leaf $inst $leaf] }
 
     [$inst findITerm CLK] connect $leaf
     [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]

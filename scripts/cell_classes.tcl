@@ -29,7 +29,7 @@ set classes {
     tie          "tie cells"                         master       {TIEHI* TIELO*}
     gate         "clock gates"                       master       {ICG*}
     synthesized  "synthesized logic"                 netlist      {}
-    patch        "ECO patch logic"                   name         {eco1_*}
+    patch        "ECO patch logic"                   name         {eco1_* eco2_*}
     clock        "clock tree buffers and inverters"  name         {clkbuf_*}
     sram_clock   "SRAM clock buffers"                name         {sram_clock_buffer_*}
     port         "port buffers"                      name         {input[0-9]* output[0-9]*}

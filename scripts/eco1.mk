@@ -11,6 +11,14 @@ ECO1_SRC     := $(ECO1_DIR)/src
 ECO1_BASE    := build/pnr
 ECO1_PATCHES := eco/rtl.patch eco/tb.patch
 ECO1_FINAL   := 10_eco
+
+# The stages below serve later ECOs too, which name their own start, cell
+# prefix, GDS and patch settings.
+ECO_BASE       ?= $(ECO1_BASE)
+ECO_PREFIX     ?= eco1_
+ECO_GDS        ?= flt_eco1.gds
+PATCH_SETTINGS ?=
+PATCH_CONES_FLAGS ?=
 ECO1_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO1_DIR) RTL_LIST=$(ECO1_SRC)/rtl/files.f TB_RTL_LIST=$(ECO1_SRC)/rtl/files.f \
                 DESIGN_JSON=$(ECO1_SRC)/design.json TB_FILES="$(ECO1_SRC)/tb/flt_model.sv $(ECO1_SRC)/tb/flt_tb.sv" \
                 FINAL_STAGE=$(ECO1_FINAL) FINAL_GDS=$(ECO1_DIR)/pnr/flt_eco1.gds VIEW_NETLIST_SCRIPT=flow/9_eco.tcl
@@ -50,20 +58,21 @@ eco1-layout: eco1-source
 	$(ECO1_MAKE) $(ECO1_DIR)/pnr/$(ECO1_FINAL).odb $(ECO1_DIR)/pnr/reports/$(ECO1_FINAL)_timing.txt \
 	    $(ECO1_DIR)/pnr/reports/$(ECO1_FINAL).png $(ECO1_DIR)/pnr/flt_eco1.gds
 
-$(PNR_DIR)/patch.txt: $(SYN_DIR)/flt_synth.v scripts/eco_cones.py $(ECO1_BASE)/9_eco.v
+$(PNR_DIR)/patch.txt: $(SYN_DIR)/flt_synth.v scripts/eco_cones.py $(ECO_BASE)/9_eco.v
 	@mkdir -p $(PNR_DIR)/logs
-	python3 scripts/eco_cones.py --placed $(ECO1_BASE)/9_eco.v --new $(SYN_DIR)/flt_synth.v --top $(DESIGN_TOP) \
+	python3 scripts/eco_cones.py --placed $(ECO_BASE)/9_eco.v --new $(SYN_DIR)/flt_synth.v --top $(DESIGN_TOP) \
 	    --liberty $(ECO1_LIBERTY) --macro fakeram_256x64:rd_out --macro fakeram_256x128:rd_out \
-	    --prefix eco1_ --inserted 'scan_out*' --out $@ > $(PNR_DIR)/logs/patch.log 2>&1 \
+	    --prefix $(ECO_PREFIX) --inserted 'scan_out*' $(PATCH_CONES_FLAGS) --out $@ > $(PNR_DIR)/logs/patch.log 2>&1 \
 	    || (tail -20 $(PNR_DIR)/logs/patch.log; exit 1)
 	@cat $(PNR_DIR)/logs/patch.log
 
-$(STAMP_DIR)/patch.sha256: $(PNR_DIR)/patch.txt $(ECO1_BASE)/9_eco.odb $(ECO1_BASE)/9_eco.spef flow/10_patch.tcl $(FLOW_COMMON) FORCE
+$(STAMP_DIR)/patch.sha256: $(PNR_DIR)/patch.txt $(ECO_BASE)/9_eco.odb $(ECO_BASE)/9_eco.spef flow/10_patch.tcl $(PATCH_SETTINGS) $(FLOW_COMMON) FORCE
 	$(update_stamp)
 
 $(PNR_DIR)/10_patch.odb: $(STAMP_DIR)/patch.sha256
 	@mkdir -p $(PNR_DIR)/logs
-	PATCH_START=$(ECO1_BASE)/9_eco.odb PATCH_SPEF=$(ECO1_BASE)/9_eco.spef PATCH_FILE=$(PNR_DIR)/patch.txt PATCH_TO=10_patch \
+	PATCH_START=$(ECO_BASE)/9_eco.odb PATCH_SPEF=$(ECO_BASE)/9_eco.spef PATCH_FILE=$(PNR_DIR)/patch.txt PATCH_TO=10_patch \
+	    $(if $(PATCH_SETTINGS),PATCH_SETTINGS=$(PATCH_SETTINGS)) \
 	    $(RUN_LAYOUT) flow/10_patch.tcl > $(PNR_DIR)/logs/10_patch.log 2>&1 \
 	    || (tail -30 $(PNR_DIR)/logs/10_patch.log; exit 1)
 	@cat $(PNR_DIR)/reports/10_patch_changes.txt
@@ -87,7 +96,7 @@ $(eval $(call eco_round,10_eco_1,10_eco,fast))
 $(PNR_DIR)/reports/10_eco.png: $(PNR_DIR)/10_eco.def flow/picture.tcl
 	$(draw)
 
-$(PNR_DIR)/flt_eco1.gds: $(PNR_DIR)/10_eco.def flow/gds_merge.py
+$(PNR_DIR)/$(ECO_GDS): $(PNR_DIR)/10_eco.def flow/gds_merge.py
 	$(merge_gds)
 
 # ------------------------------------------------------------------------------

@@ -438,8 +438,13 @@ def main():
     parser.add_argument('--prefix', default='eco_', help='prefix of new cell and net names')
     parser.add_argument('--inserted', nargs='*', default=[],
                         help='output ports that layout rewires (scan outputs), left out')
+    parser.add_argument('--reuse-inverted', metavar='CELL:IN:OUT', default='',
+                        help='reuse a placed net whose values are the inverse, through this inverter')
+    parser.add_argument('--deeper', action='store_true',
+                        help='try the modified nets behind a frontier net that fails')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
+    inverter, inverter_in, inverter_out = (args.reuse_inverted.split(':') + ['', ''])[:3]
 
     cells = read_liberty(args.liberty)
     macros = {}
@@ -514,6 +519,13 @@ def main():
         value = new.value[net].tobytes()
         if value in reusable:
             copies[net] = reusable[value]
+            return copies[net]
+        inverse = (~new.value[net]).tobytes()
+        if args.reuse_inverted and inverse in reusable:
+            serial[0] += 1
+            copies[net] = '%snet_%d' % (args.prefix, serial[0])
+            gates.append(('%scell_%d' % (args.prefix, serial[0]), inverter,
+                          {inverter_in: reusable[inverse], inverter_out: copies[net]}))
             return copies[net]
         instance, pin = new.driver[net]
         kind = new.kind[instance]
@@ -629,13 +641,67 @@ def main():
                 broken += (was and not now)
         return mended, broken
 
+    # The placed nets that a copy of a new net would read. A substitution
+    # whose copy reads the placed net it replaces, or a net behind it, would
+    # close a loop.
+    def reused_by(net, memo):
+        if net in memo:
+            return memo[net]
+        memo[net] = set()
+        if net in ('<0>', '<1>') or net in new.netlist.inputs:
+            return memo[net]
+        if net in copies:
+            if not copies[net].startswith(args.prefix):
+                memo[net] = {copies[net]}
+                return memo[net]
+        else:
+            for value in (new.value[net], ~new.value[net]):
+                if value.tobytes() in reusable:
+                    memo[net] = {reusable[value.tobytes()]}
+                    return memo[net]
+        instance, pin = new.driver[net]
+        if new.kind[instance] != 'gate':
+            return memo[net]
+        cell_name, pins = new.netlist.instances[instance]
+        found = set()
+        for other_pin, other in pins.items():
+            if new.direction(cell_name, other_pin, macros) != 'output':
+                found |= reused_by(other, memo)
+        memo[net] = found
+        return found
+
+    # A frontier net can fail where the placed net it equals has loads that
+    # the change leaves alone, and a late one can pull a large cone. With
+    # --deeper, every modified net is tried in netlist order, so the nets
+    # nearest the change come first, unless a taken net feeds it.
     moves = []
-    for net, placed_net in frontier:
-        overlay = resimulate(placed_net, new.value[net])
-        mended, broken = judge(overlay)
-        if mended and not broken:
-            values.update(overlay)
-            moves.append((placed_net, patched_net(net)))
+    if not args.deeper:
+        for net, placed_net in frontier:
+            overlay = resimulate(placed_net, new.value[net])
+            mended, broken = judge(overlay)
+            if mended and not broken:
+                values.update(overlay)
+                moves.append((placed_net, patched_net(net)))
+    else:
+        taken = set()
+        new_rank = {net: position for position, net in enumerate(new.order)}
+        for net in sorted(modified, key=lambda item: new_rank.get(item, 0)):
+            instance, pin = new.driver[net]
+            cell_name, pins = new.netlist.instances[instance]
+            inputs = [other for other_pin, other in pins.items()
+                      if new.direction(cell_name, other_pin, macros) != 'output']
+            if any(other in taken for other in inputs):
+                taken.add(net)
+                continue
+            placed_net = modified[net]
+            overlay = resimulate(placed_net, new.value[net])
+            if reused_by(net, {}) & set(overlay):
+                continue
+            mended, broken = judge(overlay)
+            if mended and not broken:
+                values.update(overlay)
+                moves.append((placed_net, patched_net(net)))
+                taken.add(net)
 
     def patched_model():
         instances = dict(placed_netlist.instances)

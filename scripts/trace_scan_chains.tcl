@@ -54,6 +54,31 @@ if {[info exists ::env(CHAIN_ORDER)] && $::env(CHAIN_ORDER) ne ""} {
     puts $order "# Position 0 is next to scan_in\[chain\]. Inversions counts the QN outputs and"
     puts $order "# inverters between scan_in and the flop's SI pin."
 }
+# With CHAIN_TAILS set, a report lists each chain's links between clock leaves
+# and the cells from its last flop to its scan_out port.
+set tails NULL
+if {[info exists ::env(CHAIN_TAILS)] && $::env(CHAIN_TAILS) ne ""} {
+    set tails [open $::env(CHAIN_TAILS) w]
+    puts $tails "# Chain tails of [file tail $::env(CHAIN_DB)], written by scripts/trace_scan_chains.tcl"
+    puts $tails [format "%-6s %7s %12s  %s" chain flops "leaf links" "last flop, then the cells to scan_out"]
+}
+proc tail_cells {net {depth 0}} {
+    if {[llength [$net getBTerms]]} { return [list {}] }
+    if {$depth > 16} { return {} }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|HB[0-9]|INV|CKINV)} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        set found [tail_cells $output [expr {$depth + 1}]]
+        if {[llength $found]} {
+            return [list [concat [list "[$inst getName] ([[$inst getMaster] getName])"] [lindex $found 0]]]
+        }
+    }
+    return {}
+}
+
 set failed 0
 set on_chain [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -67,6 +92,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length     0
     set inversions 0
     set end        ""
+    set leaf_links 0
+    set last       ""
     while {$end eq ""} {
         set links [next_link $net]
         if {[llength $links] != 1} {
@@ -84,6 +111,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             break
         }
         dict set on_chain [$target getName] $chain
+        if {$last ne "" && [[$last findITerm CLK] getNet] ne [[$target findITerm CLK] getNet]} { incr leaf_links }
+        set last $target
         if {$order ne "NULL"} { puts $order [format "%-6d %8d %11d  %s" $chain $length $inversions [$target getName]] }
         incr length
         # The scan flops have QN only, so every flop inverts.
@@ -97,8 +126,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         continue
     }
     puts $table [format "%-6d %7d %11d" $chain $length $inversions]
+    if {$tails ne "NULL"} {
+        set driver [expr {$last eq "" ? "none" : [$last getName]}]
+        set cells [expr {$last eq "" ? {} : [lindex [tail_cells [[$last findITerm QN] getNet]] 0]}]
+        puts $tails [format "%-6d %7d %12d  %s" $chain $length $leaf_links [join [concat [list $driver] $cells] " -> "]]
+    }
 }
 close $table
+if {$tails ne "NULL"} { close $tails }
 if {$order ne "NULL"} { close $order }
 puts [string trimright [read [open $::env(CHAIN_TABLE)]]]
 if {$failed} { error "$failed of $chain_count scan chains could not be traced" }

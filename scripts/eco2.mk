@@ -1,0 +1,105 @@
+# ==============================================================================
+# eco2.mk   Release 1.3, a functional ECO on the 1.2 layout
+# ==============================================================================
+
+# The changes of 1.3 stand as patches in eco/, applied after those of 1.1 to
+# a copy in build/eco2/src.
+ECO2_DIR     := build/eco2
+ECO2_SRC     := $(ECO2_DIR)/src
+ECO2_PATCHES := $(ECO1_PATCHES) eco/eco2_rtl.patch eco/eco2_tb.patch
+ECO2_BASE    := $(AREA_DIR)/pnr
+ECO2_FINAL   := 10_eco
+ECO2_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO2_DIR) RTL_LIST=$(ECO2_SRC)/rtl/files.f TB_RTL_LIST=$(ECO2_SRC)/rtl/files.f \
+                DESIGN_JSON=$(ECO2_SRC)/design.json TB_FILES="$(ECO2_SRC)/tb/flt_model.sv $(ECO2_SRC)/tb/flt_tb.sv" \
+                FINAL_STAGE=$(ECO2_FINAL) FINAL_GDS=$(ECO2_DIR)/pnr/flt_eco2.gds VIEW_NETLIST_SCRIPT=flow/9_eco.tcl \
+                ECO_BASE=$(ECO2_BASE) ECO_PREFIX=eco2_ ECO_GDS=flt_eco2.gds PATCH_SETTINGS=flow/eco2/patch_settings.tcl \
+                VIEW_EXTRA=$(ECO2_DIR)/pnr/views/scan_order.txt=scripts/trace_scan_chains.tcl \
+                PATCH_CONES_FLAGS="--reuse-inverted INVx1_ASAP7_75t_R:A:Y --deeper"
+
+.PHONY: eco2 eco2-source eco2-layout eco2-views eco2-checks eco2-bench eco2-run eco2-ci
+
+# ------------------------------------------------------------------------------
+# Patched copy
+# ------------------------------------------------------------------------------
+eco2-source: $(ECO2_SRC)/design.json
+
+$(ECO2_SRC)/design.json: $(ECO2_PATCHES) design.json rtl/files.f $(RTL_FILES) tb/flt_model.sv tb/flt_tb.sv
+	@rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	@cp -r rtl tb design.json $(ECO2_SRC)/
+	@for patch in $(ECO2_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO2_SRC) < $$patch || exit 1; done
+	@sed -i 's|^rtl/|$(ECO2_SRC)/rtl/|' $(ECO2_SRC)/rtl/files.f
+	@sed -i -e 's|"rtl/|"$(ECO2_SRC)/rtl/|' -e 's|"tb/|"$(ECO2_SRC)/tb/|' -e 's|"rtl"|"$(ECO2_SRC)/rtl"|' $(ECO2_SRC)/design.json
+	@echo "eco2: $(ECO2_PATCHES) applied to a copy in $(ECO2_SRC)"
+
+eco2: eco2-layout eco2-views
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+# The stages of 1.1 (scripts/eco1.mk) on the final 1.2 database, with the
+# register groups and scan rule of flow/eco2/patch_settings.tcl. The 1.2
+# database is checked, not made, as 1.1 checks 1.0's.
+eco2-layout: eco2-source
+	@for file in $(ECO2_BASE)/9_eco.odb $(ECO2_BASE)/9_eco.v $(ECO2_BASE)/9_eco.def $(ECO2_BASE)/9_eco.spef; do \
+	    [ -f $$file ] || { echo "eco2: $$file is missing, run make area first"; exit 1; }; done
+	$(ECO2_MAKE) $(ECO2_DIR)/pnr/$(ECO2_FINAL).odb $(ECO2_DIR)/pnr/reports/$(ECO2_FINAL)_timing.txt \
+	    $(ECO2_DIR)/pnr/reports/$(ECO2_FINAL).png $(ECO2_DIR)/pnr/flt_eco2.gds
+
+eco2-views: eco2-layout
+	$(ECO2_MAKE) views
+
+eco2-bench: eco2-source
+	$(ECO2_MAKE) bench
+
+# Any target of the Makefile in the 1.3 build, such as
+# make eco2-run ECO2_TARGET="check-floorplan"
+ECO2_TARGET ?=
+
+eco2-run:
+	$(ECO2_MAKE) $(ECO2_TARGET)
+
+# ------------------------------------------------------------------------------
+# Checks of 1.3
+# ------------------------------------------------------------------------------
+# The checks of the earlier releases on the final layout, 1.2's cell limits,
+# and the chain report with each chain's links between clock leaves and its
+# tail, for 1.2 and 1.3 side by side.
+ECO2_CLASS_LIMITS := placed 49800 hold_scan 600
+
+eco2-checks: eco2-layout
+	@status=0; \
+	$(ECO2_MAKE) checks EQ_STAGE=$(ECO2_FINAL) SCAN_STAGE=$(ECO2_FINAL) LATENCY_STAGE=$(ECO2_FINAL) \
+	    TARGET_LAYOUT=$(ECO2_DIR)/pnr/$(ECO2_FINAL).odb SKEW_DB=$(ECO2_DIR)/pnr/$(ECO2_FINAL).odb || status=1; \
+	$(ECO2_MAKE) check-floorplan || status=1; \
+	$(ECO2_MAKE) check-views || status=1; \
+	$(ECO2_MAKE) cell-classes CLASS_STAGE=$(ECO2_FINAL) CLASS_NETLIST="$(AREA_DIR)/syn/flt_synth.v $(ECO2_DIR)/syn/flt_synth.v" \
+	    CLASS_LIMITS="$(ECO2_CLASS_LIMITS)" || status=1; \
+	$(ECO2_MAKE) m7-aggressors M7_LAYOUT=$(ECO2_DIR)/pnr/$(ECO2_FINAL).odb || status=1; \
+	$(MAKE) --no-print-directory eco2-scan-tails || status=1; \
+	exit $$status
+
+eco2-scan-tails:
+	@mkdir -p $(ECO2_DIR)/pnr/reports
+	CHAIN_DB=$(ECO2_BASE)/9_eco.odb CHAIN_TABLE=$(ECO2_DIR)/pnr/reports/9_eco_1.2_chains.txt \
+	    CHAIN_TAILS=$(ECO2_DIR)/pnr/reports/9_eco_1.2_scan_tails.txt $(RUN_LAYOUT) scripts/trace_scan_chains.tcl \
+	    > $(ECO2_DIR)/pnr/logs/scan_tails_1.2.log 2>&1 || (tail -5 $(ECO2_DIR)/pnr/logs/scan_tails_1.2.log; exit 1)
+	CHAIN_DB=$(ECO2_DIR)/pnr/$(ECO2_FINAL).odb CHAIN_TABLE=$(ECO2_DIR)/pnr/reports/$(ECO2_FINAL)_chains.txt \
+	    CHAIN_TAILS=$(ECO2_DIR)/pnr/reports/$(ECO2_FINAL)_scan_tails.txt $(RUN_LAYOUT) scripts/trace_scan_chains.tcl \
+	    > $(ECO2_DIR)/pnr/logs/scan_tails.log 2>&1 || (tail -5 $(ECO2_DIR)/pnr/logs/scan_tails.log; exit 1)
+	@cat $(ECO2_DIR)/pnr/reports/$(ECO2_FINAL)_scan_tails.txt
+	@awk '!/^#/ && $$1 ~ /^[0-9]+$$/ {flops += $$2; links += $$3} END {printf "1.2: %d scan flops, %d links between leaves\n", flops, links}' \
+	    $(ECO2_DIR)/pnr/reports/9_eco_1.2_scan_tails.txt
+	@awk '!/^#/ && $$1 ~ /^[0-9]+$$/ {flops += $$2; links += $$3} END {printf "1.3: %d scan flops, %d links between leaves\n", flops, links}' \
+	    $(ECO2_DIR)/pnr/reports/$(ECO2_FINAL)_scan_tails.txt
+
+# ------------------------------------------------------------------------------
+# CI
+# ------------------------------------------------------------------------------
+# 1.3's bench on the patched copy, the equivalence of its synthesized netlist
+# and the early sign-off of its constraints on that netlist. CI builds no
+# 1.2 layout, so the patch itself is judged by make signoff.
+eco2-ci: eco2-source
+	signoff run signoff/flt_eco2.toml --only lock,design,bench --out $(BUILD)/signoff_eco2_ci
+	$(ECO2_MAKE) synth
+	$(ECO2_MAKE) equivalence EQ_NETLIST=$(ECO2_DIR)/syn/flt_synth.v EQ_DIR=$(ECO2_DIR)/checks/equivalence_synth
+	signoff run signoff/flt_eco2.toml --early $(ECO2_DIR)/syn/flt_synth.v --out $(BUILD)/signoff_eco2_early
