@@ -385,6 +385,7 @@ foreach entry $new_flops {
     }
     puts "patch: [$inst getName] on leaf [$leaf getName], scanned ahead of [$neighbour getName]"
 }
+if {[info procs after_scan_insertion] ne ""} { after_scan_insertion }
 
 # ------------------------------------------------------------------------------
 # Setup of the new logic

@@ -19,6 +19,7 @@ ECO_PREFIX     ?= eco1_
 ECO_GDS        ?= flt_eco1.gds
 PATCH_SETTINGS ?=
 PATCH_CONES_FLAGS ?=
+PATCH_FORCE    ?=
 ECO1_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO1_DIR) RTL_LIST=$(ECO1_SRC)/rtl/files.f TB_RTL_LIST=$(ECO1_SRC)/rtl/files.f \
                 DESIGN_JSON=$(ECO1_SRC)/design.json TB_FILES="$(ECO1_SRC)/tb/flt_model.sv $(ECO1_SRC)/tb/flt_tb.sv" \
                 FINAL_STAGE=$(ECO1_FINAL) FINAL_GDS=$(ECO1_DIR)/pnr/flt_eco1.gds VIEW_NETLIST_SCRIPT=flow/9_eco.tcl
@@ -58,11 +59,11 @@ eco1-layout: eco1-source
 	$(ECO1_MAKE) $(ECO1_DIR)/pnr/$(ECO1_FINAL).odb $(ECO1_DIR)/pnr/reports/$(ECO1_FINAL)_timing.txt \
 	    $(ECO1_DIR)/pnr/reports/$(ECO1_FINAL).png $(ECO1_DIR)/pnr/flt_eco1.gds
 
-$(PNR_DIR)/patch.txt: $(SYN_DIR)/flt_synth.v scripts/eco_cones.py $(ECO_BASE)/9_eco.v
+$(PNR_DIR)/patch.txt: $(SYN_DIR)/flt_synth.v scripts/eco_cones.py $(ECO_BASE)/9_eco.v $(PATCH_FORCE)
 	@mkdir -p $(PNR_DIR)/logs
 	python3 scripts/eco_cones.py --placed $(ECO_BASE)/9_eco.v --new $(SYN_DIR)/flt_synth.v --top $(DESIGN_TOP) \
 	    --liberty $(ECO1_LIBERTY) --macro fakeram_256x64:rd_out --macro fakeram_256x128:rd_out \
-	    --prefix $(ECO_PREFIX) --inserted 'scan_out*' $(PATCH_CONES_FLAGS) --out $@ > $(PNR_DIR)/logs/patch.log 2>&1 \
+	    --prefix $(ECO_PREFIX) --inserted 'scan_out*' $(PATCH_CONES_FLAGS) $(if $(PATCH_FORCE),--force-file $(PATCH_FORCE)) --out $@ > $(PNR_DIR)/logs/patch.log 2>&1 \
 	    || (tail -20 $(PNR_DIR)/logs/patch.log; exit 1)
 	@cat $(PNR_DIR)/logs/patch.log
 

@@ -14,9 +14,10 @@ ECO2_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO2_DIR) RTL_LIST=$(ECO2_S
                 FINAL_STAGE=$(ECO2_FINAL) FINAL_GDS=$(ECO2_DIR)/pnr/flt_eco2.gds VIEW_NETLIST_SCRIPT=flow/9_eco.tcl \
                 ECO_BASE=$(ECO2_BASE) ECO_PREFIX=eco2_ ECO_GDS=flt_eco2.gds PATCH_SETTINGS=flow/eco2/patch_settings.tcl \
                 VIEW_EXTRA=$(ECO2_DIR)/pnr/views/scan_order.txt=scripts/trace_scan_chains.tcl \
-                PATCH_CONES_FLAGS="--reuse-inverted INVx1_ASAP7_75t_R:A:Y --deeper"
+                PATCH_CONES_FLAGS="--reuse-inverted INVx1_ASAP7_75t_R:A:Y --deeper" PATCH_FORCE=flow/eco2/patch_force.txt
 
-.PHONY: eco2 eco2-source eco2-layout eco2-views eco2-checks eco2-bench eco2-run eco2-ci
+.PHONY: eco2 eco2-source eco2-layout eco2-views eco2-checks eco2-bench eco2-run eco2-ci eco2-scan-tails \
+        eco2-check-floorplan eco2-bench-1.2 test-eco2-bench-1.2
 
 # ------------------------------------------------------------------------------
 # Patched copy
@@ -61,22 +62,30 @@ eco2-run:
 # ------------------------------------------------------------------------------
 # Checks of 1.3
 # ------------------------------------------------------------------------------
-# The checks of the earlier releases on the final layout, 1.2's cell limits,
-# and the chain report with each chain's links between clock leaves and its
-# tail, for 1.2 and 1.3 side by side.
-ECO2_CLASS_LIMITS := placed 49800 hold_scan 600
+# The checks of the earlier releases on the final layout, 1.2's limit of
+# cells on scan links, and the chain report with each chain's links between
+# clock leaves and its tail, for 1.2 and 1.3 side by side. 1.2's limit of
+# placed cells is not one of 1.3, whose cells are bounded by cells_added.
+ECO2_CLASS_LIMITS := hold_scan 600
 
 eco2-checks: eco2-layout
 	@status=0; \
 	$(ECO2_MAKE) checks EQ_STAGE=$(ECO2_FINAL) SCAN_STAGE=$(ECO2_FINAL) LATENCY_STAGE=$(ECO2_FINAL) \
 	    TARGET_LAYOUT=$(ECO2_DIR)/pnr/$(ECO2_FINAL).odb SKEW_DB=$(ECO2_DIR)/pnr/$(ECO2_FINAL).odb || status=1; \
-	$(ECO2_MAKE) check-floorplan || status=1; \
+	$(MAKE) --no-print-directory eco2-check-floorplan || status=1; \
 	$(ECO2_MAKE) check-views || status=1; \
 	$(ECO2_MAKE) cell-classes CLASS_STAGE=$(ECO2_FINAL) CLASS_NETLIST="$(AREA_DIR)/syn/flt_synth.v $(ECO2_DIR)/syn/flt_synth.v" \
 	    CLASS_LIMITS="$(ECO2_CLASS_LIMITS)" || status=1; \
 	$(ECO2_MAKE) m7-aggressors M7_LAYOUT=$(ECO2_DIR)/pnr/$(ECO2_FINAL).odb || status=1; \
 	$(MAKE) --no-print-directory eco2-scan-tails || status=1; \
 	exit $$status
+
+# The floorplan check on the final layout, against the floorplan of 1.2
+eco2-check-floorplan:
+	@mkdir -p $(ECO2_DIR)/pnr/reports
+	@CHECK_DEF=$(ECO2_DIR)/pnr/$(ECO2_FINAL).def CHECK_FLOORPLAN_DEF=$(ECO2_BASE)/2_floorplan.def \
+	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB' | tee $(ECO2_DIR)/pnr/reports/check_floorplan.txt; \
+	    exit $${PIPESTATUS[0]}
 
 eco2-scan-tails:
 	@mkdir -p $(ECO2_DIR)/pnr/reports
@@ -103,3 +112,31 @@ eco2-ci: eco2-source
 	$(ECO2_MAKE) synth
 	$(ECO2_MAKE) equivalence EQ_NETLIST=$(ECO2_DIR)/syn/flt_synth.v EQ_DIR=$(ECO2_DIR)/checks/equivalence_synth
 	signoff run signoff/flt_eco2.toml --early $(ECO2_DIR)/syn/flt_synth.v --out $(BUILD)/signoff_eco2_early
+
+# ------------------------------------------------------------------------------
+# The bench of 1.3 on the RTL of 1.2
+# ------------------------------------------------------------------------------
+# Every run fails there on the new registers, but prints what it measured
+# first. The lowered-limit run must show late deletes, the case that 1.3
+# mends.
+ECO2_ON_12  ?= $(ECO2_DIR)/on_1.2
+ECO2_ON_RTL ?= $(ECO1_SRC)/rtl/files.f
+
+eco2-bench-1.2: eco1-source eco2-source
+	@rm -rf $(ECO2_ON_12) && mkdir -p $(ECO2_ON_12)
+	@$(MAKE) --no-print-directory BUILD=$(ECO2_ON_12) TB_RTL_LIST=$(ECO2_ON_RTL) DESIGN_JSON=$(ECO2_SRC)/design.json \
+	    TB_FILES="$(ECO2_SRC)/tb/flt_model.sv $(ECO2_SRC)/tb/flt_tb.sv" bench > $(ECO2_ON_12)/bench.log 2>&1 || true
+	@grep -h '^FIGURE \(limit_\|lane_full\)' $(ECO2_ON_12)/tb/*.log
+	@late=$$(grep -h '^FIGURE limit_late_deletes' $(ECO2_ON_12)/tb/*.log | awk '{print $$3}'); \
+	[ -n "$$late" ] || { echo "no limit_late_deletes figure from the 1.2 RTL"; exit 1; }; \
+	[ "$$late" -gt 0 ] || { echo "the lowered-limit run shows no late delete on the 1.2 RTL"; exit 1; }; \
+	echo "the lowered-limit run shows $$late late deletes on the 1.2 RTL, as it must"
+
+# The check must fail on the RTL of 1.3, which deletes no slot late.
+test-eco2-bench-1.2:
+	@if $(MAKE) --no-print-directory eco2-bench-1.2 ECO2_ON_RTL=$(ECO2_SRC)/rtl/files.f ECO2_ON_12=$(ECO2_DIR)/on_1.3 \
+	        > $(ECO2_DIR)/on_1.3.log 2>&1; then \
+	    echo "eco2-bench-1.2 passed on the RTL of 1.3"; exit 1; fi
+	@grep -q 'shows no late delete' $(ECO2_DIR)/on_1.3.log \
+	    || (echo "eco2-bench-1.2 failed for another reason"; tail -5 $(ECO2_DIR)/on_1.3.log; exit 1)
+	@echo "eco2-bench-1.2 fails on the RTL of 1.3, as it must"

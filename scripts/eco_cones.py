@@ -15,6 +15,11 @@ its loads. Ends that this does not mend get their whole fan-in cone from the
 new netlist. A copy stops at any net whose values equal those of a placed
 net, which is then reused. The equivalence check proves the result, so a
 reused net that only looked equal is caught there.
+
+A change that only a rare input value shows, such as a new counter's
+clear by its index, goes unseen on random values. Each line of
+--force-file names register values that a share of the words then holds
+in every netlist, so that the change shows.
 """
 
 import argparse
@@ -276,6 +281,37 @@ def register_name(name):
     return re.sub(r'\$_[A-Z0-9_]+_$', '', name)
 
 
+# Groups of forced register values, one group for each --force, each held by
+# an equal share of the words after the first share.
+FORCES = []
+FORCED = set()
+
+
+def parse_force(text):
+    pairs = []
+    for item in text.split(','):
+        match = re.fullmatch(r'\s*([^=\s]+)\s*=\s*(0x[0-9a-fA-F]+|\d+)(?:/(0x[0-9a-fA-F]+|\d+))?\s*', item)
+        if not match:
+            raise SystemExit('--force item not understood: %s' % item)
+        mask = int(match.group(3), 0) if match.group(3) else None
+        pairs.append((match.group(1), int(match.group(2), 0), mask))
+    return pairs
+
+
+def forced_bits(register, words):
+    """(first word, end word, bit) for each group that forces a register bit."""
+    found = []
+    match = re.fullmatch(r'(.*)\[(\d+)\]', register)
+    base, index = (match.group(1), int(match.group(2))) if match else (register, 0)
+    share = words // (len(FORCES) + 1)
+    for group, pairs in enumerate(FORCES, start=1):
+        for name, value, mask in pairs:
+            if name == base and (mask is None or (mask >> index) & 1):
+                found.append((group * share, (group + 1) * share, (value >> index) & 1))
+                FORCED.add(name)
+    return found
+
+
 def random_word(key, words, seed):
     digest = hashlib.sha256(('%d:%s' % (seed, key)).encode()).digest()
     generator = np.random.default_rng(int.from_bytes(digest[:8], 'little'))
@@ -329,6 +365,10 @@ class Model:
                     if self.direction(cell_name, pin, macros) == 'output':
                         key = '%s:%s:%s' % (kind, register_name(name), pin)
                         self.value[net] = random_word(key, words, seed)
+                        if kind == 'register':
+                            for first, end, bit in forced_bits(register_name(name), words):
+                                stored = bit ^ pin.startswith('QN')
+                                self.value[net][first:end] = np.uint64(0xFFFFFFFFFFFFFFFF) if stored else np.uint64(0)
                         if kind == 'register' and register_name(name) in cleared:
                             # a cleared register stores 0, which QN shows as 1
                             self.value[net] = self.ones.copy() if pin.startswith('QN') else \
@@ -442,8 +482,17 @@ def main():
                         help='reuse a placed net whose values are the inverse, through this inverter')
     parser.add_argument('--deeper', action='store_true',
                         help='try the modified nets behind a frontier net that fails')
+    parser.add_argument('--force-file', help='one --force group a line; # starts a comment')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
+    if args.force_file:
+        with open(args.force_file) as handle:
+            for line in handle:
+                line = line.split('#')[0].strip()
+                if line:
+                    FORCES.append(parse_force(line))
+        if not FORCES:
+            raise SystemExit('%s holds no group of forced values' % args.force_file)
     inverter, inverter_in, inverter_out = (args.reuse_inverted.split(':') + ['', ''])[:3]
 
     cells = read_liberty(args.liberty)
@@ -457,6 +506,9 @@ def main():
     new_netlist = Netlist(args.new, args.top)
     placed = Model(placed_netlist, cells, args.words, args.seed, macros)
     new = Model(new_netlist, cells, args.words, args.seed, macros)
+    missing = {name for pairs in FORCES for name, value, mask in pairs} - FORCED
+    if missing:
+        raise SystemExit('--force names no register of the netlists: %s' % ' '.join(sorted(missing)))
     placed_registers = {register_name(name): name for name, kind in placed.kind.items() if kind == 'register'}
     new_registers = {register_name(name): name for name, kind in new.kind.items() if kind == 'register'}
     added_registers = sorted(set(new_registers) - set(placed_registers))

@@ -21,3 +21,6 @@ proc register_group {name} {
 # The chains of 1.2 follow the clock tree, so each new register goes just
 # ahead of the nearest flop on its own leaf.
 set scan_at_leaf 1
+
+# The chains are then cut again to equal lengths.
+source flow/eco2/rebalance_chains.tcl

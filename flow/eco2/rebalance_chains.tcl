@@ -1,0 +1,148 @@
+# ==============================================================================
+# rebalance_chains.tcl   Chains cut again to equal lengths after the patch
+# ==============================================================================
+# The new registers join the chain of the flop they are scanned ahead of,
+# and a group of up to 16 on one leaf lengthens one chain: in R26 the chains
+# ran from 734 to 768 flops, against the floorplan check's 7. The 16 chains
+# of 1.2 are one walk of the clock tree cut into pieces, so the walk with
+# the new registers is cut again into pieces of equal length. Only the links
+# at the old and new cuts change: a new first flop takes its chain's scan_in
+# net, a new last flop drives its chain's tail to scan_out, and the flops on
+# either side of an old cut are linked directly.
+
+proc chain_next {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach bterm [$net getBTerms] {
+            if {[string match {scan_out*} [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match {SDF*} $master]} {
+                if {[[$iterm getMTerm] getName] eq "SI"} { lappend found [list flop $inst] }
+            } elseif {[regexp {^(BUF|HB[0-9]|INV|CKINV)} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend pending $output }
+            }
+        }
+    }
+    return $found
+}
+
+# The input pin of the first cell on the way from a flop's output net to
+# its chain's scan_out port
+proc chain_tail_pin {net} {
+    foreach bterm [$net getBTerms] {
+        if {[string match {scan_out*} [$bterm getName]]} { error "scan_out on the last flop's own net [$net getName]" }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|HB[0-9]|INV|CKINV)} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        foreach link [chain_next $output] {
+            if {[lindex $link 0] eq "port"} { return $iterm }
+        }
+    }
+    error "no way from [$net getName] to a scan_out port"
+}
+
+proc after_scan_insertion {} {
+    global scan_chains rewired_nets
+    set block [ord::get_db_block]
+
+    # The walk, chain by chain
+    set walk {}
+    set firsts {}
+    set heads {}
+    set tails {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set members {}
+        while {1} {
+            set links [chain_next $net]
+            if {[llength $links] != 1} { error "chain $chain: [llength $links] scan loads after [llength $members] flops" }
+            lassign [lindex $links 0] kind target
+            if {$kind eq "port"} break
+            if {![llength $members]} { lappend heads [[$target findITerm SI] getNet] }
+            lappend members $target
+            set net [[$target findITerm QN] getNet]
+        }
+        if {$target ne "scan_out\[$chain\]"} { error "chain $chain ends at $target" }
+        lappend firsts [lindex $members 0]
+        lappend tails [chain_tail_pin [[[lindex $members end] findITerm QN] getNet]]
+        lappend walk {*}$members
+    }
+
+    # New cuts
+    set total [llength $walk]
+    set short [expr {$total / $scan_chains}]
+    set long_chains [expr {$total % $scan_chains}]
+    set starts {}
+    set position 0
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        lappend starts $position
+        incr position [expr {$short + ($chain < $long_chains)}]
+    }
+    set new_firsts [lmap start $starts { lindex $walk $start }]
+
+    # Links at the old and new cuts
+    set touched {}
+    foreach flop [lsort -unique [concat $firsts $new_firsts]] {
+        set si [$flop findITerm SI]
+        if {[$si getNet] ne "NULL"} { lappend touched [$si getNet] }
+        $si disconnect
+    }
+    foreach pin $tails {
+        lappend touched [$pin getNet]
+        $pin disconnect
+    }
+    for {set index 1} {$index < $total} {incr index} {
+        set flop [lindex $walk $index]
+        if {$flop in $firsts && $flop ni $new_firsts} {
+            set net [[[lindex $walk [expr {$index - 1}]] findITerm QN] getNet]
+            [$flop findITerm SI] connect $net
+            lappend touched $net
+        }
+    }
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        [[lindex $new_firsts $chain] findITerm SI] connect [lindex $heads $chain]
+        set end [expr {($chain + 1 < $scan_chains ? [lindex $starts [expr {$chain + 1}]] : $total) - 1}]
+        set last_net [[[lindex $walk $end] findITerm QN] getNet]
+        [lindex $tails $chain] connect $last_net
+        lappend touched [lindex $heads $chain] $last_net
+    }
+    # A hold buffer of a link that a cut now parts drives nothing, and goes.
+    # Nets are looked up by name, since a removal destroys one.
+    set touched_names [lsort -unique [lmap net $touched { $net getName }]]
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach name $touched_names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![regexp {^(BUF|HB[0-9]|INV)} [[$inst getMaster] getName]]} continue
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
+                if {$output ne "NULL"} { odb::dbNet_destroy $output }
+                odb::dbInst_destroy $inst
+                incr removed
+                set again 1
+                break
+            }
+        }
+    }
+    foreach name $touched_names {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { dict set rewired_nets $name $net }
+    }
+    puts "rebalance: $total scan flops in chains of $short and [expr {$short + 1}], $removed link buffers left without loads removed"
+}
