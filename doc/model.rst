@@ -15,19 +15,21 @@ banks and the stash, while lookups read them at fixed pipeline edges. Its
 protocol was model-checked in Murphi (Rumur 2025.02.02) before the engine
 RTL was written, in two models at the smallest size at which requests
 collide. The cycle model was later extended with the refresh lanes of
-release 1.0 and the hold of ageing after a refresh lane overrun of
-release 1.1. ``make model`` (``model/model.mk``) runs both models, and the
-cycle model a second time with the lookups that fill a refresh lane, outside
-CI, and fails on an error, a time-out of 300 s or a missing tool. ``make
-model-findings`` puts each replaced rule back, one at a time, and fails
-unless every such variant gives an error trace.
+release 1.0, the hold of ageing after a refresh lane overrun of release
+1.1, and the ageing rule of release 1.3 with a lowered age limit. ``make
+model`` (``model/model.mk``) runs both models, the cycle model a second
+time with the lookups that fill a refresh lane, and twice more with a
+lowered age limit (section 5), outside CI, and fails on an error, a
+time-out of 300 s or a missing tool. ``make model-findings`` puts each
+replaced rule back, one at a time, and fails unless every such variant
+gives an error trace.
 
 Both models use the same table. Keys K1 and K2 share both candidate buckets
 and the fingerprint, so a fingerprint hit never proves a key. Each bucket
 has one way and the stash has one entry. A third flow (KO, with another
 fingerprint) holds the subtable 0 bucket at the start, and in the message
 model also the stash, so that the table can be full. KO ages out like any
-entry. The age limit is 1. Fields that are idle
+entry. The age limit is 1 outside the ageing runs. Fields that are idle
 (fingerprint and age of an invalid slot, an empty stash entry, empty queue,
 lane and FIFO entries, finished packets) are undefined, so that they do not
 multiply the states.
@@ -127,8 +129,8 @@ all.
 ================
 
 The rules below are those the models hold the design to. Rules 9, 10, 11
-and 14 are the corrected ones of section 4, and rule 15 is the change of
-release 1.1. The message model has a single refresh queue in place of the
+and 14 are the corrected ones of section 4, rule 15 is the change of
+release 1.1 and rule 16 that of release 1.3. The message model has a single refresh queue in place of the
 lanes of rule 7 and no hold.
 
 1. The update engine is the only writer of the fingerprint banks, the key
@@ -180,9 +182,9 @@ lanes of rule 7 and no hold.
    fingerprint word (edge 3) until its lane has queued, merged or dropped
    its refresh request (edge 10), and for a stash entry from its stash
    compare (edge 8).
-10. An entry that is not refreshed is deleted and reported if its age
-    already equals the age limit at the step, and otherwise ages by one.
-    An age-out reads the key words for its event before it clears the
+10. An entry that is not refreshed is deleted and reported if its age is
+    already at or above the age limit at the step, and otherwise ages by
+    one. An age-out reads the key words for its event before it clears the
     slot.
 11. A learn request is answered already pending when the youngest operation
     on its key of the same seed epoch, in the queue or the engine, is a
@@ -209,10 +211,17 @@ lanes of rule 7 and no hold.
     after the overrun or later, including a step already under way. A
     held step takes its bank cycle as an unheld step does but writes
     nothing, so every slot keeps its age (a refreshed slot too), nothing is
-    deleted and no event is given. A step that writes in the cycle of the
-    overrun is not held by it. Another overrun of the bank reloads the
-    count, also in the cycle of a held step's write. The stash lane has no
-    hold. Refreshes, learns, inserts and deletes are not held.
+    deleted and no event is given, in releases 1.1 and 1.2 (rule 16 gives
+    1.3). A step that writes in the cycle of the overrun is not held by
+    it. Another overrun of the bank reloads the count, also in the cycle of
+    a held step's write. The stash lane has no hold. Refreshes, learns,
+    inserts and deletes are not held.
+16. In release 1.3 ``SET_AGEING`` can lower the age limit at any time,
+    and each hold keeps the limit of the overrun that last started it
+    (*L*). A step of a held bank whose slot stands above the limit, or at
+    the limit while the limit is below *L*, as read by the step, is not
+    held: it deletes, refreshes or ages the slot as an unheld step does.
+    Every other step of a held bank writes nothing.
 
 The properties checked in both models are:
 
@@ -231,7 +240,8 @@ The properties checked in both models are:
 * learns: a lookup miss with learning enabled leaves its key present, or a
   learn or insert of it pending, or a counted drop or failure,
 * ageing: an entry hit since its last scan step is not aged out, whether
-  or not its refresh request was dropped,
+  or not its refresh request was dropped (in the ageing runs only until
+  the limit is lowered, section 5),
 * refreshes: a request that is not dropped is queued or merged with a
   refresh that will still write, and a request merged with a finished
   refresh finds the slot at age 0, so no refresh is lost except by a drop,
@@ -490,7 +500,148 @@ The full-size test case is ``test=hotbank`` of the release 1.1 testbench
 (``eco/tb.patch``), whose bursts overrun lane 0 as KO's request does here,
 and ``test=refreshlane``, which overruns it with 40 requests.
 
-5. Decisions taken in the models
+5. Lowered age limit of release 1.3
+===================================
+
+In the ageing runs the age limit of the cycle model is a state variable.
+Between any two edges ``SET_AGEING`` can lower it, and each hold keeps the
+limit of its last overrun (rule 16). Both runs are the lanes run without
+its insert of K1, at age limit 2, which can be lowered to 1. Ages then
+range from 0 to 2, which gives a slot above the lowered limit, a slot at a
+limit lowered below that of its hold, and a slot at the limit of a hold
+that started after the change. The held run starts with bank 0 held for
+its full count of 9 steps at limit 2, and with KO, O1 and O2 at age 2, as
+after an earlier overrun whose lane has drained since.
+
+The ageing runs make every check of section 2, with the ageing check
+applied only until the limit is lowered. After a lowering, a slot above
+the new limit whose refresh was dropped is deleted at its step although it
+was hit, as section 8 of the interface gives. One check is added for the
+lowered limit. At the first step of a place after a lowering, a slot that
+stood at or above the new limit must be deleted, set to age 0, or kept at
+the limit in a bank whose hold started after the lowering. The check also
+accepts the slot at its age while its refresh is still on its way (queued
+or in progress in its lane, in the lane's request register, or a
+fingerprint hit in the pipeline), and the invariant "a slot kept over a
+lowered limit has its refresh coming" fails when that refresh is then
+dropped. The held run has two other lookups, not three, so that it ends
+within the time-out.
+
+The figures of one ``make model MODEL_THREADS=4`` run with the rule of
+section 5.2 (run R25, with other jobs on the machine) are listed below. In
+the same run the other three models gave the counts of section 1
+unchanged, in 246 s, 229 s and 129 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 14 14 8
+
+   * - Run
+     - Result
+     - States
+     - Rules fired
+     - Time
+   * - ``update_engine_ageing``
+     - no error
+     - 3,165,161
+     - 6,621,837
+     - 120 s
+   * - ``update_engine_held``
+     - no error
+     - 812,978
+     - 1,469,083
+     - 22 s
+
+``make model-findings MODEL_THREADS=4`` gave an error trace for each of
+the nine variants, that of section 5.1 included (run R25).
+
+The runs below were made by hand with 4 threads, each on a copy of
+``build/model/update_engine_ageing.m`` with the settings given. Those
+marked "age 0" also have the held step give a refreshed slot age 0 (the
+branch ``elsif was_held then`` of the scanner's write changed to ``elsif
+was_held & !refreshed(scan_pos) then``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 14 10
+
+   * - Run
+     - Result
+     - States
+     - Time
+   * - ``PACKETS=4 FLOW_PACKETS=1``, with the insert of the lanes run
+     - no error
+     - 12,449,760
+     - 554 s
+   * - ``AGE_LIMIT=3``, lowered to 2 or 1
+     - no error
+     - 5,133,730
+     - 188 s
+   * - ``PACKETS=4 OTHER_LOOKUPS=4``, from reset
+     - error trace as in section 5.2
+     - 3,222,898
+     - 40 s
+   * - ``PACKETS=4 OTHER_LOOKUPS=4``, from reset, age 0
+     - no error
+     - 26,453,142
+     - 1,029 s
+   * - ``HELD_AT_START=true``, age 0
+     - no error
+     - 11,941,580
+     - 385 s
+
+5.1 Held step deleting nothing (update_engine_ageing, PLAN_HELD_NO_DELETE)
+---------------------------------------------------------------------------
+
+Releases 1.1 and 1.2: a held step writes nothing and deletes nothing.
+
+Counterexample: KO is at age 0, O1 and O2 at age 2. Edges are counted from
+the entry of the first lookup at edge 2 of its pipeline.
+
+* A lookup of O1 enters at edge 0. The limit is lowered to 1 after edge
+  2, which leaves O1 and O2 above it.
+* Lookups of KO and O2 enter at edges 3 and 5. The step of KO's bucket
+  writes at edge 3 and ages KO to 1, so all three lookups request
+  refreshes.
+* O1's request is queued at edge 8 and KO's at edge 11. O2's request
+  finds lane 0 full at edge 13 and is dropped, and bank 0 is held for 6
+  steps with a limit of 1.
+* The step of O2's bucket writes at edge 19, held, with O2 at age 2 and
+  no refresh. The rule of 1.2 keeps O2, which would stand above the limit
+  until the hold ends, two sweeps later.
+
+Rule: rule 16. The held step deletes O2 with an age-out event. O2 was hit
+since its last step, but its refresh was dropped.
+
+5.2 Hit slot kept above a lowered limit (update_engine_held), closed
+--------------------------------------------------------------------
+
+The first form of rule 16 had a held step delete a slot above the limit
+but write nothing when it deleted nothing, so a slot that it kept as
+refreshed kept its age, while section 8 of the interface had such a slot
+kept at age 0. The held run, then with three other lookups, gave this
+trace. Bank 0 is held at the start for 9 steps at limit 2, and KO, O1 and
+O2 are at age 2. Edges are counted from the entry of KO's lookup.
+
+* Lookups of KO, O1 and O2 enter at edges 0, 2 and 4 and read age 2. The
+  limit is lowered to 1 after edge 3.
+* The steps of the buckets of KO, O1 and O2 write at edges 4, 9 and 12,
+  each while the slot's lookup is still counted in the pipeline. Each step
+  keeps its slot as refreshed and writes nothing, so the three slots stay
+  at age 2.
+* KO's request is queued at edge 8 and O1's at edge 10. O2's request
+  finds lane 0 full at edge 12 and is dropped, and the hold restarts for
+  6 steps with a limit of 1.
+* O2 is left at age 2, above the limit, with no refresh coming, and the
+  next step of its bucket deletes it one step after the hit that its last
+  step counted.
+
+The rule was changed before the RTL patch landed: a step of a held bank
+whose slot stands above the limit now runs as an unheld step, which gives
+a refreshed slot age 0 (section 7.4 of the interface, ``doc/plan.rst``
+section 11.1). With that rule the held run gives no error (section 5).
+
+6. Decisions taken in the models
 ================================
 
 The models needed the following choices, which the specification did not
@@ -535,15 +686,15 @@ specification of release 1.1 must state:
   slot as refreshed. The model asserts this at every such merge.
 * A held step keeps its place in the bank's schedule. It reads the word,
   waits for a free bank edge and takes that edge without writing, and it
-  is counted against the hold at that edge. A held step of an entry at
-  the age limit reads no key words, since it cannot age the entry out.
+  is counted against the hold at that edge. A held step reads key words
+  only when it deletes, which needs a lowered limit.
 * The step of an empty bucket ends at its read in the model and counts
   against the hold there. At full size a step always writes its word.
 * The stash lane waits while the engine or the scanner holds the stash
   entry, as the refresh unit did, and holds nothing itself. The RTL only
   waits for the scanner's stash write.
 
-6. What the models leave out
+7. What the models leave out
 ============================
 
 * One way per bucket and one stash entry. The choice of the lowest free
@@ -592,19 +743,20 @@ specification of release 1.1 must state:
   step. This argument was not checked by a model, since a full stash lane
   would need more stash entries and their lookups than the lanes run
   allows within its time limit.
-* Age limit 1 only. At that limit a hold of L + 1 sweeps and a refresh
-  give a dropped hit the same lifetime, and so does a hold of one sweep,
-  the count of the earlier form of the change. The lanes run with the
-  count reduced to one step per bucket (``hold_steps`` returning
-  ``bank_buckets(b)`` in a copy of ``build/model/update_engine_lanes.m``,
-  built and run by hand with 8 threads at commit ``03575fe``) found no
-  error in 4,252,736 states and 7,675,978 rules fired (118 s), so the
-  model cannot tell the two forms apart and has no findings variant for
-  the earlier form. The difference only shows at a limit of 2 or more,
-  which would need a wider age field and a check of lifetime in sweeps
-  rather than the check of hit since the last step, so it is left to the
-  testbench with a run at age limit 3. That ageing of a bank resumes after
-  its hold is not checked by the models either.
+* Age limit 1 only, outside the ageing runs. At that limit a hold of L + 1
+  sweeps and a refresh give a dropped hit the same lifetime, and so does a
+  hold of one sweep, the count of the earlier form of the change. The
+  lanes run with the count reduced to one step per bucket (``hold_steps``
+  returning ``bank_buckets(b)`` in a copy of
+  ``build/model/update_engine_lanes.m``, built and run by hand with 8
+  threads at commit ``03575fe``) found no error in 4,252,736 states and
+  7,675,978 rules fired (118 s), so the model cannot tell the two forms
+  apart and has no findings variant for the earlier form. The difference
+  only shows at a limit of 2 or more, which would need a wider age field
+  and a check of lifetime in sweeps rather than the check of hit since the
+  last step, so it is left to the testbench with a run at age limit 3.
+  That ageing of a bank resumes after its hold is not checked by the
+  models either.
 * The lanes run has at most three lookups, all of the other flows, and
   one insert of K1 after them, with ``evt_ready`` held high. Runs that
   also allowed lookups of K1 and K2, deletes, event stalls or the insert
@@ -612,9 +764,19 @@ specification of release 1.1 must state:
   added, the search had reached 8,200,000 states after 106 s. The main
   run keeps all of these but fills no lane. The other flows' lookups
   learn nothing when they miss.
+* The ageing runs have no lookups of K1 and K2, no insert, delete or
+  event stall, and lower the limit from 2 to 1 (from 3 by hand). Buckets
+  have one way, so a held step that deletes one slot and keeps another as
+  refreshed is not modelled. A held step that deletes reads the key words
+  before its write, as rule 10 gives, where section 11.1 of the plan and
+  the RTL write first and then read them. The drop and hold counters
+  (registers 0x0C and 0x0D) and the held bits of the status register are
+  not modelled.
 * The refresh counter, its backlog and status bit ``idle`` are not
   modelled.
 * Reset and the initialisation walk are in neither model. The hold
   counters are cleared by reset in the specification and start at 0 in
-  the model. ``SET_AGEING`` and ageing turned off are not modelled, since
-  the age limit is fixed and scan steps may start at any edge.
+  the model, except in the held run. Ageing turned off is not modelled,
+  since scan steps may start at any edge. ``SET_AGEING`` is modelled only
+  in the ageing runs and only as it lowers the limit. Raising it is not
+  modelled.

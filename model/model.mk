@@ -2,12 +2,13 @@
 # model.mk   Model checking of the update protocol
 # =============================================================================
 
-# Both models run outside CI. Each verifier must report no error within
+# The models run outside CI. Each verifier must report no error within
 # MODEL_TIMEOUT seconds; a time-out, a missing tool or an error fails.
 
 MODEL_DIR      := model
 MODEL_BUILD    := build/model
-MODEL_NAMES    := update_messages update_engine update_engine_lanes
+MODEL_NAMES    := update_messages update_engine update_engine_lanes \
+                  update_engine_ageing update_engine_held
 MODEL_THREADS  ?= 8
 MODEL_TIMEOUT  ?= 300
 RUMUR          ?= rumur
@@ -16,16 +17,25 @@ MODEL_CFLAGS   := -std=gnu11 -O2 -mcx16
 
 # The lanes run is the engine model with the other flows' lookups, which
 # fill the refresh lane of bank 0, in place of lookups of K1 and K2
-MODEL_LANES_SETTINGS := PACKETS=4 FLOW_PACKETS=1 OTHER_LOOKUPS=3 FLOW_LOOKUPS=false \
-                        DELETES=false EVENT_STALLS=false
+MODEL_SETTINGS_lanes  := PACKETS=4 FLOW_PACKETS=1 OTHER_LOOKUPS=3 FLOW_LOOKUPS=false \
+                         DELETES=false EVENT_STALLS=false
 
-# Rules as first planned, and the ageing of release 1.0, one variant each,
-# every one of which must fail
-MODEL_FINDINGS_update_messages     := PLAN_AGE_COMPARE PLAN_REFRESH_WINDOW \
-                                      PLAN_LEARN_DEDUP PLAN_NO_REUSE_GAP
-MODEL_FINDINGS_update_engine       := PLAN_RECORD_EDGE PLAN_REFRESH_WINDOW \
-                                      PLAN_STASH_COMPARE
-MODEL_FINDINGS_update_engine_lanes := PLAN_NO_HOLD
+# The ageing run is the lanes run without its insert, at age limit 2,
+# which SET_AGEING can lower to 1 at any time. The held run starts it with
+# bank 0 held, with two other lookups so that it ends within the time-out
+# (doc/model.rst 5.2).
+MODEL_SETTINGS_ageing := $(MODEL_SETTINGS_lanes) PACKETS=3 FLOW_PACKETS=0 AGE_LIMIT=2 \
+                         LOWEST_LIMIT=1 LIMIT_CHANGES=true
+MODEL_SETTINGS_held   := $(MODEL_SETTINGS_ageing) HELD_AT_START=true OTHER_LOOKUPS=2
+
+# Rules as first planned, and the ageing of releases 1.0 and 1.2, one
+# variant each, every one of which must fail
+MODEL_FINDINGS_update_messages      := PLAN_AGE_COMPARE PLAN_REFRESH_WINDOW \
+                                       PLAN_LEARN_DEDUP PLAN_NO_REUSE_GAP
+MODEL_FINDINGS_update_engine        := PLAN_RECORD_EDGE PLAN_REFRESH_WINDOW \
+                                       PLAN_STASH_COMPARE
+MODEL_FINDINGS_update_engine_lanes  := PLAN_NO_HOLD
+MODEL_FINDINGS_update_engine_ageing := PLAN_HELD_NO_DELETE
 
 .PHONY: model model-findings
 
@@ -37,17 +47,20 @@ $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m
 	mkdir -p $(MODEL_BUILD)
 	$(RUMUR) --threads $(MODEL_THREADS) --output $@ $<
 
-$(MODEL_BUILD)/update_engine_lanes.m: $(MODEL_DIR)/update_engine.m
+$(MODEL_BUILD)/update_engine_%.m: $(MODEL_DIR)/update_engine.m
 	mkdir -p $(MODEL_BUILD)
 	cp $< $@
-	@for setting in $(MODEL_LANES_SETTINGS); do \
+	@for setting in $(MODEL_SETTINGS_$*); do \
 	  name=$${setting%%=*}; value=$${setting##*=}; \
 	  sed -i "s/^\(  $$name *:\) [a-z0-9]*;/\1 $$value;/" $@; \
 	  grep -q "^  $$name *: $$value;" $@ || { echo "model: no constant $$name in $<"; rm -f $@; exit 1; }; \
 	done
 
-$(MODEL_BUILD)/update_engine_lanes.c: $(MODEL_BUILD)/update_engine_lanes.m
+$(MODEL_BUILD)/update_engine_%.c: $(MODEL_BUILD)/update_engine_%.m
 	$(RUMUR) --threads $(MODEL_THREADS) --output $@ $<
+
+# Kept for reading error traces against
+.PRECIOUS: $(MODEL_BUILD)/update_engine_%.m $(MODEL_BUILD)/update_engine_%.c
 
 $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
@@ -73,7 +86,7 @@ model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%)
 	done
 
 # Each variant puts one plan rule back and must give an error trace
-model-findings: $(MODEL_BUILD)/update_engine_lanes.m
+model-findings: $(MODEL_BUILD)/update_engine_lanes.m $(MODEL_BUILD)/update_engine_ageing.m
 	@set -e; for pair in $(foreach n,$(MODEL_NAMES),$(foreach f,$(MODEL_FINDINGS_$(n)),$(n):$(f))); do \
 	  name=$${pair%%:*}; flag=$${pair##*:}; \
 	  variant=$(MODEL_BUILD)/$${name}_$$flag; \

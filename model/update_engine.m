@@ -23,7 +23,18 @@ const
   QUEUE_DEPTH   : 1;
   FIFO_DEPTH    : 1;
   HOST_DEPTH    : 3;
+
+  -- Age limit at reset, which is also the highest. The ageing runs
+  -- (model.mk) let SET_AGEING lower it to LOWEST_LIMIT between any two
+  -- edges.
   AGE_LIMIT     : 1;
+  LOWEST_LIMIT  : 1;
+  LIMIT_CHANGES : false;
+
+  -- Bank 0 held from the start, as after an earlier overrun whose lane has
+  -- drained since
+  HELD_AT_START : false;
+
   WINDOW        : 12;
   READ_BACK     : 2;
   LEARN_ACTION  : 0;
@@ -44,13 +55,15 @@ const
   RESOLVE_EDGE  : 9;
   STATUS_EDGE   : 10;
 
-  -- Rules as first planned, and the ageing of release 1.0, which holds no
-  -- bank after an overrun. The findings run sets one of them at a time to true
+  -- Rules as first planned, the ageing of release 1.0, which holds no bank
+  -- after an overrun, and that of releases 1.1 and 1.2, whose held step
+  -- deletes nothing. The findings run sets one of them at a time to true
   -- and must fail.
   PLAN_RECORD_EDGE    : false;
   PLAN_REFRESH_WINDOW : false;
   PLAN_STASH_COMPARE  : false;
   PLAN_NO_HOLD        : false;
+  PLAN_HELD_NO_DELETE : false;
 
   K1    : 0;
   K2    : 1;
@@ -71,6 +84,7 @@ type
   Flow       : 0..1;
   Act        : 0..1;
   Age        : 0..AGE_LIMIT;
+  Limit      : LOWEST_LIMIT..AGE_LIMIT;
   Loc        : 0..4;
   TableLoc   : 0..1;
   Bank       : 0..3;
@@ -181,6 +195,10 @@ var
   recent_refresh : array [Loc] of Timer;
   hold           : array [Bank] of HoldCount;
 
+  -- Age limit, and the one at each bank's last overrun
+  limit          : Limit;
+  hold_limit     : array [Bank] of Limit;
+
   -- Event FIFO
   fifo           : array [0..FIFO_DEPTH-1] of Event;
   fcount         : 0..FIFO_DEPTH;
@@ -191,6 +209,13 @@ var
   hcount         : 0..HOST_DEPTH;
   owed           : array [Flow] of boolean;
   hit_since      : array [Loc] of boolean;
+
+  -- Checks of a lowered limit: slots at or over it and not stepped since,
+  -- holds that started before it, and slots that their first step kept
+  -- over it
+  unstepped      : array [Loc] of boolean;
+  early_hold     : array [Bank] of boolean;
+  kept_high      : array [Loc] of boolean;
 
 -- =============================================================================
 -- Table views
@@ -260,10 +285,10 @@ begin
 end;
 
 -- Steps of the bank's buckets that an overrun holds: one per bucket in
--- each of AGE_LIMIT + 1 sweeps, the lifetime that a refresh gives
+-- each of limit + 1 sweeps, the lifetime that a refresh gives
 function hold_steps(b: Bank): HoldCount;
 begin
-  return (AGE_LIMIT + 1) * bank_buckets(b);
+  return (limit + 1) * bank_buckets(b);
 end;
 
 -- Sweep order: subtable 0 buckets, subtable 1 bucket, stash. The buckets
@@ -408,9 +433,30 @@ begin
        | pipeline_hit(l);
 end;
 
+-- A held step deletes only above the limit, or at a limit that SET_AGEING
+-- lowered below the one of the hold
+-- A step of a held bank is held unless its slot stands above the limit, or
+-- at a limit lowered below the hold's own; then it runs as an unheld step
+function step_held(l: Loc; e: Entry): boolean;
+begin
+  if !held(l) then
+    return false;
+  elsif PLAN_HELD_NO_DELETE | !e.valid then
+    return true;
+  end;
+  return !(e.age > limit | (e.age = limit & limit < hold_limit[bank_of(l)]));
+end;
+
 function ages_out(l: Loc; e: Entry): boolean;
 begin
-  return e.valid & !refreshed(l) & !held(l) & e.age = AGE_LIMIT;
+  return e.valid & !refreshed(l) & !step_held(l, e) & e.age >= limit;
+end;
+
+-- A refresh of the slot is on its way to the lane or in it
+function refresh_coming(l: Loc): boolean;
+begin
+  return queued(l) | in_progress(l) | pipeline_hit(l)
+       | (request & request_loc = l);
 end;
 
 -- =============================================================================
@@ -628,7 +674,7 @@ end;
 startstate "reset"
 begin
   -- O1 and O2 start at the age limit, so that their first hits request
-  -- refreshes
+  -- refreshes, and so does KO in a held bank, where it cannot age
   for l: Loc do
     if l = 1 | l = STASH | (l >= O1_BUCKET & OTHER_LOOKUPS = 0) then
       entry[l].valid := false;
@@ -638,12 +684,14 @@ begin
     else
       entry[l].valid := true;
       entry[l].fp := FP_OTHER;
-      entry[l].age := (l = 0) ? 0 : AGE_LIMIT;
+      entry[l].age := (l = 0 & !HELD_AT_START) ? 0 : AGE_LIMIT;
       entry[l].key := (l = O1_BUCKET) ? O1 : ((l = O2_BUCKET) ? O2 : KO);
     end;
     entry[l].act := 0;
     recent_refresh[l] := 0;
     hit_since[l] := false;
+    unstepped[l] := false;
+    kept_high[l] := false;
   end;
   command := CMD_NONE;
   for i: Stage do
@@ -676,6 +724,13 @@ begin
     undefine lane[b].slot;
     undefine lane[b].snap;
     hold[b] := 0;
+    undefine hold_limit[b];
+    early_hold[b] := false;
+  end;
+  limit := AGE_LIMIT;
+  if HELD_AT_START then
+    hold[0] := hold_steps(0);
+    hold_limit[0] := limit;
   end;
   stash_lane.busy := false;
   undefine stash_lane.queue;
@@ -719,6 +774,7 @@ var before     : array [Loc] of Entry;
     l          : Loc;
     done       : boolean;
     stepped    : boolean;
+    was_held   : boolean;
 begin
   before := entry;
 
@@ -889,9 +945,9 @@ begin
     end;
 
   case S_WRITE:
-    -- Held, refreshed or not is decided in the cycle of the write. A held
-    -- step keeps its bank cycle but writes nothing, not even the age 0 of
-    -- a refreshed slot.
+    -- Held, refreshed or not is decided in the cycle of the write, the ages
+    -- against the limit on the word as read. A held step keeps its bank
+    -- cycle and writes nothing, not even the age 0 of a refreshed slot.
     if ages_out(scan_pos, scan_snap) & !scan_key_read then
       sphase := S_CMD_READ;
     elsif (scan_pos = STASH & !stash_busy | scan_pos != STASH & !fp_busy[bank_of(scan_pos)])
@@ -902,11 +958,9 @@ begin
         stash_step := true;
       end;
       assert same_word(entry[scan_pos], scan_snap) "slot changed under the scanner";
-      if held(scan_pos) then
-      elsif refreshed(scan_pos) then
-        entry[scan_pos].age := 0;
-      elsif ages_out(scan_pos, scan_snap) then
-        assert !hit_since[scan_pos] "entry hit since the last step is aged out";
+      was_held := step_held(scan_pos, scan_snap);
+      if ages_out(scan_pos, scan_snap) then
+        assert limit < AGE_LIMIT | !hit_since[scan_pos] "entry hit since the last step is aged out";
         k := entry[scan_pos].key;
         clear_entry(scan_pos);
         if k = K1 | k = K2 then
@@ -914,8 +968,21 @@ begin
         end;
         push_event(EV_AGE_OUT, k);
         observe(k);
+      elsif was_held then
+      elsif refreshed(scan_pos) then
+        entry[scan_pos].age := 0;
       else
         entry[scan_pos].age := scan_snap.age + 1;
+      end;
+
+      -- First step after a lowering: a slot kept at a nonzero age must be
+      -- at the limit of a hold that started since, or have its refresh
+      -- coming
+      if unstepped[scan_pos] & scan_snap.valid & entry[scan_pos].valid then
+        if scan_snap.age >= limit & entry[scan_pos].age != 0
+           & !(entry[scan_pos].age = limit & was_held & !early_hold[bank_of(scan_pos)]) then
+          kept_high[scan_pos] := true;
+        end;
       end;
       done := true;
     end;
@@ -923,8 +990,13 @@ begin
   if done then
     if scan_pos != STASH & hold[bank_of(scan_pos)] > 0 then
       hold[bank_of(scan_pos)] := hold[bank_of(scan_pos)] - 1;
+      if hold[bank_of(scan_pos)] = 0 then
+        undefine hold_limit[bank_of(scan_pos)];
+        early_hold[bank_of(scan_pos)] := false;
+      end;
     end;
     hit_since[scan_pos] := false;
+    unstepped[scan_pos] := false;
     sphase := S_IDLE;
     undefine scan_snap;
     undefine scan_key_read;
@@ -1018,6 +1090,8 @@ begin
     l := request_loc;
     if full & l != STASH then
       hold[bank_of(l)] := hold_steps(bank_of(l));
+      hold_limit[bank_of(l)] := limit;
+      early_hold[bank_of(l)] := false;
     end;
     if queued(l) | in_progress(l) then
     elsif recent_refresh[l] > 0 then
@@ -1170,6 +1244,35 @@ begin
       pipe[ENTRY_EDGE].seen[value(pipe[ENTRY_EDGE].key)] := true;
     end;
   end;
+
+  -- Slots over a lowered limit, once at age 0 or gone
+  for l: Loc do
+    if !entry[l].valid | entry[l].age = 0 then
+      unstepped[l] := false;
+      kept_high[l] := false;
+    end;
+  end;
+end;
+end;
+
+-- =============================================================================
+-- SET_AGEING, between two edges
+-- =============================================================================
+
+-- The model only lowers the limit. Holds keep their count and the limit
+-- they started with, and the scanner keeps its position.
+ruleset lowered: Limit do
+rule "lower the age limit"
+  LIMIT_CHANGES & lowered < limit
+==>
+begin
+  limit := lowered;
+  for l: Loc do
+    unstepped[l] := entry[l].valid & entry[l].age >= limit;
+  end;
+  for b: Bank do
+    early_hold[b] := hold[b] > 0;
+  end;
 end;
 end;
 
@@ -1195,6 +1298,11 @@ invariant "events tell the table"
 
 invariant "a missed learn is pending, done or counted"
   forall k: Flow do owed[k] -> (present(k) | adds_pending(k)) end;
+
+-- A slot that the first step after a lowering kept at a nonzero age, other
+-- than at the limit of a hold that started since, must still be refreshed
+invariant "a slot kept over a lowered limit has its refresh coming"
+  forall l: Loc do kept_high[l] -> refresh_coming(l) end;
 
 -- Drained, every accepted insert and delete has had its completion event
 liveness "engine and queues drain"
