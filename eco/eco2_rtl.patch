@@ -72,12 +72,35 @@
  
    // Clear and values
    input  logic [COUNTERS-1:0]         clear,
-@@ -51,6 +53,8 @@
+@@ -33,6 +35,22 @@
+   // ==========================================================================
+   // Event counters
+   // ==========================================================================
++  // The drops and overruns come from registers beside the lanes and the
++  // scanner, across the die, so they are registered again here, ahead of
++  // the counters' carry chains.
++  logic refresh_drop;
++  logic ageing_hold;
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      refresh_drop <= 1'b0;
++      ageing_hold  <= 1'b0;
++    end else begin
++      refresh_drop <= |cnt_refresh_drops;
++      ageing_hold  <= |cnt_ageing_holds;
++    end
++  end
++
+   // An increment in the cycle of a clear is kept, so no event is lost.
+   for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
+     if (c != int'(REG_OCCUPANCY) && c != int'(REG_QUEUE_PEAK)) begin : g_event
+@@ -51,6 +69,8 @@
            int'(REG_PROTOCOL_ERRORS): increment = {1'b0, count_protocol};
            int'(REG_ENGINE_BUSY):     increment = {1'b0, cnt_busy};
            int'(REG_REFRESHES):       increment = {1'b0, cnt_refresh};
-+          int'(REG_REFRESH_DROPS):   increment = {1'b0, |cnt_refresh_drops};
-+          int'(REG_AGEING_HOLDS):    increment = {1'b0, |cnt_ageing_holds};
++          int'(REG_REFRESH_DROPS):   increment = {1'b0, refresh_drop};
++          int'(REG_AGEING_HOLDS):    increment = {1'b0, ageing_hold};
            default:                   increment = 2'd0;
          endcase
        end

@@ -20,6 +20,7 @@ ECO_GDS        ?= flt_eco1.gds
 PATCH_SETTINGS ?=
 PATCH_CONES_FLAGS ?=
 PATCH_FORCE    ?=
+PATCH_SCRIPTS  ?=
 ECO1_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO1_DIR) RTL_LIST=$(ECO1_SRC)/rtl/files.f TB_RTL_LIST=$(ECO1_SRC)/rtl/files.f \
                 DESIGN_JSON=$(ECO1_SRC)/design.json TB_FILES="$(ECO1_SRC)/tb/flt_model.sv $(ECO1_SRC)/tb/flt_tb.sv" \
                 FINAL_STAGE=$(ECO1_FINAL) FINAL_GDS=$(ECO1_DIR)/pnr/flt_eco1.gds VIEW_NETLIST_SCRIPT=flow/9_eco.tcl
@@ -67,7 +68,8 @@ $(PNR_DIR)/patch.txt: $(SYN_DIR)/flt_synth.v scripts/eco_cones.py $(ECO_BASE)/9_
 	    || (tail -20 $(PNR_DIR)/logs/patch.log; exit 1)
 	@cat $(PNR_DIR)/logs/patch.log
 
-$(STAMP_DIR)/patch.sha256: $(PNR_DIR)/patch.txt $(ECO_BASE)/9_eco.odb $(ECO_BASE)/9_eco.spef flow/10_patch.tcl $(PATCH_SETTINGS) $(FLOW_COMMON) FORCE
+$(STAMP_DIR)/patch.sha256: $(PNR_DIR)/patch.txt $(ECO_BASE)/9_eco.odb $(ECO_BASE)/9_eco.spef flow/10_patch.tcl $(PATCH_SETTINGS) \
+                           $(PATCH_SCRIPTS) $(FLOW_COMMON) FORCE
 	$(update_stamp)
 
 $(PNR_DIR)/10_patch.odb: $(STAMP_DIR)/patch.sha256

@@ -14,7 +14,8 @@ ECO2_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO2_DIR) RTL_LIST=$(ECO2_S
                 FINAL_STAGE=$(ECO2_FINAL) FINAL_GDS=$(ECO2_DIR)/pnr/flt_eco2.gds VIEW_NETLIST_SCRIPT=flow/9_eco.tcl \
                 ECO_BASE=$(ECO2_BASE) ECO_PREFIX=eco2_ ECO_GDS=flt_eco2.gds PATCH_SETTINGS=flow/eco2/patch_settings.tcl \
                 VIEW_EXTRA=$(ECO2_DIR)/pnr/views/scan_order.txt=scripts/trace_scan_chains.tcl \
-                PATCH_CONES_FLAGS="--reuse-inverted INVx1_ASAP7_75t_R:A:Y --deeper" PATCH_FORCE=flow/eco2/patch_force.txt
+                PATCH_CONES_FLAGS="--reuse-inverted INVx1_ASAP7_75t_R:A:Y --deeper" PATCH_FORCE=flow/eco2/patch_force.txt \
+                PATCH_SCRIPTS=flow/eco2/rebalance_chains.tcl
 
 .PHONY: eco2 eco2-source eco2-layout eco2-views eco2-checks eco2-bench eco2-run eco2-ci eco2-scan-tails \
         eco2-check-floorplan eco2-bench-1.2 test-eco2-bench-1.2

@@ -4,14 +4,15 @@
 
 # Registers that compute from one another share a leaf clock, so that none
 # of their paths sees the skew between two leaves: each bank's hold limit,
-# the scanner's limit compares, the configuration unit's answer selects, and
-# each half of the two new counters. Each lane's drop register takes a leaf
+# the scanner's limit compares, the configuration unit's answer selects, the
+# counters' input registers, and each half of the two new counters. Each lane's drop register takes a leaf
 # of its own near the lane.
 proc register_group {name} {
     if {[regexp {hold_limit\\?\[(\d+)\\?\]} $name -> index]} { return limit[expr {$index / 3}] }
     if {[regexp {u_scanner\.(above|at)_limit} $name]} { return compares }
     if {[regexp {u_refresh\.dropped\\?\[(\d+)\\?\]} $name -> lane]} { return drop$lane }
     if {[regexp {u_config\.(read_drops10|read_holds10|held10|clear_added10)} $name]} { return selects }
+    if {[regexp {u_counters\.(refresh_drop|ageing_hold)} $name]} { return counter_inputs }
     if {[regexp {g_counter\\?\[(\d+)\\?\]\.g_event\.count\\?\[(\d+)\\?\]} $name -> counter bit]} {
         return counter${counter}_[expr {$bit / 16}]
     }

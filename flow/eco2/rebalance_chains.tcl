@@ -33,23 +33,40 @@ proc chain_next {net} {
     return $found
 }
 
-# The input pin of the first cell on the way from a flop's output net to
-# its chain's scan_out port
-proc chain_tail_pin {net} {
-    foreach bterm [$net getBTerms] {
-        if {[string match {scan_out*} [$bterm getName]]} { error "scan_out on the last flop's own net [$net getName]" }
-    }
+# The cells from a flop's output net to its chain's scan_out port, as
+# pairs of a cell and its input pin
+proc chain_tail_path {net {depth 0}} {
+    if {[llength [$net getBTerms]]} { return [list {}] }
+    if {$depth > 16} { return {} }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {![regexp {^(BUF|HB[0-9]|INV|CKINV)} [[$inst getMaster] getName]]} continue
         set output [[$inst findITerm Y] getNet]
         if {$output eq "NULL"} continue
-        foreach link [chain_next $output] {
-            if {[lindex $link 0] eq "port"} { return $iterm }
-        }
+        set found [chain_tail_path $output [expr {$depth + 1}]]
+        if {[llength $found]} { return [list [concat [list [list $inst $iterm]] [lindex $found 0]]] }
     }
-    error "no way from [$net getName] to a scan_out port"
+    return {}
+}
+
+# The input pin from which the way to scan_out carries nothing else. The
+# setup repair shares buffers between a chain's tail and the last flop's
+# functional loads, and those must stay with that flop.
+proc chain_tail_pin {net} {
+    set found [chain_tail_path $net]
+    if {![llength $found]} { error "no way from [$net getName] to a scan_out port" }
+    set path [lindex $found 0]
+    set pin ""
+    for {set index [expr {[llength $path] - 1}]} {$index >= 0} {incr index -1} {
+        lassign [lindex $path $index] inst iterm
+        set output [[$inst findITerm Y] getNet]
+        if {[llength [$output getITerms]] != ($index == [llength $path] - 1 ? 1 : 2)} break
+        if {$index < [llength $path] - 1 && [llength [$output getBTerms]]} break
+        set pin $iterm
+    }
+    if {$pin eq ""} { error "the way from [$net getName] to scan_out is shared up to the port" }
+    return $pin
 }
 
 proc after_scan_insertion {} {
