@@ -693,7 +693,7 @@ listed below.
      - medium
      - Each lane registers its own drop on a leaf near it (plan 11.2 and
        11.3).
-     - ``reports/10_patch`` leaf choice in the patch log
+     - the leaf choice in the patch log (``logs/10_patch.log``)
    * - R-6
      - The coupling of the top level's M7 wires onto the new long nets was
        not shown.
@@ -755,10 +755,12 @@ listed below.
      - The new flops' place in the chains and the chain lengths were not
        given.
      - low
-     - Each new flop goes ahead of the nearest flop on its own leaf. The
-       chain report gives each chain's length, links between leaves and
-       tail.
-     - ``make eco2-scan-tails``, ``make scan-shift`` on the final netlist
+     - Each new flop goes ahead of the nearest flop on its own leaf, and
+       the walk of the chains is then cut again into chains of 740 and
+       741 flops (plan 11.3). The chain report gives each chain's length,
+       links between leaves and tail.
+     - ``make eco2-scan-tails``, the floorplan check's chain lengths,
+       ``make scan-shift`` on the final netlist
    * - R-16
      - The row on a lowered limit was worded wrongly for held banks.
      - low

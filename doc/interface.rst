@@ -534,6 +534,34 @@ Note that a hit at age 0 requests no refresh. Deleting at the step that
 brings the age to the limit would therefore delete, with a limit of 1, an
 entry that has been hit at every packet since it was added.
 
+The run ``test=lowerlimit`` sets the limit to 7 and builds slots at every
+age from 0 to 7 in the table, the stash and bank 0, whose lane it then
+overruns to start a hold at *L* = 7. ``SET_AGEING`` then lowers the limit
+to 1. The run counts the slots at or above the new limit that their first
+step deleted, and those that it did not delete (deleted later, or left at
+the end) although no hit or refresh reached them in between, and fails on
+any of the second. The run ``test=lanemerge`` fills bank lane 0 with 8
+requests and sends a request for a slot already queued, which merges into
+the full lane. It counts such merges that the hold which follows confirms
+(status bit 16 set, 0x0D counted and 0x0C not), and checks the hold's
+length, its restart and that no slot at the hold's limit is deleted. The
+figures of release 1.2 (the RTL of 1.1) and 1.3 are listed below (runs
+R25, ``make eco2-bench-1.2`` and ``make eco2-bench``).
+
+=================================================  ==========  ==========
+Figure                                             1.2         1.3
+=================================================  ==========  ==========
+Slots at or above the lowered limit deleted at     36          65
+their first step (``limit_deletes``)
+Slots at or above it not deleted there             29          0
+(``limit_late_deletes``)
+Merges into a full lane that a hold confirmed      0           4
+(``lane_full_merges``)
+=================================================  ==========  ==========
+
+On 1.2 every run of the 1.3 bench also fails on the new registers, which
+answer status 3 there.
+
 7.5 Visibility
 --------------
 

@@ -665,15 +665,19 @@ overruns in a cycle, and each counter adds the OR of its inputs. Hold
 starts are the bank overruns that the scanner already registers beside its
 hold counts. The counters are two more of the event counters (indexes 12
 and 13), and a ``CLEAR`` in the cycle of an increment keeps the increment.
+Each takes its OR through one more register beside it, since without it
+the path from the stash lane's drop register through the counter's carry
+chain had 3.2 ps of setup slack at SS in the first layout with the whole
+patch (R28).
 
 The register read of 1.2 is left as it was. A ``READ`` of 0x0C or 0x0D, and
 a ``CLEAR`` of either, set one of three select registers at edge 10, and a
 ``READ`` of 0x15 captures the four hold flags there. The result stage
 (edge 11) ORs the counter or the flags into the answer's data and answers
 such an operation as done, so the answer reads the new counters one cycle
-after the others. A drop passes three registers (the lane's request, its
-drop register and the counter), and an overrun two, from a request that
-resolve makes at edge 9. The interface bounds the delay from a lookup to a
+after the others. A drop passes four registers (the lane's request, its
+drop register, the counter's input register and the counter), and an
+overrun three, from a request that resolve makes at edge 9. The interface bounds the delay from a lookup to a
 ``READ`` that counts it at 24 cycles, which the testbench checks, so that
 the placement of these registers can change without changing it.
 
@@ -681,21 +685,35 @@ the placement of these registers can change without changing it.
 --------
 
 The stages of 1.1 run on the final 1.2 database (``9_eco``) and its
-sign-off extraction, with the register groups and the scan rule of 1.3 in
-``flow/eco2/patch_settings.tcl``.
+sign-off extraction, with the settings of 1.3 in ``flow/eco2/``.
 
 1. The copy with both patches is synthesized with the script of 1.0.
-2. ``scripts/eco_cones.py`` finds the changed fan-in cones.
-3. ``flow/10_patch.tcl`` applies them with every other cell locked. The new
-   registers of one bank (its hold limit), the eight compares, the drop
-   register, the four selects and each half of a new counter form groups,
-   and each group takes one leaf clock net, chosen as in 1.1. Each new register goes on the scan chain
-   of the nearest flop on its own leaf, just ahead of it, so every link
-   between leaves stays where the order of the clock tree put it
-   (section 10.3), and ``views/scan_order.txt`` is written again.
+2. ``scripts/eco_cones.py`` finds the changed fan-in cones. It simulates
+   both netlists on random values, which hit a ``READ`` or ``CLEAR`` of
+   one register index about once in 30,000 words. So a share of the words
+   holds each such operation on the new indexes
+   (``flow/eco2/patch_force.txt``). Without it, a decode of the counters'
+   clear in 1.2 passed for the new counters' clear, and the patched
+   counters failed the equivalence check (R26). Every modified net is
+   tried as a place to build the new logic beside the old, nearest the
+   change first, and a net whose values are the inverse of a placed one is
+   reused through an inverter.
+3. ``flow/10_patch.tcl`` applies them with every other cell locked, places
+   the new cells and routes the changed nets. The new registers of one bank
+   (its hold limit), the eight compares, each lane's drop register, the
+   answer selects and each half of a new counter form groups, and each
+   group takes one leaf clock net, chosen as in 1.1 among the flops of its
+   own clock root, so none sits on a gated leaf. Each new register goes on
+   the scan chain of the nearest flop on its own leaf, just ahead of it,
+   so every link between leaves stays where the order of the clock tree
+   put it (section 10.3). A group of 16 on one leaf lengthened one chain,
+   to chains of 734 to 768 flops against the floorplan check's 7, so the
+   walk of the 16 chains is then cut again into chains of 740 and 741
+   (``flow/eco2/rebalance_chains.tcl``). Only the links at the old and new
+   cuts change, and ``views/scan_order.txt`` is written again.
 4. ``flow/10_swap.tcl`` moves the patch's late cells one threshold step
-   faster on the routed extraction.
-5. The two repair rounds of 1.0 finish the layout.
+   faster on the extraction of the routed patch.
+5. The two repair rounds of 1.0 finish the layout on its extraction.
 
 The outline, pins, pin order and M7 reservation do not change.
 
