@@ -207,7 +207,7 @@ $(STAMP_DIR)/$(2).sha256: $(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).spef flow/9_eco.tc
 
 $(PNR_DIR)/$(2).odb: $(STAMP_DIR)/$(2).sha256
 	@mkdir -p $(PNR_DIR)/logs
-	ECO_FROM=$(1) ECO_TO=$(2) ECO_CORNERS="$(3)" $(RUN_LAYOUT) flow/9_eco.tcl > $(PNR_DIR)/logs/$(2).log 2>&1 \
+	ECO_FROM=$(1) ECO_TO=$(2) ECO_CORNERS="$(3)" $(ECO_ROUND_ENV) $(RUN_LAYOUT) flow/9_eco.tcl > $(PNR_DIR)/logs/$(2).log 2>&1 \
 	    || (tail -30 $(PNR_DIR)/logs/$(2).log; exit 1)
 	@cat $(PNR_DIR)/reports/$(2)_before.txt $(PNR_DIR)/reports/$(2)_changes.txt
 
@@ -422,3 +422,4 @@ include scripts/views.mk
 include scripts/eco1.mk
 include scripts/area.mk
 include scripts/eco2.mk
+include scripts/eco2_mutants.mk

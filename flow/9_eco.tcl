@@ -46,6 +46,10 @@ repair_design -slew_margin $slew_margin
 # do, while a session with both corners takes one register for both.
 if {$stage_corners eq "fast"} {
     repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+} elseif {[info exists ::env(ECO_SETUP_MARGIN)]} {
+    # A later ECO keeps setup slack in hand for the M7 aggressors, which the
+    # flow's extraction does not see.
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -hold -hold_margin $eco_hold_margin -hold_missed_only
 } else {
     repair_timing -setup -hold -hold_margin $eco_hold_margin -hold_missed_only
 }

@@ -15,7 +15,14 @@ ECO2_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO2_DIR) RTL_LIST=$(ECO2_S
                 ECO_BASE=$(ECO2_BASE) ECO_PREFIX=eco2_ ECO_GDS=flt_eco2.gds PATCH_SETTINGS=flow/eco2/patch_settings.tcl \
                 VIEW_EXTRA=$(ECO2_DIR)/pnr/views/scan_order.txt=scripts/trace_scan_chains.tcl \
                 PATCH_CONES_FLAGS="--reuse-inverted INVx1_ASAP7_75t_R:A:Y --deeper" PATCH_FORCE=flow/eco2/patch_force.txt \
-                PATCH_SCRIPTS=flow/eco2/rebalance_chains.tcl
+                PATCH_SCRIPTS=flow/eco2/rebalance_chains.tcl ECO_ROUND_ENV=ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN)
+
+# The repair rounds keep 35 ps of setup at SS on the flow's extraction: the
+# M7 aggressor check read the first layout of the whole patch 33.7 ps below
+# the flow (+6.1 against -27.6 ps, R28), on scan_out links that the chain
+# cuts moved and on the lanes' request registers that the drop compare
+# loads.
+ECO2_SETUP_MARGIN := 35
 
 .PHONY: eco2 eco2-source eco2-layout eco2-views eco2-checks eco2-bench eco2-run eco2-ci eco2-scan-tails \
         eco2-check-floorplan eco2-bench-1.2 test-eco2-bench-1.2

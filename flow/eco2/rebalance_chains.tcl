@@ -5,7 +5,8 @@
 # and a group of up to 16 on one leaf lengthens one chain: in R26 the chains
 # ran from 734 to 768 flops, against the floorplan check's 7. The 16 chains
 # of 1.2 are one walk of the clock tree cut into pieces, so the walk with
-# the new registers is cut again into pieces of equal length. Only the links
+# the new registers is cut again into pieces whose lengths differ by 7 at
+# most, each cut as near its old place as that allows. Only the links
 # at the old and new cuts change: a new first flop takes its chain's scan_in
 # net, a new last flop drives its chain's tail to scan_out, and the flops on
 # either side of an old cut are linked directly.
@@ -69,8 +70,11 @@ proc chain_tail_pin {net} {
     return $pin
 }
 
+# The floorplan check allows chains to differ by 1% of the longest.
+set chain_spread 7
+
 proc after_scan_insertion {} {
-    global scan_chains rewired_nets
+    global scan_chains rewired_nets chain_spread
     set block [ord::get_db_block]
 
     # The walk, chain by chain
@@ -96,15 +100,26 @@ proc after_scan_insertion {} {
         lappend walk {*}$members
     }
 
-    # New cuts
+    # New cuts, each as near its old place as the lengths allow, since a
+    # cut that moves far leaves a new last flop far from its chain's tail:
+    # cut into equal lengths, chain 6's new last flop missed its scan_out
+    # budget by 65.2 ps (R28).
     set total [llength $walk]
-    set short [expr {$total / $scan_chains}]
-    set long_chains [expr {$total % $scan_chains}]
-    set starts {}
-    set position 0
-    for {set chain 0} {$chain < $scan_chains} {incr chain} {
-        lappend starts $position
-        incr position [expr {$short + ($chain < $long_chains)}]
+    set shortest [expr {$total / $scan_chains - 3}]
+    set longest  [expr {$shortest + $chain_spread}]
+    set old_starts {}
+    foreach first $firsts {
+        lappend old_starts [lsearch -exact $walk $first]
+    }
+    set starts {0}
+    set previous 0
+    for {set chain 1} {$chain < $scan_chains} {incr chain} {
+        set left [expr {$scan_chains - $chain}]
+        set low  [expr {max($previous + $shortest, $total - $left * $longest)}]
+        set high [expr {min($previous + $longest, $total - $left * $shortest)}]
+        set start [expr {min(max([lindex $old_starts $chain], $low), $high)}]
+        lappend starts $start
+        set previous $start
     }
     set new_firsts [lmap start $starts { lindex $walk $start }]
 
@@ -161,5 +176,11 @@ proc after_scan_insertion {} {
         set net [$block findNet $name]
         if {$net ne "NULL"} { dict set rewired_nets $name $net }
     }
-    puts "rebalance: $total scan flops in chains of $short and [expr {$short + 1}], $removed link buffers left without loads removed"
+    set lengths {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set end [expr {$chain + 1 < $scan_chains ? [lindex $starts [expr {$chain + 1}]] : $total}]
+        lappend lengths [expr {$end - [lindex $starts $chain]}]
+    }
+    set moved [llength [lmap old $old_starts new $starts { if {$old == $new} continue; set old }]]
+    puts "rebalance: $total scan flops in chains of [join $lengths { }], $moved cuts moved, $removed link buffers left without loads removed"
 }
