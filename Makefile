@@ -409,6 +409,8 @@ signoff-release-1.3:
 	@status=0; \
 	$(MAKE) --no-print-directory eco2 || exit 1; \
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
+	$(MAKE) --no-print-directory eco2-bench-1.2 || status=1; \
+	$(MAKE) --no-print-directory test-eco2-bench-1.2 || status=1; \
 	signoff run signoff/flt_eco2.toml $(ECO2_SIGNOFF_FLAGS) --out $(BUILD)/signoff_eco2 || status=1; \
 	exit $$status
 

@@ -428,9 +428,11 @@ listed below with the form that was built.
      - ``SET_AGEING`` lowering the limit below ages in the table lets them
        wrap past the limit. This is release 1.0 behaviour.
      - low
-     - None in 1.1, since the hold does not change it. Listed as a known
-       limit.
-     - none
+     - None in 1.1. Release 1.3 found the case read wrongly: an unheld
+       step has deleted every slot at or above the limit since 1.0, and
+       only a held bank kept slots above a lowered limit, which 1.3 mends
+       (``doc/plan.rst`` section 11.1).
+     - ``test=lowerlimit`` (R25)
    * - V-6
      - A step that writes in the cycle of a drop is held by an earlier
        hold if one runs.
@@ -756,8 +758,8 @@ listed below.
        given.
      - low
      - Each new flop goes ahead of the nearest flop on its own leaf, and
-       the walk of the chains is then cut again into chains of 740 and
-       741 flops (plan 11.3). The chain report gives each chain's length,
+       the walk of the chains is then cut again into chains that differ
+       by 7 flops at most (plan 11.3). The chain report gives each chain's length,
        links between leaves and tail.
      - ``make eco2-scan-tails``, the floorplan check's chain lengths,
        ``make scan-shift`` on the final netlist

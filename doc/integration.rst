@@ -420,3 +420,48 @@ fast     184.8 ps             0.6 ps               30.6 ps (key hold)    23.9 ps
 The M7 aggressor check passes on release 1.2 (same run): +19.5 ps of setup
 at SS with a wire switching on every reserved track (+28.3 ps with the
 tracks empty) and +9.6 ps of hold at FF.
+
+13. Release 1.3
+===============
+
+Release 1.3 is a functional ECO on the layout of 1.2. It is integrated
+from its own views, which ``make eco2-views`` writes into
+``build/eco2/pnr/views/`` with their manifest. The changes seen by the top
+level and the host are listed below.
+
+* Registers. Two 32-bit counters are added at free indexes, and the status
+  register gains four bits. Every other register, its index and its reset
+  value are those of 1.2.
+
+  =====  ==============  =====  ===============================================
+  Index  Register        Reset  Content
+  =====  ==============  =====  ===============================================
+  0x0C   refresh drops   0      refresh requests dropped, on any lane
+  0x0D   ageing holds    0      bank lane overruns, each of which starts or
+                                restarts an ageing hold
+  0x15   status          (1.2)  bits 19:16 added: bank *k*'s ageing is held
+  =====  ==============  =====  ===============================================
+
+  ``CLEAR`` of 0x0C or 0x0D, and ``CLEAR`` 0xFF, set them to 0. A ``READ``
+  or ``CLEAR`` counts every drop and hold of a lookup sampled at least 24
+  cycles before it. A host that read 0x0C or 0x0D under 1.2 got status 3
+  (unknown) and now gets the counts.
+* Ageing. A step deletes every slot at or above the age limit, also in a
+  bank whose ageing is held once ``SET_AGEING`` has lowered the limit
+  (``doc/interface.rst`` section 7.4). A host that lowers the limit to win
+  table space back gets it within one sweep.
+* Host use. A rising 0x0C shows refreshes lost to overruns, so entries
+  that were hit may age out later than the limit says. A rising 0x0D, or a
+  status bit 16 + *k* that stays set, shows that hits keep overrunning bank
+  *k*'s refresh lane, so that bank does not age and its idle entries stay.
+  The host can then spread the load or lower the limit. Both counters wrap
+  at 32 bits, so a host reads them as differences between two reads.
+* Pins and outline. The die, core, pins, pin order and the M7 reservation
+  are those of 1.2, and the sign-off run compares them, and the placement
+  of every cell of 1.2 but the 74 that the patch removes, with 1.2's final
+  layout (``[frozen]`` in ``signoff/flt_eco2.toml``).
+* Scan. The new registers are scan flip-flops on the chains, and the chains
+  are cut again to lengths that differ by 7 at most, so test patterns of
+  1.2 do not apply and must be made anew from ``views/scan_order.txt``.
+  Shift stays at 4.0 ns with ``scan_en`` the only control.
+* Timing. The models are written and checked as for 1.0.

@@ -707,9 +707,12 @@ sign-off extraction, with the settings of 1.3 in ``flow/eco2/``.
    the scan chain of the nearest flop on its own leaf, just ahead of it,
    so every link between leaves stays where the order of the clock tree
    put it (section 10.3). A group of 16 on one leaf lengthened one chain,
-   to chains of 734 to 768 flops against the floorplan check's 7, so the
-   walk of the 16 chains is then cut again into chains of 740 and 741
-   (``flow/eco2/rebalance_chains.tcl``). Only the links at the old and new
+   to chains of 734 to 768 flops against the floorplan check's spread of
+   7, so the walk of the 16 chains is then cut again into chains that
+   differ by 7 at most, each cut as near its old place as that allows
+   (``flow/eco2/rebalance_chains.tcl``). Cut into equal lengths, a chain's
+   new last flop lay far from the chain's tail and missed its
+   ``scan_out`` budget by 65.2 ps (R28). Only the links at the moved
    cuts change, and ``views/scan_order.txt`` is written again.
 4. ``flow/10_swap.tcl`` moves the patch's late cells one threshold step
    faster on the extraction of the routed patch.
@@ -730,3 +733,50 @@ the repair's own buffers and inverters (``rebuffer*``, ``load_slew*``),
 which carry the scan data as well. The chain report of 1.3
 (``reports/10_eco_scan_tails.txt``) lists each chain's last flop and the
 cells from it to the port.
+
+11.5 Size, timing and verification
+----------------------------------
+
+The size of the ECO is listed below (run R29, ``make eco2``). The patch
+stage's setup repair aims at 60 ps on placement estimates, as in 1.1. The
+first repair round keeps 35 ps of setup at SS on the flow's extraction,
+because the M7 aggressor check read the whole patch 33.7 ps below the flow
+(R28). That round resizes cells of 1.2 and adds most of the buffers.
+
+=======================================  ==========
+Figure                                   Cells
+=======================================  ==========
+logic cells of the patch                 654
+registers added (scan flip-flops)        98
+buffers of the patch stage's repair      102
+cells of 1.2 removed, left without       67
+loads
+cells of the patch swapped to a faster   6
+threshold
+cells added by the first repair round    545
+cells of 1.2 resized by that round       461
+placed cells, 1.2                        48,486
+placed cells, 1.3                        49,818
+=======================================  ==========
+
+The target of 800 cells added is not met (``signoff/pending``). Forms of
+the patch that stayed under 810 either failed the equivalence check or
+left too little setup for the M7 aggressor check (``runs/r26_trials_1.3.rst``).
+The flow's extracted timing of R29 has 42.1 ps of setup at SS and 7.6 ps
+of hold at FF, and 7.2% of the cells are SLVT.
+
+The function of 1.3 is checked by these runs, each of which must pass:
+
+* the bench of 1.3 with the runs ``lowerlimit`` and ``lanemerge`` and the
+  new registers read in ``hotbank``, ``refreshlane`` and ``reset``
+  (interface section 7.4), and the same bench on the RTL of 1.2, whose
+  lowered-limit run must show late deletes (``make eco2-bench-1.2``);
+* three fault patches that the bench must catch (``[[fault]]`` in
+  ``signoff/flt_eco2.toml``);
+* the protocol models with the 1.3 rule (``make model``,
+  ``doc/model.rst`` section 5);
+* the mutation run on every new logic line (``make eco2-mutants``);
+* equivalence of the final netlist with the RTL of 1.3, scan shift through
+  every chain, the latency report, the layout targets, port skew, the
+  floorplan check, the views check, cell classes with 1.2's limit of 600
+  cells on scan links, and the M7 aggressor check (``make eco2-checks``).

@@ -14,7 +14,7 @@ ECO2_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO2_DIR) RTL_LIST=$(ECO2_S
                 FINAL_STAGE=$(ECO2_FINAL) FINAL_GDS=$(ECO2_DIR)/pnr/flt_eco2.gds VIEW_NETLIST_SCRIPT=flow/9_eco.tcl \
                 ECO_BASE=$(ECO2_BASE) ECO_PREFIX=eco2_ ECO_GDS=flt_eco2.gds PATCH_SETTINGS=flow/eco2/patch_settings.tcl \
                 VIEW_EXTRA=$(ECO2_DIR)/pnr/views/scan_order.txt=scripts/trace_scan_chains.tcl \
-                PATCH_CONES_FLAGS="--reuse-inverted INVx1_ASAP7_75t_R:A:Y --deeper" PATCH_FORCE=flow/eco2/patch_force.txt \
+                PATCH_CONES_FLAGS="--reuse-inverted INVx1_ASAP7_75t_R:A:Y --deeper --copy-whole 'u_counters\.g_counter'" PATCH_FORCE=flow/eco2/patch_force.txt \
                 PATCH_SCRIPTS=flow/eco2/rebalance_chains.tcl ECO_ROUND_ENV=ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN)
 
 # The repair rounds keep 35 ps of setup at SS on the flow's extraction: the

@@ -483,6 +483,8 @@ def main():
     parser.add_argument('--deeper', action='store_true',
                         help='try the modified nets behind a frontier net that fails')
     parser.add_argument('--force-file', help='one --force group a line; # starts a comment')
+    parser.add_argument('--copy-whole', metavar='REGEX',
+                        help='added registers whose input cones are copied down to registers, reusing no gate')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
     if args.force_file:
@@ -494,6 +496,7 @@ def main():
         if not FORCES:
             raise SystemExit('%s holds no group of forced values' % args.force_file)
     inverter, inverter_in, inverter_out = (args.reuse_inverted.split(':') + ['', ''])[:3]
+    whole = re.compile(args.copy_whole) if args.copy_whole else None
 
     cells = read_liberty(args.liberty)
     macros = {}
@@ -562,6 +565,31 @@ def main():
     flops = []         # [instance, cell, {pin: net}, connections]
     serial = [0]
 
+    fresh_copies = {}
+
+    def fresh_net(net):
+        """A copy of a net's cone down to registers, inputs and macros,
+        reusing no gate of the placed netlist."""
+        if net in fresh_copies:
+            return fresh_copies[net]
+        if net in ('<0>', '<1>') or net in new.netlist.inputs:
+            return net
+        instance, pin = new.driver[net]
+        if new.kind[instance] != 'gate':
+            return patched_net(net)
+        serial[0] += 1
+        number = serial[0]
+        fresh_copies[net] = '%snet_%d' % (args.prefix, number)
+        cell_name, pins = new.netlist.instances[instance]
+        connections = {}
+        for other_pin, other_net in pins.items():
+            if new.direction(cell_name, other_pin, macros) == 'output':
+                connections[other_pin] = fresh_copies[net] if other_pin == pin else None
+            else:
+                connections[other_pin] = fresh_net(other_net)
+        gates.append(('%scell_%d' % (args.prefix, number), cell_name, connections))
+        return fresh_copies[net]
+
     def patched_net(net):
         if net in copies:
             return copies[net]
@@ -612,6 +640,8 @@ def main():
                         connections[pin] = copies[net]
                     elif pin == 'CLK':
                         connections[pin] = ('clock', net)
+                    elif whole and whole.search(register_name(instance)):
+                        connections[pin] = fresh_net(net)
                     else:
                         connections[pin] = patched_net(net)
                 flops[done].append(connections)
