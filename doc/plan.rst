@@ -746,24 +746,25 @@ because the M7 aggressor check read the whole patch 33.7 ps below the flow
 =======================================  ==========
 Figure                                   Cells
 =======================================  ==========
-logic cells of the patch                 654
+logic cells of the patch                 684
 registers added (scan flip-flops)        98
-buffers of the patch stage's repair      102
+buffers of the patch stage's repair      104
 cells of 1.2 removed, left without       67
 loads
-cells of the patch swapped to a faster   6
+cells of the patch swapped to a faster   0
 threshold
-cells added by the first repair round    545
-cells of 1.2 resized by that round       461
+cells added by the first repair round    582
+cells of 1.2 resized by that round       475
 placed cells, 1.2                        48,486
-placed cells, 1.3                        49,818
+placed cells, 1.3                        49,887
 =======================================  ==========
 
-The target of 800 cells added is not met (``signoff/pending``). Forms of
-the patch that stayed under 810 either failed the equivalence check or
-left too little setup for the M7 aggressor check (``runs/r26_trials_1.3.rst``).
-The flow's extracted timing of R29 has 42.1 ps of setup at SS and 7.6 ps
-of hold at FF, and 7.2% of the cells are SLVT.
+The target of 800 cells added is not met: 1,468 are added
+(``signoff/pending``). Forms of the patch that stayed under 810 either
+failed the equivalence check or left too little setup for the M7
+aggressor check (``runs/r26_trials_1.3.rst``).
+The flow's extracted timing of R29 has 46.7 ps of setup at SS and 8.4 ps
+of hold at FF, and 7.3% of the cells are SLVT.
 
 The function of 1.3 is checked by these runs, each of which must pass:
 
