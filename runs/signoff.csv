@@ -107,3 +107,44 @@ flt_eco1,setup_slack_ns,0.045567
 flt_eco1,synth_cells,40177
 flt_eco1,timed_endpoints,52508
 flt_eco1,wire_length_um,738512
+flt_eco2,bench_budget_engine_busy_pct,98.1
+flt_eco2,bench_budget_learn_drops,0
+flt_eco2,bench_budget_queue_peak,1
+flt_eco2,bench_engine_busy_pct,69.6
+flt_eco2,bench_hotbank_dropped,260
+flt_eco2,bench_hotbank_hit_aged_out,0
+flt_eco2,bench_hotbank_limit3_dropped,16
+flt_eco2,bench_hotbank_limit3_early,0
+flt_eco2,bench_hotbank_limit3_requests,48
+flt_eco2,bench_hotbank_requests,512
+flt_eco2,bench_lane_dropped,12
+flt_eco2,bench_lane_full_merges,4
+flt_eco2,bench_lane_requests,40
+flt_eco2,bench_lane_written,28
+flt_eco2,bench_latency_max_cycles,12
+flt_eco2,bench_latency_min_cycles,12
+flt_eco2,bench_learn_drops,0
+flt_eco2,bench_limit_deletes,65
+flt_eco2,bench_limit_late_deletes,0
+flt_eco2,bench_lookup_mlps,595.2
+flt_eco2,bench_miss_pct,12.5
+flt_eco2,bench_queue_peak,1
+flt_eco2,bench_refresh_aged_out_hit,0
+flt_eco2,bench_refresh_burst_dropped,0
+flt_eco2,bench_refresh_burst_requests,4040
+flt_eco2,bench_refresh_burst_written,4040
+flt_eco2,bench_refresh_hits_lost,0
+flt_eco2,bench_refresh_written,7229
+flt_eco2,cell_area_um2,8412.09
+flt_eco2,core_area_um2,60767.8
+flt_eco2,die_area_um2,61859.8
+flt_eco2,excepted_endpoints,0
+flt_eco2,exceptions,2
+flt_eco2,hold_slack_ns,0.008425
+flt_eco2,latency_spread_cycles,0
+flt_eco2,period_ns,0.84
+flt_eco2,power_mw,142.503
+flt_eco2,setup_slack_ns,0.046348
+flt_eco2,synth_cells,41354
+flt_eco2,timed_endpoints,52900
+flt_eco2,wire_length_um,735572
