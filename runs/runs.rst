@@ -300,3 +300,59 @@ fill. A dash marks a figure that the run did not produce.
      - 0
      - 8,249
      - 48,486
+   * - R25
+     - ``8900f20`` to ``559eeca``
+     - bench of 1.3 on the RTL of 1.2 (lowered-limit run: 29 late
+       deletes) and of 1.3, three faults caught, models with the 1.3 rule
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - R26
+     - ``c50d928``
+     - form 7 of the 1.3 patch laid out (806 cells added), recorded
+       sign-off stopped after equiv failed on 64 counter bits
+     - +31.4
+     - 0
+     - --
+     - --
+     - 0
+     - --
+     - 49,218
+   * - R27
+     - ``c81a33a``
+     - trials removing the patch's buffers before the swap: 779 cells
+       added, setup missed in the flow
+     - -0.5
+     - --
+     - +7.6
+     - --
+     - 0
+     - --
+     - 49,191
+   * - R28
+     - ``f94639c``
+     - whole 1.3 patch with the chains cut again: functional tail fault
+       seen in the paths, then +3.2 ps, then the M7 aggressor check at
+       -27.6 ps (flow slack given)
+     - +6.1
+     - 0
+     - +7.4
+     - --
+     - 0
+     - --
+     - 49,284
+   * - R29
+     - ``5cbfe79``
+     - 1.3 layout with its own checks and recorded sign-off: SIGNOFF OPEN,
+       only cells_added open (1,468 against 800)
+     - +46.3
+     - 0
+     - +8.4
+     - --
+     - 0
+     - 8,412
+     - 49,887
