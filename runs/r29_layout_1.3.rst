@@ -51,12 +51,16 @@ M7 aggressors, setup and hold          +19.5, +9.6  +33.7, +10.7
 hot-bank dropped, hit aged out         260, 0       260, 0
 =====================================  ===========  ===========
 
-3. What was not run
-===================
+3. Mutants, and what was not run
+================================
 
-``make eco2-mutants`` ran on the bench before its last change (178
-mutants, 160 killed, 4 listed as equivalent, 14 open); the last change of
-the bench killed 12 of the 14, by their own runs, and the whole mutation
-run was not repeated on the final bench. The layout was built in the
-working tree, and the release run R30 builds it again from a clean
-checkout.
+``make eco2-mutants`` on the final bench (commit ``8403d88``) mutated the
+39 logic statements of ``eco/eco2_rtl.patch`` into 178 mutants in 738 s:
+171 were killed, 4 are listed as equivalent in
+``tests/eco2_mutants_equivalent.txt``, and 3 survive, so the target fails.
+Mutant 105 indexes the overrun flag of the scanner's bank by bucket bit 1,
+which differs only when a bank overruns in the exact write cycle of a step
+on a bucket of the other parity that holds a slot at the limit. Mutants
+173 and 177 change the stash lane's drop, which interface section 7.4
+argues cannot happen. The layout was built in the working tree, and the
+release run R30 builds it again from a clean checkout.
