@@ -776,7 +776,8 @@ The function of 1.3 is checked by these runs, each of which must pass:
   ``signoff/flt_eco2.toml``);
 * the protocol models with the 1.3 rule (``make model``,
   ``doc/model.rst`` section 5);
-* the mutation run on every new logic line (``make eco2-mutants``);
+* the mutation run on every new logic line (``make eco2-mutants``), in
+  which three mutants still survive (README, known limits);
 * equivalence of the final netlist with the RTL of 1.3, scan shift through
   every chain, the latency report, the layout targets, port skew, the
   floorplan check, the views check, cell classes with 1.2's limit of 600
