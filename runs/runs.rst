@@ -356,3 +356,15 @@ fill. A dash marks a figure that the run did not produce.
      - 0
      - 8,412
      - 49,887
+   * - R30
+     - ``6097c5b``
+     - make signoff of the four releases from one clean checkout: flt,
+       flt_eco1 and flt_area SIGNOFF PASS, flt_eco2 SIGNOFF FAIL on
+       cells_added alone, every own check passed
+     - +46.3
+     - 0
+     - +8.4
+     - --
+     - 0
+     - 8,412
+     - 49,887
