@@ -12,8 +12,10 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # Layout
 # ------------------------------------------------------------------------------
 # $(RUN_LAYOUT) STAGE.tcl; the stages read SYN_DIR, PNR_DIR and THREADS from
-# the environment and keep to OpenROAD's commands.
-RUN_LAYOUT = laypnr -exit
+# the environment and keep to OpenROAD's commands. LAYOUT_HOOKS names the
+# procedures that use laypnr's own options (tools/layout_hooks.tcl).
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+RUN_LAYOUT = LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -exit
 
 # ------------------------------------------------------------------------------
 # Simulation and equivalence
