@@ -485,6 +485,10 @@ def main():
     parser.add_argument('--force-file', help='one --force group a line; # starts a comment')
     parser.add_argument('--copy-whole', metavar='REGEX',
                         help='added registers whose input cones are copied down to registers, reusing no gate')
+    parser.add_argument('--and-of-placed', metavar='REGEX',
+                        help='added registers whose input may be one AND gate of placed nets')
+    parser.add_argument('--and-cells', nargs='+', metavar='CELL', default=[],
+                        help='AND gates by number of inputs, two first, with inputs A, B, C, D, E and output Y')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
     if args.force_file:
@@ -629,6 +633,59 @@ def main():
         gates.append(('%scell_%d' % (args.prefix, number), cell_name, connections))
         return copies[net]
 
+    # An added register's input that equals the AND of a few placed nets,
+    # or of their inverses, is built as one AND gate. The nets are those that
+    # are 1 wherever the input is, fewest ones first, taken while each takes
+    # away ones; the result must equal the input on every simulated word.
+    and_of = re.compile(args.and_of_placed) if args.and_of_placed else None
+    and_found = {}
+
+    def and_of_placed(net):
+        if net in and_found:
+            return and_found[net]
+        and_found[net] = None
+        target = new.value[net]
+        wanted = ones_count(target)
+        if wanted < args.least or total - wanted < args.least or not args.and_cells:
+            return None
+        supersets = []
+        for placed_net, value in and_values.items():
+            for inverted, candidate in ((False, value), (True, ~value)):
+                if np.array_equal(candidate & target, target):
+                    supersets.append((ones_count(candidate), placed_net, inverted, candidate))
+        supersets.sort(key=lambda item: (item[0], item[1], item[2]))
+        product, terms = placed.ones.copy(), []
+        for count, placed_net, inverted, candidate in supersets:
+            narrower = product & candidate
+            if np.array_equal(narrower, product):
+                continue
+            product = narrower
+            terms.append((placed_net, inverted))
+            if np.array_equal(product, target) or len(terms) == len(args.and_cells) + 1:
+                break
+        if not np.array_equal(product, target) or not 2 <= len(terms) <= len(args.and_cells) + 1:
+            return None
+        inputs = []
+        for placed_net, inverted in terms:
+            if inverted:
+                if not args.reuse_inverted:
+                    return None
+                serial[0] += 1
+                inverted_net = '%snet_%d' % (args.prefix, serial[0])
+                gates.append(('%scell_%d' % (args.prefix, serial[0]), inverter,
+                              {inverter_in: placed_net, inverter_out: inverted_net}))
+                inputs.append(inverted_net)
+            else:
+                inputs.append(placed_net)
+        serial[0] += 1
+        and_found[net] = '%snet_%d' % (args.prefix, serial[0])
+        connections = dict(zip('ABCDE', inputs))
+        connections['Y'] = and_found[net]
+        gates.append(('%scell_%d' % (args.prefix, serial[0]), args.and_cells[len(inputs) - 2], connections))
+        print('and of placed nets: %s = %s' % (net, ' & '.join(('~' if inverted else '') + placed_net
+                                                               for placed_net, inverted in terms)))
+        return and_found[net]
+
     def finish_flops():
         done = 0
         while done < len(flops):
@@ -642,6 +699,8 @@ def main():
                         connections[pin] = ('clock', net)
                     elif whole and whole.search(register_name(instance)):
                         connections[pin] = fresh_net(net)
+                    elif pin == 'D' and and_of and and_of.search(register_name(instance)) and and_of_placed(net):
+                        connections[pin] = and_of_placed(net)
                     else:
                         connections[pin] = patched_net(net)
                 flops[done].append(connections)
@@ -826,6 +885,9 @@ def main():
     # substitutions left as they were.
     reconnect = []
     reusable = reusable_map(patched, patched.netlist)
+    and_values = {net: value for net, value in patched.value.items()
+                  if net not in ('<0>', '<1>') and not net.startswith(args.prefix)
+                  and (net in patched.driver or net in patched.netlist.inputs)}
     outputs = {}
     for flop in flops:
         instance, cell_name, pins = flop[:3]
