@@ -26,7 +26,7 @@ ECO1_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO1_DIR) RTL_LIST=$(ECO1_S
                 FINAL_STAGE=$(ECO1_FINAL) FINAL_GDS=$(ECO1_DIR)/pnr/flt_eco1.gds VIEW_NETLIST_SCRIPT=flow/9_eco.tcl
 ECO1_LIBERTY  = $(shell echo 'source flow/settings.tcl; puts [join $$libs(slow)]' | FLOW_HOME=$(FLOW_HOME) tclsh)
 
-.PHONY: eco1 eco1-source eco1-layout eco1-views eco1-checks eco1-bench eco1-signoff eco1-ci
+.PHONY: eco1 eco1-source eco1-layout eco1-views eco1-checks eco1-bench eco1-signoff eco1-ci patch-and-test
 
 eco1: eco1-layout eco1-views
 
@@ -60,13 +60,25 @@ eco1-layout: eco1-source
 	$(ECO1_MAKE) $(ECO1_DIR)/pnr/$(ECO1_FINAL).odb $(ECO1_DIR)/pnr/reports/$(ECO1_FINAL)_timing.txt \
 	    $(ECO1_DIR)/pnr/reports/$(ECO1_FINAL).png $(ECO1_DIR)/pnr/flt_eco1.gds
 
-$(PNR_DIR)/patch.txt: $(SYN_DIR)/flt_synth.v scripts/eco_cones.py $(ECO_BASE)/9_eco.v $(PATCH_FORCE)
-	@mkdir -p $(PNR_DIR)/logs
-	python3 scripts/eco_cones.py --placed $(ECO_BASE)/9_eco.v --new $(SYN_DIR)/flt_synth.v --top $(DESIGN_TOP) \
+$(STAMP_DIR)/patch_cones.settings: FORCE
+	$(call write_settings,$(ECO_PREFIX) $(PATCH_CONES_FLAGS))
+
+PATCH_CONES = python3 scripts/eco_cones.py --placed $(ECO_BASE)/9_eco.v --new $(SYN_DIR)/flt_synth.v --top $(DESIGN_TOP) \
 	    --liberty $(ECO1_LIBERTY) --macro fakeram_256x64:rd_out --macro fakeram_256x128:rd_out \
-	    --prefix $(ECO_PREFIX) --inserted 'scan_out*' $(PATCH_CONES_FLAGS) $(if $(PATCH_FORCE),--force-file $(PATCH_FORCE)) --out $@ > $(PNR_DIR)/logs/patch.log 2>&1 \
-	    || (tail -20 $(PNR_DIR)/logs/patch.log; exit 1)
+	    --prefix $(ECO_PREFIX) --inserted 'scan_out*' $(PATCH_CONES_FLAGS) $(if $(PATCH_FORCE),--force-file $(PATCH_FORCE))
+
+$(PNR_DIR)/patch.txt: $(SYN_DIR)/flt_synth.v scripts/eco_cones.py $(ECO_BASE)/9_eco.v $(PATCH_FORCE) $(STAMP_DIR)/patch_cones.settings
+	@mkdir -p $(PNR_DIR)/logs
+	$(PATCH_CONES) --out $@ > $(PNR_DIR)/logs/patch.log 2>&1 || (tail -20 $(PNR_DIR)/logs/patch.log; exit 1)
 	@cat $(PNR_DIR)/logs/patch.log
+
+# Failing case of the proof of rebuilt inputs (--and-of-placed): each AND,
+# taken without its last term, must be refuted.
+patch-and-test: $(PNR_DIR)/patch.txt
+	@$(PATCH_CONES) --and-test-drop-term --out $(PNR_DIR)/patch_and_test.txt > $(PNR_DIR)/logs/patch_and_test.log 2>&1; \
+	    grep -E '^(and of placed|failing case)' $(PNR_DIR)/logs/patch_and_test.log; \
+	    grep -q '^failing case: z3 refuted all' $(PNR_DIR)/logs/patch_and_test.log \
+	    || (echo "the proof of rebuilt inputs did not refute every AND without its last term"; tail -5 $(PNR_DIR)/logs/patch_and_test.log; exit 1)
 
 $(STAMP_DIR)/patch.sha256: $(PNR_DIR)/patch.txt $(ECO_BASE)/9_eco.odb $(ECO_BASE)/9_eco.spef flow/10_patch.tcl $(PATCH_SETTINGS) \
                            $(PATCH_SCRIPTS) $(FLOW_COMMON) FORCE
@@ -93,7 +105,24 @@ $(PNR_DIR)/10_swap.odb: $(STAMP_DIR)/swap.sha256
 
 $(PNR_DIR)/10_swap.def $(PNR_DIR)/10_swap.v: $(PNR_DIR)/10_swap.odb ;
 
-$(eval $(call eco_round,10_swap,10_eco_1,slow fast))
+# With ECO_ROUND1_SPEF set, the first round's slow corner reads the
+# extraction of 10_swap with the top level's M7 wires beside it, their
+# couplings counted M7_SETUP_FACTOR times to ground as in the M7 aggressor
+# check (scripts/m7.mk), so that setup is repaired where those wires cost it.
+ECO_ROUND1_SPEF ?=
+ifneq ($(ECO_ROUND1_SPEF),)
+$(STAMP_DIR)/swap_m7.sha256: $(PNR_DIR)/10_swap.odb scripts/m7_aggressors.tcl scripts/m7_spef.py scripts/m7.mk $(FLOW_COMMON) FORCE
+	$(update_stamp)
+
+$(ECO_ROUND1_SPEF): $(STAMP_DIR)/swap_m7.sha256
+	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
+	M7_STEP=extract M7_LAYOUT=$(PNR_DIR)/10_swap.odb M7_AGGRESSORS=1 M7_SPEF=$@.coupled \
+	    SYN_DIR=$(SYN_DIR) PNR_DIR=$(PNR_DIR) THREADS=$(THREADS) $(RUN_LAYOUT) scripts/m7_aggressors.tcl \
+	    > $(PNR_DIR)/logs/10_swap_m7.log 2>&1 || (tail -20 $(PNR_DIR)/logs/10_swap_m7.log; exit 1)
+	python3 scripts/m7_spef.py $@.coupled $@ --factor $(M7_SETUP_FACTOR) --summary $(PNR_DIR)/reports/10_swap_m7.txt
+	@rm -f $@.coupled
+endif
+$(eval $(call eco_round,10_swap,10_eco_1,slow fast,$(ECO_ROUND1_SPEF)))
 $(eval $(call eco_round,10_eco_1,10_eco,fast))
 
 $(PNR_DIR)/reports/10_eco.png: $(PNR_DIR)/10_eco.def flow/picture.tcl

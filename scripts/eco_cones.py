@@ -27,6 +27,7 @@ import fnmatch
 import gzip
 import hashlib
 import re
+import subprocess
 import sys
 
 import numpy as np
@@ -463,6 +464,88 @@ def ones_count(value):
     return int(np.unpackbits(value.view(np.uint8)).sum())
 
 
+# ------------------------------------------------------------------------------
+# Proof of a rebuilt input
+# ------------------------------------------------------------------------------
+def leaf_key(model, net):
+    """The name under which the simulation gave a net its random values, so
+    that both netlists share their registers, inputs and macro outputs."""
+    if net in model.netlist.inputs:
+        return 'port:' + net
+    instance, pin = model.driver[net]
+    kind = model.kind[instance]
+    if kind in ('register', 'macro', 'gate_clock'):
+        return '%s:%s:%s' % (kind, register_name(instance), pin)
+    return None
+
+
+def smt_cone(model, tag, net, symbols, leaves, lines):
+    """Define a net of a model and its cone, down to leaves, in SMT-LIB."""
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if (tag, current) in symbols:
+            stack.pop()
+            continue
+        if current in ('<0>', '<1>'):
+            symbols[(tag, current)] = 'true' if current == '<1>' else 'false'
+            stack.pop()
+            continue
+        key = leaf_key(model, current)
+        if key is not None:
+            if key not in leaves:
+                leaves[key] = 'l%d' % len(leaves)
+                lines.append('(declare-const %s Bool)' % leaves[key])
+            symbols[(tag, current)] = leaves[key]
+            stack.pop()
+            continue
+        instance, pin = model.driver[current]
+        cell_name, pins = model.netlist.instances[instance]
+        tree = model.gate_tree(cell_name, pin)
+        missing = [pins[variable] for variable in inputs_of(tree, set()) if (tag, pins[variable]) not in symbols]
+        if missing:
+            stack.extend(missing)
+            continue
+
+        def expression(node):
+            if node[0] == 'var':
+                return symbols[(tag, pins[node[1]])]
+            if node[0] == 'const':
+                return 'true' if node[1] else 'false'
+            if node[0] == 'not':
+                return '(not %s)' % expression(node[1])
+            return '(%s %s %s)' % (node[0], expression(node[1]), expression(node[2]))
+        symbol = '%s%d' % (tag, len(symbols))
+        lines.append('(define-fun %s () Bool %s)' % (symbol, expression(tree)))
+        symbols[(tag, current)] = symbol
+        stack.pop()
+    return symbols[(tag, net)]
+
+
+def prove_and(new, net, placed, terms):
+    """z3 decides whether the new netlist's net equals the AND of the placed
+    nets (inverted where marked) for every value of the registers, inputs
+    and macro outputs: 'proved', 'refuted' or what else it answered."""
+    symbols, leaves, lines = {}, {}, ['(set-logic QF_UF)']
+    target = smt_cone(new, 'n', net, symbols, leaves, lines)
+    factors = []
+    for placed_net, inverted in terms:
+        symbol = smt_cone(placed, 'p', placed_net, symbols, leaves, lines)
+        factors.append('(not %s)' % symbol if inverted else symbol)
+    product = '(and %s)' % ' '.join(factors) if len(factors) > 1 else factors[0]
+    lines.append('(assert (not (= %s %s)))' % (target, product))
+    lines.append('(check-sat)')
+    try:
+        result = subprocess.run(['z3', '-in', '-smt2', '-T:600'], input='\n'.join(lines) + '\n',
+                                capture_output=True, text=True, timeout=660)
+    except FileNotFoundError:
+        raise SystemExit('z3 is not installed, and an AND of placed nets cannot be proved')
+    except subprocess.TimeoutExpired:
+        return 'timeout'
+    answer = result.stdout.strip()
+    return {'unsat': 'proved', 'sat': 'refuted'}.get(answer, answer or result.stderr.strip() or 'no answer')
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('--placed', required=True, help='netlist of the placed database')
@@ -489,6 +572,8 @@ def main():
                         help='added registers whose input may be one AND gate of placed nets')
     parser.add_argument('--and-cells', nargs='+', metavar='CELL', default=[],
                         help='AND gates by number of inputs, two first, with inputs A, B, C, D, E and output Y')
+    parser.add_argument('--and-test-drop-term', action='store_true',
+                        help='failing case: prove each AND without its last term, which must be refuted')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
     if args.force_file:
@@ -639,6 +724,7 @@ def main():
     # away ones; the result must equal the input on every simulated word.
     and_of = re.compile(args.and_of_placed) if args.and_of_placed else None
     and_found = {}
+    and_verdicts = []
 
     def and_of_placed(net):
         if net in and_found:
@@ -665,6 +751,15 @@ def main():
                 break
         if not np.array_equal(product, target) or not 2 <= len(terms) <= len(args.and_cells) + 1:
             return None
+        # Equal values on the simulated words are no proof: z3 must show the
+        # two equal for every state of the registers, or the cone is copied.
+        proved = terms[:-1] if args.and_test_drop_term else terms
+        verdict = prove_and(new, net, placed, proved)
+        print('and of placed nets: %s = %s: %s' % (net, ' & '.join(('~' if inverted else '') + placed_net
+                                                                  for placed_net, inverted in proved), verdict))
+        and_verdicts.append(verdict)
+        if verdict != 'proved':
+            return None
         inputs = []
         for placed_net, inverted in terms:
             if inverted:
@@ -682,8 +777,6 @@ def main():
         connections = dict(zip('ABCDE', inputs))
         connections['Y'] = and_found[net]
         gates.append(('%scell_%d' % (args.prefix, serial[0]), args.and_cells[len(inputs) - 2], connections))
-        print('and of placed nets: %s = %s' % (net, ' & '.join(('~' if inverted else '') + placed_net
-                                                               for placed_net, inverted in terms)))
         return and_found[net]
 
     def finish_flops():
@@ -906,6 +999,11 @@ def main():
         else:
             reconnect.append(('pin', name, pin, net))
     finish_flops()
+    if args.and_test_drop_term:
+        if not and_verdicts or any(verdict != 'refuted' for verdict in and_verdicts):
+            raise SystemExit('failing case: ANDs without their last term got %s, not all refuted' % and_verdicts)
+        print('failing case: z3 refuted all %d ANDs without their last term' % len(and_verdicts))
+        return
 
     # The whole patch, simulated once more, must leave no end changed
     moved = dict(moves)
