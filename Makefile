@@ -29,7 +29,7 @@ RTL_LIST    := rtl/files.f
 RTL_FILES   := $(shell grep -v '^ *\(#\|$$\)' $(RTL_LIST))
 RTL_HEADERS := $(sort $(wildcard rtl/*.svh))
 FLOW_SDC    := constraints/flt_common.sdc constraints/flt_flow.sdc
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/report.tcl tools/tools.mk $(FLOW_SDC)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/report.tcl tools/tools.mk tools/layout_hooks.tcl $(FLOW_SDC)
 
 .DELETE_ON_ERROR:
 .PRECIOUS: $(STAMP_DIR)/extract_%.sha256 $(STAMP_DIR)/timing_%.sha256 $(PNR_DIR)/%.spef $(PNR_DIR)/reports/%_timing.txt
@@ -44,6 +44,15 @@ all: place
 # ------------------------------------------------------------------------------
 # A stamp holds the sha256 of a stage's inputs and is rewritten only when that
 # changes, so stages rerun on a change of content, not of date.
+# $(call write_settings,TEXT) keeps the make variables that a stage reads in
+# a file of their own, rewritten only when they change, so that a stamp
+# covers them as it covers files.
+define write_settings
+	@mkdir -p $(dir $@)
+	@echo '$(subst ','\'',$(1))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 define update_stamp
 	@mkdir -p $(dir $@)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
@@ -201,13 +210,18 @@ eco: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/reports/9_eco_timing.txt $(PNR_DIR)/reports
 # repairs what that left on extracted wires. The second round loads the fast
 # corner alone, so that the port budgets at hold count from the same register
 # as in sign-off.
+# A fourth argument names the parasitics that the slow corner reads in place
+# of the stage's extraction (flow/9_eco.tcl).
 define eco_round
-$(STAMP_DIR)/$(2).sha256: $(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).spef flow/9_eco.tcl $(FLOW_COMMON) FORCE
+$(STAMP_DIR)/$(2).sha256: $(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).spef $(4) $(STAMP_DIR)/$(2).settings flow/9_eco.tcl $(FLOW_COMMON) FORCE
 	$$(update_stamp)
+
+$(STAMP_DIR)/$(2).settings: FORCE
+	$$(call write_settings,$(ECO_ROUND_ENV) $(4))
 
 $(PNR_DIR)/$(2).odb: $(STAMP_DIR)/$(2).sha256
 	@mkdir -p $(PNR_DIR)/logs
-	ECO_FROM=$(1) ECO_TO=$(2) ECO_CORNERS="$(3)" $(ECO_ROUND_ENV) $(RUN_LAYOUT) flow/9_eco.tcl > $(PNR_DIR)/logs/$(2).log 2>&1 \
+	ECO_FROM=$(1) ECO_TO=$(2) ECO_CORNERS="$(3)" $(if $(4),ECO_SPEF_slow=$(4)) $(ECO_ROUND_ENV) $(RUN_LAYOUT) flow/9_eco.tcl > $(PNR_DIR)/logs/$(2).log 2>&1 \
 	    || (tail -30 $(PNR_DIR)/logs/$(2).log; exit 1)
 	@cat $(PNR_DIR)/reports/$(2)_before.txt $(PNR_DIR)/reports/$(2)_changes.txt
 
@@ -411,6 +425,7 @@ signoff-release-1.3:
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
 	$(MAKE) --no-print-directory eco2-bench-1.2 || status=1; \
 	$(MAKE) --no-print-directory test-eco2-bench-1.2 || status=1; \
+	$(MAKE) --no-print-directory test-eco2-and-proof || status=1; \
 	signoff run signoff/flt_eco2.toml $(ECO2_SIGNOFF_FLAGS) --out $(BUILD)/signoff_eco2 || status=1; \
 	exit $$status
 

@@ -400,6 +400,13 @@ if {[info procs after_scan_insertion] ne ""} { after_scan_insertion }
 # worst in R12), and repair goes by the worst end, an unchanged path that
 # it may not touch; the threshold swap after routing (10_swap.tcl) takes
 # the patch's paths to their target on extracted wires.
+#
+# A later patch may set patch_repair to electrical (flow/eco2): the new nets
+# then get only repair_design here, and setup waits for the first repair
+# round, which reads the extraction (flow/9_eco.tcl). On the 1.3 patch the
+# repair on estimates added 52 to 104 cells where the extraction needed a
+# small part of them (runs/r31_trials_1.3.rst).
+if {![info exists patch_repair]} { set patch_repair timing }
 set patch_setup_margin 60
 estimate_parasitics -placement
 set is_new [dict create]
@@ -426,10 +433,14 @@ foreach net [$block getNets] {
     }
 }
 set before_repair [llength [$block getInsts]]
-repair_timing -setup -setup_margin $patch_setup_margin
+switch $patch_repair {
+    timing     { repair_timing -setup -setup_margin $patch_setup_margin }
+    electrical { repair_design -slew_margin $slew_margin }
+    default    { error "patch_repair is $patch_repair, not timing or electrical" }
+}
 foreach net $untouched_nets { $net setDoNotTouch 0 }
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
-puts "patch: setup repair of the new logic added [expr {[llength [$block getInsts]] - $before_repair}] cells"
+puts "patch: $patch_repair repair of the new logic added [expr {[llength [$block getInsts]] - $before_repair}] cells"
 
 # Repair can remove new buffers, so the list of new cells is taken again.
 set new_cells {}

@@ -20,12 +20,38 @@ source flow/report.tcl
 
 set block [ord::get_db_block]
 
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+
+# Setup repair on an extraction: sizing, pin swaps and buffers, and no cell
+# moves, so that the cells of the earlier release stay where they stand. The
+# layout tool's hooks (LAYOUT_HOOKS) may give a repair of their own.
+if {[info procs eco_setup_repair] eq ""} {
+    proc eco_setup_repair {margin} {
+        repair_timing -setup -setup_margin $margin -sequence sizeup,swap,buffer
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Starting point
 # ------------------------------------------------------------------------------
-# Repair reads the layout's parasitics from the sign-off extraction
-# (flow/extract.tcl), and nets that it touches get estimates.
-read_spef $pnr_dir/$eco_from.spef
+# The round reads the layout's parasitics from the sign-off extraction
+# (flow/extract.tcl). A round may read a parasitics file of its own for a corner (ECO_SPEF_slow,
+# ECO_SPEF_fast): the slow corner then sees the couplings to the top level's
+# M7 wires (scripts/m7.mk), so that setup is repaired where they cost it.
+set corner_spefs 0
+foreach corner $stage_corners {
+    if {[info exists ::env(ECO_SPEF_$corner)]} { incr corner_spefs }
+}
+if {$corner_spefs} {
+    foreach corner $stage_corners {
+        set spef $pnr_dir/$eco_from.spef
+        if {[info exists ::env(ECO_SPEF_$corner)]} { set spef $::env(ECO_SPEF_$corner) }
+        puts "eco: $corner corner reads $spef"
+        read_spef -corner $corner $spef
+    }
+} else {
+    read_spef $pnr_dir/$eco_from.spef
+}
 report_stage ${eco_to}_before extracted
 report_check_types -max_slew -max_capacitance -violators > $report_dir/${eco_to}_before_electrical.rpt
 
@@ -39,19 +65,35 @@ foreach inst [$block getInsts] {
 # Repair
 # ------------------------------------------------------------------------------
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
-# Only ends under the hold margin are padded, so the change stays small. A
-# round with the fast corner alone repairs hold only: its port budgets count
-# from the register nearest the fast corner's mean arrival, as sign-off's
-# do, while a session with both corners takes one register for both.
-if {$stage_corners eq "fast"} {
+# Setup repair reads the extraction only until the first repair_design, which
+# turns the timer to the router's estimates on every net: a round read that
+# way 10_swap of R29 at +14.7 ps where its extraction gives -84.6 ps with the
+# M7 couplings. A round given its own parasitics for a corner therefore
+# repairs setup first, on that extraction (eco_setup_repair), and then
+# the rest as below. The rounds of 1.0 to 1.2 repair on the estimates.
+if {$corner_spefs && $stage_corners ne "fast"} {
+    set setup_margin 0
+    if {[info exists ::env(ECO_SETUP_MARGIN)]} { set setup_margin $::env(ECO_SETUP_MARGIN) }
+    puts [format "eco: setup on the extraction, worst %.1f ps" [worst_slack -max]]
+    eco_setup_repair $setup_margin
+    puts [format "eco: setup on the extraction after repair, worst %.1f ps" [worst_slack -max]]
+    repair_design -slew_margin $slew_margin
     repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
-} elseif {[info exists ::env(ECO_SETUP_MARGIN)]} {
-    # A later ECO keeps setup slack in hand for the M7 aggressors, which the
-    # flow's extraction does not see.
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -hold -hold_margin $eco_hold_margin -hold_missed_only
 } else {
-    repair_timing -setup -hold -hold_margin $eco_hold_margin -hold_missed_only
+    repair_design -slew_margin $slew_margin
+    # Only ends under the hold margin are padded, so the change stays small. A
+    # round with the fast corner alone repairs hold only: its port budgets count
+    # from the register nearest the fast corner's mean arrival, as sign-off's
+    # do, while a session with both corners takes one register for both.
+    if {$stage_corners eq "fast"} {
+        repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+    } elseif {[info exists ::env(ECO_SETUP_MARGIN)]} {
+        # A later ECO keeps setup slack in hand for the M7 aggressors, which the
+        # flow's extraction does not see.
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -hold -hold_margin $eco_hold_margin -hold_missed_only
+    } else {
+        repair_timing -setup -hold -hold_margin $eco_hold_margin -hold_missed_only
+    }
 }
 
 # A hold buffer on a long net can leave it over the slew limit, so slew is

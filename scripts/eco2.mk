@@ -14,18 +14,25 @@ ECO2_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO2_DIR) RTL_LIST=$(ECO2_S
                 FINAL_STAGE=$(ECO2_FINAL) FINAL_GDS=$(ECO2_DIR)/pnr/flt_eco2.gds VIEW_NETLIST_SCRIPT=flow/9_eco.tcl \
                 ECO_BASE=$(ECO2_BASE) ECO_PREFIX=eco2_ ECO_GDS=flt_eco2.gds PATCH_SETTINGS=flow/eco2/patch_settings.tcl \
                 VIEW_EXTRA=$(ECO2_DIR)/pnr/views/scan_order.txt=scripts/trace_scan_chains.tcl \
-                PATCH_CONES_FLAGS="--reuse-inverted INVx1_ASAP7_75t_R:A:Y --deeper --copy-whole 'u_counters\.g_counter'" PATCH_FORCE=flow/eco2/patch_force.txt \
-                PATCH_SCRIPTS=flow/eco2/rebalance_chains.tcl ECO_ROUND_ENV=ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN)
+                PATCH_CONES_FLAGS="--reuse-inverted INVx1_ASAP7_75t_R:A:Y --deeper --copy-whole 'u_counters\.g_counter' \
+                --and-of-placed 'u_refresh\.dropped' --and-cells $(ECO2_AND_CELLS)" PATCH_FORCE=flow/eco2/patch_force.txt \
+                PATCH_SCRIPTS=flow/eco2/rebalance_chains.tcl ECO_ROUND_ENV=ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) \
+                ECO_ROUND1_SPEF=$(ECO2_DIR)/pnr/10_swap_m7.spef
 
-# The repair rounds keep 35 ps of setup at SS on the flow's extraction: the
-# M7 aggressor check read the first layout of the whole patch 33.7 ps below
-# the flow (+6.1 against -27.6 ps, R28), on scan_out links that the chain
-# cuts moved and on the lanes' request registers that the drop compare
-# loads.
-ECO2_SETUP_MARGIN := 35
+# AND gates of two to five inputs, for the drop registers' inputs
+ECO2_AND_CELLS := AND2x2_ASAP7_75t_R AND3x1_ASAP7_75t_R AND4x1_ASAP7_75t_R AND5x1_ASAP7_75t_R
+
+# The first repair round repairs setup on the extraction of 10_swap with the
+# top level's M7 wires beside it (ECO_ROUND1_SPEF, scripts/eco1.mk), to a
+# margin of ECO2_SETUP_MARGIN there. A margin of 35 ps on the router's
+# estimates (R29) added 582 cells; 5 ps on the coupled extraction added 14,
+# and left the M7 aggressor check 1.0 ps on a scan_out link (R31, trial y1).
+# At 15 ps the repair's last step buffered 452 cells, at 12 ps it still met
+# the margin by sizing alone (R31).
+ECO2_SETUP_MARGIN := 10
 
 .PHONY: eco2 eco2-source eco2-layout eco2-views eco2-checks eco2-bench eco2-run eco2-ci eco2-scan-tails \
-        eco2-check-floorplan eco2-bench-1.2 test-eco2-bench-1.2
+        eco2-check-floorplan eco2-bench-1.2 test-eco2-bench-1.2 test-eco2-and-proof
 
 # ------------------------------------------------------------------------------
 # Patched copy
@@ -94,6 +101,11 @@ eco2-check-floorplan:
 	@CHECK_DEF=$(ECO2_DIR)/pnr/$(ECO2_FINAL).def CHECK_FLOORPLAN_DEF=$(ECO2_BASE)/2_floorplan.def \
 	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB' | tee $(ECO2_DIR)/pnr/reports/check_floorplan.txt; \
 	    exit $${PIPESTATUS[0]}
+
+# The proof of the drop registers' AND gates fails on each AND without its
+# last term.
+test-eco2-and-proof: eco2-source
+	$(ECO2_MAKE) patch-and-test
 
 eco2-scan-tails:
 	@mkdir -p $(ECO2_DIR)/pnr/reports

@@ -24,37 +24,25 @@ gds   = "$layout/flt_eco2.gds"
 [frozen]
 start  = "build/area/pnr/9_eco.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_43146_", "_43165_", "_43175_", "_43176_", "_43177_", "_43178_",
-          "_43183_", "_43301_", "_43329_", "_43364_", "_43765_", "_44479_",
-          "_44491_", "_45177_", "_45303_", "_45399_", "_45470_", "_45488_",
-          "_45493_", "_45779_", "_45812_", "_46050_", "_46137_", "_50600_",
-          "_56270_", "_57577_", "_57578_", "_57579_", "_57580_", "_57581_",
-          "_57582_", "_57583_", "_57584_", "_57585_", "_57586_", "_57587_",
-          "_57588_", "_57589_", "_57590_", "_57591_", "_57592_", "_57593_",
-          "_57594_", "_57595_", "_57596_", "_57597_", "_57598_", "_57599_",
-          "_57600_", "_57601_", "_57602_", "_57604_", "_57605_", "_57606_",
-          "_57607_", "_57608_", "_57609_", "_57610_", "_57615_", "_57616_",
-          "_57618_", "_57619_", "_58128_", "_60427_", "_61424_", "_61428_",
-          "_63366_", "_63519_", "_64281_", "_65934_", "_69451_", "_69472_",
-          "load_slew20325", "load_slew20326", "load_slew20351",
+except = ["_43047_", "_43175_", "_43176_", "_43177_", "_43178_", "_43297_",
+          "_45177_", "_45470_", "_57577_", "_57578_", "_57579_", "_57580_",
+          "_57581_", "_57582_", "_57583_", "_57584_", "_57585_", "_57586_",
+          "_57587_", "_57588_", "_57589_", "_57590_", "_57591_", "_57592_",
+          "_57593_", "_57594_", "_57595_", "_57596_", "_57597_", "_57598_",
+          "_57599_", "_57600_", "_57601_", "_57602_", "_57604_", "_57605_",
+          "_57606_", "_57607_", "_57608_", "_57609_", "_57610_", "_57615_",
+          "_57616_", "_57618_", "_57619_", "_65827_", "_69407_", "_69409_",
+          "hold25268", "hold25283", "hold25949", "load_slew20351",
           "load_slew20352", "load_slew20353", "load_slew20354",
           "load_slew20355", "load_slew20356", "load_slew20357",
           "load_slew20358", "load_slew20359", "load_slew20360",
-          "load_slew20365", "load_slew20402", "load_slew20403",
-          "load_slew20404", "load_slew20865", "load_slew21428",
-          "load_slew21443", "load_slew21727", "load_slew21763",
-          "load_slew21964", "load_slew21977", "rebuffer22594",
-          "rebuffer22600", "rebuffer22878", "rebuffer22879", "rebuffer22907",
-          "rebuffer22913", "rebuffer22914", "rebuffer22920", "rebuffer22921",
-          "rebuffer22922", "rebuffer22923", "rebuffer22924", "rebuffer22925",
-          "rebuffer22926", "rebuffer22927", "rebuffer22928", "rebuffer22929",
-          "rebuffer22931", "rebuffer22932", "rebuffer23209", "rebuffer23215",
-          "rebuffer23480", "rebuffer23483", "rebuffer23499", "rebuffer23501",
-          "rebuffer23510", "rebuffer23513", "rebuffer23518", "rebuffer23526",
-          "rebuffer23552", "rebuffer24101", "rebuffer24308", "rebuffer24571",
-          "rebuffer24850", "rebuffer24955", "rebuffer25162", "rebuffer26211",
-          "rebuffer26517", "rebuffer26528", "rebuffer26529"]
-reason = "the patch leaves 67 cells of 1.2 without loads and removes them: 37 gates of the result stage's data select, the 26 repair buffers of its nets and 4 gates of the scanner's hold decision; the first repair round, which keeps 35 ps of setup at SS for the M7 aggressors, resizes 475 cells of 1.2 and moves 68 in legalizing them (64 of them resized, 4 neighbours)"
+          "load_slew20402", "load_slew20403", "load_slew20404", "output20290",
+          "rebuffer22673", "rebuffer22878", "rebuffer22879", "rebuffer22920",
+          "rebuffer22921", "rebuffer22922", "rebuffer22923", "rebuffer22924",
+          "rebuffer22925", "rebuffer22926", "rebuffer22927", "rebuffer22928",
+          "rebuffer22929", "rebuffer22931", "rebuffer22932", "rebuffer24308",
+          "rebuffer24823"]
+reason = "the patch leaves 67 cells of 1.2 without loads and removes them: 37 gates of the result stage's data select, the 26 repair buffers of its nets and 4 gates of the scanner's hold decision; the first repair round, which repairs setup on the extraction with the M7 couplings, resizes 48 cells of 1.2 and moves 15 of them in legalizing them"
 
 # ----------------------------------------------------------------------------
 # Targets of the ECO

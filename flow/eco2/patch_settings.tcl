@@ -25,3 +25,7 @@ set scan_at_leaf 1
 
 # The chains are then cut again to equal lengths.
 source flow/eco2/rebalance_chains.tcl
+
+# The new nets get electrical repair only; their setup is repaired in the
+# first round on the extraction with the M7 couplings (scripts/eco1.mk).
+set patch_repair electrical
