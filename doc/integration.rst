@@ -458,16 +458,17 @@ level and the host are listed below.
   at 32 bits, so a host reads them as differences between two reads.
 * Pins and outline. The die, core, pins, pin order and the M7 reservation
   are those of 1.2, and the sign-off run compares them, and the placement
-  of every cell of 1.2 but the 74 that the patch removes, with 1.2's final
-  layout (``[frozen]`` in ``signoff/flt_eco2.toml``).
+  of every cell of 1.2 but the 67 that the patch removes and the 15 that
+  the first repair round resizes and moves, with 1.2's final layout
+  (``[frozen]`` in ``signoff/flt_eco2.toml``).
 * Scan. The new registers are scan flip-flops on the chains, and the chains
   are cut again to lengths that differ by 7 at most, so test patterns of
   1.2 do not apply and must be made anew from ``views/scan_order.txt``.
   Shift stays at 4.0 ns with ``scan_en`` the only control.
 * Timing. The models are written and checked as for 1.0.
 
-The chains are listed below (run R29, ``make eco2-scan-tails``). Links
-between clock leaves number 715, as in 1.2. A chain returns its data
+The chains are listed below (run R32, ``make eco2-scan-tails``). Links
+between clock leaves number 714, against 715 in 1.2. A chain returns its data
 inverted where the count of inverting cells from ``scan_in`` to
 ``scan_out`` is odd.
 
@@ -475,10 +476,10 @@ inverted where the count of inverting cells from ``scan_in`` to
 Chain    Flip-flops  Output
 =======  ==========  ===========
 0        744         as shifted
-1        744         as shifted
-2        744         as shifted
-3        740         as shifted
-4        737         inverted
+1        741         inverted
+2        743         inverted
+3        737         inverted
+4        742         as shifted
 5        737         as shifted
 6        737         inverted
 7        737         inverted
@@ -489,11 +490,11 @@ Chain    Flip-flops  Output
 12       744         as shifted
 13       744         as shifted
 14       744         as shifted
-15       738         as shifted
+15       740         as shifted
 =======  ==========  ===========
 
 The views check of release 1.3 (``make eco2-checks`` on the layout of run
-R29) passed on every item. All 335 ports are on their edges, no reserved
+R32) passed on every item. All 335 ports are on their edges, no reserved
 M7 track is covered, and the results by corner are listed below beside
 those of 1.2 (R22).
 
@@ -501,11 +502,13 @@ those of 1.2 (R22).
 Corner   Mean port register   Worst difference,    Worst budget slack,   Worst budget slack,
          arrival, 1.3         model and netlist    1.3                   1.2
 =======  ===================  ===================  ====================  ====================
-slow     288.3 ps             0.9 ps               74.3 ps (evt_ready)   73.1 ps (evt_ready)
-typical  223.4 ps             0.7 ps               48.3 ps (key hold)    48.0 ps (key hold)
-fast     186.5 ps             0.6 ps               30.9 ps (key hold)    30.6 ps (key hold)
+slow     287.0 ps             0.9 ps               73.2 ps (evt_ready)   73.1 ps (evt_ready)
+typical  222.1 ps             0.7 ps               48.3 ps (key hold)    48.0 ps (key hold)
+fast     185.3 ps             0.6 ps               30.8 ps (key hold)    30.6 ps (key hold)
 =======  ===================  ===================  ====================  ====================
 
-The M7 aggressor check passes on release 1.3 (same run): +33.7 ps of
-setup at SS with a wire switching on every reserved track (+41.0 ps with
-the tracks empty) and +10.7 ps of hold at FF.
+The M7 aggressor check passes on release 1.3 (same run): +6.4 ps of
+setup at SS with a wire switching on every reserved track (+21.1 ps with
+the tracks empty) and +10.4 ps of hold at FF. The first repair round
+repairs setup on that coupled extraction (plan section 11.3), which is
+why the margin over the check is smaller than R29's +33.7 ps.

@@ -697,7 +697,13 @@ sign-off extraction, with the settings of 1.3 in ``flow/eco2/``.
    counters failed the equivalence check (R26). Every modified net is
    tried as a place to build the new logic beside the old, nearest the
    change first, and a net whose values are the inverse of a placed one is
-   reused through an inverter.
+   reused through an inverter. A bank lane's drop register takes one AND
+   gate of up to five placed nets where their values equal the drop and Z3
+   proves it for every state of the registers (``--and-of-placed``). That
+   holds for lanes 0, 2 and 3, whose compares of 54 cells each are then
+   not copied. Lane 1's AND matched every simulated word of the search but
+   not 3 of 131,072 others, and Z3 refuted it, so its compare is copied
+   (R31).
 3. ``flow/10_patch.tcl`` applies them with every other cell locked, places
    the new cells and routes the changed nets. The new registers of one bank
    (its hold limit), the eight compares, each lane's drop register, the
@@ -713,10 +719,21 @@ sign-off extraction, with the settings of 1.3 in ``flow/eco2/``.
    (``flow/eco2/rebalance_chains.tcl``). Cut into equal lengths, a chain's
    new last flop lay far from the chain's tail and missed its
    ``scan_out`` budget by 65.2 ps (R28). Only the links at the moved
-   cuts change, and ``views/scan_order.txt`` is written again.
+   cuts change, and ``views/scan_order.txt`` is written again. The new
+   nets get electrical repair only (``repair_design``), and their setup
+   is left to the first repair round: setup repair on placement estimates
+   added 52 to 104 cells here that the extraction did not need (R31).
 4. ``flow/10_swap.tcl`` moves the patch's late cells one threshold step
    faster on the extraction of the routed patch.
-5. The two repair rounds of 1.0 finish the layout on its extraction.
+5. The two repair rounds of 1.0 finish the layout. The first reads, at the
+   slow corner, the extraction of ``10_swap`` with the top level's M7
+   wires beside it, their couplings counted twice to ground as in the M7
+   aggressor check, and repairs setup on it to 10 ps before anything else:
+   its first ``repair_design`` turns the timer to the router's estimates on
+   every net, which read R29's ``10_swap`` at +14.7 ps where this
+   extraction reads -84.6 ps. The repair takes laypnr's few-cell steps,
+   then sizing, pin swaps and buffers (``tools/layout_hooks.tcl``). At
+   15 ps the last step buffered 452 cells (R31).
 
 The outline, pins, pin order and M7 reservation do not change.
 
@@ -737,34 +754,36 @@ cells from it to the port.
 11.5 Size, timing and verification
 ----------------------------------
 
-The size of the ECO is listed below (run R29, ``make eco2``). The patch
-stage's setup repair aims at 60 ps on placement estimates, as in 1.1. The
-first repair round keeps 35 ps of setup at SS on the flow's extraction,
-because the M7 aggressor check read the whole patch 33.7 ps below the flow
-(R28). That round resizes cells of 1.2 and adds most of the buffers.
+The size of the ECO is listed below (run R32, ``make eco2``), beside
+R29's. R29's patch stage repaired setup to 60 ps on placement estimates,
+and its first repair round kept 35 ps of setup at SS on the router's
+estimates, because the M7 aggressor check read the whole patch 33.7 ps
+below the flow (R28). In R32 the patch stage repairs electrical rules
+only, the drop gates of three bank lanes are proved ANDs of placed nets,
+and the first round repairs setup on the extraction with the M7 couplings
+(section 11.3, ``runs/r31_trials_1.3.rst``).
 
-=======================================  ==========
-Figure                                   Cells
-=======================================  ==========
-logic cells of the patch                 684
-registers added (scan flip-flops)        98
-buffers of the patch stage's repair      104
-cells of 1.2 removed, left without       67
+=======================================  ==========  ==========
+Figure                                   R29         R32
+=======================================  ==========  ==========
+logic cells of the patch                 684         548
+registers added (scan flip-flops)        98          98
+buffers of the patch stage's repair      104         15
+cells of 1.2 removed, left without       67          67
 loads
-cells of the patch swapped to a faster   0
+cells of the patch swapped to a faster   0           215
 threshold
-cells added by the first repair round    582
-cells of 1.2 resized by that round       475
-placed cells, 1.2                        48,486
-placed cells, 1.3                        49,887
-=======================================  ==========
+cells added by the repair rounds         582         24
+cells of 1.2 resized by them             475         48
+cells added, as sign-off counts them     1,468       685
+placed cells, 1.2                        48,486      48,486
+placed cells, 1.3                        49,887      49,104
+=======================================  ==========  ==========
 
-The target of 800 cells added is not met: 1,468 are added
-(``signoff/pending``). Forms of the patch that stayed under 810 either
-failed the equivalence check or left too little setup for the M7
-aggressor check (``runs/r26_trials_1.3.rst``).
-The flow's extracted timing of R29 has 46.7 ps of setup at SS and 8.4 ps
-of hold at FF, and 7.3% of the cells are SLVT.
+The target of 800 cells added is met with 685 (R32). The flow's extracted
+timing of R32 has 26.4 ps of setup at SS and 7.8 ps of hold at FF, the
+M7 aggressor check +6.4 ps of setup and +10.4 ps of hold, and 6.0% of the
+cells are SLVT.
 
 The function of 1.3 is checked by these runs, each of which must pass:
 

@@ -135,16 +135,16 @@ flt_eco2,bench_refresh_burst_requests,4040
 flt_eco2,bench_refresh_burst_written,4040
 flt_eco2,bench_refresh_hits_lost,0
 flt_eco2,bench_refresh_written,7229
-flt_eco2,cell_area_um2,8412.09
+flt_eco2,cell_area_um2,8334.67
 flt_eco2,core_area_um2,60767.8
 flt_eco2,die_area_um2,61859.8
 flt_eco2,excepted_endpoints,0
 flt_eco2,exceptions,2
-flt_eco2,hold_slack_ns,0.008425
+flt_eco2,hold_slack_ns,0.007794
 flt_eco2,latency_spread_cycles,0
 flt_eco2,period_ns,0.84
-flt_eco2,power_mw,142.503
-flt_eco2,setup_slack_ns,0.046348
+flt_eco2,power_mw,142.407
+flt_eco2,setup_slack_ns,0.03122
 flt_eco2,synth_cells,41354
 flt_eco2,timed_endpoints,52900
-flt_eco2,wire_length_um,735572
+flt_eco2,wire_length_um,732148
