@@ -368,3 +368,26 @@ fill. A dash marks a figure that the run did not produce.
      - 0
      - 8,412
      - 49,887
+   * - R31
+     - ``5df257d`` to ``4e0653d``
+     - trials of the 1.3 patch stage and first repair round, each to
+       the final layout or a probe of one stage (no sign-off): the round
+       on the extraction with the M7 couplings, proved drop gates
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - R32
+     - ``bd3aab5``
+     - second 1.3 layout with its own checks and recorded sign-off:
+       SIGNOFF PASS, cells_added 685
+     - +31.2
+     - 0
+     - +7.8
+     - --
+     - 0
+     - 8,335
+     - 49,104
