@@ -391,3 +391,15 @@ fill. A dash marks a figure that the run did not produce.
      - 0
      - 8,335
      - 49,104
+   * - R33
+     - ``36c9929``
+     - make signoff of the four releases from one clean checkout, stopped
+       after 71 minutes by a full disk: flt and flt_eco1 SIGNOFF PASS,
+       1.2 and 1.3 not judged; CI passed beside it in 15.2 minutes
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
