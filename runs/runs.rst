@@ -403,3 +403,15 @@ fill. A dash marks a figure that the run did not produce.
      - --
      - --
      - --
+   * - R34
+     - ``bcdd6c8``
+     - make signoff of the four releases from one clean checkout: flt,
+       flt_eco1, flt_area and flt_eco2 SIGNOFF PASS with the record
+       compared, every own check passed
+     - +31.2
+     - 0
+     - +7.8
+     - --
+     - 0
+     - 8,335
+     - 49,104
