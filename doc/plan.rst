@@ -731,7 +731,7 @@ sign-off extraction, with the settings of 1.3 in ``flow/eco2/``.
    aggressor check, and repairs setup on it to 10 ps before anything else:
    its first ``repair_design`` turns the timer to the router's estimates on
    every net, which read R29's ``10_swap`` at +14.7 ps where this
-   extraction reads -84.6 ps. The repair takes laypnr's few-cell steps,
+   extraction reads -84.6 ps. The repair takes the layout tool's few-cell steps,
    then sizing, pin swaps and buffers (``tools/layout_hooks.tcl``). At
    15 ps the last step buffered 452 cells (R31).
 

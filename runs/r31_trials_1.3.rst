@@ -41,25 +41,25 @@ loads).
 With the setup repair run first, on the coupled extraction, the moves
 decided the cost (probes on R29's ``10_swap``, margin 3 ps):
 
-=========================================  =======  ========  ===========
-Moves of ``repair_timing -setup``          Buffers  Resized   Worst after
-=========================================  =======  ========  ===========
-default, no cell moves                     80       292       +6.8 ps
-``-sequence sizeup,swap,buffer``           46       11        +19.9 ps
-the same with ``unbuffer`` and ``vt_swap``  67       12        +7.1 ps
-sizing and threshold only                  0        12        -63.3 ps
-laypnr's ``-few_cells -skip_cell_moves``   6        19        +3.5 ps
-=========================================  =======  ========  ===========
+==============================================  =======  ========  ===========
+Moves of ``repair_timing -setup``               Buffers  Resized   Worst after
+==============================================  =======  ========  ===========
+default, no cell moves                          80       292       +6.8 ps
+``-sequence sizeup,swap,buffer``                46       11        +19.9 ps
+the same with ``unbuffer`` and ``vt_swap``      67       12        +7.1 ps
+sizing and threshold only                       0        12        -63.3 ps
+the layout tool's few-cell steps                6        19        +3.5 ps
+==============================================  =======  ========  ===========
 
 3. Trials of the patch stage and the round
 ==========================================
 
 The round in x3 to x7 repairs setup on the coupled extraction with
-laypnr's few-cell steps alone, to 5 ps.
+the layout tool's few-cell steps alone (``tools/layout_hooks.tcl``), to 5 ps.
 
 ====  =========================================  =====  =====  ===========  ============  ==========
 No    Change                                     Patch  Round  Round's      Flow setup,   M7 setup
-                                                                worst after  hold (final)
+                                                               worst after  hold (final)
 ====  =========================================  =====  =====  ===========  ============  ==========
 x4    R29's patch stage (repair to 60 ps on      886    10     +7.4 ps      +31.2, +7.9   +14.6 PASS
       placement estimates)
@@ -91,7 +91,7 @@ on all 16,384 simulated words (``--and-of-placed`` in
 
 ====  =========================================  =====  =====  ============  ==========
 No    Patch stage, round                         Patch  Round  Flow setup,   M7 setup
-                                                                hold
+                                                               hold
 ====  =========================================  =====  =====  ============  ==========
 y1    ``repair_design``; pair to 5 ps            614    14     +21.0, +7.9   +1.0 PASS
 y2    few-cell steps at 0 ps; pair to 5 ps       593    263    +37.8, +7.7   --

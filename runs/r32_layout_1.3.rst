@@ -42,29 +42,29 @@ at +6.4 ps of setup and +10.4 ps of hold. The chains have 714 links
 between clock leaves, against 715 in 1.2. Z3 refuted every AND of the
 failing case.
 
-=====================================  ===========  ===========  ===========
-Figure                                 1.2 (R22)    1.3 (R29)    1.3 (R32)
-=====================================  ===========  ===========  ===========
-placed cells                           48,486       49,887       49,104
-cells added to the start               --           1,468        685
-cells of the start removed, moved      --           67, 68       67, 15
-cells of the start resized             --           475          48
-setup slack at SS (sign-off)           +39.0 ps     +46.3 ps     +31.2 ps
-hold slack at FF (sign-off)            +7.7 ps      +8.4 ps      +7.8 ps
-``power_mw``                           142.17       142.50       142.41
-IR drop                                1.42%        1.42%        1.43%
-port registers from the mean clock     19.4 ps      19.1 ps      19.1 ps
-SLVT share (own check)                 5.9%         7.3%         6.0%
-M7 aggressors, setup and hold          +19.5, +9.6  +33.7, +10.7 +6.4, +10.4
-``limit_deletes``, ``late_deletes``    --           65, 0        65, 0
-``lane_full_merges``                   --           4            4
-hot-bank dropped, hit aged out         260, 0       260, 0       260, 0
-=====================================  ===========  ===========  ===========
+=====================================  ============  ============  ============
+Figure                                 1.2 (R22)     1.3 (R29)     1.3 (R32)
+=====================================  ============  ============  ============
+placed cells                           48,486        49,887        49,104
+cells added to the start               --            1,468         685
+cells of the start removed, moved      --            67, 68        67, 15
+cells of the start resized             --            475           48
+setup slack at SS (sign-off)           +39.0 ps      +46.3 ps      +31.2 ps
+hold slack at FF (sign-off)            +7.7 ps       +8.4 ps       +7.8 ps
+``power_mw``                           142.17        142.50        142.41
+IR drop                                1.42%         1.42%         1.43%
+port registers from the mean clock     19.4 ps       19.1 ps       19.1 ps
+SLVT share (own check)                 5.9%          7.3%          6.0%
+M7 aggressors, setup and hold          +19.5, +9.6   +33.7, +10.7  +6.4, +10.4
+``limit_deletes``, ``late_deletes``    --            65, 0         65, 0
+``lane_full_merges``                   --            4             4
+hot-bank dropped, hit aged out         260, 0        260, 0        260, 0
+=====================================  ============  ============  ============
 
 3. What was not run
 ===================
 
-The layout was built in a working tree; the release run R33 builds it
-again from a clean checkout. ``make eco2-mutants`` was not run again,
+The layout was built in a working tree; the release run R34 built it
+again from a clean checkout, byte for byte. ``make eco2-mutants`` was not run again,
 since the RTL and the bench did not change after R29 (171 of 178 killed,
 4 listed as equivalent, 3 surviving).

@@ -3,9 +3,9 @@
    r33_release_1.3.rst   make signoff of 36c9929, stopped by a full disk
    ===========================================================================
 
-=================================================
+====================================================
 R33: make signoff of 36c9929, stopped by a full disk
-=================================================
+====================================================
 
 1. What was run
 ===============
