@@ -15,7 +15,7 @@ file mkdir $view_dir
 read_db $pnr_dir/$::env(VIEW_STAGE).odb
 set ::clock_tree_built 1
 set ::ideal_port_drivers 1
-read_constraints constraints/flt_func.sdc
+read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 source $rc_script
 foreach {layer resistance} $m8_m9_rc { set_layer_rc -layer $layer -resistance $resistance }

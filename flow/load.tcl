@@ -48,4 +48,6 @@ proc read_constraints {file} {
     }
     if {$failed} { error "constraints $file: $message" }
 }
+# The flow's constraints; a speed grade names its own (FLOW_SDC_FILE).
 set flow_sdc constraints/flt_flow.sdc
+if {[info exists ::env(FLOW_SDC_FILE)]} { set flow_sdc $::env(FLOW_SDC_FILE) }

@@ -17,6 +17,11 @@ set synth_flavours {RVT LVT}
 set slvt_limit     28
 set macro_masters  {fakeram_256x128 fakeram_256x64}
 
+# Functional mode's constraints, which the views and the checks read; a speed
+# grade names its own (FUNC_SDC_FILE).
+set func_sdc constraints/flt_func.sdc
+if {[info exists ::env(FUNC_SDC_FILE)]} { set func_sdc $::env(FUNC_SDC_FILE) }
+
 set tech_lef   $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs  [lmap {flavour tag} $cell_flavours { string cat $platform_dir/lef/asap7sc7p5t_28_ $tag _1x_220121a.lef }]
 set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/ $master .lef }]

@@ -24,7 +24,7 @@ foreach corner $corners {
 
 # Functional mode, with the budgets counted from the built tree
 set ::clock_tree_built 1
-read_sdc constraints/flt_func.sdc
+read_sdc $func_sdc
 source $rc_script
 foreach {layer resistance} $m8_m9_rc { set_layer_rc -layer $layer -resistance $resistance }
 set_wire_rc -clock -layer $clock_layer
