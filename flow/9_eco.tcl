@@ -8,11 +8,50 @@ set eco_from $::env(ECO_FROM)
 set eco_to   $::env(ECO_TO)
 
 read_db $pnr_dir/$eco_from.odb
+
+# ------------------------------------------------------------------------------
+# Starting point
+# ------------------------------------------------------------------------------
+# The round reads the layout's parasitics from the sign-off extraction
+# (flow/extract.tcl). A round may read a parasitics file of its own for a corner (ECO_SPEF_slow,
+# ECO_SPEF_fast): the slow corner then sees the couplings to the top level's
+# M7 wires (scripts/m7.mk), so that setup is repaired where they cost it.
+set corner_spefs 0
+foreach corner $stage_corners {
+    if {[info exists ::env(ECO_SPEF_$corner)]} { incr corner_spefs }
+}
+proc read_round_parasitics {} {
+    global stage_corners pnr_dir eco_from corner_spefs
+    if {$corner_spefs} {
+        foreach corner $stage_corners {
+            set spef $pnr_dir/$eco_from.spef
+            if {[info exists ::env(ECO_SPEF_$corner)]} { set spef $::env(ECO_SPEF_$corner) }
+            puts "eco: $corner corner reads $spef"
+            read_spef -corner $corner $spef
+        }
+    } else {
+        read_spef $pnr_dir/$eco_from.spef
+    }
+}
+
+# With ECO_PARASITICS_FIRST, the parasitics come before the constraints, as in
+# sign-off and the M7 aggressor check, so that the port budgets count from a
+# register picked on the extracted clock tree. Read after them, a scan chain
+# tail counted from another register, read +14.2 ps here and -1.9 ps in the
+# M7 aggressor check, and was left alone (R36).
+set parasitics_first [info exists ::env(ECO_PARASITICS_FIRST)]
+if {$parasitics_first} {
+    source $rc_script
+    foreach {layer resistance} $m8_m9_rc { set_layer_rc -layer $layer -resistance $resistance }
+    read_round_parasitics
+}
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
-source $rc_script
-foreach {layer resistance} $m8_m9_rc { set_layer_rc -layer $layer -resistance $resistance }
+if {!$parasitics_first} {
+    source $rc_script
+    foreach {layer resistance} $m8_m9_rc { set_layer_rc -layer $layer -resistance $resistance }
+}
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
@@ -31,27 +70,7 @@ if {[info procs eco_setup_repair] eq ""} {
     }
 }
 
-# ------------------------------------------------------------------------------
-# Starting point
-# ------------------------------------------------------------------------------
-# The round reads the layout's parasitics from the sign-off extraction
-# (flow/extract.tcl). A round may read a parasitics file of its own for a corner (ECO_SPEF_slow,
-# ECO_SPEF_fast): the slow corner then sees the couplings to the top level's
-# M7 wires (scripts/m7.mk), so that setup is repaired where they cost it.
-set corner_spefs 0
-foreach corner $stage_corners {
-    if {[info exists ::env(ECO_SPEF_$corner)]} { incr corner_spefs }
-}
-if {$corner_spefs} {
-    foreach corner $stage_corners {
-        set spef $pnr_dir/$eco_from.spef
-        if {[info exists ::env(ECO_SPEF_$corner)]} { set spef $::env(ECO_SPEF_$corner) }
-        puts "eco: $corner corner reads $spef"
-        read_spef -corner $corner $spef
-    }
-} else {
-    read_spef $pnr_dir/$eco_from.spef
-}
+if {!$parasitics_first} { read_round_parasitics }
 report_stage ${eco_to}_before extracted
 report_check_types -max_slew -max_capacitance -violators > $report_dir/${eco_to}_before_electrical.rpt
 

@@ -75,13 +75,15 @@ if {$step eq "time"} {
     set stage_corners [list $corner]
     source flow/load.tcl
 
+    # The parasitics come before the constraints, as in sign-off, so that the
+    # port budgets count from a register picked on the extracted clock tree.
     read_db $::env(M7_LAYOUT)
-    set ::clock_tree_built 1
-    read_constraints constraints/flt_func.sdc
-    set_propagated_clock [all_clocks]
     source $rc_script
     foreach {layer resistance} $m8_m9_rc { set_layer_rc -layer $layer -resistance $resistance }
     read_spef $::env(M7_SPEF)
+    set ::clock_tree_built 1
+    read_constraints $func_sdc
+    set_propagated_clock [all_clocks]
 
     with_output_to_variable annotation { report_parasitic_annotation }
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
