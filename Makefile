@@ -28,13 +28,18 @@ OPENROAD_GUI := QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(BUILD)/run
 RTL_LIST    := rtl/files.f
 RTL_FILES   := $(shell grep -v '^ *\(#\|$$\)' $(RTL_LIST))
 RTL_HEADERS := $(sort $(wildcard rtl/*.svh))
-FLOW_SDC    := constraints/flt_common.sdc constraints/flt_flow.sdc
+# The flow's constraints and functional mode's; the speed grade of 1.4 names
+# its own (scripts/speed.mk).
+FLOW_SDC_FILE ?= constraints/flt_flow.sdc
+FUNC_SDC_FILE ?= constraints/flt_func.sdc
+export FLOW_SDC_FILE FUNC_SDC_FILE
+FLOW_SDC    := constraints/flt_common.sdc $(FLOW_SDC_FILE)
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/report.tcl tools/tools.mk tools/layout_hooks.tcl $(FLOW_SDC)
 
 .DELETE_ON_ERROR:
 .PRECIOUS: $(STAMP_DIR)/extract_%.sha256 $(STAMP_DIR)/timing_%.sha256 $(PNR_DIR)/%.spef $(PNR_DIR)/reports/%_timing.txt
 .PHONY: all synth floorplan place cts route finish gds eco views check-floorplan test-check-floorplan \
-        ci ci-flow ci-signoff ci-checks hash-rank signoff-early signoff signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 \
+        ci ci-flow ci-signoff ci-checks hash-rank signoff-early signoff signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4 \
         clean FORCE
 
 all: place
@@ -80,12 +85,12 @@ $(STAMP_DIR)/synth.sha256: $(RTL_LIST) $(RTL_FILES) $(RTL_HEADERS) tools/synth.t
 
 $(SYN_DIR)/flt_synth.v: $(STAMP_DIR)/synth.sha256
 	@mkdir -p $(SYN_DIR)
-	$(SYNTHESIZE) $(SYN_DIR) $(SYNTH_THREADS) constraints/flt_flow.sdc flat $(RTL_FILES) > $(SYN_DIR)/synth.log 2>&1 \
+	$(SYNTHESIZE) $(SYN_DIR) $(SYNTH_THREADS) $(FLOW_SDC_FILE) flat $(RTL_FILES) > $(SYN_DIR)/synth.log 2>&1 \
 	    || (tail -30 $(SYN_DIR)/synth.log; exit 1)
 
 $(SYN_DIR)/units.txt: $(STAMP_DIR)/synth.sha256
 	@mkdir -p $(SYN_DIR)
-	$(SYNTHESIZE) $(SYN_DIR) $(SYNTH_THREADS) constraints/flt_flow.sdc units $(RTL_FILES) > $(SYN_DIR)/units.log 2>&1 \
+	$(SYNTHESIZE) $(SYN_DIR) $(SYNTH_THREADS) $(FLOW_SDC_FILE) units $(RTL_FILES) > $(SYN_DIR)/units.log 2>&1 \
 	    || (tail -30 $(SYN_DIR)/units.log; exit 1)
 	@cat $@
 
@@ -227,7 +232,10 @@ $(PNR_DIR)/$(2).odb: $(STAMP_DIR)/$(2).sha256
 
 $(PNR_DIR)/$(2).def $(PNR_DIR)/$(2).v: $(PNR_DIR)/$(2).odb ;
 endef
-$(eval $(call eco_round,7_finish,9_eco_1,slow fast))
+# A release whose first round repairs setup on the extraction with the top
+# level's M7 wires names that extraction (FINISH_ROUND1_SPEF, scripts/speed.mk).
+FINISH_ROUND1_SPEF ?=
+$(eval $(call eco_round,7_finish,9_eco_1,slow fast,$(FINISH_ROUND1_SPEF)))
 $(eval $(call eco_round,9_eco_1,9_eco,fast))
 
 $(PNR_DIR)/flt_eco.gds: $(PNR_DIR)/9_eco.def flow/gds_merge.py
@@ -248,7 +256,7 @@ VIEW_COPIES  := $(VIEW_DIR)/flt.gds $(VIEW_DIR)/flt.v $(VIEW_DIR)/flt.spef $(VIE
 
 views: $(VIEW_DIR)/manifest.txt
 
-$(STAMP_DIR)/views.sha256: $(PNR_DIR)/$(FINAL_STAGE).odb $(PNR_DIR)/$(FINAL_STAGE).spef flow/8_views.tcl constraints/flt_func.sdc $(FLOW_COMMON) FORCE
+$(STAMP_DIR)/views.sha256: $(PNR_DIR)/$(FINAL_STAGE).odb $(PNR_DIR)/$(FINAL_STAGE).spef flow/8_views.tcl $(FUNC_SDC_FILE) $(FLOW_COMMON) FORCE
 	$(update_stamp)
 
 $(VIEW_DIR)/flt_%.lib: $(STAMP_DIR)/views.sha256
@@ -349,6 +357,7 @@ ci:
 	$(MAKE) --no-print-directory ci-checks EQ_STAGE=3_place SCAN_STAGE=3_place
 	$(MAKE) --no-print-directory area-ci
 	$(MAKE) --no-print-directory eco2-ci
+	$(MAKE) --no-print-directory speed-ci
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -356,18 +365,21 @@ ci:
 # The whole flow of release 1.0 from a clean build folder, then the checks and
 # sign-off run of 1.0 beside the ECO of release 1.1. After them come the new
 # layout of release 1.2, and its checks and sign-off run beside the ECO of
-# release 1.3 on it, each with its own checks. 1.2's frozen start is 1.1's
-# final layout, and 1.3's is 1.2's, so two sign-off runs at most go side by
-# side. A failing check of our own does not stop the sign-off runs, so that
-# every figure is produced; the target fails at the end if anything failed.
+# release 1.3 on it and the new layout of the 1.4 grade with its checks, each
+# with its own checks. 1.2's frozen start is 1.1's final layout, and the
+# frozen start of 1.3 and 1.4 is 1.2's and 1.3's, so the grade's sign-off
+# run comes last. A failing check of our own does not stop the sign-off
+# runs, so that every figure is produced; the target fails at the end if
+# anything failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the main figures, and ECO1_SIGNOFF_FLAGS, AREA_SIGNOFF_FLAGS and
-# ECO2_SIGNOFF_FLAGS do so for one release. 1.2 and 1.3 are judged under the
-# release bars.
+# the main figures, and ECO1_SIGNOFF_FLAGS, AREA_SIGNOFF_FLAGS,
+# ECO2_SIGNOFF_FLAGS and SPEED_SIGNOFF_FLAGS do so for one release. 1.2, 1.3
+# and 1.4 are judged under the release bars.
 SIGNOFF_FLAGS ?=
 ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 AREA_SIGNOFF_FLAGS ?= --release $(SIGNOFF_FLAGS)
 ECO2_SIGNOFF_FLAGS ?= --release $(SIGNOFF_FLAGS)
+SPEED_SIGNOFF_FLAGS ?= --release $(SIGNOFF_FLAGS)
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory gds eco views
@@ -377,9 +389,11 @@ signoff:
 	wait; \
 	$(MAKE) --no-print-directory area || status=1; \
 	( $(MAKE) --no-print-directory signoff-release-1.2 > $(BUILD)/signoff_1.2.log 2>&1; echo $$? > $(BUILD)/signoff_1.2.status ) & \
+	( $(MAKE) --no-print-directory speed-release-checks > $(BUILD)/signoff_1.4_checks.log 2>&1; echo $$? > $(BUILD)/signoff_1.4_checks.status ) & \
 	$(MAKE) --no-print-directory signoff-release-1.3 || status=1; \
 	wait; \
-	for release in 1.0 1.2; do \
+	$(MAKE) --no-print-directory speed-release-signoff || status=1; \
+	for release in 1.0 1.2 1.4_checks; do \
 	    cat $(BUILD)/signoff_$$release.log; \
 	    [ "$$(cat $(BUILD)/signoff_$$release.status)" = 0 ] || status=1; \
 	done; \
@@ -429,8 +443,16 @@ signoff-release-1.3:
 	signoff run signoff/flt_eco2.toml $(ECO2_SIGNOFF_FLAGS) --out $(BUILD)/signoff_eco2 || status=1; \
 	exit $$status
 
+# Release 1.4: the grade's layout, views and checks, then its sign-off run,
+# which needs 1.3's final layout as its frozen start
+signoff-release-1.4:
+	@status=0; \
+	$(MAKE) --no-print-directory speed-release-checks || status=1; \
+	$(MAKE) --no-print-directory speed-release-signoff || status=1; \
+	exit $$status
+
 clean:
-	rm -rf $(SYN_DIR) $(PNR_DIR) $(STAMP_DIR) $(TEST_DIR) build/eco1 build/area build/area_base build/eco2
+	rm -rf $(SYN_DIR) $(PNR_DIR) $(STAMP_DIR) $(TEST_DIR) build/eco1 build/area build/area_base build/eco2 build/speed build/speed_base
 
 -include scripts/checks.mk
 -include scripts/m7.mk
@@ -440,3 +462,4 @@ include scripts/eco1.mk
 include scripts/area.mk
 include scripts/eco2.mk
 include scripts/eco2_mutants.mk
+include scripts/speed.mk

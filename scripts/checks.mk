@@ -87,6 +87,9 @@ test-scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 # which the report reads together with the bench's verdict.
 LATENCY_STAGE  ?= $(ROUTED_STAGE)
 LATENCY_REPORT ?= $(CHECK_DIR)/latency_report.txt
+# A speed grade also holds the run to its lookup rate and miss share
+# (M lookups/s and percent, scripts/speed.mk).
+LATENCY_WORKLOAD ?=
 
 $(CHECK_DIR)/latency/%/bench.log: $(NETLIST_DIR)/%.v $(TB_FILES) $(MACRO_MODELS)
 	@rm -rf $(@D) && mkdir -p $(@D)
@@ -97,7 +100,7 @@ $(CHECK_DIR)/latency/%/bench.log: $(NETLIST_DIR)/%.v $(TB_FILES) $(MACRO_MODELS)
 	@mv $@.run $@
 
 latency-report: $(CHECK_DIR)/latency/$(LATENCY_STAGE)/bench.log scripts/latency_report.tcl
-	tclsh scripts/latency_report.tcl $< $(LATENCY_REPORT) $(NETLIST_DIR)/$(LATENCY_STAGE).v
+	LATENCY_WORKLOAD="$(LATENCY_WORKLOAD)" tclsh scripts/latency_report.tcl $< $(LATENCY_REPORT) $(NETLIST_DIR)/$(LATENCY_STAGE).v
 
 # The report must fail on a run in which one key bank answered a cycle late.
 # The case edits the placed netlist's run, which CI also builds.

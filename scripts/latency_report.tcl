@@ -26,6 +26,7 @@ set simulator_exit ""
 set last_line ""
 foreach line $lines {
     if {[regexp {^simulator exit (\d+)$} $line -> simulator_exit]} continue
+    if {[regexp {^FIGURE (lookup_mlps|miss_pct|learn_drops) (\S+)$} $line -> name value]} { set workload($name) $value }
     if {[string match {- *} $line]} continue
     set last_line $line
     if {![string match {latency *} $line]} continue
@@ -76,6 +77,27 @@ if {$missing} { lappend problems "$missing of [llength $rows] rows missing from 
 set figures [lsort -unique -integer $figures]
 if {[llength $figures] > 1} { lappend problems "rows differ: [join $figures {, }] cycles" }
 
+# Workload bars of a speed grade: lookup rate in M lookups/s and miss share
+# in percent, with no learn dropped. Without them the report is as before.
+set workload_table {}
+if {[info exists ::env(LATENCY_WORKLOAD)] && [string trim $::env(LATENCY_WORKLOAD)] ne ""} {
+    lassign $::env(LATENCY_WORKLOAD) min_mlps min_miss_pct
+    foreach {name bar kind} [list lookup_mlps $min_mlps min miss_pct $min_miss_pct min learn_drops 0 max] {
+        if {![info exists workload($name)] || ![string is double -strict $workload($name)]} {
+            lappend problems "no $name figure in the log"
+            lappend workload_table [format "%-16s %8s  %s" $name - "missing from the log"]
+            continue
+        }
+        set value $workload($name)
+        if {($kind eq "min" && $value < $bar) || ($kind eq "max" && $value > $bar)} {
+            lappend problems "$name $value, $kind $bar"
+            lappend workload_table [format "%-16s %8s  %s %s: FAIL" $name $value $kind $bar]
+        } else {
+            lappend workload_table [format "%-16s %8s  %s %s: ok" $name $value $kind $bar]
+        }
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
@@ -89,6 +111,11 @@ puts $report ""
 puts $report [format "%-16s %8s %5s %5s  %s" row lookups min max verdict]
 puts $report [join $table "\n"]
 puts $report ""
+if {[llength $workload_table]} {
+    puts $report [format "%-16s %8s  %s" workload figure bar]
+    puts $report [join $workload_table "\n"]
+    puts $report ""
+}
 if {[llength $problems]} {
     puts $report "FAIL: [join $problems {; }]"
 } else {
