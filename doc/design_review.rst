@@ -768,3 +768,98 @@ listed below.
      - low
      - Reworded in section 8.
      - ``test=lowerlimit``
+
+7. Release 1.4 review
+=====================
+
+Before the grade's layout was judged, the requirements, ``doc/plan.rst``
+with its section 12 and the grade's limits were reviewed against each other
+alone, with the interface specification and the constraints of the grade.
+The review worked through the port budgets and the tight stages at 770 ps
+with the derates, the scan ports and the reset input, every figure of the
+plan that is given in cycles or in time, the update bypass to the next
+read, back-to-back keys, the 12-cycle latency, seed writes, ``SET_AGEING``,
+reset entry and exit, and shift to functional mode and back. Every rule of
+the interface that is counted in cycles carries over to 770 ps unchanged,
+including the queue depths, the refresh lanes, the duplicate window, the
+reset window and the seed rules. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - Interface section 9 told a host to program the ageing step interval
+       840/770 times as long to keep 1.3's ageing in seconds. The interval
+       is 16 bits, so 1.3's 65,535 becomes 71,493, which does not fit.
+       Masked, it programs 5,957 cycles and ages entries out 12 times too
+       early.
+     - medium
+     - Interface section 9 gives the conversion as the smaller of 65,535
+       and the interval times 12/11, rounded, and says that 1.3 intervals
+       above 60,074 cycles have no equal at 770 ps (the longest step is
+       50.46 us).
+     - none (a statement of the interface; the bench is 1.3's)
+   * - S-2
+     - Plan section 3.2 says every port is registered at its pin, but
+       ``evt_ready`` drives the event FIFO's pop, its free flags and count
+       through logic, in the 283 ps that the event budget leaves.
+     - medium
+     - Plan sections 3.2 and 12.1 name this path and its measured slack.
+       It is the worst setup path of the grade at SS (section 12.4).
+     - sign-off ``slack`` (``func`` SS), the class table of
+       ``make speed-slack-classes``
+   * - S-3
+     - The stage budgets of section 12.2 left out the 5% derate, the
+       couplings of the top level's M7 wires (20 to 34 ps in earlier
+       releases), the macro's own setup at edge 6 and the clock paths that
+       launch and capture do not share, so the spine's 690 ps was 53 to
+       67 ps high.
+     - medium
+     - Section 12.2 gives the budgets after the derate and states what
+       they leave out, and section 12.4 gives the measured slack of each
+       class. The grade's first repair round reads the extraction with
+       the M7 couplings (section 12.3).
+     - the class table, the M7 aggressor check (``make speed-checks``)
+   * - S-4
+     - The port table of section 12.1 ignored the 30 ps that a port
+       register may sit from the mean clock arrival. At the limit the time
+       inside the block is 379, 337 and 253 ps.
+     - medium
+     - Section 12.1 gives both columns. Sign-off holds the port registers
+       to 30 ps, and the measured spread is in section 12.4.
+     - sign-off ``clocks``, ``make port-skew``
+   * - S-5
+     - The 55 ps of section 12.2 meant flop setup alone in section 3.1 and
+       setup with clock-to-output in 12.2, and was used for a stage that a
+       macro launches.
+     - low
+     - Section 12.2 separates the two.
+     - the class table
+   * - S-6
+     - Section 12 named neither the grade's flow nor its checks, nor any
+       measured delay. 1.3's layout retimed at 770 ps would read about
+       -44 ps.
+     - low
+     - Sections 12.3 and 12.4 name the flow, the checks and the baseline.
+     - runs R35 and R36
+   * - S-7
+     - The claim that the 9% margin carries recirculated lookups and
+       configuration packets has no goal or run behind it.
+     - low
+     - Section 12 keeps the margin as the reason for the period and says
+       that the bench measures lookups at 649 M lookups/s with one key in
+       eight learned, and no other mix.
+     - ``bench_lookup_mlps`` (a mix with inserts in every free slot is not
+       run)
+   * - S-8
+     - Interface sections 1 and 3.1 still gave 840 ps alone, while section
+       9 said sections 2 to 8 hold unchanged.
+     - low
+     - Sections 1 and 3.1 name the grade's period and refer to section 9.
+     - the grade's bench at 770 ps (``bench_lookup_mlps`` at least 649)

@@ -12,7 +12,7 @@ Cunene-FLT interface
 
 Cunene-FLT is the exact-match flow lookup table of one port pipeline. It
 accepts a 112-bit key at most every second cycle of ``clk`` (840 ps, 595 M
-lookups/s), looks it up in a two-way d-left hash table of 4,096 entries and
+lookups/s, or 770 ps and 649 M lookups/s in the speed grade of section 9), looks it up in a two-way d-left hash table of 4,096 entries and
 a stash of ``STASH_DEPTH`` entries (8), and returns a 16-bit action on the
 result bus exactly ``L`` cycles later. Misses can be learned, idle entries
 are aged out, and both are reported on the event port. Configuration
@@ -60,8 +60,8 @@ depend on ``evt_ready`` in the same cycle.
 3.1 Clock
 ---------
 
-There is one clock. In functional operation it runs at 840 ps. In scan shift
-it runs at 4.0 ns.
+There is one clock. In functional operation it runs at 840 ps, or at 770 ps
+in the speed grade (section 9). In scan shift it runs at 4.0 ns.
 
 3.2 Reset
 ---------
@@ -642,3 +642,38 @@ Reset during traffic                           Counters, holds and status bits r
 ``READ`` sampled at edge *b* + 2               Answered with the reset values. Every counter
                                                reads 0 and no bank is held.
 =============================================  ============================================
+
+9. Speed grade 1.4
+==================
+
+Release 1.4 is the same block at a faster clock. Every port, format and
+behaviour of sections 2 to 8 holds unchanged, cycle for cycle, and the
+pins, pin order and outline are those of release 1.3. What differs at the
+top level is listed below.
+
+==============================  ====================  ====================
+Item                            1.3                   1.4
+==============================  ====================  ====================
+``clk`` in functional mode      840 ps (1,190.5 MHz)  770 ps (1,298.7 MHz)
+``clk`` in scan shift           4.0 ns                4.0 ns
+Lookup rate, one key every      595 M lookups/s       649 M lookups/s
+second cycle
+Lookup latency *L*              12 cycles (10.08 ns)  12 cycles (9.24 ns)
+Key bus input delay             336 ps                336 ps
+Result bus output delay         378 ps                378 ps
+Event port delay, in and out    462 ps                462 ps
+Scan port delay in ``func``     420 ps                385 ps
+Macro power at full access      3 and 2 mW            3.28 and 2.19 mW
+rate (256x128, 256x64)
+Timing models                   at 840 ps             at 770 ps
+==============================  ====================  ====================
+
+Every interval that the interface gives in cycles lasts 8.3% less time at
+770 ps. This includes the ageing step interval of ``SET_AGEING``, the reset
+window, the initialization walk (at most 300 cycles) and the bound of 24
+cycles in section 8. A host that wants the ageing of 1.3 in seconds
+programs the smaller of 65,535 and the 1.3 interval times 12/11, rounded.
+The interval is 16 bits wide, so the longest step is 50.46 us, and a 1.3
+interval above 60,074 cycles has no equal at 770 ps. At the same miss rate the
+host sees 9% more learn events per second, and the event port's transfers
+per second rise with the clock in the same proportion.

@@ -112,8 +112,11 @@ The port budgets of the specification leave the following time inside the
 block, after the 25 ps setup uncertainty: key bus 840 - 336 - 25 = 479 ps
 to the key input register, result bus 840 - 378 - 25 = 437 ps from the
 result output register, and event port 840 - 462 - 25 = 353 ps each way.
-Every port is registered directly at its pin, and the event FIFO is
-placed under the event pins.
+Every port is registered directly at its pin except ``evt_ready``. An
+event is transferred at the edge where ``evt_valid`` and ``evt_ready`` are
+both high (interface section 2), so ``evt_ready`` drives the event FIFO's
+pop, its free flags and its count through logic, in the event budget. The
+event FIFO is placed under the event pins.
 
 4. Update engine
 ================
@@ -801,3 +804,67 @@ The function of 1.3 is checked by these runs, each of which must pass:
   every chain, the latency report, the layout targets, port skew, the
   floorplan check, the views check, cell classes with 1.2's limit of 600
   cells on scan links, and the M7 aggressor check (``make eco2-checks``).
+
+12. Release 1.4 speed grade
+===========================
+
+Release 1.4 is a faster grade of the 1.3 function: the core clock runs at
+770 ps (1,298.7 MHz), and a lookup every second cycle gives 649 M
+lookups/s, 9% above the minimum-frame rate of 400GbE. The margin lets
+recirculated lookups and configuration packets share the key bus without
+taking from the line rate. The latency stays 12 cycles for every outcome,
+and the block keeps the outline, pins and pin order, the 20 macros and the
+M7 reservation of 1.3, so it takes the same slot at the top level. The
+grade is a new layout, not an ECO. Its copy of the RTL is 1.3's, with the
+grade's clock in its design description (``make speed-source``), and its
+limits are the specification's for the grade
+(``signoff/flt_speed.limits.toml``). Releases 1.0 to 1.3 keep building from
+the same checkout (``scripts/speed.mk``).
+
+12.1 Period and port budgets
+----------------------------
+
+The 770 ps period is the rate that leaves 9% over the line rate at one
+lookup every two cycles. The modes are those of 1.0: ``func`` at 770 ps,
+``shift`` at 4.0 ns, with the uncertainties of 1.0 (25 ps setup, 8 ps
+hold). The port budgets of the specification stay in absolute time,
+because the parser, the action stage and the host queue across the die
+keep their delays, so each port loses the whole 70 ps inside the block.
+The time left inside the block after the setup uncertainty is listed
+below.
+
+==============  ============  ========  ========
+Port            Budget        840 ps    770 ps
+==============  ============  ========  ========
+key bus in      336 ps        479 ps    409 ps
+result bus out  378 ps        437 ps    367 ps
+event port      462 ps        353 ps    283 ps
+scan ports      half period   395 ps    360 ps
+==============  ============  ========  ========
+
+The grade's constraints are ``constraints/flt_speed_flow.sdc`` (synthesis
+and layout, ``scan_en`` free) and ``constraints/flt_speed_func.sdc``
+(sign-off, views and checks). Shift mode keeps ``constraints/flt_shift.sdc``.
+Macro power at full access rate scales with the access rate, to 3.28 and
+2.19 mW.
+
+12.2 Cycle budget
+-----------------
+
+At 770 ps, 745 ps remain after the setup uncertainty, before the derates
+of section 3.1. The tight stages of that section then have the budgets
+below. Flop setup and clock-to-output together take about 55 ps at SS.
+
+==========================================  ========  ========
+Stage                                       840 ps    770 ps
+==========================================  ========  ========
+edge 6 to 7: after the macro's 240 ps       520 ps    450 ps
+(half select, 112-bit compare)
+edge 5 to 6: command spine to the far tile  760 ps    690 ps
+edge 7 to 8: match return to the east end   760 ps    690 ps
+edge 1: seed additions (28 bits)            760 ps    690 ps
+edge 2: CRC XOR trees                       760 ps    690 ps
+==========================================  ========  ========
+
+Every stage loses the same 70 ps, which is 9% of a stage without a macro
+and 13% of the compare stage's logic.
