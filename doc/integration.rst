@@ -512,3 +512,50 @@ setup at SS with a wire switching on every reserved track (+21.1 ps with
 the tracks empty) and +10.4 ps of hold at FF. The first repair round
 repairs setup on that coupled extraction (plan section 11.3), which is
 why the margin over the check is smaller than R29's +33.7 ps.
+
+14. Release 1.4
+===============
+
+Release 1.4 is the 770 ps grade of the 1.3 function, laid out anew in the
+outline of 1.3 with its pins and pin order. It is integrated from its own
+views, which ``make speed-views`` writes into ``build/speed/pnr/views/``
+with their manifest: the abstract, timing models at 770 ps for the three
+corners, the SDC, the netlist, the SPEF, the GDS, the scan order and the
+latency report. The top level gives and gets the following.
+
+* Clock. ``clk`` at 770 ps in functional mode and 4.0 ns in shift, with
+  the uncertainties of 1.3. The port registers' mean clock arrival is
+  264.5 ps at SS, 202.5 ps at typical and 168.0 ps at FF after the clock
+  pin, and the top balances its own registers to it.
+* Port budgets. The same absolute delays as 1.3 (key bus 336 ps in, result
+  bus 378 ps out, event port 462 ps both ways), so the top level's
+  pipelines keep their registers. The scan ports get half the period in
+  ``func`` (385 ps) and 2 ns in shift.
+* Power. Macro power at full access rate is 3.28 mW for a 256x128 macro
+  and 2.19 mW for a 256x64 macro. On the workload at 649 M lookups/s the
+  block takes 155.26 mW, against 142.41 mW for 1.3 at 595 M lookups/s,
+  and its static IR drop is 1.38% (run R38).
+* Pins, outline, scan. Nothing changes at the pins or in the M7
+  reservation. The chains are new: 16 chains of 740 or 741 flip-flops in
+  clock-leaf order, so test patterns of 1.3 do not apply and must be made
+  from ``views/scan_order.txt``.
+* Host. Every interval of the interface counted in cycles is 8.3% shorter
+  in time, including the ageing step interval (``doc/interface.rst``
+  section 9).
+
+The views check of the grade (``make speed-checks`` on the layout of run
+R37) passed on every item. All 335 ports are on their edges, no reserved
+M7 track is covered, and the results by corner are listed below.
+
+=======  ===================  ===================  ====================
+Corner   Mean port register   Worst difference,    Worst budget slack
+         arrival              model and netlist
+=======  ===================  ===================  ====================
+slow     264.5 ps             0.5 ps               34.3 ps (evt_ready)
+typical  202.5 ps             0.6 ps               38.1 ps (key hold)
+fast     168.0 ps             0.4 ps               24.3 ps (key hold)
+=======  ===================  ===================  ====================
+
+The M7 aggressor check passes on the grade (same run): +4.2 ps of setup
+at SS with a wire switching on every reserved track (+10.3 ps with the
+tracks empty) and +6.6 ps of hold at FF.

@@ -810,37 +810,42 @@ The function of 1.3 is checked by these runs, each of which must pass:
 
 Release 1.4 is a faster grade of the 1.3 function: the core clock runs at
 770 ps (1,298.7 MHz), and a lookup every second cycle gives 649 M
-lookups/s, 9% above the minimum-frame rate of 400GbE. The margin lets
-recirculated lookups and configuration packets share the key bus without
-taking from the line rate. The latency stays 12 cycles for every outcome,
-and the block keeps the outline, pins and pin order, the 20 macros and the
-M7 reservation of 1.3, so it takes the same slot at the top level. The
-grade is a new layout, not an ECO. Its copy of the RTL is 1.3's, with the
-grade's clock in its design description (``make speed-source``), and its
-limits are the specification's for the grade
-(``signoff/flt_speed.limits.toml``). Releases 1.0 to 1.3 keep building from
-the same checkout (``scripts/speed.mk``).
+lookups/s, 9% above the minimum-frame rate of 400GbE, which is the reason
+for the period. The bench measures lookups at 649 M lookups/s with one key
+in eight missed and learned. Other mixes on the key bus, such as inserts
+in every free slot, are not measured. The latency stays 12 cycles for
+every outcome, and the block keeps the outline, pins and pin order, the 20
+macros and the M7 reservation of 1.3, so it takes the same slot at the top
+level. The grade is a new layout, not an ECO. Its copy of the RTL is 1.3's,
+with the grade's clock in its design description (``make speed-source``),
+and its limits are the specification's for the grade
+(``signoff/flt_speed.limits.toml``). Releases 1.0 to 1.3 keep building
+from the same checkout (``scripts/speed.mk``).
 
 12.1 Period and port budgets
 ----------------------------
 
-The 770 ps period is the rate that leaves 9% over the line rate at one
-lookup every two cycles. The modes are those of 1.0: ``func`` at 770 ps,
-``shift`` at 4.0 ns, with the uncertainties of 1.0 (25 ps setup, 8 ps
-hold). The port budgets of the specification stay in absolute time,
-because the parser, the action stage and the host queue across the die
-keep their delays, so each port loses the whole 70 ps inside the block.
-The time left inside the block after the setup uncertainty is listed
-below.
+The modes are those of 1.0: ``func`` at 770 ps and ``shift`` at 4.0 ns,
+with the uncertainties of 1.0 (25 ps setup, 8 ps hold). The port budgets
+of the specification stay in absolute time, because the parser, the
+action stage and the host queue across the die keep their delays, so each
+port loses the whole 70 ps inside the block. The time left inside the
+block after the setup uncertainty is listed below, for a port register at
+the mean clock arrival and for one at the 30 ps from it that sign-off
+allows.
 
-==============  ============  ========  ========
-Port            Budget        840 ps    770 ps
-==============  ============  ========  ========
-key bus in      336 ps        479 ps    409 ps
-result bus out  378 ps        437 ps    367 ps
-event port      462 ps        353 ps    283 ps
-scan ports      half period   395 ps    360 ps
-==============  ============  ========  ========
+==============  ============  ========  ========  =================
+Port            Budget        840 ps    770 ps    770 ps, 30 ps off
+==============  ============  ========  ========  =================
+key bus in      336 ps        479 ps    409 ps    379 ps
+result bus out  378 ps        437 ps    367 ps    337 ps
+event port      462 ps        353 ps    283 ps    253 ps
+scan ports      half period   395 ps    360 ps    330 ps
+==============  ============  ========  ========  =================
+
+``evt_ready`` is not registered at its pin (section 3.2). Its path to the
+event FIFO's pop, free flags and count takes the 283 ps of the event port
+in logic, and is the worst setup path of the grade (section 12.4).
 
 The grade's constraints are ``constraints/flt_speed_flow.sdc`` (synthesis
 and layout, ``scan_en`` free) and ``constraints/flt_speed_func.sdc``
@@ -851,20 +856,121 @@ Macro power at full access rate scales with the access rate, to 3.28 and
 12.2 Cycle budget
 -----------------
 
-At 770 ps, 745 ps remain after the setup uncertainty, before the derates
-of section 3.1. The tight stages of that section then have the budgets
-below. Flop setup and clock-to-output together take about 55 ps at SS.
+At 770 ps, 745 ps remain after the setup uncertainty. The tight stages of
+section 3.1 then have the budgets below, before and after the 5% late
+derate. A stage launched by a flop loses its clock-to-output and the
+capture flop's setup, about 55 ps together at SS. The compare stage is
+launched by the macro, whose clock-to-output of 218 ps takes the 10%
+derate of its typical-only view (240 ps), and loses the flop's setup of
+about 25 ps.
 
-==========================================  ========  ========
-Stage                                       840 ps    770 ps
-==========================================  ========  ========
-edge 6 to 7: after the macro's 240 ps       520 ps    450 ps
-(half select, 112-bit compare)
-edge 5 to 6: command spine to the far tile  760 ps    690 ps
-edge 7 to 8: match return to the east end   760 ps    690 ps
-edge 1: seed additions (28 bits)            760 ps    690 ps
-edge 2: CRC XOR trees                       760 ps    690 ps
-==========================================  ========  ========
+==========================================  ========  ========  ============
+Stage                                       840 ps    770 ps    770 ps / 1.05
+==========================================  ========  ========  ============
+edge 6 to 7: after the macro (half select,  550 ps    480 ps    457 ps
+112-bit compare)
+edge 5 to 6: command spine to the far tile  760 ps    690 ps    657 ps
+edge 7 to 8: match return to the east end   760 ps    690 ps    657 ps
+edge 1: seed additions (28 bits)            760 ps    690 ps    657 ps
+edge 2: CRC XOR trees                       760 ps    690 ps    657 ps
+==========================================  ========  ========  ============
 
-Every stage loses the same 70 ps, which is 9% of a stage without a macro
-and 13% of the compare stage's logic.
+The budgets leave out the clock paths that launch and capture do not share
+(5% of an insertion delay of about 300 ps on each side), the SRAM's own
+setup where a stage ends at a macro (edge 6), and the couplings of the top
+level's M7 wires, which cost the paths of earlier releases 20 to 34 ps.
+Section 12.4 gives the measured slack of each stage.
+
+12.3 Flow
+---------
+
+The grade is built by the flow of 1.2 (section 10): placement keeps no
+buffers of the placer's trial repairs, and the scan chains are strung again
+in the order of the clock tree. Synthesis, placement, the tree and routing
+target 770 ps (``constraints/flt_speed_flow.sdc``). The first of the two
+repair rounds repairs setup on the extraction of the finished layout with
+the top level's M7 wires beside it, their couplings counted twice to ground
+as in the M7 aggressor check, to 10 ps, as the first round of 1.3 does
+(section 11.3). Both rounds read the parasitics before the constraints, as
+sign-off and the M7 aggressor check do, so that the port budgets count from
+a register that is picked on the extracted clock tree (section 12.4).
+Repair may swap cells to SLVT where a path needs it, and the share is
+measured against the 28% of the specification.
+
+12.4 Baseline and closure
+-------------------------
+
+The baseline is the copy through the 1.2 flow with only the clock changed
+(``make speed-baseline``, run R35), to its routed and extracted layout
+(``9_eco``), judged by sign-off's timing group (``make
+speed-baseline-timing``). Every endpoint of that run falls into one class
+below (``scripts/slack_classes.py``). No class fails, so the baseline's
+repair at 770 ps closed the classes that would fail at 770 ps in the
+layouts of 1.0 and 1.3. Slack is in ps at SS (setup) and FF (hold), in
+``func``.
+
+=================================  =======  ========  ========  ========  ========
+Class                              Ends     Setup     Setup     Hold      Hold
+                                            R35       R37       R35       R37
+=================================  =======  ========  ========  ========  ========
+ports                              436      +9.5      +10.0     +10.1     +9.3
+key-bank read and 112-bit compare  484      +54.8     +54.8     --        --
+command spine to the tiles         3,136    +90.1     +90.4     +10.2     +7.9
+match return to the east end       194      +61.8     +61.8     +20.0     +19.9
+seed additions and CRCs            291      +25.3     +25.3     +24.0     +24.0
+scanner to fingerprint writes      232      +42.6     +42.7     +20.7     +20.7
+update engine and bypass           6,479    +44.2     +44.0     +15.1     +15.1
+scan links and clock gates         11,928   +69.0     +69.0     +11.9     +11.9
+other                              3,270    +54.4     +54.4     +13.2     +13.2
+=================================  =======  ========  ========  ========  ========
+
+What limits each class at 770 ps:
+
+* Ports. ``evt_ready`` to the event FIFO's free flags and count, eight
+  cells in SLVT from the pin's buffer to the flop (204 ps with the M7
+  couplings). The budget counts from the mean arrival with the late
+  derate, and the FIFO's flops are captured with the early derate, which
+  takes 44 ps of the 283 ps.
+* Key-bank read and compare. The macro's 240 ps, then the half select and
+  the AND tree of the compare, local to each tile.
+* Command spine. The 250 um from the command register to the far tile,
+  with repeaters. Hold at the macros' write data is the tighter side.
+* Match return. The crossing from the far tile to the east end.
+* Seed additions and CRCs. The 28-bit additions of the seed mix (edge 1).
+* Scanner to fingerprint writes. The write word from the scanner's
+  position and the read word to the banks' write data.
+* Update engine and bypass. The queue's compare of a key against the
+  pending entries.
+* Scan links and clock gates. The clock gates' enables, with over 60 ps to
+  spare.
+
+The baseline's only miss was in the M7 aggressor check: -3.1 ps of setup
+on the tail of scan chain 9, from ``u_resolve.way_action8[7]`` on the east
+side to ``scan_out[9]`` (run R35). A first repair round on the coupled
+extraction (R36) left it untouched. That round read the constraints before
+the parasitics, so its port budgets counted from another register than the
+check's, with less of the clock path shared, and it read the tail at
++14.2 ps where the check read -1.9 ps. With the parasitics read first in
+the round and in the check, the round's first step resized 8 cells on the
+tail and the event FIFO's paths (R37), and the check passes with +4.2 ps
+of setup and +6.6 ps of hold. Sign-off reads the tail at +77.4 ps in R36
+and +89.5 ps in R37, and its worst setup path is ``evt_ready`` at +10.0 ps.
+
+No floorplan, clock or RTL change was made for the grade, since no class
+fails. The registers of the event FIFO could take useful skew toward the
+mean arrival (about 15 ps early), or ``evt_ready`` could select between
+two next states computed a cycle ahead. Neither was needed.
+
+=======================================  ==========  ==========  ==========
+Figure                                   R35         R36         R37
+=======================================  ==========  ==========  ==========
+setup at SS, sign-off                    +9.5 ps     +11.0 ps    +10.0 ps
+hold at FF, sign-off                     +10.1 ps    +7.5 ps     +7.9 ps
+M7 aggressor check, setup                -3.1 ps     -1.9 ps     +4.2 ps
+M7 aggressor check, hold                 +3.6 ps     +6.2 ps     +6.6 ps
+cells at ``9_eco`` (flow report)         49,200      49,211      49,211
+SLVT share                               9.4%        9.5%        9.5%
+=======================================  ==========  ==========  ==========
+
+R35's M7 figures were read with the constraints before the parasitics,
+R36's -1.9 ps with the parasitics first (-3.1 ps the other way).

@@ -415,3 +415,47 @@ fill. A dash marks a figure that the run did not produce.
      - 0
      - 8,335
      - 49,104
+   * - R35
+     - ``7d80f5d``
+     - baseline of 1.4: 1.3's copy through the 1.2 flow at 770 ps, sign-off
+       timing, power and IR
+     - +9.5
+     - 0
+     - +10.1
+     - --
+     - 0
+     - 8,345
+     - 49,200
+   * - R36
+     - (trial)
+     - 1.4 layout, first round on the M7-coupled extraction, constraints
+       read first; sign-off timing, M7 check -1.9 ps
+     - +11.0
+     - 0
+     - +7.5
+     - --
+     - 0
+     - 8,345
+     - 49,211
+   * - R37
+     - ``7d80f5d``
+     - 1.4 layout, both rounds read the parasitics first; sign-off timing,
+       M7 check +4.2 ps
+     - +10.0
+     - 0
+     - +7.9
+     - --
+     - 0
+     - 8,345
+     - 49,211
+   * - R38
+     - ``7d80f5d``
+     - recorded sign-off of R37's layout: flt_speed SIGNOFF PASS, every own
+       check passed
+     - +10.0
+     - 0
+     - +7.9
+     - --
+     - 0
+     - 8,345
+     - 49,211

@@ -148,3 +148,44 @@ flt_eco2,setup_slack_ns,0.03122
 flt_eco2,synth_cells,41354
 flt_eco2,timed_endpoints,52900
 flt_eco2,wire_length_um,732148
+flt_speed,bench_budget_engine_busy_pct,98.1
+flt_speed,bench_budget_learn_drops,0
+flt_speed,bench_budget_queue_peak,1
+flt_speed,bench_engine_busy_pct,69.6
+flt_speed,bench_hotbank_dropped,260
+flt_speed,bench_hotbank_hit_aged_out,0
+flt_speed,bench_hotbank_limit3_dropped,16
+flt_speed,bench_hotbank_limit3_early,0
+flt_speed,bench_hotbank_limit3_requests,48
+flt_speed,bench_hotbank_requests,512
+flt_speed,bench_lane_dropped,12
+flt_speed,bench_lane_full_merges,4
+flt_speed,bench_lane_requests,40
+flt_speed,bench_lane_written,28
+flt_speed,bench_latency_max_cycles,12
+flt_speed,bench_latency_min_cycles,12
+flt_speed,bench_learn_drops,0
+flt_speed,bench_limit_deletes,65
+flt_speed,bench_limit_late_deletes,0
+flt_speed,bench_lookup_mlps,649.4
+flt_speed,bench_miss_pct,12.5
+flt_speed,bench_queue_peak,1
+flt_speed,bench_refresh_aged_out_hit,0
+flt_speed,bench_refresh_burst_dropped,0
+flt_speed,bench_refresh_burst_requests,4040
+flt_speed,bench_refresh_burst_written,4040
+flt_speed,bench_refresh_hits_lost,0
+flt_speed,bench_refresh_written,7229
+flt_speed,cell_area_um2,8345.07
+flt_speed,core_area_um2,60767.8
+flt_speed,die_area_um2,61859.8
+flt_speed,excepted_endpoints,0
+flt_speed,exceptions,2
+flt_speed,hold_slack_ns,0.00787
+flt_speed,latency_spread_cycles,0
+flt_speed,period_ns,0.77
+flt_speed,power_mw,155.264
+flt_speed,setup_slack_ns,0.009957
+flt_speed,synth_cells,41288
+flt_speed,timed_endpoints,52900
+flt_speed,wire_length_um,720920
