@@ -169,7 +169,7 @@ test-speed-cell-classes: tests/cases/scan_link_buffers.tcl scripts/cell_classes.
 test-latency-workload: scripts/latency_report.tcl
 	@mkdir -p $(SPEED_CASE_DIR)
 	@if LATENCY_WORKLOAD="700 12.5" tclsh scripts/latency_report.tcl $(SPEED_DIR)/checks/latency/$(SPEED_FINAL)/bench.log \
-	        $(SPEED_CASE_DIR)/latency_700.txt $(SPEED_DIR)/checks/netlists/$(SPEED_FINAL).v > $(SPEED_CASE_DIR)/latency_700.log 2>&1; then \
+	        $(SPEED_CASE_DIR)/latency_700.txt $(SPEED_DIR)/checks/netlist/$(SPEED_FINAL).v > $(SPEED_CASE_DIR)/latency_700.log 2>&1; then \
 	    echo "latency-report passed a run below the lookup rate bar"; exit 1; fi
 	@grep -q 'lookup_mlps [0-9.]*, min 700' $(SPEED_CASE_DIR)/latency_700.log \
 	    || (echo "latency-report failed for another reason"; tail -20 $(SPEED_CASE_DIR)/latency_700.log; exit 1)
