@@ -511,7 +511,9 @@ The M7 aggressor check passes on release 1.3 (same run): +6.4 ps of
 setup at SS with a wire switching on every reserved track (+21.1 ps with
 the tracks empty) and +10.4 ps of hold at FF. The first repair round
 repairs setup on that coupled extraction (plan section 11.3), which is
-why the margin over the check is smaller than R29's +33.7 ps.
+why the margin over the check is smaller than R29's +33.7 ps. Since 1.4
+the check reads the parasitics before the constraints, as sign-off does,
+and reads 1.3's layout at +8.9 ps of setup and +10.4 ps of hold (R39).
 
 14. Release 1.4
 ===============

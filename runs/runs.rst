@@ -459,3 +459,25 @@ fill. A dash marks a figure that the run did not produce.
      - 0
      - 8,345
      - 49,211
+   * - R39
+     - ``8b85e7b``
+     - make signoff of the five releases from one clean checkout: flt,
+       flt_eco1, flt_area, flt_eco2 and flt_speed SIGNOFF PASS with the
+       record compared, every own check passed (1.4's figures)
+     - +10.0
+     - 0
+     - +7.9
+     - --
+     - 0
+     - 8,345
+     - 49,211
+   * - R40
+     - ``8b85e7b``
+     - CI with the grade's steps beside R39, exit 0 in 13.6 minutes
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
