@@ -76,9 +76,9 @@ is sampled high. Then:
 * packets sampled before edge *a* + 2 whose result has not been given by edge
   *a* + 1 are discarded without a result,
 * ``res_valid`` and ``evt_valid`` are low after edge *a* + 2 until new results
-  and events are due. An event can be transferred at edges up to *a* + 1.
-  Events still held at edge *a* + 2 are discarded, even if ``evt_ready`` is
-  high at that edge, and ``evt_ready`` is ignored until edge *b* + 2,
+  and events are due. An event can be transferred at edges up to *a* + 2,
+  and the others still held at edge *a* + 2 are discarded. ``evt_ready`` is
+  ignored after that edge until edge *b* + 2,
 * the packet sampled at edge *b* + 2 is the first one accepted. It is looked
   up and answered as usual.
 
@@ -89,7 +89,8 @@ reset. The walk writes every fingerprint word to zero and ends at most 300
 cycles after edge *b*. Lookups accepted before the walk ends are answered as
 misses. Learns and explicit operations that they or configuration packets
 queue are carried out after the walk. Status bit ``init_done``
-(section 5.4) is set when the walk ends.
+(section 5.4) is set when the walk ends. The walk is not update engine
+work, so ``idle`` is set during it and a seed write can be accepted.
 
 ``rst_n`` needs to be low at one edge only. Reset behaviour is the same
 whether it is asserted during traffic or while idle.
@@ -167,11 +168,12 @@ For a stash entry, bits 11:5 are 0.
 ------------------------
 
 A packet with ``key_data[127]`` set is a configuration packet. Bits 126:120
-hold the opcode and bits 119:0 the payload. Configuration packets obey the
-same two-cycle spacing as lookups and are answered at latency ``L``. A
-configuration packet takes effect in packet order with lookups: it affects
-every packet sampled after it and none sampled before it, with the
-exception of seed writes (section 5.2).
+hold the opcode and bits 119:0 the payload. Payload bits outside the named
+fields are ignored. Configuration packets obey the same two-cycle spacing
+as lookups and are answered at latency ``L``. A configuration packet takes
+effect in packet order with lookups: it affects every packet sampled after
+it and none sampled before it, with the exception of seed writes (section
+5.2).
 
 5.2 Opcodes
 -----------
@@ -194,14 +196,15 @@ Code  Name                   Payload                                   Answer
 ====  =====================  ========================================  =================
 
 A seed write is refused unless learning is disabled, the table, the stash,
-the insertion queue, the refresh lanes and the update engine are empty, no
-``INSERT`` sampled before it is still on its way to the insertion queue,
-and no seed write was accepted in the 12 cycles before it. A seed write
-affects the hash of packets sampled ``L`` cycles after it or later.
-Packets in between are hashed with either seed. Every packet carries the
-seed epoch bit, which an accepted seed write toggles, and a queued learn
-or insert of the old epoch is dropped by the engine. A dropped insert
-still gives its completion event (insert failed).
+the insertion queue, the refresh lanes and the update engine, its scanner
+included, are empty, no ``INSERT`` sampled before it is still on its way to
+the insertion queue, and it is sampled at least 13 cycles after the last
+accepted seed write. A seed write affects the hash of packets sampled ``L``
+cycles after it or later. Packets in between are hashed with either seed.
+Every packet carries the epoch of the seeds that hashed it. An accepted
+seed write toggles the epoch bit, and a queued learn or insert of the old
+epoch is dropped by the engine. A dropped insert still gives its completion
+event (insert failed).
 
 ``SET_AGEING`` with a step interval of 0 turns ageing off (the reset
 value), whatever the age limit. A step interval from 16 upwards with an age
@@ -247,9 +250,12 @@ Index  Register             Reset     Content
 0x06   age-outs             0         entries deleted by ageing
 0x07   protocol errors      0         dropped packets, unknown opcodes, multiple matches
 0x08   occupancy            0         valid entries in the table and the stash
-0x09   engine busy          0         cycles with an operation in the update engine
+0x09   engine busy          0         cycles in which the sequencer, a refresh lane
+                                      or the scanner works, excluding the
+                                      initialization walk
 0x0A   refreshes            0         refreshes written
-0x0B   queue peak           0         highest insertion queue fill since clear
+0x0B   queue peak           0         highest insertion queue fill since clear.
+                                      ``CLEAR`` sets it to the current fill.
 0x0C   refresh drops        0         refresh requests dropped, on any lane
 0x0D   ageing holds         0         bank lane overruns, each of which starts or
                                       restarts an ageing hold
@@ -258,23 +264,25 @@ Index  Register             Reset     Content
 0x12   ageing               0         [18:16] age limit, [15:0] step interval
 0x13   learn                0         [31:16] learned action, [0] learn enable
 0x14   insert action        0         [15:0]
-0x15   status               (below)   state bits
+0x15   status               00000004  state bits
 =====  ===================  ========  =============================================
 
 The status register holds ``init_done`` (bit 0), learn enable (bit 1),
-``idle`` (bit 2: update engine, insertion queue and refresh lanes empty),
-the seed epoch (bit 3), the insertion queue fill (bits 7:4), the number
-of stash entries in use (bits 12:8) and the banks whose ageing is held
-(bit 16 + *k* for bank *k*, section 7.4). Other bits read 0.
+``idle`` (bit 2, set while the update engine, its scanner included, the
+insertion queue and the refresh lanes are empty), the seed epoch (bit 3),
+the insertion queue fill (bits 7:4), the number of stash entries in use
+(bits 12:8) and the banks whose ageing is held (bit 16 + *k* for bank *k*,
+section 7.4). Other bits read 0.
 
-Lookups, hits, misses and protocol errors from dropped packets and unknown
-opcodes are counted in packet order, so a ``READ`` counts every packet
-sampled before it. Refresh drops and ageing holds count as the request
-reaches its lane. A ``READ`` or ``CLEAR`` counts every drop and hold of a
-lookup sampled at least 24 cycles before it, and none of a lookup sampled
-after it. Those of lookups in between fall on either side. The other
-counters change when the update engine finishes an operation. A counter
-never loses an increment that meets a ``CLEAR``: it counts after it.
+Lookups, hits, misses, learns answered 3 and protocol errors from dropped
+packets and unknown opcodes are counted in packet order, so a ``READ``
+counts every packet sampled before it. Refresh drops and ageing holds
+count as the request reaches its lane. A ``READ`` or ``CLEAR`` counts every
+drop and hold of a lookup sampled at least 24 cycles before it, and none
+of a lookup sampled after it. Those of lookups in between fall on either
+side. The other counters change when the update engine finishes an
+operation. A counter never loses an increment that meets a ``CLEAR``: it
+counts after it.
 
 6. Events
 =========
@@ -370,7 +378,11 @@ delete done, or delete not found if the key is absent.
 A hit on an entry whose age was not 0 requests a refresh, which sets the
 age to 0. With ageing on, the scanner takes one step every step interval:
 buckets 0 to 511 of subtable 0, then of subtable 1, then stash entries 0 to
-``STASH_DEPTH`` - 1, and again. At each step, a valid slot of the bucket
+``STASH_DEPTH`` - 1, and again. After a reset the scanner starts at bucket
+0 of subtable 0, and its first step is due as soon as ageing is turned on.
+A new step interval written while ageing is on takes effect after the step
+that the old one has already scheduled.
+At each step, a valid slot of the bucket
 (or the stash entry) that has a refresh queued or finished in the last 12
 cycles, or on which a lookup still in the pipeline had a fingerprint hit
 (a stash hit for a stash entry), gets age 0. Otherwise a slot whose
@@ -600,9 +612,10 @@ Explicit delete against a pending learn        Carried out in packet order. Lear
                                                the key is learned.
 Insert against a pending learn of the same     In packet order. The insert then finds the key
 key                                            present and sets its action (insert done).
-Seed write against a learn or insert in        Refused while learning is enabled, while an
-flight                                         insert is on its way to the queue, and within
-                                               12 cycles of the last accepted seed write.
+Seed write against a learn or insert in        Refused while learning is enabled or an
+flight                                         insert is on its way to the queue, and unless
+                                               sampled at least 13 cycles after the last
+                                               accepted seed write.
                                                Old-epoch learns are dropped and counted, and
                                                old-epoch inserts give insert failed.
 Two inserts of one key with different          Each takes the insert action register when
@@ -635,7 +648,7 @@ Two lanes dropping in one cycle                Cannot happen. Lookups request at
 ``READ`` or ``CLEAR`` of 0x0C or 0x0D as it    Free order for drops and holds of lookups
 counts                                         sampled less than 24 cycles before it. A
                                                ``CLEAR`` never loses one.
-Reset during traffic                           Counters, holds and status bits return to 0,
+Reset during traffic                           Counters, holds and held bits return to 0,
                                                and no drop or hold from before the reset is
                                                counted after it. Those of lookups sampled
                                                after edge *a* - 24 may be lost.
