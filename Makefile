@@ -28,18 +28,20 @@ OPENROAD_GUI := QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(BUILD)/run
 RTL_LIST    := rtl/files.f
 RTL_FILES   := $(shell grep -v '^ *\(#\|$$\)' $(RTL_LIST))
 RTL_HEADERS := $(sort $(wildcard rtl/*.svh))
-# The flow's constraints and functional mode's; the speed grade of 1.4 names
-# its own (scripts/speed.mk).
+# The flow's constraints and functional mode's; the speed grade of 1.4 and
+# release 1.5 name their own (scripts/speed.mk, scripts/speed_eco.mk), and
+# FLOW_SDC_EXTRA the files that those source.
 FLOW_SDC_FILE ?= constraints/flt_flow.sdc
 FUNC_SDC_FILE ?= constraints/flt_func.sdc
+FLOW_SDC_EXTRA ?=
 export FLOW_SDC_FILE FUNC_SDC_FILE
-FLOW_SDC    := constraints/flt_common.sdc $(FLOW_SDC_FILE)
+FLOW_SDC    := constraints/flt_common.sdc $(FLOW_SDC_FILE) $(FLOW_SDC_EXTRA)
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/report.tcl tools/tools.mk tools/layout_hooks.tcl $(FLOW_SDC)
 
 .DELETE_ON_ERROR:
 .PRECIOUS: $(STAMP_DIR)/extract_%.sha256 $(STAMP_DIR)/timing_%.sha256 $(PNR_DIR)/%.spef $(PNR_DIR)/reports/%_timing.txt
 .PHONY: all synth floorplan place cts route finish gds eco views check-floorplan test-check-floorplan \
-        ci ci-flow ci-signoff ci-checks hash-rank signoff-early signoff signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4 \
+        ci ci-flow ci-signoff ci-checks hash-rank signoff-early signoff signoff-release-1.0 signoff-release-1.1 signoff-release-1.2 signoff-release-1.3 signoff-release-1.4 signoff-release-1.5 \
         clean FORCE
 
 all: place
@@ -358,6 +360,7 @@ ci:
 	$(MAKE) --no-print-directory area-ci
 	$(MAKE) --no-print-directory eco2-ci
 	$(MAKE) --no-print-directory speed-ci
+	$(MAKE) --no-print-directory speed-eco-ci
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -367,19 +370,21 @@ ci:
 # layout of release 1.2, and its checks and sign-off run beside the ECO of
 # release 1.3 on it and the new layout of the 1.4 grade with its checks, each
 # with its own checks. 1.2's frozen start is 1.1's final layout, and the
-# frozen start of 1.3 and 1.4 is 1.2's and 1.3's, so the grade's sign-off
-# run comes last. A failing check of our own does not stop the sign-off
+# frozen start of 1.3 and 1.4 is 1.2's and 1.3's. Last come the sign-off
+# run of 1.4 beside the new layout of release 1.5 with its checks, and then
+# 1.5's sign-off run, whose frozen start is 1.4's layout. A failing check of our own does not stop the sign-off
 # runs, so that every figure is produced; the target fails at the end if
 # anything failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures, and ECO1_SIGNOFF_FLAGS, AREA_SIGNOFF_FLAGS,
-# ECO2_SIGNOFF_FLAGS and SPEED_SIGNOFF_FLAGS do so for one release. 1.2, 1.3
-# and 1.4 are judged under the release bars.
+# ECO2_SIGNOFF_FLAGS, SPEED_SIGNOFF_FLAGS and SPEED_ECO_SIGNOFF_FLAGS do so
+# for one release. 1.2 to 1.5 are judged under the release bars.
 SIGNOFF_FLAGS ?=
 ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 AREA_SIGNOFF_FLAGS ?= --release $(SIGNOFF_FLAGS)
 ECO2_SIGNOFF_FLAGS ?= --release $(SIGNOFF_FLAGS)
 SPEED_SIGNOFF_FLAGS ?= --release $(SIGNOFF_FLAGS)
+SPEED_ECO_SIGNOFF_FLAGS ?= --release $(SIGNOFF_FLAGS)
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory gds eco views
@@ -392,8 +397,11 @@ signoff:
 	( $(MAKE) --no-print-directory speed-release-checks > $(BUILD)/signoff_1.4_checks.log 2>&1; echo $$? > $(BUILD)/signoff_1.4_checks.status ) & \
 	$(MAKE) --no-print-directory signoff-release-1.3 || status=1; \
 	wait; \
-	$(MAKE) --no-print-directory speed-release-signoff || status=1; \
-	for release in 1.0 1.2 1.4_checks; do \
+	( $(MAKE) --no-print-directory speed-release-signoff > $(BUILD)/signoff_1.4.log 2>&1; echo $$? > $(BUILD)/signoff_1.4.status ) & \
+	$(MAKE) --no-print-directory speed-eco-release-checks || status=1; \
+	wait; \
+	$(MAKE) --no-print-directory speed-eco-release-signoff || status=1; \
+	for release in 1.0 1.2 1.4_checks 1.4; do \
 	    cat $(BUILD)/signoff_$$release.log; \
 	    [ "$$(cat $(BUILD)/signoff_$$release.status)" = 0 ] || status=1; \
 	done; \
@@ -451,8 +459,17 @@ signoff-release-1.4:
 	$(MAKE) --no-print-directory speed-release-signoff || status=1; \
 	exit $$status
 
+# Release 1.5: its layout, views and checks, then its sign-off run, which
+# needs 1.4's final layout as its frozen start
+signoff-release-1.5:
+	@status=0; \
+	$(MAKE) --no-print-directory speed-eco-release-checks || status=1; \
+	$(MAKE) --no-print-directory speed || exit 1; \
+	$(MAKE) --no-print-directory speed-eco-release-signoff || status=1; \
+	exit $$status
+
 clean:
-	rm -rf $(SYN_DIR) $(PNR_DIR) $(STAMP_DIR) $(TEST_DIR) build/eco1 build/area build/area_base build/eco2 build/speed build/speed_base
+	rm -rf $(SYN_DIR) $(PNR_DIR) $(STAMP_DIR) $(TEST_DIR) build/eco1 build/area build/area_base build/eco2 build/speed build/speed_base build/speed_eco
 
 -include scripts/checks.mk
 -include scripts/m7.mk
@@ -463,3 +480,4 @@ include scripts/area.mk
 include scripts/eco2.mk
 include scripts/eco2_mutants.mk
 include scripts/speed.mk
+include scripts/speed_eco.mk
