@@ -218,26 +218,30 @@ eco: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/reports/9_eco_timing.txt $(PNR_DIR)/reports
 # corner alone, so that the port budgets at hold count from the same register
 # as in sign-off.
 # A fourth argument names the parasitics that the slow corner reads in place
-# of the stage's extraction (flow/9_eco.tcl).
+# of the stage's extraction, and a fifth the constraints that the round
+# reads in place of the flow's (flow/9_eco.tcl).
 define eco_round
-$(STAMP_DIR)/$(2).sha256: $(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).spef $(4) $(STAMP_DIR)/$(2).settings flow/9_eco.tcl $(FLOW_COMMON) FORCE
+$(STAMP_DIR)/$(2).sha256: $(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).spef $(4) $(5) $(STAMP_DIR)/$(2).settings flow/9_eco.tcl $(FLOW_COMMON) FORCE
 	$$(update_stamp)
 
 $(STAMP_DIR)/$(2).settings: FORCE
-	$$(call write_settings,$(ECO_ROUND_ENV) $(4))
+	$$(call write_settings,$(ECO_ROUND_ENV) $(4)$(if $(5), $(5)))
 
 $(PNR_DIR)/$(2).odb: $(STAMP_DIR)/$(2).sha256
 	@mkdir -p $(PNR_DIR)/logs
-	ECO_FROM=$(1) ECO_TO=$(2) ECO_CORNERS="$(3)" $(if $(4),ECO_SPEF_slow=$(4)) $(ECO_ROUND_ENV) $(RUN_LAYOUT) flow/9_eco.tcl > $(PNR_DIR)/logs/$(2).log 2>&1 \
+	ECO_FROM=$(1) ECO_TO=$(2) ECO_CORNERS="$(3)" $(if $(4),ECO_SPEF_slow=$(4)) $(if $(5),ECO_CONSTRAINTS=$(5)) $(ECO_ROUND_ENV) $(RUN_LAYOUT) flow/9_eco.tcl > $(PNR_DIR)/logs/$(2).log 2>&1 \
 	    || (tail -30 $(PNR_DIR)/logs/$(2).log; exit 1)
 	@cat $(PNR_DIR)/reports/$(2)_before.txt $(PNR_DIR)/reports/$(2)_changes.txt
 
 $(PNR_DIR)/$(2).def $(PNR_DIR)/$(2).v: $(PNR_DIR)/$(2).odb ;
 endef
 # A release whose first round repairs setup on the extraction with the top
-# level's M7 wires names that extraction (FINISH_ROUND1_SPEF, scripts/speed.mk).
+# level's M7 wires names that extraction (FINISH_ROUND1_SPEF, scripts/speed.mk),
+# and one whose first round times in the functional mode names its
+# constraints (FINISH_ROUND1_SDC, scripts/speed_eco.mk).
 FINISH_ROUND1_SPEF ?=
-$(eval $(call eco_round,7_finish,9_eco_1,slow fast,$(FINISH_ROUND1_SPEF)))
+FINISH_ROUND1_SDC ?=
+$(eval $(call eco_round,7_finish,9_eco_1,slow fast,$(FINISH_ROUND1_SPEF),$(FINISH_ROUND1_SDC)))
 $(eval $(call eco_round,9_eco_1,9_eco,fast))
 
 $(PNR_DIR)/flt_eco.gds: $(PNR_DIR)/9_eco.def flow/gds_merge.py

@@ -46,7 +46,13 @@ if {$parasitics_first} {
     read_round_parasitics
 }
 set ::clock_tree_built 1
-read_constraints $flow_sdc
+
+# A round may time with other constraints (ECO_CONSTRAINTS), such as the
+# functional mode's, whose port budgets count from the register that
+# sign-off and the M7 aggressor check pick with scan_en held low.
+set round_sdc $flow_sdc
+if {[info exists ::env(ECO_CONSTRAINTS)]} { set round_sdc $::env(ECO_CONSTRAINTS) }
+read_constraints $round_sdc
 set_propagated_clock [all_clocks]
 if {!$parasitics_first} {
     source $rc_script
