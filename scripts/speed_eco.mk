@@ -5,20 +5,24 @@
 # Release 1.5 lays out the RTL of 1.4 with eco/speed_eco_rtl.patch applied
 # after the patches of 1.1 and 1.3, anew, by the flow of 1.4. Its constraints
 # are the grade's with a 10% margin on the SRAM setup and hold checks
-# (constraints/flt_speed_eco_*.sdc).
+# (constraints/flt_speed_eco_*.sdc). A last stage on the routed database,
+# 10_port_swap, moves the cells of paths from the input ports one threshold
+# step faster where the layout tool's timer leaves them short of sign-off's.
 SPEED_ECO_DIR     := build/speed_eco
 SPEED_ECO_SRC     := $(SPEED_ECO_DIR)/src
 SPEED_ECO_PATCHES := $(ECO2_PATCHES) eco/speed_eco_rtl.patch eco/speed_eco_tb.patch
+SPEED_ECO_FINAL   := 10_port_swap
 SPEED_ECO_TARGET  ?=
 SPEED_ECO_SDC     := FLOW_SDC_FILE=constraints/flt_speed_eco_flow.sdc FUNC_SDC_FILE=constraints/flt_speed_eco_func.sdc \
                      FLOW_SDC_EXTRA="constraints/flt_speed_flow.sdc constraints/flt_speed_func.sdc constraints/flt_sram_checks.sdc"
 SPEED_ECO_COPY     = RTL_LIST=$(SPEED_ECO_SRC)/rtl/files.f TB_RTL_LIST=$(SPEED_ECO_SRC)/rtl/files.f DESIGN_JSON=$(SPEED_ECO_SRC)/design.json \
                      TB_FILES="$(SPEED_ECO_SRC)/tb/flt_model.sv $(SPEED_ECO_SRC)/tb/flt_tb.sv" $(SPEED_ECO_SDC)
 SPEED_ECO_MAKE     = $(MAKE) --no-print-directory BUILD=$(SPEED_ECO_DIR) $(SPEED_ECO_COPY) \
-                     FINAL_STAGE=$(SPEED_FINAL) FINAL_GDS=$(SPEED_ECO_DIR)/pnr/flt_eco.gds \
-                     PLACE_STAGE=$(AREA_PLACE) PLACE_SCRIPTS="$(AREA_PLACE) flow/area/settings.tcl flow/scan_stitch.tcl" \
+                     FINAL_STAGE=$(SPEED_ECO_FINAL) FINAL_GDS=$(SPEED_ECO_DIR)/pnr/flt_speed_eco.gds \
+                     PLACE_STAGE=flow/speed_eco/3_place.tcl \
+                     PLACE_SCRIPTS="flow/speed_eco/3_place.tcl flow/speed_eco/event_region.tcl $(AREA_PLACE) flow/area/settings.tcl flow/scan_stitch.tcl" \
                      CTS_STAGE=$(AREA_CTS) CTS_SCRIPTS="$(AREA_CTS) flow/area/settings.tcl flow/area/scan_by_leaf.tcl" \
-                     FINISH_ROUND1_SPEF=$(SPEED_ECO_DIR)/pnr/7_finish_m7.spef ECO_ROUND_ENV="ECO_SETUP_MARGIN=$(SPEED_SETUP_MARGIN) ECO_PARASITICS_FIRST=1" \
+                     FINISH_ROUND1_SPEF=$(SPEED_ECO_DIR)/pnr/7_finish_m7.spef FINISH_ROUND1_SDC=constraints/flt_speed_eco_func.sdc ECO_ROUND_ENV="ECO_SETUP_MARGIN=$(SPEED_SETUP_MARGIN) ECO_PARASITICS_FIRST=1" \
                      VIEW_EXTRA=$(SPEED_ECO_DIR)/pnr/views/scan_order.txt=scripts/trace_scan_chains.tcl \
                      LATENCY_WORKLOAD="$(SPEED_WORKLOAD)"
 
@@ -48,7 +52,27 @@ $(SPEED_ECO_SRC)/design.json: $(SPEED_ECO_PATCHES) design.json rtl/files.f $(RTL
 speed-eco: speed-eco-layout speed-eco-views
 
 speed-eco-layout: speed-eco-source
-	$(SPEED_ECO_MAKE) eco
+	$(SPEED_ECO_MAKE) $(SPEED_ECO_DIR)/pnr/9_eco.odb $(SPEED_ECO_DIR)/pnr/reports/9_eco_timing.txt \
+	    $(SPEED_ECO_DIR)/pnr/$(SPEED_ECO_FINAL).odb $(SPEED_ECO_DIR)/pnr/reports/$(SPEED_ECO_FINAL)_timing.txt \
+	    $(SPEED_ECO_DIR)/pnr/reports/$(SPEED_ECO_FINAL).png $(SPEED_ECO_DIR)/pnr/flt_speed_eco.gds
+
+# The threshold swap on the routed database of the second repair round.
+# These rules serve any build folder, and only the release's names them.
+$(STAMP_DIR)/port_swap.sha256: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/9_eco.spef flow/10_port_swap.tcl $(FLOW_COMMON) FORCE
+	$(update_stamp)
+
+$(PNR_DIR)/10_port_swap.odb: $(STAMP_DIR)/port_swap.sha256
+	@mkdir -p $(PNR_DIR)/logs
+	SWAP_FROM=9_eco SWAP_TO=10_port_swap $(RUN_LAYOUT) flow/10_port_swap.tcl > $(PNR_DIR)/logs/10_port_swap.log 2>&1 \
+	    || (tail -30 $(PNR_DIR)/logs/10_port_swap.log; exit 1)
+
+$(PNR_DIR)/10_port_swap.def $(PNR_DIR)/10_port_swap.v: $(PNR_DIR)/10_port_swap.odb ;
+
+$(PNR_DIR)/reports/10_port_swap.png: $(PNR_DIR)/10_port_swap.def flow/picture.tcl
+	$(draw)
+
+$(PNR_DIR)/flt_speed_eco.gds: $(PNR_DIR)/10_port_swap.def flow/gds_merge.py
+	$(merge_gds)
 
 speed-eco-views: speed-eco-layout
 	$(SPEED_ECO_MAKE) views
@@ -63,16 +87,16 @@ speed-eco-run:
 # ------------------------------------------------------------------------------
 speed-eco-checks: speed-eco-layout
 	@status=0; \
-	$(SPEED_ECO_MAKE) checks EQ_STAGE=$(SPEED_FINAL) SCAN_STAGE=$(SPEED_FINAL) LATENCY_STAGE=$(SPEED_FINAL) \
-	    TARGET_LAYOUT=$(SPEED_ECO_DIR)/pnr/$(SPEED_FINAL).odb SKEW_DB=$(SPEED_ECO_DIR)/pnr/$(SPEED_FINAL).odb || status=1; \
+	$(SPEED_ECO_MAKE) checks EQ_STAGE=$(SPEED_ECO_FINAL) SCAN_STAGE=$(SPEED_ECO_FINAL) LATENCY_STAGE=$(SPEED_ECO_FINAL) \
+	    TARGET_LAYOUT=$(SPEED_ECO_DIR)/pnr/$(SPEED_ECO_FINAL).odb SKEW_DB=$(SPEED_ECO_DIR)/pnr/$(SPEED_ECO_FINAL).odb || status=1; \
 	$(SPEED_ECO_MAKE) check-floorplan || status=1; \
 	$(SPEED_ECO_MAKE) check-views || status=1; \
 	$(MAKE) --no-print-directory speed-eco-cell-classes || status=1; \
-	$(SPEED_ECO_MAKE) m7-aggressors M7_LAYOUT=$(SPEED_ECO_DIR)/pnr/$(SPEED_FINAL).odb || status=1; \
+	$(SPEED_ECO_MAKE) m7-aggressors M7_LAYOUT=$(SPEED_ECO_DIR)/pnr/$(SPEED_ECO_FINAL).odb || status=1; \
 	exit $$status
 
 speed-eco-cell-classes:
-	$(SPEED_ECO_MAKE) cell-classes CLASS_STAGE=$(SPEED_FINAL) CLASS_LIMITS="$(SPEED_CLASS_LIMITS)"
+	$(SPEED_ECO_MAKE) cell-classes CLASS_STAGE=$(SPEED_ECO_FINAL) CLASS_LIMITS="$(SPEED_CLASS_LIMITS)"
 
 # ------------------------------------------------------------------------------
 # Failing cases
@@ -99,10 +123,10 @@ test-speed-eco-bench-1.4: speed-eco-source speed-source
 	@echo "the runs $(SPEED_ECO_MENDED_RUNS) fail on the RTL of 1.4, as they must"
 
 test-speed-eco-cell-classes:
-	$(MAKE) --no-print-directory test-speed-cell-classes SPEED_DIR=$(SPEED_ECO_DIR) SPEED_MAKE='$(SPEED_ECO_MAKE)'
+	$(MAKE) --no-print-directory test-speed-cell-classes SPEED_DIR=$(SPEED_ECO_DIR) SPEED_FINAL=$(SPEED_ECO_FINAL) SPEED_MAKE='$(SPEED_ECO_MAKE)'
 
 test-speed-eco-latency-workload:
-	$(MAKE) --no-print-directory test-latency-workload SPEED_DIR=$(SPEED_ECO_DIR)
+	$(MAKE) --no-print-directory test-latency-workload SPEED_DIR=$(SPEED_ECO_DIR) SPEED_FINAL=$(SPEED_ECO_FINAL)
 
 speed-eco-slack-classes:
 	$(MAKE) --no-print-directory speed-slack-classes SPEED_DIR=$(SPEED_ECO_DIR) SPEED_SIGNOFF_DIR=$(SPEED_ECO_SIGNOFF_DIR)

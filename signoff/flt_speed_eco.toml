@@ -8,16 +8,16 @@ patience = 3
 
 # The design is the copy with the patches of 1.1, 1.3 and 1.5 applied and the
 # grade's clock in its description (make speed-eco-source), laid out anew by
-# make speed-eco.
+# make speed-eco, whose last stage is the threshold swap 10_port_swap.
 [vars]
 netlist = "build/speed_eco/syn"
 layout  = "build/speed_eco/pnr"
-stage   = "9_eco"
+stage   = "10_port_swap"
 
 [files]
 synth = "$netlist/flt_synth.v"
 def   = "$layout/$stage.def"
-gds   = "$layout/flt_eco.gds"
+gds   = "$layout/flt_speed_eco.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen start

@@ -17,6 +17,9 @@ set_dont_use $dont_use_cells
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
+# A release may keep groups of cells in regions of the core (place_regions,
+# a script that the release's own stage sets before it sources this one).
+if {[info exists place_regions]} { source $place_regions }
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_repair
 
 # ------------------------------------------------------------------------------
