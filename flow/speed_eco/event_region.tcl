@@ -9,14 +9,17 @@
 # 11.7 ps (R41). Its registers are kept in the free core north of the
 # fingerprint macros and west of the first key bank, under the event pins
 # (north edge, x 3 to 81 um), where the presentation registers also meet
-# their own output budget of 462 ps. The region is inclusive, so other
-# cells may share it.
+# their own output budget of 462 ps. The legalizer keeps every other cell
+# out of the region, so it stops 3 um short of the north and west core
+# edges: a region up to the edges pushed the buffer of evt_ready 53 um from
+# its pin, and its port net of 1 kohm and 4.5 fF put the timing model 1.5
+# ps off the netlist (R41).
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set region [odb::dbRegion_create $block event_fifo]
-odb::dbBox_create $region [expr {round(1.0 * $dbu)}] [expr {round(150.0 * $dbu)}] \
-    [expr {round(82.0 * $dbu)}] [expr {round(202.0 * $dbu)}]
+odb::dbBox_create $region [expr {round(4.0 * $dbu)}] [expr {round(150.0 * $dbu)}] \
+    [expr {round(82.0 * $dbu)}] [expr {round(199.0 * $dbu)}]
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region event_fifo]
 
