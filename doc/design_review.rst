@@ -660,18 +660,21 @@ listed below.
      - high
      - A held bank does not know which slot lost its refresh, so no rule
        both deletes every slot above a lowered limit at once and keeps
-       every hit entry. The first is the requirement of 1.3. The exception
-       is written in section 7.4 of the interface (such a step can delete
-       or age a slot whose request was dropped) and is a known limit.
-     - ``test=lowerlimit``, ``test=lanemerge``
+       every hit entry. Release 1.5 keeps every hit entry: a held step
+       deletes a slot at or above its limit only from the (limit + 1)-th
+       step of its bucket after the last overrun, and ages no other slot
+       (section 7.4 of the interface). Releases 1.3 and 1.4 keep the
+       fault.
+     - ``test=heldhit`` (input A), ``test=lowerlimit``, ``test=lanemerge``
    * - R-2
      - A hold's *L* is the limit at its overrun. With ageing off at limit
        0, or after a lowering, a slot dropped at an age above *L* is kept
        for *L* + 1 sweeps only once the limit is raised again.
      - high
-     - None in 1.3, since 1.1's hold count is left as it is. Section 7.4
-       states the exception, and it is a known limit.
-     - none (listed in the README)
+     - In release 1.5 a higher limit set while the hold runs raises its
+       *L* and lengthens the hold, and the delete rule of R-1 takes a slot
+       dropped above *L*. Releases 1.1 to 1.4 keep the fault.
+     - ``test=heldhit`` (input B)
    * - R-3
      - The plan and the interface disagreed on what a held step that
        deletes writes, and the plan's form would lose a refresh written

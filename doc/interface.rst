@@ -207,8 +207,13 @@ epoch is dropped by the engine. A dropped insert still gives its completion
 event (insert failed).
 
 ``SET_AGEING`` with a step interval of 0 turns ageing off (the reset
-value), whatever the age limit. A step interval from 16 upwards with an age
-limit of 0, or a step interval from 1 to 15, is refused. A learn takes the
+value), whatever the age limit, and is accepted with any limit. A step
+interval from 16 upwards with an age limit of 0, or a step interval from 1
+to 15, is refused. Register 0x12 reads the interval and limit as written,
+so after an interval of 0 with a nonzero limit it holds that limit, which
+is then the *L* of a hold that starts while ageing is off (section 7.4).
+Turning ageing off deletes and ages nothing beyond what the limit in force
+before it allows. A learn takes the
 learned action that the register holds when the learn is queued, as an
 ``INSERT`` does.
 
@@ -387,13 +392,15 @@ At each step, a valid slot of the bucket
 cycles, or on which a lookup still in the pipeline had a fingerprint hit
 (a stash hit for a stash entry), gets age 0. Otherwise a slot whose
 age is at or above the age limit is deleted and reported with an age-out
-event, and any other valid slot ages by one. An entry that is not hit is
-therefore deleted at the step after the one that brought its age to the
-limit, which is the (limit + 1)-th step after it was added or refreshed.
-An age above the limit is left only where ``SET_AGEING`` lowered the
-limit, and such a slot is deleted at the first step of its bucket or
-entry after the change. A full sweep takes (1,024 + ``STASH_DEPTH``) step
-intervals.
+event, and any other valid slot ages by one. A step compares the ages with
+the limit in force when it starts, so a ``SET_AGEING`` written during a
+step, ageing turned off included, applies from the next step. An entry
+that is not hit is therefore deleted at the step after the one that
+brought its age to the limit, which is the (limit + 1)-th step after it
+was added or refreshed. An age above the limit is left only where
+``SET_AGEING`` lowered the limit, and such a slot is deleted at the first
+step of its bucket or entry after the change, or in a held bank as given
+below. A full sweep takes (1,024 + ``STASH_DEPTH``) step intervals.
 
 Refresh requests wait in five lanes, one for each fingerprint bank and one
 for the stash. Bank lane *k* takes the slots of subtable ``k[1]`` in the
@@ -429,26 +436,16 @@ bound with the 17th request, and from then on every second one is dropped
 while the hit entries are at a nonzero age.
 
 An overrun of bank lane *k* holds the ageing of bank *k* for the next
-256 x (*L* + 1) steps of its buckets, where *L* is the age limit at the
-overrun. That is *L* + 1 sweeps, the lifetime that a refresh gives. A
-held step reads its bucket but writes nothing, deletes nothing and gives no
-event, so every slot keeps its age, and it is not a refresh. Another
-overrun of the bank restarts the count with the limit at that overrun as
-its *L*, also in the cycle of a held write.
-
-After ``SET_AGEING`` has lowered the limit, a step of a held bank whose
-bucket holds a valid slot above the limit, or at the limit while the limit
-is below the *L* of the hold, is not held. It runs as an unheld step, so
-the slots at or above the limit are deleted and the other slots of the
-bucket age by one or get age 0 as above. The ages are compared with the
-limit of the cycle in which the step reads its bucket, and the hold is
-taken as it stands at the step's write. An overrun of the bank between the
-read and the write restarts the hold at the current limit, so then only a
-slot above the limit makes the step unheld. Such a step can delete or age
-a slot whose refresh request was dropped, which the hold would otherwise
-keep. A hold's *L* does not follow a later change of the limit, so after
-the limit was raised, a slot whose request was dropped at an age above
-that *L* is kept for *L* + 1 sweeps only.
+256 x (*L* + 1) steps of its buckets. That is *L* + 1 sweeps, the lifetime
+that a refresh gives. *L* is the age limit at the overrun, raised to any
+higher limit that ``SET_AGEING`` sets while the hold runs, with ageing on
+or off. Another overrun of the bank restarts the count with the limit at
+that overrun as its *L*, also in the cycle of a held write. A held step
+ages no slot and is not a refresh. It gives a refreshed slot age 0 as
+above, and it deletes a slot at or above its limit only when at least 256
+x (that limit) steps of the bank have been written since the last overrun,
+that is from the (limit + 1)-th step of the bucket after the overrun. A
+held step that deletes nothing writes nothing and gives no event.
 A step whose write falls in the cycle after the overrun or later is held,
 including a step that was already under way. A step that writes in the
 cycle of the overrun is not held by it, and gives the hit slot age 0 as a
@@ -461,30 +458,45 @@ raises at most one age per step interval, so the lane receives at most
 ``STASH_DEPTH`` requests and then one per step interval, and writes one
 every 2 cycles.
 
+A hit entry is therefore never aged out before the (limit + 1)-th step of
+its bucket after the hit, whether its refresh was written, merged or
+dropped, and whatever ``SET_AGEING`` does before, during or after a hold.
 A slot whose request was dropped at age *a* keeps that age through the
-hold and is deleted no earlier than 2 *L* + 2 - *a* steps of its bucket
-after the hit, later than the *L* + 1 that a written refresh gives.
-Ageing of a bank resumes 256 x (*L* + 1) steps of its buckets after its
-last overrun, that is within *L* + 1 sweeps, (1,024 + ``STASH_DEPTH``) x
-(*L* + 1) step intervals plus the cycles that steps wait for the bank. An
-entry that is not hit is therefore deleted at most *L* + 1 sweeps later
-than without a hold. While hits keep overrunning a bank lane, that bank
-does not age. Status bit 16 + *k* is set while bank *k* is held, from at
-most 24 cycles after the lookup whose request overran the lane until the
-last step of the hold. Register 0x0C counts the requests dropped on every
-lane, stash lane included, and 0x0D counts the overruns of bank lanes,
-each of which starts or restarts a hold, whether its request was dropped
-or merged. Age-outs count the deletes of held steps too. Status bit
-``idle`` does not wait for the counts.
+hold. If *a* is at most *L*, the slot reaches the limit no earlier than a
+refreshed one would, and if *a* is above *L*, the hold's delete rule takes
+it at the (limit + 1)-th step at the earliest. After ``SET_AGEING`` has
+lowered the limit, a slot of a held bank at or above the new limit is
+deleted at the first step of its bucket that is at least the (limit +
+1)-th after the last overrun. Ageing of a bank resumes 256 x (*L* + 1)
+steps of its buckets after its last overrun, that is within *L* + 1
+sweeps, (1,024 + ``STASH_DEPTH``) x (*L* + 1) step intervals plus the
+cycles that steps wait for the bank. An entry that is not hit is
+therefore deleted at most *L* + 1 sweeps later than without a hold. While
+hits keep overrunning a bank lane, that bank does not age. Status bit 16
++ *k* is set while bank *k* is held, from at most 24 cycles after the
+lookup whose request overran the lane until the last step of the hold.
+Register 0x0C counts the requests dropped on every lane, stash lane
+included, and 0x0D counts the overruns of bank lanes, each of which
+starts or restarts a hold, whether its request was dropped or merged.
+Age-outs count the deletes of held steps too. Status bit ``idle`` does
+not wait for the counts.
 
-Release 1.0 (commit ``5b393f0``) had no hold. A dropped request was lost,
-and the slot could age one step more although it was hit, which at age
-limit 1 deleted a live entry. In releases 1.1 and 1.2 every step of a held
-bank was held, so after ``SET_AGEING`` lowered the limit, a slot of a held
-bank at or above the new limit lived on until the hold ended, up to *L* + 1
-sweeps, and no register showed a hold or a dropped request. Release 1.3
-deletes those slots at their first step and adds registers 0x0C and 0x0D
-and the held bits of the status register.
+The earlier releases differ as follows. Release 1.0 (commit ``5b393f0``)
+had no hold. A dropped request was lost, and the slot could age one step
+more although it was hit, which at age limit 1 deleted a live entry. In
+releases 1.1 and 1.2 every step of a held bank was held, so after
+``SET_AGEING`` lowered the limit, a slot of a held bank at or above the
+new limit lived on until the hold ended, and no register showed a hold or
+a dropped request. Releases 1.3 and 1.4 ran a held step unheld after a
+lowered limit, which deleted a slot whose request was dropped at the first
+step of its bucket. In releases 1.1 to 1.4 a hold kept the limit of its
+overrun as its *L*, so after the limit was raised, a slot whose request
+was dropped at an age above that *L* could be deleted before the (limit +
+1)-th step after its hit. In releases 1.0 to 1.4, ``SET_AGEING`` with an
+interval and a limit of 0 is refused, and a step under way compares the
+ages with a limit written during it, so turning ageing off with a limit
+*n* deletes the slots at or above *n* of the bucket or stash entry under
+step.
 
 The run ``test=refreshrate`` measures the refresh capacity. It fills the
 table with 4,040 entries. In its burst, a sweep without lookups leaves
@@ -519,9 +531,12 @@ with ``+seed=1`` to ``10``, 7 in all, and with 8 requests (commit
 
 The run ``test=refreshlane`` sends 40 requests to bank lane 0 at line
 rate. The 17th, the 19th and every second request after are dropped (12
-of 40), as the lane's timing above gives. In release 1.0 each entry whose
-request was dropped aged out at its first step. In release 1.1 none ages
-out during the hold, and the bank ages again after it.
+of 40), as the lane's timing above gives. At limit 1 an entry whose
+request was dropped ages out at the second step of its bucket after the
+hit, the earliest that a refresh allows, and one whose refresh was
+written at the fourth, after the hold. In release 1.0 each entry whose
+request was dropped aged out at its first step. In releases 1.1 to 1.4
+none aged out during the hold.
 
 The run ``test=hotbank`` overruns bank lane 0. Every lookup hits an entry
 of bank 0 at line rate, with age limit 1 and step interval 16, in two
@@ -529,8 +544,9 @@ bursts of 256 distinct entries with 8 learns, and then at age limit 3 with
 48 entries. It counts the dropped requests as the requests less the
 refreshes written, and requires that no entry hit between two steps of its
 bucket ages out at the second, and that a dropped entry at limit 3 lives
-longer than a refresh would keep it. The figures of release 1.0 and 1.1
-(run R10, ``runs/r10_hotbank.rst``) are listed below.
+at least as long as a refresh would keep it. The figures of release 1.0
+and 1.1 (run R10, ``runs/r10_hotbank.rst``) are listed below. Release 1.5
+gives those of 1.1 (run R41).
 
 =================================================  ==========  ==========
 Figure                                             1.0         1.1
@@ -549,27 +565,45 @@ entry that has been hit at every packet since it was added.
 The run ``test=lowerlimit`` sets the limit to 7 and builds slots at every
 age from 0 to 7 in the table, the stash and bank 0, whose lane it then
 overruns to start a hold at *L* = 7. ``SET_AGEING`` then lowers the limit
-to 1. The run counts the slots at or above the new limit that their first
-step deleted, and those that it did not delete (deleted later, or left at
-the end) although no hit or refresh reached them in between, and fails on
-any of the second. The run ``test=lanemerge`` fills bank lane 0 with 8
+to 1. The run counts the slots at or above the new limit that were deleted
+at the step that section 7.4 gives (the first after the change, and in
+the held bank the first that is at least the second after the overruns),
+and those that it did not delete (deleted later, or left at the end)
+although no hit or refresh reached them in between, and fails on any of
+the second or on a delete before that step. The run ``test=lanemerge`` fills bank lane 0 with 8
 requests and sends a request for a slot already queued, which merges into
 the full lane. It counts such merges that the hold which follows confirms
 (status bit 16 set, 0x0D counted and 0x0C not), and checks the hold's
-length, its restart and that no slot at the hold's limit is deleted. The
-figures of release 1.2 (the RTL of 1.1) and 1.3 are listed below (runs
-R25, ``make eco2-bench-1.2`` and ``make eco2-bench``).
+length, its restart, and that unhit slots at the hold's limit go at the
+second step of their buckets after the restart and no other slot of the
+bank before the hold ends. The figures of release 1.2 (the RTL of 1.1)
+and 1.3 (runs R25, ``make eco2-bench-1.2`` and ``make eco2-bench``) and
+1.5 (run R41) are listed below.
 
-=================================================  ==========  ==========
-Figure                                             1.2         1.3
-=================================================  ==========  ==========
-Slots at or above the lowered limit deleted at     36          65
-their first step (``limit_deletes``)
-Slots at or above it not deleted there             29          0
+=================================================  ==========  ==========  ==========
+Figure                                             1.2         1.3         1.5
+=================================================  ==========  ==========  ==========
+Slots at or above the lowered limit deleted at     36          65          65
+the step due (``limit_deletes``)
+Slots at or above it not deleted there             29          0           0
 (``limit_late_deletes``)
-Merges into a full lane that a hold confirmed      0           4
+Merges into a full lane that a hold confirmed      0           4           4
 (``lane_full_merges``)
-=================================================  ==========  ==========
+=================================================  ==========  ==========  ==========
+
+In 1.2 and 1.3 the step due was the first after the change in every bank.
+
+The runs ``test=ageingwrite``, ``test=ageingoff`` and ``test=heldhit``
+check the rules of 1.5. The first checks every pair of interval and limit
+of ``SET_AGEING`` against its answer and register 0x12. The second turns
+ageing on and off 150 times at random phases of the steps, with 400
+entries in subtable 0, and requires that no entry is deleted while
+ageing is off and that every step deletes what its limit says. The third
+drops the requests of two hit entries on bank lane 0, once with the limit
+lowered from 7 to 1 after the hits and once with it raised from 1 to 3,
+and requires that they go at the second and the fourth step of their
+buckets after the hits, as after a written refresh. On the RTL of 1.4 the
+three fail (run R41).
 
 On 1.2 every run of the 1.3 bench also fails on the new registers, which
 answer status 3 there.
@@ -627,13 +661,14 @@ Full event FIFO                                Lookups go on. The engine holds o
 Full table and stash                           Learns fail and are counted. Learn failed
                                                events are given only while the FIFO has room.
 ``SET_AGEING`` lowering the age limit          A slot at or above the new limit is deleted at
-                                               the first step of its bucket or stash entry.
-                                               In a held bank that step runs unheld and ages
-                                               the bucket's other slots. A slot at the limit
-                                               of a hold that started after the change
-                                               leaves the step held.
-``SET_AGEING`` during a hold                   The hold runs on with its count and its *L*.
-                                               A raised limit makes no step unheld.
+                                               the first step of its bucket or stash entry,
+                                               in a held bank at the first that is at least
+                                               the (limit + 1)-th after the last overrun.
+                                               A held step ages no other slot.
+``SET_AGEING`` during a hold                   The hold runs on with its count. A limit above
+                                               its *L* raises *L* and lengthens the hold.
+``SET_AGEING`` turning ageing off during a     The step ends with the limit that it started
+step                                           with, and no other step starts.
 Hit and step on one slot at or above a         The slot is kept at age 0 when the lookup's
 lowered limit                                  fingerprint hit is in the pipeline at the
                                                step's write or its refresh is queued or
@@ -656,13 +691,15 @@ Reset during traffic                           Counters, holds and held bits ret
                                                reads 0 and no bank is held.
 =============================================  ============================================
 
-9. Speed grade 1.4
-==================
+9. Speed grade
+==============
 
-Release 1.4 is the same block at a faster clock. Every port, format and
-behaviour of sections 2 to 8 holds unchanged, cycle for cycle, and the
-pins, pin order and outline are those of release 1.3. What differs at the
-top level is listed below.
+Releases 1.4 and 1.5 are the same block at a faster clock. Release 1.5
+follows sections 2 to 8 as written, and 1.4 follows them with the ageing
+rules of 1.3, which section 7.4 sets apart. Every port, format and
+behaviour holds cycle for cycle, and the pins, pin order and outline are
+those of release 1.3. What differs at the top level from 1.3 is listed
+below.
 
 ==============================  ====================  ====================
 Item                            1.3                   1.4
