@@ -122,10 +122,13 @@ put anything on the free M7 tracks.
 =========
 
 The block is signed off at 840 ps with 25 ps of setup and 8 ps of hold
-uncertainty, 5% OCV on cells and wires and 10% on the SRAMs (R08 setup
-+48.9 ps at SS, hold +6.9 ps at FF). The SRAMs have typical views
+uncertainty, 5% OCV on cells and wires and 10% on the SRAMs' delays (R08
+setup +48.9 ps at SS, hold +6.9 ps at FF). The SRAMs have typical views
 only, used at every corner, so every figure that rests on an SRAM path is
-an estimate. Hold inside a flat top level can read a few ps worse than in
+an estimate. In releases 1.0 to 1.4 the 10% reaches only the SRAMs'
+clock-to-output, and their setup and hold checks are timed at the typical
+view's 50 ps. Release 1.5 derates those checks by 10% as well (section
+15). Hold inside a flat top level can read a few ps worse than in
 the block alone, and the block keeps a hold margin of 6 ps in its ECO for
 that.
 
@@ -561,3 +564,28 @@ fast     168.0 ps             0.4 ps               24.3 ps (key hold)
 The M7 aggressor check passes on the grade (same run): +4.2 ps of setup
 at SS with a wire switching on every reserved track (+10.3 ps with the
 tracks empty) and +6.6 ps of hold at FF.
+
+15. Release 1.5
+===============
+
+Release 1.5 is the 770 ps grade with the ageing mends and the margin on
+the SRAM checks, laid out anew in the outline of 1.4 with its pins and pin
+order. It is integrated from its own views, which ``make speed-eco-views``
+writes into ``build/speed_eco/pnr/views/`` with their manifest, as for 1.4.
+The changes seen by the top level and the host are listed below.
+
+* Host. ``SET_AGEING`` with an interval of 0 is accepted with any limit,
+  and turning ageing off deletes nothing. An entry whose refresh request
+  was dropped lives as long as a refreshed one, whatever the limit does
+  around the hold, so a host that sees holds (0x0D, status bits 19:16)
+  may lower the limit without losing hit entries. In a held bank, slots at
+  or above a lowered limit go at the first step of their bucket that is at
+  least the (limit + 1)-th after the last overrun (``doc/interface.rst``
+  section 7.4).
+* Timing. The models are written from the functional mode of 1.5, whose
+  SRAM setup and hold checks carry a 10% derate (55 ps). The port budgets,
+  clock and uncertainties are those of 1.4.
+* Scan. The chains are new, so test patterns of 1.4 do not apply and must
+  be made from ``views/scan_order.txt``.
+* Pins, outline, M7. As 1.4, compared by sign-off with 1.4's final layout
+  (``[frozen]`` in ``signoff/flt_speed_eco.toml``).

@@ -92,8 +92,11 @@ Edge  Region       Registered at this edge
 ----------------
 
 The period is 840 ps and setup uncertainty 25 ps, which leaves 815 ps.
-Sign-off adds 5% derate on cells and nets and 10% on the macros, whose
-views are typical only. The tightest stages are:
+Sign-off adds 5% derate on cells and nets and 10% on the macros' delays,
+whose views are typical only. In releases 1.0 to 1.4 that derate reaches
+only the macros' clock-to-output, and their setup and hold checks stay at
+the typical view's 50 ps at every corner. Release 1.5 derates the checks
+by 10% as well, to 55 ps (section 13.2). The tightest stages are:
 
 * Edge 6 to 7 in the tiles: macro clock-to-output 218 ps, plus 10% is
   240 ps, leaving about 520 ps after flop setup for the half select, the
@@ -974,3 +977,101 @@ SLVT share                               9.4%        9.5%        9.5%
 
 R35's M7 figures were read with the constraints before the parasitics,
 R36's -1.9 ps with the parasitics first (-3.1 ps the other way).
+
+13. Release 1.5
+===============
+
+Release 1.5 is the 770 ps grade of 1.4 with three mends: two ageing faults
+of the RTL and the margin on the SRAM checks that the constraints claimed
+and did not apply. It is a new layout in the outline, pins and pin order
+of 1.4 (and 1.3), judged under the grade's locked limits. Its copy of the
+RTL is 1.4's with ``eco/speed_eco_rtl.patch`` applied after the patches
+of 1.1 and 1.3 (``scripts/speed_eco.mk``).
+
+13.1 Ageing rules
+-----------------
+
+``SET_AGEING`` with an interval of 0 is accepted with any limit. Each step
+takes the age limit in force when it starts, and no step starts once
+ageing is off, so turning ageing off deletes and ages nothing beyond what
+the limit before it allows. In releases 1.0 to 1.4, ``flt_config.sv``
+refused 0/0, and the scanner compared the ages with the limit at the
+step's write, so a step under way when 0/*n* was written deleted the slots
+at or above *n* of its bucket.
+
+A held bank does not know which slot lost its refresh, so a held step can
+delete a slot at or above its limit only once a refresh would have let it
+go. The hold counts the steps of its bank since the last overrun, so it
+knows that each bucket has been stepped *m* - 1 times since any dropped
+hit at its *m*-th step, and a slot at or above the limit *l* may go once
+*m* - 1 >= *l*. A held step ages nothing. A slot dropped at age *a* then
+goes no earlier than a refreshed one: if *a* <= *L* it keeps *a* through
+the *L* + 1 held steps and is at most at age *m* - 2 afterwards, and if
+*a* > *L* the delete rule takes it, since *L* is at least every limit
+during the hold. That is why *L* rises with a higher limit set during the
+hold. The scanner gains a step limit (3 flip-flops), a 12-bit count per
+bank in place of 1.4's count down, and compares of the count's sweeps
+with the step limit.
+
+13.2 SRAM check margin
+----------------------
+
+The macros' views are typical only, and flt_common.sdc derates their
+delays by 10%, which scales only the clock-to-output. Their setup and hold
+checks stayed at the typical view's 50 ps at SS and FF in releases 1.0 to
+1.4. Release 1.5 adds ``set_timing_derate -cell_check`` on the two macros
+(``constraints/flt_sram_checks.sdc``), early 1.10 for hold and late 1.10
+for setup, so both checks read 55 ps. Its modes and the flow read it
+(``constraints/flt_speed_eco_*.sdc``). The worst hold endpoints of the
+grade are SRAM write data pins on the command spine (+7.9 ps in 1.4, R38),
+so the 5 ps more is met by hold repair in the flow.
+
+13.3 Flow and closure
+---------------------
+
+The flow is that of 1.4 (section 12.3) with three changes, each made after
+the run named (run R41, ``runs/r41_trials_1.5.rst``).
+
+1. The first repair round times in the functional mode (its constraints,
+   with ``scan_en`` low). On the first layout it repaired exactly what the
+   flow's constraints did.
+2. The event FIFO's registers, and the gates before their data pins two
+   levels deep that drive only them, are kept in an inclusive region of
+   the core north of the fingerprint macros and west of the first key bank,
+   under the event pins and 3 um short of the core's north and west edges
+   (``flow/speed_eco/event_region.tcl``). ``evt_ready``
+   arrives 462 ps into the cycle and selects the next state of about 140 of
+   those registers, and their data leave through the output budget of 462
+   ps as well. Without the region the FIFO spread 60 to 200 um east of the
+   port, and the layout missed sign-off by 0.9 ps and the M7 aggressor
+   check by 11.7 ps on ``evt_ready``. No repair option moved that path,
+   whose cells were already SLVT at their largest sizes.
+3. A last stage on the routed database (``flow/10_port_swap.tcl``) moves the
+   cells of paths from input ports under 20 ps, in the functional mode, one
+   threshold step faster, which changes only their capture registers, and
+   takes a swap back where hold at FF falls under 5 ps. The second repair
+   round reads the input budgets from a register clocked 6.6 ps earlier
+   than sign-off's functional mode (scan_en is free in the flow's
+   constraints), so it leaves these paths short.
+
+The results of the trials are listed below (sign-off's timing group, and
+the M7 aggressor check on the final stage). Trial d is the layout of 1.5.
+
+=======================================  ==========  ==========  ==========  ==========
+Figure                                   R41 a       R41 b       R41 c       R41 d
+=======================================  ==========  ==========  ==========  ==========
+region                                   none        none        to edges    3 um short
+swap stage                               no          yes         yes         yes
+setup at SS, sign-off                    -0.9 ps     +8.0 ps     +21.4 ps    +33.6 ps
+hold at FF, sign-off                     +6.2 ps     +6.2 ps     +5.8 ps     +6.7 ps
+M7 aggressor check, setup                --          -11.7 ps    +1.8 ps     +13.8 ps
+M7 aggressor check, hold                 --          +8.0 ps     +6.3 ps     +3.7 ps
+cells swapped by the last stage          --          103         108         2
+cells (flow report)                      49,076      49,076      49,410      49,253
+=======================================  ==========  ==========  ==========  ==========
+
+The legalizer keeps other cells out of the region, so in trial c, whose
+region reached the north and west core edges, the buffer of ``evt_ready``
+sat 53 um from its pin, and the port net (1 kohm, 4.5 fF) put the timing
+model's setup slack 1.5 ps above the netlist's, outside the views check's
+tolerance of 1.0 ps. Trial d's region stops 3 um short of both edges.
