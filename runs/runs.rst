@@ -481,3 +481,25 @@ fill. A dash marks a figure that the run did not produce.
      - --
      - --
      - --
+   * - R41
+     - ``ec1b01b``
+     - 1.5 layout trials a to d, sign-off timing and M7 check; d is the
+       layout of 1.5 (``167d21d``)
+     - +33.6
+     - 0
+     - +6.7
+     - --
+     - 0
+     - --
+     - 49,253
+   * - R42
+     - ``167d21d``
+     - recorded sign-off of 1.5, flt_speed_eco SIGNOFF PASS, every own
+       check passed
+     - +33.6
+     - 0
+     - +6.7
+     - --
+     - 0
+     - 8,371
+     - 49,253

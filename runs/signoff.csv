@@ -189,3 +189,58 @@ flt_speed,setup_slack_ns,0.009957
 flt_speed,synth_cells,41288
 flt_speed,timed_endpoints,52900
 flt_speed,wire_length_um,720920
+flt_speed_eco,bench_ageing_off_ageouts_counted,0
+flt_speed_eco,bench_ageing_off_deletes,0
+flt_speed_eco,bench_ageing_off_kept_over_limit,0
+flt_speed_eco,bench_ageing_off_limit_deletes,320
+flt_speed_eco,bench_ageing_write_wrong_read,0
+flt_speed_eco,bench_ageing_write_wrong_status,0
+flt_speed_eco,bench_ageing_zero_read,0
+flt_speed_eco,bench_ageing_zero_status,0
+flt_speed_eco,bench_budget_engine_busy_pct,98.1
+flt_speed_eco,bench_budget_learn_drops,0
+flt_speed_eco,bench_budget_queue_peak,1
+flt_speed_eco,bench_engine_busy_pct,69.6
+flt_speed_eco,bench_held_hit_due_a,2
+flt_speed_eco,bench_held_hit_due_b,2
+flt_speed_eco,bench_held_hit_early_a,0
+flt_speed_eco,bench_held_hit_early_b,0
+flt_speed_eco,bench_held_hit_others_aged_a,0
+flt_speed_eco,bench_held_hit_others_aged_b,0
+flt_speed_eco,bench_hotbank_dropped,260
+flt_speed_eco,bench_hotbank_hit_aged_out,0
+flt_speed_eco,bench_hotbank_limit3_dropped,16
+flt_speed_eco,bench_hotbank_limit3_early,0
+flt_speed_eco,bench_hotbank_limit3_requests,48
+flt_speed_eco,bench_hotbank_requests,512
+flt_speed_eco,bench_lane_dropped,12
+flt_speed_eco,bench_lane_full_merges,4
+flt_speed_eco,bench_lane_requests,40
+flt_speed_eco,bench_lane_written,28
+flt_speed_eco,bench_latency_max_cycles,12
+flt_speed_eco,bench_latency_min_cycles,12
+flt_speed_eco,bench_learn_drops,0
+flt_speed_eco,bench_limit_deletes,65
+flt_speed_eco,bench_limit_late_deletes,0
+flt_speed_eco,bench_lookup_mlps,649.4
+flt_speed_eco,bench_miss_pct,12.5
+flt_speed_eco,bench_queue_peak,1
+flt_speed_eco,bench_refresh_aged_out_hit,0
+flt_speed_eco,bench_refresh_burst_dropped,0
+flt_speed_eco,bench_refresh_burst_requests,4040
+flt_speed_eco,bench_refresh_burst_written,4040
+flt_speed_eco,bench_refresh_hits_lost,0
+flt_speed_eco,bench_refresh_written,7229
+flt_speed_eco,cell_area_um2,8370.8
+flt_speed_eco,core_area_um2,60767.8
+flt_speed_eco,die_area_um2,61859.8
+flt_speed_eco,excepted_endpoints,0
+flt_speed_eco,exceptions,2
+flt_speed_eco,hold_slack_ns,0.006717
+flt_speed_eco,latency_spread_cycles,0
+flt_speed_eco,period_ns,0.77
+flt_speed_eco,power_mw,155.508
+flt_speed_eco,setup_slack_ns,0.033554
+flt_speed_eco,synth_cells,40971
+flt_speed_eco,timed_endpoints,52896
+flt_speed_eco,wire_length_um,739878
