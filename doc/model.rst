@@ -221,7 +221,9 @@ lanes of rule 7 and no hold.
     (*L*). A step of a held bank whose slot stands above the limit, or at
     the limit while the limit is below *L*, as read by the step, is not
     held: it deletes, refreshes or ages the slot as an unheld step does.
-    Every other step of a held bank writes nothing.
+    Every other step of a held bank writes nothing. Release 1.4 keeps this
+    rule. Release 1.5 replaces rules 15 and 16 by the hold rules of section
+    7.4 of the interface, and the models were not updated for them.
 
 The properties checked in both models are:
 
