@@ -503,3 +503,13 @@ fill. A dash marks a figure that the run did not produce.
      - 0
      - 8,371
      - 49,253
+   * - R44
+     - ``d79b615``
+     - CI with the steps of 1.5 beside R43, exit 0 in 31.2 minutes
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
