@@ -503,6 +503,18 @@ fill. A dash marks a figure that the run did not produce.
      - 0
      - 8,371
      - 49,253
+   * - R43
+     - ``d79b615``
+     - make signoff of the six releases from one clean checkout: all
+       SIGNOFF PASS with the record compared, every own check passed
+       (1.5's figures)
+     - +33.6
+     - 0
+     - +6.7
+     - --
+     - 0
+     - 8,371
+     - 49,253
    * - R44
      - ``d79b615``
      - CI with the steps of 1.5 beside R43, exit 0 in 31.2 minutes
